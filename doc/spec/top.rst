@@ -88,10 +88,17 @@ one while the early feeds wait, and one while the late feed waits at its strobe 
 have started to discard towards their next strobes. A strobe missing on one feed gives one
 time-out, and the feeds align at the next strobe.
 
-While aligned, each early feed's FIFO holds its skew (up to 8 samples), and a wait adds up to 8
-more, so 16 entries suffice. A gap in one feed's valid stalls the popping until that feed's FIFO has a
-sample again while the other FIFOs fill, so a gap is absorbed if it is no longer than 16 cycles less
-the skew. The vector is registered at the deskew's output.
+While the deskew is not aligned, a FIFO that holds no strobe writes only a sample with a strobe,
+because rules 2 and 4 would discard any other. Every FIFO therefore drains after a time-out and
+after a reset, and holds at most its skew plus the wait when the next strobes meet.
+
+A written sample leaves its FIFO one cycle after the latest feed's matching sample is written, so
+while aligned at skew S an early feed's FIFO holds S + 1 samples between edges. A gap in one feed's
+valid stalls the popping until that feed's FIFO has a sample again while the other FIFOs fill, so a
+gap is absorbed if it is no longer than 15 cycles less the skew. When a strobe is missing on the
+latest feed at skew 8, the early FIFOs reach 16 entries in the eighth cycle of the wait and drop one
+sample. That sample belongs to the slot that the time-out then discards, so nothing that reaches a
+slice is lost. The vector is registered at the deskew's output.
 
 Vectors and beams
 ^^^^^^^^^^^^^^^^^

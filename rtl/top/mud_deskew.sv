@@ -30,16 +30,19 @@ module mud_deskew (
   // one FIFO per feed
   for (genvar n = 0; n < 4; n++) begin : g_feed
     logic [24:0] head_data;
+    logic        holds_strobe;
 
     mud_feed_fifo u_fifo (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (feed_valid[n]),
+      .hunting    (!aligned && !holds_strobe),
       .write_data ({feed_slot[n], feed_sample[n]}),
       .pop        (pop[n]),
       .head_valid (head_valid[n]),
-      .head_data  (head_data)
+      .head_data  (head_data),
+      .holds_strobe (holds_strobe)
     );
 
     assign head_strobe[n] = head_valid[n] && head_data[24];

@@ -4,10 +4,12 @@ module mud_feed_fifo (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        write,
+  input  logic        hunting,
   input  logic [24:0] write_data,
   input  logic        pop,
   output logic        head_valid,
-  output logic [24:0] head_data
+  output logic [24:0] head_data,
+  output logic        holds_strobe
 );
 
   logic [15:0][24:0] entry;
@@ -15,11 +17,13 @@ module mud_feed_fifo (
   logic [3:0]  write_pointer;
   logic [15:0] read_select;
   logic [4:0]  count;
+  logic [4:0]  strobe_count;
   logic        full;
   logic        push;
 
+  // While hunting, only a strobe is worth keeping, so the FIFO drains towards it.
   assign full = count[4];
-  assign push = write && !full;
+  assign push = write && !full && !(hunting && !write_data[24]);
 
   // gate each entry's clock on its own write
   for (genvar i = 0; i < 16; i++) begin : g_entry
@@ -48,6 +52,7 @@ module mud_feed_fifo (
       write_pointer <= '0;
       read_select <= 16'd1;
       count <= '0;
+      strobe_count <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 4'd1;
@@ -56,10 +61,12 @@ module mud_feed_fifo (
         read_select <= {read_select[14:0], read_select[15]};
       end
       count <= count + 5'(push) - 5'(pop && head_valid);
+      strobe_count <= strobe_count + 5'(push && write_data[24]) - 5'(pop && head_valid && head_data[24]);
     end
   end
 
   assign head_valid = count != 5'd0;
+  assign holds_strobe = strobe_count != 5'd0;
 
   // read the head through a one-hot select
   always_comb begin
