@@ -1,0 +1,177 @@
+# Calicut-MUD build
+
+PROJECT := $(CURDIR)
+LEVEL ?= mud_slice
+REV ?= base
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+BUILD ?= $(PROJECT)/build
+WORK ?= $(BUILD)/$(LEVEL)-$(REV)
+RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(REV)
+STAMPS = $(WORK)/stamps
+
+# Revisions: the final revision is the base RTL with the patches in eco/ applied to a copy
+ifeq ($(REV),base)
+RTL_ROOT ?= $(PROJECT)/rtl
+else
+RTL_ROOT ?= $(BUILD)/rtl-$(REV)
+endif
+
+# Slice views for the top: planned abstracts until the slice is routed, then the slice's own
+SLICE_VIEWS ?= planned
+ifeq ($(SLICE_VIEWS),planned)
+SLICE_VIEW_DIR = $(BUILD)/planned-$(REV)
+else
+SLICE_VIEW_DIR = $(BUILD)/mud_slice-$(REV)/views
+endif
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin; SDF and ICG cells are placed only by the scan swap and the RTL.
+# Synthesis maps to LVT alone, so that SLVT cells come only from timing repair and stay under a quarter of the cells.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+FLOW_SDC = $(WORK)/$(LEVEL).flow.sdc
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk PROJECT=$(PROJECT) RTL_ROOT=$(RTL_ROOT) FLOW_SDC_FILE=$(FLOW_SDC) \
+  SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) WORK_HOME=$(WORK) FLOW_VARIANT=$(REV) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+RTL_FILES = $(wildcard $(RTL_ROOT)/common/*.sv $(RTL_ROOT)/slice/*.sv $(RTL_ROOT)/top/*.sv)
+FLOW_FILES = flow/common.mk flow/set_rc.tcl flow/$(LEVEL)/config.mk
+LOG_CHECK = $(PYTHON) scripts/check_flow_log.py $(WORK)/logs/asap7/$(LEVEL)/$(REV)
+
+.PHONY: synth floorplan globalplace place cts route final abstract planned check-layout signoff ci ci-bench ci-slice ci-top bad-layout-rejected clean
+synth: $(STAMPS)/synth
+floorplan: $(STAMPS)/floorplan
+place: $(STAMPS)/place
+cts: $(STAMPS)/cts
+route: $(STAMPS)/route
+final: $(STAMPS)/final
+abstract: $(STAMPS)/abstract
+
+# Final revision sources
+$(BUILD)/rtl-final/.done: $(wildcard rtl/*/*.sv) $(wildcard eco/*.patch)
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl/common rtl/slice rtl/top $(@D)/
+	for patch in $(sort $(wildcard eco/*.patch)); do patch -d $(@D) -p2 < $$patch || exit 1; done
+	touch $@
+
+# Planned slice views for the top
+planned: $(BUILD)/planned-$(REV)/mud_slice.lef
+$(BUILD)/planned-$(REV)/mud_slice.lef: scripts/slice_abstract.py scripts/slice_pins.py rtl/slice/mud_slice.sv
+	mkdir -p $(@D)
+	$(PYTHON) scripts/slice_abstract.py --rtl $(RTL_ROOT)/slice/mud_slice.sv --out $(@D)
+
+# Flow constraints: the level's SDC with scan_en and test_mode left free
+$(FLOW_SDC): constraints/$(LEVEL).sdc
+	mkdir -p $(@D)
+	(echo "set sdc_mode flow"; cat $<) > $@
+
+# Synthesis
+$(STAMPS)/synth: $(RTL_FILES) $(FLOW_FILES) $(FLOW_SDC) $(if $(filter final,$(REV)),$(BUILD)/rtl-final/.done) $(if $(filter calicut_mud,$(LEVEL)),$(SLICE_VIEW_DIR)/mud_slice.lef)
+	rm -rf $(RESULTS)/1_* $(WORK)/logs/asap7/$(LEVEL)/$(REV)/1_*
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	mkdir -p $(@D) && touch $@
+
+# Floorplan, macros, pins, scan swap, taps and power grid
+$(STAMPS)/floorplan: $(STAMPS)/synth flow/$(LEVEL)/floorplan.mk scripts/$(LEVEL)_floorplan.tcl scripts/slice_pins.py \
+    flow/$(LEVEL)/pdn.tcl flow/scan_swap.tcl flow/flow_checks.tcl
+	$(PYTHON) scripts/slice_pins.py --rtl $(RTL_ROOT)/slice/mud_slice.sv --out $(RESULTS)/slice_pins.txt
+	$(ORFS) do-floorplan
+	$(LOG_CHECK) 2_
+	touch $@
+
+# Global placement and scan stitching, then resizing and detailed placement
+PLACE_HOOKS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/flow_checks.tcl
+globalplace: $(STAMPS)/globalplace
+$(STAMPS)/globalplace: $(STAMPS)/floorplan $(PLACE_HOOKS)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(LOG_CHECK) 3_
+	touch $@
+
+$(STAMPS)/place: $(STAMPS)/globalplace
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(LOG_CHECK) 3_
+	touch $@
+
+# Floorplan and scan targets on a placed database (ODB defaults to the detailed placement)
+ODB ?= $(RESULTS)/3_place.odb
+check-layout:
+	LEVEL=$(LEVEL) ODB=$(ODB) FLOW_CONFIG=flow/$(LEVEL)/floorplan.mk openroad -no_init -exit scripts/check_layout.tcl
+
+# Clock tree and timing repair
+$(STAMPS)/cts: $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) do-cts
+	$(LOG_CHECK) 4_
+	touch $@
+
+# Routing
+$(STAMPS)/route: $(STAMPS)/cts
+	$(ORFS) do-route
+	$(LOG_CHECK) 5_
+	touch $@
+
+# Fill, parasitics, reports and GDS
+$(STAMPS)/final: $(STAMPS)/route flow/final_pre.tcl
+	$(ORFS) do-finish
+	touch $@
+
+# Slice views, one corner a session, without the port drivers
+$(STAMPS)/abstract: $(STAMPS)/final flow/write_views.tcl
+	mkdir -p $(WORK)/views
+	for corner in slow typical fast; do \
+	  $(ORFS) MUD_NO_DRIVER=1 CORNERS=$$corner VIEWS_DIR=$(WORK)/views RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(WORK)/views/$(LEVEL).gds
+	touch $@
+
+# Continuous integration: benches, the slice through global and detailed placement, early sign-off on both levels
+# and the layout targets, which must also reject a slice with a misplaced SRAM.
+# BUILD must lie inside the repository, because signoff takes paths from its root.
+BUILD_PATH = $(patsubst $(PROJECT)/%,%,$(BUILD))
+SLICE_WORK = $(BUILD)/mud_slice-base
+SLICE_PLACED = $(BUILD_PATH)/mud_slice-base/results/asap7/mud_slice/base/3_place.odb
+TOP_SYNTH = $(BUILD_PATH)/calicut_mud-base/results/asap7/calicut_mud/base/1_2_yosys.v
+ci: ci-bench ci-slice ci-top
+
+ci-bench:
+	signoff run signoff/mud_slice.toml --only lock,design,bench
+	signoff run signoff/calicut_mud.toml --only lock,design,bench
+
+ci-slice:
+	$(MAKE) place LEVEL=mud_slice REV=base
+	$(MAKE) check-layout LEVEL=mud_slice ODB=$(SLICE_PLACED)
+	$(MAKE) bad-layout-rejected
+	signoff run signoff/mud_slice.toml --early $(SLICE_PLACED)
+
+ci-top:
+	$(MAKE) planned REV=base
+	$(MAKE) synth LEVEL=calicut_mud REV=base SLICE_VIEWS=planned
+	signoff run signoff/calicut_mud.toml --early $(TOP_SYNTH) -D slice_views=$(BUILD_PATH)/planned-base
+
+# Everything from a clean checkout: both revisions, slice first, then the top on the slice's own views
+signoff:
+	for rev in base final; do \
+	  $(MAKE) abstract LEVEL=mud_slice REV=$$rev || exit 1; \
+	  $(MAKE) check-layout LEVEL=mud_slice REV=$$rev ODB=$(BUILD)/mud_slice-$$rev/results/asap7/mud_slice/$$rev/6_final.odb || exit 1; \
+	  signoff run signoff/mud_slice.toml -D rev=$$rev || exit 1; \
+	  $(MAKE) final LEVEL=calicut_mud REV=$$rev SLICE_VIEWS=built || exit 1; \
+	  $(MAKE) check-layout LEVEL=calicut_mud REV=$$rev ODB=$(BUILD)/calicut_mud-$$rev/results/asap7/calicut_mud/$$rev/6_final.odb || exit 1; \
+	  signoff run signoff/calicut_mud.toml -D rev=$$rev -D slice_views=build/mud_slice-$$rev/views || exit 1; \
+	done
+
+bad-layout-rejected:
+	mkdir -p $(SLICE_WORK)/ci
+	openroad -no_init -exit -python scripts/damage_layout.py $(SLICE_PLACED) $(SLICE_WORK)/ci/damaged.odb
+	if $(MAKE) check-layout LEVEL=mud_slice ODB=$(SLICE_WORK)/ci/damaged.odb > $(SLICE_WORK)/ci/damaged.log 2>&1; then \
+	  echo "check_layout passed a slice with a misplaced SRAM"; exit 1; \
+	else \
+	  grep "check_layout: FAIL .*expected MY" $(SLICE_WORK)/ci/damaged.log && echo "check_layout rejects a misplaced SRAM, as it must"; \
+	fi
+
+clean:
+	rm -rf $(WORK)

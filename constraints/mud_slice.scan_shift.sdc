@@ -1,0 +1,3 @@
+# Detector slice, scan shift mode
+set sdc_mode scan_shift
+source [file join [file dirname [info script]] mud_slice.sdc]

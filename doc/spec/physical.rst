@@ -1,0 +1,388 @@
+Physical design
+===============
+
+Calicut-MUD is built in two levels. The detector slice ``mud_slice`` is hardened once and placed eight times
+in the top level ``calicut_mud``, in two rows of four. Both levels use OpenROAD-flow-scripts on the ASAP7 kit,
+driven by the ``Makefile`` at the root of the repository, with the settings in ``flow/`` and the floorplan,
+pin, abstract and check scripts in ``scripts/``.
+
+Running the flow
+----------------
+
+Every stage has a target, and ``LEVEL`` (``mud_slice`` or ``calicut_mud``) and ``REV`` (``base`` or
+``final``) choose what it builds. The build folder is ``build/LEVEL-REV/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - netlist ``1_2_yosys.v`` and ``1_synth.odb``
+   * - ``make floorplan``
+     - outline, macros, pins, scan flops, taps and power grid (``2_floorplan.odb``)
+   * - ``make globalplace``
+     - global placement with scan chains stitched (``3_3_place_gp.odb``)
+   * - ``make place``
+     - resized and legalized placement (``3_place.odb``)
+   * - ``make cts``
+     - clock tree, SRAM clocks on the register tree, timing repair (``4_cts.odb``)
+   * - ``make route``
+     - global and detailed routing (``5_route.odb``)
+   * - ``make final``
+     - fill, parasitics, reports and GDS (``6_final.odb``, ``6_final.gds``)
+   * - ``make abstract``
+     - slice views in ``build/mud_slice-REV/views/``: LEF, GDS and one Liberty file a corner
+   * - ``make planned``
+     - planned slice views in ``build/planned-REV/`` (see below)
+   * - ``make check-layout``
+     - floorplan and scan targets on a placed database
+   * - ``make ci``
+     - what CI runs
+   * - ``make signoff``
+     - both levels from a clean checkout, then ``signoff`` on each
+
+Each stage starts from the database that the previous stage saved, and reruns when its own settings or scripts
+change. You can therefore edit ``flow/mud_slice/floorplan.mk`` and run ``make place`` without synthesizing again.
+The final revision is built from a copy of ``rtl/`` with the patches in ``eco/`` applied, in
+``build/rtl-final/``. The top is synthesized and placed against the planned slice views until the slice has been
+routed. Set ``SLICE_VIEWS=built`` to use the routed slice's own views.
+
+Flow settings
+-------------
+
+``flow/common.mk`` holds the settings that both levels share, grouped by stage. ``flow/LEVEL/config.mk`` names the
+design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything from the floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Reason
+   * - synthesis
+     - ``ASAP7_USE_VT = LVT SLVT``, with SLVT cells barred from synthesis alone
+     - LVT gives the flops and clock buffers; SLVT comes only from timing repair, so its share stays under a quarter
+   * - synthesis
+     - ``SYNTH_ARGS = -noabc``, empty ``ADDER_MAP_FILE``
+     - adders and logic are mapped for delay rather than area, at some cost in area
+   * - synthesis
+     - ``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 0``
+     - cells keep their unit's name, which the floorplan scripts use to place units
+   * - synthesis
+     - ``DFFHQx4`` in ``DONT_USE_CELLS``
+     - it has no scan twin; the list is given on make's command line because the platform overwrites it
+   * - all
+     - ``CORNERS = slow fast``
+     - setup is repaired at SS and hold at both corners
+   * - all
+     - clock wires estimated on M5
+     - the platform's default of 51 ohm/um is far above M5's 19 ohm/um
+   * - floorplan
+     - ``scan_swap.tcl`` after floorplan
+     - every ``DFFHQN`` becomes the ``SDFH`` of the same drive, under the same name
+   * - global placement
+     - ``scan_stitch.tcl``, then ``flow_checks.tcl``
+     - chains are stitched by location; the flow stops on an unconstrained endpoint, an illegal macro or an
+       unconnected supply
+   * - clock tree
+     - ``SKIP_CTS_REPAIR_TIMING = 1`` with ``cts_post.tcl``
+     - port budgets count from the tree's mean arrival, so the SDC is read again after the tree and repair runs then
+   * - clock tree
+     - ``cts_pre.tcl`` and ``cts_post.tcl``
+     - the SRAM clock pins are taken off the net before the tree and hung on the nearest register leaf after it
+   * - clock tree
+     - ``HOLD_SLACK_MARGIN = 20`` ps
+     - hold inside a slice reads a few ps worse in flat timing than alone
+
+Each stage's log is also searched for OpenSTA's warnings about names that match nothing, and the stage fails if
+one is found (``scripts/check_flow_log.py``).
+
+Slice floorplan
+---------------
+
+The slice outline is fixed by the final revision, because the outline may not change after RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - six ``fakeram_256x64`` (16.72 x 42.0 um each)
+     - 4,213
+   * - cells with taps, base revision (architecture budget)
+     - 4,070
+   * - cells with taps, final revision (8% of the used area more)
+     - 4,730
+   * - core needed for the final revision at 56%
+     - 15,970
+
+The three SRAMs of a buffer are stacked 126.0 um high, so the core is made 131.76 um high (488 rows). That leaves
+21 rows above the SRAM columns along the pin edge for the input and output registers. The width follows from the
+area: 121.662 um (2,253 sites). The die adds one row and four sites on each side, so that the outer rails can take
+their vias, and is 122.094 x 132.3 um. At these sizes the final revision reaches 55.8% and the base revision 51.7%.
+Utilization counts cells, taps and macros over the core.
+
+The SRAMs stand in two columns flush with the west and east core edges and with the south core edge. Buffer 0 is
+the west column and is mirrored (``MY``), buffer 1 is the east column (``R0``), so that the pins on every SRAM's
+left edge face the centre. ``scripts/mud_slice_floorplan.tcl`` finds the SRAMs by master and by the ``bufB_sramK``
+part of their names. SRAM K of a buffer stands K places up from the south edge. Rows are cut 1 um around each
+SRAM. The 86 um between the columns holds the CMAC array and the QR sequencer.
+
+Slice pin plan
+--------------
+
+All signal pins are on the north edge, on M5, 0.024 x 0.288 um, on the M5 track grid.
+``scripts/slice_pins.py`` writes the plan from the port list of ``rtl/slice/mud_slice.sv``. The same plan places
+the pins in the slice floorplan and draws them in the planned LEF, so both always agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span (um from the west edge)
+     - Pins, west to east
+     - Pitch
+   * - 1.98 to 60.06
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``in_valid``, ``in_start``, ``in_abort``,
+       ``in_desc``, ``in_data[0]`` to ``in_data[95]``, ``out_ready``
+     - 0.55 um
+   * - 61.07
+     - ``core_clk``
+     -
+   * - 62.03 to 120.11
+     - ``slot_credit``, ``out_valid``, ``out_tag``, ``out_data[0]`` to ``out_data[95]``, ``scan_out``
+     - 0.51 um
+
+A port that is missing from the plan, or a planned pin that the RTL lacks, stops the floorplan.
+
+Slice power grid
+----------------
+
+The grid has M1 and M2 rails on every row and M5 and M6 straps at a 5.4 um pitch. The M5 straps also run across
+the SRAMs and connect to their M4 supply pins. The M6 straps (0.288 um wide) are the slice's supply pins, which the
+top joins from M7. The grid is in ``flow/mud_slice/pdn.tcl``.
+
+Top floorplan
+-------------
+
+The top is 560.034 x 285.39 um (1.96:1). ``scripts/calicut_mud_floorplan.tcl`` places slice S in column S/2: the
+even slices in the south row (``R0``) and the odd ones in the north row, mirrored (``MX``), so that every slice's
+pin edge faces the horizontal channel between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - west strip (deskew, dealer, configuration, AHB at its south end)
+     - 24.192 um
+   * - column pitch (305 x 0.432 um, on both the M5 track and the site grid)
+     - 131.76 um
+   * - vertical channels
+     - 9.666 um
+   * - horizontal channel (37 rows)
+     - 9.99 um
+   * - east strip (``u_merge_out``)
+     - 18.468 um
+   * - south and north margins (20 rows)
+     - 5.4 um
+
+During global placement, each column's bus stage ``u_bus_colN`` is held to the channel under the west half of its
+slices, where their input pins are, and its merge node ``u_merge_colN`` to the east half, under their output pins.
+``u_merge_out`` is held to the east strip. The regions are released once the chains are stitched, because the
+detailed placer stalls on them; legalization then moves cells only locally. The feeds are on the west edge and the
+LLR port on the east, both on M4. AHB-Lite, ``fab_clk`` and ``fab_rst_n`` are on the south edge under the west
+strip, and ``core_clk`` at the foot of the middle vertical channel with ``core_rst_n``, ``test_mode``, ``scan_en``
+and chains 16 and 17 just west of it, all on M5. The ports of the slice chains lie under their slice's column:
+``scan_in`` near its west end and ``scan_out`` near its east end, below the slices' own scan pins.
+
+Channel capacity
+~~~~~~~~~~~~~~~~
+
+The horizontal channel is 9.99 um high. It offers 208 M4 tracks (48 nm pitch) and 156 M6 tracks (64 nm pitch),
+which is 273 after the router's 0.25 adjustment, and M2 for the local hops. The through traffic is about 232 wires
+(slot bus 100, valids and credits 12, merge 114, clock, reset and test 6), 85% of M4 and M6. This is why the slot
+bus carries the descriptor on two wires, why the bus stages and merge nodes sit under the pins that they serve, and
+why no M5 or M6 strap runs along the channel.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The rails on M1 and M2 are fed from M7 straps (0.544 um wide, 4.32 um pitch), which cross the channels and the
+slices and join the slices' M6 straps. Above them is a mesh of M8 and M9 straps (1.6 um wide, 20 um pitch). The
+grid is in ``flow/calicut_mud/pdn.tcl``. The bump model for ``signoff`` puts the VDD and VSS bumps at a 60 um
+pitch per rail, staggered by 30 um. The 20 um strap pitch places a strap of each net under every bump, and each
+bump feeds its strap at four points under its 16 um pad (``scripts/bump_model.py``, whose output is the
+``power.sources`` table of ``signoff/calicut_mud.toml``).
+
+The static drop limit of 3% per rail is shared out between the levels: 1% inside the slice and 2% at the top.
+Until the slice's own sign-off run gives its power, the top takes an estimated 25 mW per slice: 12 mW for the six
+SRAMs at 2 mW each and about 13 mW for 26,000 cells at 1.1 GHz. This figure is an estimate.
+
+Planned slice views
+-------------------
+
+``scripts/slice_abstract.py`` writes a planned LEF and planned Liberty files of the slice, so that the top can be
+floorplanned, placed and timed before the slice is routed. They are planned views, not extracted ones. The LEF has
+the outline, the pins of the pin plan, the M6 supply straps of the slice grid, and obstructions on M1 to M4 whole,
+on M5 below the pin band and on M6 between the straps. The Liberty files give every input a setup and hold time and
+every output a clock-to-output delay from ``core_clk``, taken from the slice's share of the period rather than from
+measurement. They are referenced to the slice's mean register clock, as if the top's tree already started each
+slice clock pin earlier by the slice's insertion delay, which is the clock plan below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output (ps)
+   * - slow
+     - 364
+     - 10
+     - 364
+   * - typical
+     - 236
+     - 10
+     - 236
+   * - fast
+     - 164
+     - 10
+     - 40
+
+364 ps is the slice's 40% of the period. The fast view's clock-to-output is a minimum rather than a budget, so that
+hold on the slice's outputs is not hidden at the fast corner. Figures that rest on these views are estimates. Once
+the slice is routed, ``make abstract`` writes its own views, one corner a session, from the SDC without drivers,
+and the top is rebuilt with ``SLICE_VIEWS=built``.
+
+Clock tree
+----------
+
+In the slice, the tree is built by the flow's tree builder with BUFx4 to BUFx12 buffers, estimated on M5. The SRAM
+clock pins are taken off the clock net before the tree is built and connected to the nearest leaf of the register
+tree after it, so that the SRAMs are clocked with their flops rather than on an early macro tree.
+
+At the top, ``core_clk`` enters at the south foot of the middle vertical channel, rises through it to the
+horizontal channel and branches east and west. The clock pins of the two slices of a column face each other across
+the channel at the same x, so the eight slice clock pins are balanced in pairs. The top's tree must deliver the clock
+to each slice pin earlier than to the top's own registers by the slice's insertion delay. The tree builder takes
+that delay from the clock-tree-path arcs of the slice's Liberty view, which ``write_timing_model`` writes for the
+routed slice. The planned views carry no such arcs (OpenROAD crashed in ``report_lib_cell`` on a hand-written
+view that had them). They are referenced to the slice's registers instead, so a top built on them is timed as if
+the skew were in place, and its tree is not skewed.
+
+Constraint budgets
+------------------
+
+The constraints are in ``constraints/``, one body per level (``mud_slice.sdc``, ``calicut_mud.sdc``) read through
+one file per mode (``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``). The flow reads the body with the mode ``flow``,
+which leaves ``scan_en`` and ``test_mode`` free so that shift paths get hold repair. Times are in ps and
+capacitances in fF. Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Functional mode
+     - Scan shift
+   * - ``core_clk`` period
+     - 909 ps
+     - 10 ns
+   * - ``fab_clk`` period
+     - 2,500 ps
+     - 10 ns
+   * - setup uncertainty
+     - 30 ps core, 75 ps fabric
+     - same
+   * - hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - derates, cells and nets
+     - 0.95 early, 1.05 late
+     - same
+   * - derates on ``fakeram_256x64`` (typical view only)
+     - 0.90 early, 1.10 late
+     - same
+   * - feeds, input delay
+     - 400 ps (509 ps left inside)
+     - 2 ns
+   * - LLR port, output delay and ``llr_ready``
+     - 450 ps (459 ps left inside)
+     - 2 ns
+   * - AHB-Lite, each way
+     - 1,100 ps of 2,500 ps
+     - 2 ns
+   * - test ports
+     - 400 ps
+     - 2 ns
+   * - slice ports, each way
+     - 545 ps outside, 364 ps inside (60% and 40%)
+     - 6 ns outside
+   * - crossings between ``core_clk`` and ``fab_clk``
+     - 909 ps, no hold
+     - 10 ns, no hold
+   * - reset ports
+     - one period of their own clock, no hold
+     - held released
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 8 fF. In functional mode ``scan_en`` and
+``test_mode`` are held low, in scan shift high, and scan shift also holds both resets released. The two clocks are
+not put in clock groups: every path between them keeps a ``set_max_delay -ignore_clock_latency`` of one core period
+with ``set_false_path -hold``, because every crossing is a two-flop synchronizer or a handshake whose held data is
+loaded before its request toggles. The reset ports have no input delay, because they are asserted asynchronously at
+their synchronizers.
+
+Scan
+----
+
+The flow swaps every flop for its scan twin after the floorplan and stitches the chains by location after global
+placement (``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``). ``SDFH`` has only ``QN``, so the chains invert at
+every flop. The reset synchronizers' asynchronous-reset flops have no scan twin and stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Flops
+   * - slice
+     - 0, 1
+     - the northern and the southern half of the slice's flops
+   * - top
+     - 0 to 15
+     - chain C of slice S is top chain 2S + C
+   * - top
+     - 16
+     - the top's ``core_clk`` flops
+   * - top
+     - 17
+     - the top's ``fab_clk`` flops
+
+Within a chain the flops are taken in 10 um vertical strips, alternately down and up, from west to east. A
+synchronizer's first stage is never the last flop of a chain, because ``scan_out`` would then be a second load on
+it.
+
+Layout checks
+-------------
+
+``scripts/check_layout.tcl`` holds a placed database and the flow's settings to the targets above:
+
+* utilization: cells, taps and macros over the core at most 56% in the slice; cells over the core outside the
+  slices at most 60% at the top,
+* SLVT cells at most a quarter of the standard cells,
+* no standard cell centred on a macro and no row under one,
+* every SRAM or slice in its place and orientation, and channels of at most 10 um,
+* every pin on its planned edge and layer,
+* every flop a scan flop in exactly one chain, each chain from its ``scan_in`` to its ``scan_out`` in one clock
+  domain and not ending on a synchronizer's first stage, and at the top each slice chain's ports on that slice,
+* the top routing layer in the flow's settings (M6 in the slice, M7 at the top).
+
+``make check-layout LEVEL=... ODB=...`` runs it. CI runs it on the slice after detailed placement, and also on a
+copy whose first SRAM has been turned to ``R0`` (``scripts/damage_layout.py``), which it must reject.
+
+``scripts/channel_usage.tcl`` routes a placed top globally and counts, at the middle of each column, the nets that
+cross the horizontal channel on each horizontal layer against the channel's tracks less the router's quarter. Run
+it on the top placed against the planned views to see the channel's use before the slices are routed::
+
+    ODB=build/calicut_mud-base/results/asap7/calicut_mud/base/3_place.odb OUT=build/calicut_mud-base/channel \
+      openroad -exit -no_init scripts/channel_usage.tcl

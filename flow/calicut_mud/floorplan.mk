@@ -1,0 +1,20 @@
+# Calicut-MUD top level from floorplan on
+
+# Floorplan
+# Two rows of four slices with 9.828 um vertical and 9.99 um horizontal channels; see the physical design guide.
+export DIE_AREA = 0 0 758.592 387.99
+export CORE_AREA = 0.216 0.54 758.376 387.45
+export FOOTPRINT_TCL = $(PROJECT)/scripts/calicut_mud_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(PROJECT)/flow/calicut_mud/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Scan: chain 16 over the core-domain flops, chain 17 over the fabric-domain flops
+export SCAN_CHAINS = {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] fab_clk}
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

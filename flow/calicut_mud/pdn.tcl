@@ -1,0 +1,25 @@
+# Top power grid
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 fed from M7 straps, which cross the channels and the slices; an M8 and M9 mesh above,
+# whose 20 um pitch puts a strap of each net under every bump of the 60 um bump model.
+# No M5 or M6 strap runs along the channel, whose tracks carry the slot bus and the merge.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 4.32 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 9.2
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 9.2
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Slices: their M6 straps are their supply pins, joined by the M7 straps
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells mud_slice -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,61 @@
+# After the clock tree
+
+# Hang each SRAM clock pin on the nearest leaf net of the register tree
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] isCore] && [[[$load getInst] getMaster] isSequential]} {
+        lappend leaves [list $net {*}[$inst getLocation]]
+        break
+      }
+    }
+  }
+}
+
+# A leaf serves an SRAM only if buffers alone lead up to the SRAM's own clock net, with no clock gate between
+proc feeds_from {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    if {![feeds_from $net $root]} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { set best $root }
+  $pin connect $best
+  puts "cts_post: [[$pin getInst] getName]/clk on [$best getName]"
+}
+
+# Read the constraints again, with port budgets taken from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold against them, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,21 @@
+# Detector slice from floorplan on
+
+# Floorplan
+# The outline is 3178 sites by 680 rows, the core 4 sites and one row inside it; see the physical design guide.
+export DIE_AREA = 0 0 171.612 183.6
+export CORE_AREA = 0.216 0.27 171.396 183.33
+export SLICE_PIN_PLAN = $(RESULTS_DIR)/slice_pins.txt
+export FOOTPRINT_TCL = $(PROJECT)/scripts/mud_slice_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(PROJECT)/flow/mud_slice/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Scan: two chains, split by height
+export SCAN_CHAINS = {scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] core_clk}
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,121 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+
+# Clock and synchronizer tracing, shared with the layout check
+source [file join $::env(PROJECT) flow scan_trace.tcl]
+
+# Gather the scan flops of each clock domain with their places
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set source [clock_source [$inst findITerm CLK]]
+  if {$source eq ""} {
+    error "scan_stitch: the clock of [$inst getName] reaches no clock port"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $source [list $inst $x $y]
+}
+
+# Map each scan flop to its domain, to find synchronizer first stages
+set domain_of {}
+dict for {source flops} $domains {
+  foreach flop $flops { dict set domain_of [[lindex $flop 0] getName] $source }
+}
+
+# Order flops in vertical strips, alternately down and up, west to east
+proc serpentine {flops strip_um} {
+  set strip [expr {int($strip_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set buckets {}
+  foreach flop $flops {
+    dict lappend buckets [expr {[lindex $flop 1] / $strip}] $flop
+  }
+  set order {}
+  set down 1
+  foreach key [lsort -integer [dict keys $buckets]] {
+    set column [lsort -integer -index 2 [dict get $buckets $key]]
+    if {$down} { set column [lreverse $column] }
+    lappend order {*}$column
+    set down [expr {!$down}]
+  }
+  return $order
+}
+
+# Stitch each chain: scan_in port, flops, scan_out port
+# SCAN_CHAINS holds one entry a chain: input port, output port, clock port.
+set chains $::env(SCAN_CHAINS)
+set per_domain {}
+foreach chain $chains {
+  dict lappend per_domain [lindex $chain 2] $chain
+}
+foreach source [dict keys $domains] {
+  if {![dict exists $per_domain $source]} {
+    error "scan_stitch: flops of $source belong to no chain"
+  }
+}
+
+dict for {source domain_chains} $per_domain {
+  if {![dict exists $domains $source]} {
+    error "scan_stitch: no scan flop is clocked by $source"
+  }
+  # Split the domain into bands by height, the northmost band to the first chain
+  set flops [lreverse [lsort -integer -index 2 [dict get $domains $source]]]
+  set count [llength $domain_chains]
+  set size [expr {([llength $flops] + $count - 1) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $domain_chains $index] in_port out_port
+    set band [lrange $flops [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set order [serpentine $band 10.0]
+
+    # Move a synchronizer's first stage away from the end of the chain
+    set last [expr {[llength $order] - 1}]
+    for {set pick $last} {$pick >= 0} {incr pick -1} {
+      if {![first_stage [lindex $order $pick 0] $source $domain_of]} break
+    }
+    if {$pick < 0} {
+      error "scan_stitch: chain $in_port holds only synchronizer first stages"
+    }
+    if {$pick != $last} {
+      set order [linsert [lreplace $order $pick $pick] end [lindex $order $pick]]
+    }
+
+    set in_net [[$block findBTerm $in_port] getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block $in_port]
+      [$block findBTerm $in_port] connect $in_net
+    }
+    set previous $in_net
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} { $si disconnect }
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      if {[$qn getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $qn connect $net
+      }
+      set previous [$qn getNet]
+    }
+
+    # Take the scan output port off its tie cell and onto the last flop
+    set out_term [$block findBTerm $out_port]
+    set old [$out_term getNet]
+    if {$old ne "NULL"} {
+      $out_term disconnect
+      set loads 0
+      foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+      }
+      if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+        foreach iterm [$old getITerms] {
+          set driver [$iterm getInst]
+          if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+    $out_term connect $previous
+    puts "scan_stitch: chain $in_port -> $out_port, [llength $order] flops of $source"
+  }
+}

@@ -1,0 +1,25 @@
+# Slice views for one corner
+
+# Load the routed slice; the Makefile runs this once a corner, with CORNERS holding that corner alone, so that
+# the timing model gets that corner's clock-to-output
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+# Read the level's own constraints again on the routed tree, without drivers (MUD_NO_DRIVER), because
+# write_timing_model counts the clock port's driving cell into every arc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+if {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  error "write_views: no 6_final.spef"
+}
+
+# Write the timing model and the abstract
+set corner $::env(CORNERS)
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+}
+puts "write_views: $corner views in $::env(VIEWS_DIR)"

@@ -1,0 +1,38 @@
+include = "signoff/mud_slice.limits.toml"
+design = "designs/mud_slice.json"
+name = "mud_slice-$rev"
+
+# Revision: base, or final with -D rev=final
+[vars]
+rev = "base"
+
+[files]
+synth = "build/mud_slice-$rev/results/asap7/mud_slice/$rev/1_2_yosys.v"
+odb = "build/mud_slice-$rev/results/asap7/mud_slice/$rev/6_final.odb"
+gds = "build/mud_slice-$rev/results/asap7/mud_slice/$rev/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mud_slice.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mud_slice.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# The slice keeps 40% of the period at its ports and leaves 60% outside, in both modes
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops after floorplan and stitches two chains after global placement"
