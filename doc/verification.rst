@@ -1,0 +1,309 @@
+Verification
+============
+
+The top-level testbench (``tb/calicut_mud_tb.sv``, module ``calicut_mud_tb``) checks ``calicut_mud`` at
+its ports only. It was written from the interface section and the top and slice sections of the
+specification, with the RTL's port list as the only view of the design. It drives the four feeds with
+slots from a case folder under ``tests/cases/``, programs ``SLOT_CFG`` and ``CTRL`` through the
+AHB-Lite port as the case asks, and compares every LLR beat with the reference model's expected
+beats. One build serves every run, and the run is chosen by plusargs.
+
+Running the bench
+-----------------
+
+``tests/run_bench.sh`` builds the bench with Verilator (``--binary --timing``, two build jobs, one
+simulation thread) from the RTL files and the runs listed in ``designs/calicut_mud.json``, together
+with the simulation models in ``tb/models/``. It runs each entry with ``+period_ns=0.909`` appended, as
+``signoff`` does, prints the figures and the first failures of each run, and exits non-zero unless
+every run ends with ``BENCH PASS`` and the runs take less than 40 s together. You can give other
+plusargs lists as arguments:
+
+.. code-block:: sh
+
+   tests/run_bench.sh                                  # the runs of the design file
+   tests/run_bench.sh "+test=feeds +seed=1 +verbose"   # one run, with a line per slot
+
+Logs go to ``build/bench/logs/``. With ``+verbose`` the bench prints each slot's strobe, its
+expected outcome and its first beat with the sequence number it carried.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``, ``backpressure``, ``feeds``, ``resets``, ``config`` or ``cases``
+   * - ``+case=FOLDER``
+     - case folder under ``tests/cases/``; ``cases`` takes a comma-separated list
+   * - ``+seed=N``
+     - seed of the bench's own random source; it also selects the variant of a test
+   * - ``+period_ns=T``
+     - ``core_clk`` period, 0.909 by default
+   * - ``+verbose``
+     - one line per slot
+
+Stimulus
+--------
+
+Clocks
+  ``core_clk`` runs at ``+period_ns``. ``fab_clk`` runs within 0.8% of 2.5 ns and starts at a random
+  phase, both chosen from the seed, so the ratio is never an integer and the crossings see a
+  different phase in every run.
+
+Feeds
+  The bench forms an aligned stream of 96-bit vectors from the case's ``slots.hex`` and hands each
+  beam to its own feed queue. Feed N emits a vector no earlier than its skew after the stream formed
+  it. A common valid gap removes a vector from all four feeds, and a per-feed hold removes valid from
+  one feed only. Strobes can be left off a feed, added on one feed inside a slot, or a slot can be cut
+  short, which gives double strobes (a slot of one vector) and early strobes. While a feed is not
+  valid, its sample and strobe carry random values.
+
+AHB-Lite
+  One master task performs single transfers with ``ahb_hready`` driven from ``ahb_hreadyout``. The
+  ``config`` run adds back-to-back transfers, a transfer addressed to another slave, wait states from
+  another slave, BUSY, and a transfer that the bus takes during a fabric reset.
+
+LLR port
+  ``llr_ready`` follows one of four patterns: always high, random with a given rate, periodic (for
+  example one cycle high and three low), and random bursts. A hold can keep it low for any number of
+  cycles.
+
+Resets
+  Resets are asserted and released at random points within a clock cycle. A reset at minimum length
+  lasts exactly the specification's minimum (top section, Minimum reset lengths), worked out from
+  the run's two clock periods. Note that Verilator 5 loses a clock edge
+  for a process that wakes in the edge's time step and then waits on that clock, so every random
+  delay of the bench ends off every clock edge.
+
+Checks
+------
+
+Scoreboard
+  Every slot that the bench sends is an item with an expected outcome: it must arrive, it may be
+  absent as a whole (a slot that may be dropped, or sent while the dealer may or may not take it), or
+  it must give no output (aborted, ignored or lost to a deskew time-out). Every beat is looked up by
+  the sequence number in its tag and compared with the next expected beat of that slot, so loss,
+  repetition and reordering within a slot all show as a mismatch. The tag's user mask must equal the
+  slot's ``SLOT_CFG.active``. At the end every slot must be complete, absent or cut by a core reset.
+
+Sequence numbers
+  The bench numbers the slots itself, from 0 after each core reset and one per slot that the dealer
+  sees. Where it cannot know whether the dealer saw a start (around a reset, or while
+  ``CTRL.enable`` changes), it starts a new chain of numbers, and it learns the chain's base from the
+  first beat of a slot in it, by its data. The first slot after a quiet core reset must carry
+  sequence number 0.
+
+Port rules
+  ``llr_valid`` must be low from edge 7 after ``core_rst_n`` falls until the reset ends, and a beat
+  that is offered and not taken must stay unchanged. An AHB ERROR must take its two cycles, a legal
+  transfer gets no wait state, the slave must be ready with OKAY outside a data phase, and
+  ``ahb_hrdata`` must be 0 outside the data phase of a read.
+
+Counters
+  ``SLOTS_DEALT``, ``SLOTS_DROPPED``, ``FRAMING_ERRORS`` and ``DESKEW_ERRORS`` are read after each
+  test and compared with the bench's own count: the dropped count must equal the number of slots
+  missing at the port, and the framing and deskew counts must equal the number of early strobes and
+  time-outs that the bench caused.
+
+A failing check prints ``BENCH FAIL`` with the slot item, the case slot, the sequence number, the
+beat and vector index, and each differing LLR field. A run stops after five failures. A watchdog
+fails a run that goes on past its test's limit of 45,000 to 90,000 core cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Run
+     - What it covers
+     - Review rows
+   * - ``+test=workload +case=base_workload``
+     - 32 slots at one vector a cycle on all feeds, ``llr_ready`` always high, every LLR scale, mixed
+       users and modulations. Prints the figures below. Fails if the feeds ever pause between slots.
+       This is the power workload.
+     - R1, R3, R4
+   * - ``+test=backpressure +seed=1``
+     - 24 slots with a new ``llr_ready`` pattern every slot: random at 5% to 95%, one high in two to
+       five, three cycles low after 1 to 13 high, and bursts. Dropped slots must be absent as a whole
+       and counted.
+     - R1, R5
+   * - ``+test=backpressure +seed=2``
+     - ``llr_ready`` low for 10,000 cycles from a random point while the feeds go on, then bursts.
+     - R5
+   * - ``+test=feeds +seed=1``
+     - Skew 0 to 8 in random feed orders with valid gaps, skew 8 with each feed latest, the longest gap on one feed that the
+       FIFOs absorb (15 cycles less the skew), a strobe missing on one feed once and twice, a strobe on
+       one feed inside a slot, slots of 1, 2 to 12, 13 to 300 and 511 vectors. Exact framing and
+       deskew counts.
+     - R7, decision 3
+   * - ``+test=feeds +seed=2``
+     - Skew 9 to 16: each slot lost with two time-outs, then alignment at the next strobe within the
+       limit. Then a core reset released while the skew is beyond the limit: no time-out counts before
+       the first alignment, and the first slots within the limit are dealt.
+     - R7
+   * - ``+test=resets +seed=1``
+     - A core reset alone in mid-traffic (counter reads get ERROR, ``STATUS`` shows the core not
+       ready), a core reset at minimum length with a write during it and a slot strobe in one of the
+       first eight cycles after it, a fabric reset alone at minimum length in mid-traffic with a write
+       and read-back in each of its first four cycles, both resets together at minimum length released
+       in each order.
+     - R6, R8, R9, decisions 1 to 3
+   * - ``+test=resets +seed=2``
+     - A core reset at minimum length at every second core cycle of a configuration transfer (offsets
+       0 to 34), then a fabric reset at every second fabric cycle of one (0 to 10). The first slot after
+       each must carry the configuration written (or the reset values after a fabric reset) and
+       sequence number 0.
+     - R6, R8, decision 1
+   * - ``+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
+     - As seed 2 at the odd offsets, starting from random flop values with both resets at minimum
+       length together.
+     - R6, R8, decisions 1 and 2
+   * - ``+test=config +seed=1``
+     - Reset values, field widths, every ERROR case, another slave's wait states, BUSY, a write and
+       read back to back, a write taken during a fabric reset, the next slot's ``SLOT_CFG`` written
+       while a slot's descriptor is on the bus, ``CTRL.enable`` cleared and set in mid-traffic, and the
+       counters cleared by a core reset.
+     - R6, R9
+   * - ``+test=cases +case=base_unbiased,base_corner,base_short``
+     - Every slot of the model's unbiased-normalization, corner and short cases.
+     - R3, R4
+
+Review findings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Finding
+     - Covered by
+   * - R1
+     - ``workload`` (all slices busy, per-tag in-order scoreboard) and ``backpressure`` seed 1
+   * - R2
+     - not in the ``base`` bench; the model's rotation case (``final_rotation``) waits for the
+       ``final`` RTL
+   * - R3, R4
+     - every LLR compared with the model in all runs, and ``cases`` with ``base_unbiased`` and
+       ``base_corner``
+   * - R5
+     - ``backpressure`` seeds 1 and 2
+   * - R6
+     - ``resets`` seeds 1 to 3 and ``config``
+   * - R7
+     - ``feeds`` seeds 1 and 2 (with a core reset released at skew 9 to 16), and the mid-traffic core
+       reset of ``resets`` seed 1 (skew 0 to 8)
+   * - R8
+     - ``resets`` seed 3 (random start) and the four-state check
+   * - R9
+     - ``resets`` seed 1 (a write and read-back in each of the first four fabric cycles, with the core
+       running and held in reset) and ``config``
+   * - R10, R11
+     - not in the bench (floorplan and global route)
+   * - Decision 1
+     - ``resets`` seeds 2 and 3 (a reset in each cycle of a configuration transfer)
+   * - Decision 2
+     - ``resets`` seed 1 (a slot strobe in one of the first eight core cycles after a reset must be
+       ignored) and the ``llr_valid`` check from edge 7 of every core reset
+   * - Decision 3
+     - ``feeds`` seed 1 (early strobes from short slots and from a strobe on one feed)
+   * - Decision 4
+     - the ``workload`` run, which keeps all eight slices busy, is the power workload
+
+Figures
+~~~~~~~
+
+The workload run prints ``FIGURE accepted_permille`` (data vectors whose LLR beats left the port,
+per 1000 offered) and ``FIGURE slot_cycles``. The start of a slot's processing is not visible at the
+top's ports, so ``slot_cycles`` is measured as in the slice section, one cycle less than the time
+from the cycle in which the slot's last vector leaves the feeds to the cycle in which its last beat
+leaves ``llr_``. This includes the top's fixed latencies (deskew, slot bus stage and merge, about ten
+cycles), so it is never below the slice's own figure. ``FIGURE slot_output_cycles`` is the span from
+a slot's first to its last beat, and ``workload_start_ns`` and ``workload_end_ns`` bound the power
+window.
+
+Four-state check
+----------------
+
+``tests/xcheck/run_xcheck.sh`` compiles the RTL with Icarus (``-g2012``) and the small bench
+``tests/xcheck/calicut_mud_xcheck_tb.sv``. The simulation starts with every flop unknown, asserts
+both resets together for 16 core cycles, and checks at every falling edge, from edge 10 after the
+assertion to 300 cycles after the release, that ``llr_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and
+every slice's ``out_valid`` and ``slot_credit`` are known. The slices' ports are read by hierarchical
+path. The script passes only if the last line is ``XCHECK PASS``. With ``+no_reset`` the resets are
+never asserted, and the check fails with unknown outputs, which shows that it can fail.
+
+Results
+-------
+
+.. list-table:: Runs on the RTL of the ``base`` revision, Verilator 5.046, one thread each
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Run
+     - Time
+     - Result
+   * - ``+test=workload +case=base_workload``
+     - 1.6 s
+     - pass; ``accepted_permille`` 1000, ``slot_cycles`` 3080, 32 slots dealt
+   * - ``+test=backpressure +seed=1``
+     - 1.6 s
+     - pass; 3 slots dropped, absent and counted
+   * - ``+test=backpressure +seed=2``
+     - 2.0 s
+     - pass; 8 slots dropped, absent and counted
+   * - ``+test=feeds +seed=1``
+     - 1.6 s
+     - pass; 5 framing and 4 deskew errors, as caused
+   * - ``+test=feeds +seed=2``
+     - 1.6 s
+     - pass; 16 deskew errors for 8 slots at skew 9 to 16
+   * - ``+test=resets +seed=1``
+     - 2.8 s
+     - pass
+   * - ``+test=resets +seed=2``
+     - 2.8 s
+     - pass
+   * - ``+test=resets +seed=3 ...``
+     - 2.9 s
+     - pass
+   * - ``+test=config +seed=1``
+     - 1.2 s
+     - pass
+   * - ``+test=cases ...``
+     - 1.2 s
+     - pass
+
+The ten runs took 19 s together with ``tests/run_bench.sh``. ``signoff run --only bench`` with the
+same ten runs passed, with 22 s of RTL simulation, and ``--only coverage`` gave 99.6% of lines and
+98.9% of branches. Among the few points not reached are the ``test_mode`` bypass of the reset
+synchronizer and some clamps of the QR noise estimate.
+
+The four-state check (``tests/xcheck/run_xcheck.sh``, Icarus 13) passes: no control output is
+unknown in 313 core cycles from edge 10 of the reset. With ``+no_reset`` it fails with 423 unknown
+samples, the first at 15 ns.
+
+The first step of ``signoff``'s mutant check, which runs the bench on the RTL as Yosys reads it with no
+mutant on, fails in every run. Some users' LLRs are 0 where the model has values. The first mismatch
+of the workload run is slot 0 (sequence number 0), beat 0 (vector 32): user 2, LLRs 0 and 1, expected
+-31, got 0. Verilator on the source RTL passes, so the slice RTL holds a construct that Yosys reads
+differently. Until that is fixed, no mutant is drawn and the bench's mutant score is unknown.
+
+Not covered
+-----------
+
+- The bench cannot see inside the design, so the review's assertions on the output FIFO (R5) and on
+  gated control flops at the end of reset (R8) are not in it. R5 is covered by loss at the port and
+  R8 by the random-start run and the four-state check.
+- R1's directed case (a slice's grant blocked for 3 cycles while its FIFO holds two beats) is
+  approached at the port only, with periodic ``llr_ready`` patterns that hold the port for 3 cycles.
+- The counters' saturation at 0xFFFF is not reached by any run.
+- Scan mode is not exercised: ``test_mode`` and ``scan_en`` stay low.
+- The ``final`` revision's cases (``final_workload``, ``final_rotation``) are not run, because the
+  ``base`` RTL reads ID 0x4D55_4401 and has no midamble.
+- R2, R10 and R11 are outside the bench (model, floorplan and global route).
+- Each reset released in mid-traffic is run at one random skew (0 to 8 for the core reset of
+  ``resets`` seed 1, 9 to 16 for that of ``feeds`` seed 2), not at every skew and feed order. A fabric
+  reset does not touch the deskew.

@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# Four-state reset check in Icarus
+set -u
+cd "$(dirname "$0")/../.."
+
+build=build/bench/xcheck
+mkdir -p "$build"
+
+# take the RTL file list from the design file
+mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/calicut_mud.json"))["files"]))')
+if [ ${#files[@]} -eq 0 ]; then
+  echo "xcheck: no RTL files in designs/calicut_mud.json"
+  exit 1
+fi
+
+echo "xcheck: compiling ${#files[@]} RTL files with Icarus"
+if ! iverilog -g2012 -o "$build/sim" -s calicut_mud_xcheck_tb tb/models/*.sv "${files[@]}" \
+    tests/xcheck/calicut_mud_xcheck_tb.sv > "$build/compile.log" 2>&1; then
+  head -30 "$build/compile.log"
+  echo "xcheck: compile failed"
+  exit 1
+fi
+
+echo "xcheck: simulating $*"
+timeout 600 vvp -n "$build/sim" "$@" | tee "$build/sim.log"
+last=$(grep -v "finish called" "$build/sim.log" | tail -n 1)
+[ "$last" = "XCHECK PASS" ]
