@@ -97,7 +97,7 @@ Credits
 The dealer may send a slot to a slice only against a credit, and the slice returns one credit for
 each buffer that it frees. A credit is a cycle with ``slot_credit`` high. The slice always leaves at
 least one low cycle between two credits, so each credit is a one-cycle pulse however the dealer
-counts. When the slice leaves reset it returns two credits, in the second and fourth cycles with
+counts. When the slice leaves reset it returns two credits, in the third and fifth cycles with
 ``rst_n`` high.
 
 The credit of a processed slot's buffer goes out two cycles after the filter accepts the slot's last
@@ -187,14 +187,15 @@ FIFO can hold the last beats of one slot while the next slot's descriptor is bei
 Reset
 ~~~~~
 
-``rst_n`` is synchronous and active low. The first rising edge of ``core_clk`` with ``rst_n`` low
-resets every control register of the slice, and every clock gate inside the slice is open while
-``rst_n`` is low, so the slice's minimum reset length is one cycle. A reset discards the reception in
+``rst_n`` is synchronous and active low, and is registered once at the port before it reaches the
+slice's logic. The second rising edge of ``core_clk`` with ``rst_n`` low resets every control register
+of the slice, and every clock gate inside the slice is open while the registered reset is low, so the
+slice's minimum reset length is one cycle, acted on one cycle late. A reset discards the reception in
 progress, both buffers' slots, the slot being processed and every beat in the output FIFO and output
 register. ``out_valid`` and ``slot_credit`` are low from the first reset edge until reset ends.
-While ``rst_n`` is low the slice takes nothing from the slot bus. The first cycle with ``rst_n`` high
-already takes a vector into the port register, and a reception can begin with it. The two credits
-of the reset follow in the second and fourth cycles.
+While the registered reset is low the slice takes nothing from the slot bus. The second cycle with
+``rst_n`` high already takes a vector into the port register, and a reception can begin with it. The
+two credits of the reset follow in the third and fifth cycles.
 
 Registers that are always written before they are read have no reset: the port register of
 ``in_data``, the upper-part register, the vector register, the descriptor and tag registers and the

@@ -22,6 +22,13 @@ module mud_slice #(
   output logic [15:0] out_tag
 );
 
+  logic reset_n;
+
+  // Register the reset at the port, because it reaches every control flop of the slice.
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // Cycles from a vector's acceptance by the filter to its beat at the output FIFO
   localparam int VectorLatency = 30;
   localparam int MaxInFlight = NUM_CMAC * ((VectorLatency + 15) / 16);
@@ -140,7 +147,7 @@ module mud_slice #(
 
   mud_slice_input u_input (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_start        (in_start),
@@ -171,7 +178,7 @@ module mud_slice #(
 
   mud_desc_deserializer u_desc (
     .clk     (core_clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .scan_en (scan_en),
     .write   (desc_write),
     .buffer  (desc_buffer),
@@ -197,7 +204,7 @@ module mud_slice #(
 
   mud_buffer_ctrl u_buffer_ctrl (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .receiving       (receiving),
     .reception_begin (reception_begin),
     .reception_abort (reception_abort),
@@ -216,7 +223,7 @@ module mud_slice #(
 
   mud_slice_ctrl u_ctrl (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .full_waiting    (full_waiting),
     .full_buffer     (full_buffer),
@@ -244,7 +251,7 @@ module mud_slice #(
 
   mud_slot_reader u_reader (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .start         (qr_start),
     .buffer        (process_buffer),
@@ -265,7 +272,7 @@ module mud_slice #(
 
   mud_pilot_corr u_corr (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .corr_valid (corr_valid),
     .corr_clear (corr_clear),
@@ -280,7 +287,7 @@ module mud_slice #(
     .NUM_CMAC (NUM_CMAC)
   ) u_qr (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .qr_start       (qr_start),
     .qr_active_mask (qr_active_mask),
@@ -318,7 +325,7 @@ module mud_slice #(
     .NUM_CMAC (NUM_CMAC)
   ) u_filter (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .vec_valid   (vec_valid),
     .vec_data    (vec_data),
@@ -346,7 +353,7 @@ module mud_slice #(
 
   mud_sic u_sic (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .scan_en   (scan_en),
     .u_valid   (u_valid),
     .u_layer   (u_layer),
@@ -367,7 +374,7 @@ module mud_slice #(
 
   mud_llr u_llr (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .z_valid      (z_valid),
     .z_layer      (z_layer),
     .z_last       (z_last),
@@ -386,7 +393,7 @@ module mud_slice #(
     .DEPTH (FifoDepth)
   ) u_fifo (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .reserve    (vec_accept),
     .entry_free (entry_free),
@@ -401,7 +408,7 @@ module mud_slice #(
 
   mud_out_port u_out (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .fifo_not_empty (fifo_not_empty),
     .fifo_data      (fifo_data),
     .fifo_tag       (fifo_tag),
