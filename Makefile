@@ -44,7 +44,7 @@ RTL_FILES = $(wildcard $(RTL_ROOT)/common/*.sv $(RTL_ROOT)/slice/*.sv $(RTL_ROOT
 FLOW_FILES = flow/common.mk flow/set_rc.tcl flow/$(LEVEL)/config.mk
 LOG_CHECK = $(PYTHON) scripts/check_flow_log.py $(WORK)/logs/asap7/$(LEVEL)/$(REV)
 
-.PHONY: synth floorplan globalplace place cts route final abstract planned check-layout signoff ci ci-bench ci-slice ci-top bad-layout-rejected clean
+.PHONY: synth floorplan globalplace place cts route final abstract planned check-layout timing signoff ci ci-bench ci-slice ci-top bad-layout-rejected clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
@@ -101,6 +101,12 @@ $(STAMPS)/place: $(STAMPS)/globalplace
 ODB ?= $(RESULTS)/3_place.odb
 check-layout:
 	LEVEL=$(LEVEL) ODB=$(ODB) FLOW_CONFIG=flow/$(LEVEL)/floorplan.mk openroad -no_init -exit scripts/check_layout.tcl
+
+# Timing at a saved stage (TIMING_STAGE: 3_place, 4_cts, 5_1_grt and so on), both corners
+TIMING_STAGE ?= 3_place
+timing:
+	$(ORFS) TIMING_STAGE=$(TIMING_STAGE) RUN_SCRIPT=$(PROJECT)/flow/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) run
 
 # Clock tree and timing repair
 $(STAMPS)/cts: $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
