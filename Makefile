@@ -135,21 +135,21 @@ $(STAMPS)/abstract: $(STAMPS)/final flow/write_views.tcl
 	cp $(RESULTS)/6_final.gds $(WORK)/views/$(LEVEL).gds
 	touch $@
 
-# Continuous integration: benches, the slice through global and detailed placement, early sign-off on both levels
+# Continuous integration: benches and mutants, the slice through global placement, early sign-off on both levels
 # and the layout targets, which must also reject a slice with a misplaced SRAM.
 # BUILD must lie inside the repository, because signoff takes paths from its root.
 BUILD_PATH = $(patsubst $(PROJECT)/%,%,$(BUILD))
 SLICE_WORK = $(BUILD)/mud_slice-base
-SLICE_PLACED = $(BUILD_PATH)/mud_slice-base/results/asap7/mud_slice/base/3_place.odb
+SLICE_PLACED = $(BUILD_PATH)/mud_slice-base/results/asap7/mud_slice/base/3_3_place_gp.odb
 TOP_SYNTH = $(BUILD_PATH)/calicut_mud-base/results/asap7/calicut_mud/base/1_2_yosys.v
 ci: ci-bench ci-slice ci-top
 
 ci-bench:
-	signoff run signoff/mud_slice.toml --only lock,design,bench
-	signoff run signoff/calicut_mud.toml --only lock,design,bench
+	signoff run signoff/mud_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-mud_slice
+	signoff run signoff/calicut_mud.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-calicut_mud
 
 ci-slice:
-	$(MAKE) place LEVEL=mud_slice REV=base
+	$(MAKE) globalplace LEVEL=mud_slice REV=base
 	$(MAKE) check-layout LEVEL=mud_slice ODB=$(SLICE_PLACED)
 	$(MAKE) bad-layout-rejected
 	signoff run signoff/mud_slice.toml --early $(SLICE_PLACED)

@@ -11,8 +11,9 @@ export PDN_TCL = $(PROJECT)/flow/calicut_mud/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-# The channel regions hold few cells in a large die, and the stock step diverged there (GPL-0307).
-export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.03
+# The channel regions hold few cells in a large die, and timing-driven placement diverged there
+# (GPL-0307) with either phi setting; the regions already fix where the channel logic goes.
+export GPL_TIMING_DRIVEN = 0
 
 # Scan: chain 16 over the core-domain flops, chain 17 over the fabric-domain flops
 export SCAN_CHAINS = {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] fab_clk}
