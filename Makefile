@@ -35,7 +35,7 @@ SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 
 FLOW_SDC = $(WORK)/$(LEVEL).flow.sdc
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk PROJECT=$(PROJECT) RTL_ROOT=$(RTL_ROOT) FLOW_SDC_FILE=$(FLOW_SDC) \
   SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) WORK_HOME=$(WORK) FLOW_VARIANT=$(REV) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
@@ -44,7 +44,7 @@ RTL_FILES = $(wildcard $(RTL_ROOT)/common/*.sv $(RTL_ROOT)/slice/*.sv $(RTL_ROOT
 FLOW_FILES = flow/common.mk flow/set_rc.tcl flow/$(LEVEL)/config.mk
 LOG_CHECK = $(PYTHON) scripts/check_flow_log.py $(WORK)/logs/asap7/$(LEVEL)/$(REV)
 
-.PHONY: synth floorplan globalplace place cts route final abstract planned check-layout timing signoff ci ci-bench ci-slice ci-top bad-layout-rejected clean
+.PHONY: synth floorplan globalplace place cts route final abstract planned check-layout timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-top bad-layout-rejected clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
@@ -142,10 +142,12 @@ BUILD_PATH = $(patsubst $(PROJECT)/%,%,$(BUILD))
 SLICE_WORK = $(BUILD)/mud_slice-base
 SLICE_PLACED = $(BUILD_PATH)/mud_slice-base/results/asap7/mud_slice/base/3_3_place_gp.odb
 TOP_SYNTH = $(BUILD_PATH)/calicut_mud-base/results/asap7/calicut_mud/base/1_2_yosys.v
-ci: ci-bench ci-slice ci-top
+ci: ci-bench-slice ci-bench-top ci-slice ci-top
 
-ci-bench:
+ci-bench-slice:
 	signoff run signoff/mud_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-mud_slice
+
+ci-bench-top:
 	signoff run signoff/calicut_mud.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-calicut_mud
 
 ci-slice:

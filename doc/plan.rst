@@ -50,6 +50,20 @@ hold.
    * - Static IR drop
      - 3% per rail in all: 1% inside the slice and 2% at the top, 2 mW per active SRAM
 
+Size and the number of CMAC units
+---------------------------------
+
+``NUM_CMAC`` sets the number of complex multiply-accumulate units in each slice's filter, 2 to 4. The first
+synthesis and placement of the full design (run slice-base-place-r2) gave 76,549 placed instances per slice
+(cells, taps and SRAMs, 11,048 um2 of cells) and 34,195 at the top, about 647,000 in all against the plan's
+217,000. The excess lies in every datapath unit and is recorded in runs/slice-base-place.rst.
+
+Fewer units would come nearest the planned count, but two units take 4,337 cycles per slot (shell
+simulation on the workload case, port always ready) against the limit of 4,096, so the dealer would drop
+slots at full input rate. ``NUM_CMAC`` is therefore 3, the smallest count that sustains one vector a cycle:
+the workload measures 3,081 cycles for the longest slot at the port. The QR sequencer uses units 0 and 1
+alone, so units 2 and 3 are filter-only units with narrower operands.
+
 .. include:: spec/top.rst
 
 .. include:: spec/slice.rst

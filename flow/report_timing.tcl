@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
 
+# hold the test ports as functional mode does, unless the flow's free setting is asked for
+if {![info exists ::env(TIMING_FREE_SCAN)] || !$::env(TIMING_FREE_SCAN)} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # estimate wires from placement, or from global routes when there are some
 if {[grt::have_routes]} {
   estimate_parasitics -global_routing

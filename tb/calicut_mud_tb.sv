@@ -732,6 +732,7 @@ module calicut_mud_tb;
   bit ready_burst_state = 1'b1;
   longint ready_hold_low_until = 0;
   longint core_reset_since = -1;
+  bit     port_reset_seen = 1'b0;
   bit check_valid_in_reset = 1'b1;
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
@@ -783,8 +784,13 @@ module calicut_mud_tb;
       end
     end
 
+    // A random start state can offer a beat before the first reset acts, so judge the port only after it.
+    if (core_reset_since >= 0 && core_cycle - core_reset_since > core_reset_assert_cycles) begin
+      port_reset_seen = 1'b1;
+    end
+
     llr_ready = ready;
-    if (llr_valid && ready) begin
+    if (llr_valid && ready && port_reset_seen) begin
       take_beat(llr_tag, llr_data);
     end
     previous_valid = llr_valid;

@@ -101,7 +101,10 @@ one is found (``scripts/check_flow_log.py``).
 Slice floorplan
 ---------------
 
-The slice outline is fixed by the final revision, because the outline may not change after RTL freeze.
+The slice outline is fixed by the final revision, because the outline may not change after RTL freeze. The
+plan sized it from the architects' estimate of 26,000 cells (4,070 um2 with taps, 15,970 um2 of core, 122.1 x
+132.3 um). The RTL came out at 2.5 times that estimate, and in that outline detailed placement failed at 94.7%
+(run record slice-base-place). Until RTL freeze the slice is placed in an outline sized from the measured area:
 
 .. list-table::
    :header-rows: 1
@@ -110,18 +113,19 @@ The slice outline is fixed by the final revision, because the outline may not ch
      - Area (um2)
    * - six ``fakeram_256x64`` (16.72 x 42.0 um each)
      - 4,213
-   * - cells with taps, base revision (architecture budget)
-     - 4,070
-   * - cells with taps, final revision (8% of the used area more)
-     - 4,730
-   * - core needed for the final revision at 56%
-     - 15,970
+   * - cells with taps after scan and placement repair, base revision (run slice-base-place-r2)
+     - 11,048
+   * - used area of the final revision (8% more)
+     - 16,480
+   * - core for the final revision at 56% (estimate until the midamble patch is synthesized)
+     - 29,430
+   * - core in use now
+     - 31,336
 
-The three SRAMs of a buffer are stacked 126.0 um high, so the core is made 131.76 um high (488 rows). That leaves
-21 rows above the SRAM columns along the pin edge for the input and output registers. The width follows from the
-area: 121.662 um (2,253 sites). The die adds one row and four sites on each side, so that the outer rails can take
-their vias, and is 122.094 x 132.3 um. At these sizes the final revision reaches 55.8% and the base revision 51.7%.
-Utilization counts cells, taps and macros over the core.
+The core is 183.06 um high (678 rows) and 171.18 um wide (3,170 sites). The die adds one row and four sites on
+each side, so that the outer rails can take their vias, and is 171.612 x 183.6 um. The base revision reaches
+48.7% in it, so the outline is about 6% larger than the 56% rule asks, and it is to be reduced to the final
+revision's measured area at RTL freeze. Utilization counts cells, taps and macros over the core.
 
 The SRAMs stand in two columns flush with the west and east core edges and with the south core edge. Buffer 0 is
 the west column and is mirrored (``MY``), buffer 1 is the east column (``R0``), so that the pins on every SRAM's
@@ -165,7 +169,7 @@ top joins from M7. The grid is in ``flow/mud_slice/pdn.tcl``.
 Top floorplan
 -------------
 
-The top is 560.034 x 285.39 um (1.96:1). ``scripts/calicut_mud_floorplan.tcl`` places slice S in column S/2: the
+The top is 758.592 x 387.99 um (1.96:1). ``scripts/calicut_mud_floorplan.tcl`` places slice S in column S/2: the
 even slices in the south row (``R0``) and the odd ones in the north row, mirrored (``MX``), so that every slice's
 pin edge faces the horizontal channel between the rows.
 
@@ -176,10 +180,10 @@ pin edge faces the horizontal channel between the rows.
      - Size
    * - west strip (deskew, dealer, configuration, AHB at its south end)
      - 24.192 um
-   * - column pitch (305 x 0.432 um, on both the M5 track and the site grid)
-     - 131.76 um
+   * - column pitch (420 x 0.432 um, on both the M5 track and the site grid)
+     - 181.44 um
    * - vertical channels
-     - 9.666 um
+     - 9.828 um
    * - horizontal channel (37 rows)
      - 9.99 um
    * - east strip (``u_merge_out``)

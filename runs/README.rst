@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run that decided something is in the table, with its record below. Figures at placement come from
+``make timing`` (OpenROAD, SS and FF libraries, placement parasitics, ideal clocks, functional-mode case
+analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - slice-base-place-r0
+     - RTL of 17:41, not committed
+     - global placement; detailed placement failed (DPL-0036)
+     - -104
+     - -11.6
+     - -16
+     - not run
+     - not run
+     - 11,377 in 122.1 x 132.3 um (94.7%)
+   * - slice-base-place-r1
+     - 54d3ef4 with the stream units of 19:31
+     - detailed placement
+     - -87.9
+     - -33.4
+     - -17.8
+     - not run
+     - not run
+     - 11,015 in 171.6 x 183.6 um
+   * - slice-base-place-r2
+     - 2039630
+     - detailed placement
+     - -16.1
+     - -0.22
+     - -17.8
+     - not run
+     - not run
+     - 11,048 (48.7% with SRAMs)
+   * - top-base-place-r1, r2
+     - 2039630
+     - global placement failed (GPL-0307)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-base-place-r3
+     - 36a8239
+     - detailed placement, planned slice views
+     - -150.3
+     - -4.32
+     - 9.3
+     - not run
+     - not run
+     - 1,274 of top cells
+
+.. include:: slice-base-place.rst
+
+.. include:: top-base-place.rst
