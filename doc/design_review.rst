@@ -70,7 +70,7 @@ run records under runs/ give the present state of each test.
      - High
      - A head at a strobe waits at most 8 cycles for the others; all resume together; a time-out
        flushes every head to its next strobe and counts a deskew error.
-     - Bench run ``skew``.
+     - Bench runs ``feeds``.
    * - R8
      - With ``scan_en`` low and the functional enable cleared by the first reset edge, gated flops get
        no further edges, so a slice keeps stale beats across a reset and flops stay unknown from
@@ -84,14 +84,15 @@ run records under runs/ give the present state of each test.
      - High
      - A transfer that starts while the synchronizer still holds reset gets wait states and completes
        once reset ends.
-     - Bench run ``resets`` (access in each of the first four fabric cycles after release).
+     - Bench runs ``resets`` (access in each of the first four fabric cycles after release).
    * - R10
      - A slice outline of 118 x 132 um, sized from the base revision, puts the final revision at
        57.4% utilization, above 56%, after the outline is frozen.
      - High
      - The outline is sized from the final revision's area (about 15,970 um2, 121 x 132 um), with the
        midamble's area measured by synthesizing its patch on a copy before the freeze.
-     - Planned: both revisions placed in the frozen outline, read by the floorplan check.
+     - Planned: both revisions placed in the frozen outline, read by the floorplan check. The RTL came
+       out at 2.5 times the estimated area, so the outline is provisional (runs/slice-base-place.rst).
    * - R11
      - The 10 um channel offers 273 tracks on M4 and M6 and the through traffic was 256 (94%), with up
        to 113 more wires beside each merge node.
@@ -99,14 +100,16 @@ run records under runs/ give the present state of each test.
      - The descriptor goes over two wires in 13 beats, M2 carries local hops, each column's register
        stage and merge node are placed under their slice pins, and no M5 or M6 straps run along the
        channel.
-     - Top-level global route against the planned slice abstract (per-layer channel use).
+     - Top-level global route against the planned slice abstract on the plan's outline: no overflow,
+       M4 69 to 71% and M6 42 to 43% beside columns 1 and 2. Not repeated in the grown outline.
    * - S1
      - The top's IR-drop check gives the eight slices no power, so the 2% limit is judged on the top
        cells alone and leaves out 96 mW of SRAM power and about 208,000 slice cells.
      - High
      - The top's sign-off configuration gives every slice a power figure (macro_mw) taken from the
        slice's own sign-off power under the workload, including its 12 mW of SRAMs.
-     - Top-level IR-drop check (planned until the slice's power is measured).
+     - Top-level IR-drop check, not run yet. signoff/calicut_mud.toml gives each slice 25 mW, an
+       estimate until the slice's sign-off power exists.
    * - S2
      - A fabric reset during a configuration transfer resets the held data while the core samples it,
        so the core can load a mixture of old and default bits.
@@ -120,7 +123,8 @@ run records under runs/ give the present state of each test.
      - High
      - The synchronizer's output passes two plain flops before any logic or clock gate uses it, so
        assertion is synchronous too; the minimum reset length counts these cycles.
-     - Timing of the reset distribution (the reset is a timed synchronous path); bench run ``resets``.
+     - Bench run ``resets``; the reset distribution is timed as a synchronous path in the flow's
+       timing reports.
    * - S4
      - A strobe after 200 vectors aborts slice 2's slot while its vector starts slice 3's slot, so the
        bus carries start and abort in one cycle with only slice 3's valid; an abort qualified by valid
@@ -128,4 +132,5 @@ run records under runs/ give the present state of each test.
      - Medium
      - ``in_abort`` is sent with the early strobe's vector, ignores ``in_valid``, discards only a
        reception in progress, and takes effect before ``in_start`` in the same cycle.
-     - Bench run ``skew`` (short slots).
+     - Bench runs ``feeds`` (short slots); the shell's own slice-level self-test drives an abort in
+       the same cycle as the next start.
