@@ -66,3 +66,13 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: slice-base-place.rst
 
 .. include:: top-base-place.rst
+
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone of a22ed2f with an empty HOME passed in 971 s: lock, design, bench and
+mutants on both levels (the top's mutants 28 of 30 and 18 of 20 in control), the slice through global
+placement with the layout check (which also rejected the deliberately misplaced SRAM) and early sign-off,
+and the top's synthesis with early sign-off. The first such run (36a8239) failed twice: the ORFS stages ran
+out of order under ``make -j3``, and the top's mutant check failed with no mutant on because the bench took
+a beat offered before the first reset acted. Both were fixed in 08cae2e.

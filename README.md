@@ -27,6 +27,7 @@ what has been measured so far.
 | Top outline and channels | about 2:1, channels at most 10 um | 758.6 x 388.0 um (1.96:1), channels 9.83 and 9.99 um | floorplan of top-base-place-r3 |
 | RTL line and branch coverage | 90% | 99.8% lines, 99.1% branches | signoff coverage, slice, 83e65a3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, slice, 83e65a3 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, top, 08cae2e |
 | Hold, clock skew, routing, DRC, LVS, IR drop, SLVT share | see doc/plan.rst | not measured yet | |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
