@@ -40,11 +40,20 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) WORK_HOME=$(WORK) FLOW_VARIANT=$(REV) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-RTL_FILES = $(wildcard $(RTL_ROOT)/common/*.sv $(RTL_ROOT)/slice/*.sv $(RTL_ROOT)/top/*.sv)
+# The top reads the slice as a black box, from its views
+RTL_FILES = $(wildcard $(RTL_ROOT)/common/*.sv $(RTL_ROOT)/$(if $(filter mud_slice,$(LEVEL)),slice,top)/*.sv)
 FLOW_FILES = flow/common.mk flow/set_rc.tcl flow/$(LEVEL)/config.mk
 LOG_CHECK = $(PYTHON) scripts/check_flow_log.py $(WORK)/logs/asap7/$(LEVEL)/$(REV)
 
-.PHONY: synth floorplan globalplace place cts route final abstract planned check-layout timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-top bad-layout-rejected clean
+# Content stamps: each stage depends on a list of its inputs' checksums, which is rewritten only when the content
+# changes, so that a fresh checkout over a kept build folder reruns only the stages whose inputs differ
+define sum_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| build/|; s| $(PROJECT)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL)-$(REV): inputs of $(basename $(@F)) changed"; fi
+endef
+
+.PHONY: FORCE synth floorplan globalplace place cts route final abstract planned check-layout timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-top bad-layout-rejected clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
@@ -71,14 +80,21 @@ $(FLOW_SDC): constraints/$(LEVEL).sdc
 	(echo "set sdc_mode flow"; cat $<) > $@
 
 # Synthesis
-$(STAMPS)/synth: $(RTL_FILES) $(FLOW_FILES) $(FLOW_SDC) $(if $(filter final,$(REV)),$(BUILD)/rtl-final/.done) $(if $(filter calicut_mud,$(LEVEL)),$(SLICE_VIEW_DIR)/mud_slice.lef)
+$(STAMPS)/synth.sum: FORCE $(if $(filter final,$(REV)),$(BUILD)/rtl-final/.done) $(RTL_FILES) $(FLOW_FILES) $(FLOW_SDC) \
+    $(if $(filter calicut_mud,$(LEVEL)),$(SLICE_VIEW_DIR)/mud_slice.lef $(wildcard $(SLICE_VIEW_DIR)/*.lib))
+	$(sum_inputs)
+
+$(STAMPS)/synth: $(STAMPS)/synth.sum
 	rm -rf $(RESULTS)/1_* $(WORK)/logs/asap7/$(LEVEL)/$(REV)/1_*
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	mkdir -p $(@D) && touch $@
 
 # Floorplan, macros, pins, scan swap, taps and power grid
-$(STAMPS)/floorplan: $(STAMPS)/synth flow/$(LEVEL)/floorplan.mk scripts/$(LEVEL)_floorplan.tcl scripts/slice_pins.py \
+$(STAMPS)/floorplan.sum: FORCE flow/$(LEVEL)/floorplan.mk scripts/$(LEVEL)_floorplan.tcl scripts/slice_pins.py \
     flow/$(LEVEL)/pdn.tcl flow/scan_swap.tcl flow/flow_checks.tcl
+	$(sum_inputs)
+
+$(STAMPS)/floorplan: $(STAMPS)/synth $(STAMPS)/floorplan.sum
 	$(PYTHON) scripts/slice_pins.py --rtl $(RTL_ROOT)/slice/mud_slice.sv --out $(RESULTS)/slice_pins.txt
 	$(ORFS) do-floorplan
 	$(LOG_CHECK) 2_
@@ -87,7 +103,10 @@ $(STAMPS)/floorplan: $(STAMPS)/synth flow/$(LEVEL)/floorplan.mk scripts/$(LEVEL)
 # Global placement and scan stitching, then resizing and detailed placement
 PLACE_HOOKS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/flow_checks.tcl
 globalplace: $(STAMPS)/globalplace
-$(STAMPS)/globalplace: $(STAMPS)/floorplan $(PLACE_HOOKS)
+$(STAMPS)/globalplace.sum: FORCE $(PLACE_HOOKS)
+	$(sum_inputs)
+
+$(STAMPS)/globalplace: $(STAMPS)/floorplan $(STAMPS)/globalplace.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(LOG_CHECK) 3_
 	touch $@
@@ -109,7 +128,10 @@ timing:
 	  RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) run
 
 # Clock tree and timing repair
-$(STAMPS)/cts: $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
+$(STAMPS)/cts.sum: FORCE flow/cts_pre.tcl flow/cts_post.tcl
+	$(sum_inputs)
+
+$(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 	$(LOG_CHECK) 4_
 	touch $@
@@ -121,12 +143,18 @@ $(STAMPS)/route: $(STAMPS)/cts
 	touch $@
 
 # Fill, parasitics, reports and GDS
-$(STAMPS)/final: $(STAMPS)/route flow/final_pre.tcl
+$(STAMPS)/final.sum: FORCE flow/final_pre.tcl
+	$(sum_inputs)
+
+$(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.sum
 	$(ORFS) do-finish
 	touch $@
 
 # Slice views, one corner a session, without the port drivers
-$(STAMPS)/abstract: $(STAMPS)/final flow/write_views.tcl
+$(STAMPS)/abstract.sum: FORCE flow/write_views.tcl
+	$(sum_inputs)
+
+$(STAMPS)/abstract: $(STAMPS)/final $(STAMPS)/abstract.sum
 	mkdir -p $(WORK)/views
 	for corner in slow typical fast; do \
 	  $(ORFS) MUD_NO_DRIVER=1 CORNERS=$$corner VIEWS_DIR=$(WORK)/views RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl \
@@ -145,10 +173,10 @@ TOP_SYNTH = $(BUILD_PATH)/calicut_mud-base/results/asap7/calicut_mud/base/1_2_yo
 ci: ci-bench-slice ci-bench-top ci-slice ci-top
 
 ci-bench-slice:
-	signoff run signoff/mud_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-mud_slice
+	signoff run signoff/mud_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-mud_slice
 
 ci-bench-top:
-	signoff run signoff/calicut_mud.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-calicut_mud
+	signoff run signoff/calicut_mud.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-calicut_mud
 
 ci-slice:
 	$(MAKE) globalplace LEVEL=mud_slice REV=base

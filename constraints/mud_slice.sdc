@@ -60,3 +60,10 @@ if {$sdc_mode eq "flow"} {
 }
 set_output_delay {*}$core_reference -max $outside [all_outputs]
 set_output_delay {*}$core_reference -min 0 [all_outputs]
+
+# Scan chain ports
+# Each chain starts and ends on a flop beside its pin, so the slice keeps a fifth of the period there and leaves
+# the rest to the top, whose chain ports lie across the die on its south edge.
+set scan_outside [expr {0.8 * $core_period}]
+set_input_delay {*}$core_reference -max $scan_outside [get_ports {scan_in[*]}]
+set_output_delay {*}$core_reference -max $scan_outside [get_ports {scan_out[*]}]

@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
     error "scan_stitch: the clock of [$inst getName] reaches no clock port"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $source [list $inst $x $y]
+  dict lappend domains $source [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # Map each scan flop to its domain, to find synchronizer first stages
@@ -24,14 +24,13 @@ dict for {source flops} $domains {
 }
 
 # Order flops in vertical strips, alternately down and up, west to east
-proc serpentine {flops strip_um} {
+proc serpentine {flops strip_um down} {
   set strip [expr {int($strip_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set buckets {}
   foreach flop $flops {
     dict lappend buckets [expr {[lindex $flop 1] / $strip}] $flop
   }
   set order {}
-  set down 1
   foreach key [lsort -integer [dict keys $buckets]] {
     set column [lsort -integer -index 2 [dict get $buckets $key]]
     if {$down} { set column [lreverse $column] }
@@ -39,6 +38,15 @@ proc serpentine {flops strip_um} {
     set down [expr {!$down}]
   }
   return $order
+}
+
+# Centre of a port's first pin, and the distance from a point to a flop
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {xy flop} {
+  return [expr {abs([lindex $xy 0] - [lindex $flop 1]) + abs([lindex $xy 1] - [lindex $flop 2])}]
 }
 
 # Stitch each chain: scan_in port, flops, scan_out port
@@ -65,7 +73,50 @@ dict for {source domain_chains} $per_domain {
   for {set index 0} {$index < $count} {incr index} {
     lassign [lindex $domain_chains $index] in_port out_port
     set band [lrange $flops [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-    set order [serpentine $band 10.0]
+
+    # Keep the flops of each clock net together, gated or not, so that the chain crosses between branches of
+    # the clock tree only once a branch; each crossing is a hold path across the tree's skew.
+    set groups {}
+    foreach flop $band {
+      dict lappend groups [lindex $flop 3] $flop
+    }
+
+    # Take the groups from west to east by their centres, each as a serpentine turned to start near the end of
+    # the one before; the first starts near the scan input and the last ends near the scan output, so that
+    # both ends need only short wires under the ports' budgets
+    set centres {}
+    dict for {clock_net members} $groups {
+      set sum 0
+      foreach flop $members { incr sum [lindex $flop 1] }
+      lappend centres [list $clock_net [expr {$sum / [llength $members]}]]
+    }
+    set in_xy [pin_centre [$block findBTerm $in_port]]
+    set out_xy [pin_centre [$block findBTerm $out_port]]
+    set order {}
+    set here $in_xy
+    set remaining [llength $centres]
+    foreach entry [lsort -integer -index 1 $centres] {
+      incr remaining -1
+      set members [dict get $groups [lindex $entry 0]]
+      set best {}
+      set best_length inf
+      foreach down {1 0} {
+        set forward [serpentine $members 10.0 $down]
+        foreach candidate [list $forward [lreverse $forward]] {
+          set length [distance $here [lindex $candidate 0]]
+          if {$remaining == 0} {
+            set length [expr {$length + [distance $out_xy [lindex $candidate end]]}]
+          }
+          if {$length < $best_length} {
+            set best $candidate
+            set best_length $length
+          }
+        }
+      }
+      lappend order {*}$best
+      set last_flop [lindex $best end]
+      set here [list [lindex $last_flop 1] [lindex $last_flop 2]]
+    }
 
     # Move a synchronizer's first stage away from the end of the chain
     set last [expr {[llength $order] - 1}]
@@ -116,6 +167,6 @@ dict for {source domain_chains} $per_domain {
       }
     }
     $out_term connect $previous
-    puts "scan_stitch: chain $in_port -> $out_port, [llength $order] flops of $source"
+    puts "scan_stitch: chain $in_port -> $out_port, [llength $order] flops of $source in [dict size $groups] clock groups"
   }
 }

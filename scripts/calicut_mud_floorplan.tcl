@@ -115,13 +115,20 @@ spread $llr M4 east 6.0 [expr {$die_uy - 6.0}]
 
 # AHB-Lite and the fabric clock under the west strip, where the configuration logic sits
 set ahb [concat fab_clk fab_rst_n [ports ahb_h*]]
-spread $ahb M5 south 1.0 [expr {$west_strip - 1.0}]
+spread $ahb M5 south 1.0 [expr {$west_strip - 4.0}]
 
 # core_clk at the foot of the middle vertical channel, the reset and top-level test ports beside it
 set middle_channel [expr {$west_strip + 2 * $column_pitch - ($column_pitch - $slice_width) / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle_channel 0] -pin_size {0.024 0.288} -force_to_die_boundary
-set test {core_rst_n test_mode scan_en scan_in[16] scan_out[16] scan_in[17] scan_out[17]}
-spread $test M5 south [expr {$middle_channel - 14.0}] [expr {$middle_channel - 2.0}]
+set test {core_rst_n test_mode scan_en}
+spread $test M5 south [expr {$middle_channel - 6.0}] [expr {$middle_channel - 2.0}]
+
+# The top's own chains start in the west strip: chain 17 stays there with the fabric-domain logic, and
+# chain 16 ends in the east strip with the last merge stage, so its output sits below the east strip
+set west_chains {scan_in[16] scan_in[17] scan_out[17]}
+spread $west_chains M5 south [expr {$west_strip - 3.0}] [expr {$west_strip - 1.0}]
+place_pin -pin_name {scan_out[16]} -layer M5 -location [list [expr {$array_ux + 2.0}] 0] -pin_size {0.024 0.288} \
+  -force_to_die_boundary
 
 # Each slice chain's ports under the slice's own column: inputs below its west end, where the slice's
 # scan_in pins are, and outputs below its east end, by its scan_out pins

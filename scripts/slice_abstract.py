@@ -22,6 +22,9 @@ STRAP_OFFSET = 0.513
 # slice's outputs is not hidden.
 PERIOD = 909.0
 INSIDE = 0.4 * PERIOD
+# Scan chain ports start and end on a flop beside the pin, so the slice keeps only a fifth of the period there
+SCAN_SHARE = 0.5
+SCAN_PORTS = ("scan_in", "scan_out")
 CORNERS = {
     "slow": {"setup": INSIDE, "hold": 10.0, "clock_to_output": INSIDE, "transition": 20.0},
     "typical": {"setup": 0.65 * INSIDE, "hold": 10.0, "clock_to_output": 0.65 * INSIDE, "transition": 13.0},
@@ -132,13 +135,15 @@ def write_liberty(pins, corner, figures, path):
             body += ["      clock : true ;", "      capacitance : 2.0 ;"]
         elif direction == "input":
             body += ["      capacitance : 1.0 ;"]
-            for kind, value in (("setup_rising", setup), ("hold_rising", hold)):
+            pin_setup = setup * SCAN_SHARE if base in SCAN_PORTS else setup
+            for kind, value in (("setup_rising", pin_setup), ("hold_rising", hold)):
                 body += ["      timing () {", f'        related_pin : "{slice_pins.CLOCK}" ;', f"        timing_type : {kind} ;"]
                 body += scalar("rise_constraint", value) + scalar("fall_constraint", value) + ["      }"]
         else:
             body += ["      max_capacitance : 40.0 ;", "      timing () {", f'        related_pin : "{slice_pins.CLOCK}" ;',
                      "        timing_type : rising_edge ;", "        timing_sense : non_unate ;"]
-            body += table("cell_rise", clock_to_output) + table("cell_fall", clock_to_output)
+            pin_delay = clock_to_output * SCAN_SHARE if base in SCAN_PORTS else clock_to_output
+            body += table("cell_rise", pin_delay) + table("cell_fall", pin_delay)
             body += table("rise_transition", transition) + table("fall_transition", transition) + ["      }"]
         lines += [f"    {opener}"] + body + ["    }"]
     lines += ["  }", "}", ""]

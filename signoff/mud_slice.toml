@@ -23,6 +23,19 @@ sdc = ["constraints/mud_slice.scan_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Scan chain ports: a flop beside each pin, so the slice keeps 20% and leaves 80% to the top
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
 # The slice keeps 40% of the period at its ports and leaves 60% outside, in both modes
 [[timing.port]]
 name = "*"

@@ -196,8 +196,10 @@ slices, where their input pins are, and its merge node ``u_merge_colN`` to the e
 ``u_merge_out`` is held to the east strip. The regions are released once the chains are stitched, because the
 detailed placer stalls on them; legalization then moves cells only locally. The feeds are on the west edge and the
 LLR port on the east, both on M4. AHB-Lite, ``fab_clk`` and ``fab_rst_n`` are on the south edge under the west
-strip, and ``core_clk`` at the foot of the middle vertical channel with ``core_rst_n``, ``test_mode``, ``scan_en``
-and chains 16 and 17 just west of it, all on M5. The ports of the slice chains lie under their slice's column:
+strip, and ``core_clk`` at the foot of the middle vertical channel with ``core_rst_n``, ``test_mode`` and ``scan_en``
+just west of it, all on M5. Chain 17 and the input of chain 16 sit at the east end of the west strip, next to the
+logic where both chains start, and ``scan_out[16]`` below the east strip, where chain 16 ends, so that every
+top-level chain port has a short wire under the 400 ps functional budget. The ports of the slice chains lie under their slice's column:
 ``scan_in`` near its west end and ``scan_out`` near its east end, below the slices' own scan pins.
 
 Channel capacity
@@ -362,7 +364,8 @@ every flop. The reset synchronizers' asynchronous-reset flops have no scan twin 
      - 17
      - the top's ``fab_clk`` flops
 
-Within a chain the flops are taken in 10 um vertical strips, alternately down and up, from west to east. A
+Within a chain the flops are taken in 10 um vertical strips, alternately down and up, from west to east, and the
+chain is turned so that its first flop lies near its ``scan_in`` port and its last near its ``scan_out`` port. A
 synchronizer's first stage is never the last flop of a chain, because ``scan_out`` would then be a second load on
 it.
 

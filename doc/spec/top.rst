@@ -162,7 +162,9 @@ The dealer keeps a 2-bit credit count for each slice, 0 after a core reset. A ``
 from a slice adds one, a dealt slot takes one, and a pulse that finds the count at 2 is ignored. A
 slice returns two credits when it leaves reset and one for each buffer that it frees (slice section).
 A credit pulse reaches the dealer through one register per column: from slice s it takes
-(s >> 1) + 1 cycles. A pulse and a dealt slot in the same cycle leave the count unchanged.
+(s >> 1) + 1 cycles. A pulse and a dealt slot in the same cycle leave the count unchanged. The count is
+held as two flags (at least one credit, two credits) and the round-robin pointer also as a one-hot word, so
+the test for a credit at the pointer is one AND-OR level.
 
 Slot bus
 ~~~~~~~~

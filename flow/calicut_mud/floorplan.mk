@@ -14,6 +14,9 @@ export PLACE_DENSITY = 0.60
 # The channel regions hold few cells in a large die, and timing-driven placement diverged there
 # (GPL-0307) with either phi setting; the regions already fix where the channel logic goes.
 export GPL_TIMING_DRIVEN = 0
+# Routability-driven inflation doubled the top's cells inside the channel regions and diverged (GPL-0305,
+# run top-base-place-r4); the channel's capacity is checked by global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Scan: chain 16 over the core-domain flops, chain 17 over the fabric-domain flops
 export SCAN_CHAINS = {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] fab_clk}

@@ -28,9 +28,12 @@ module mud_dealer (
   logic        dealing;
   logic [2:0]  target;
   logic [2:0]  pointer;
+  logic [7:0]  pointer_select;
   logic [11:0] sequence_number;
   logic [23:0] desc_shift;
-  logic [1:0]  credit [8];
+  logic [7:0]  credit_one;
+  logic [7:0]  credit_two;
+  logic [7:0]  take;
   logic [25:0] descriptor;
   logic        start;
   logic        early;
@@ -44,7 +47,7 @@ module mud_dealer (
   assign start = vector_valid && vector_start;
   assign early = start && slot_open;
   assign seen = start && config_loaded && config_enable;
-  assign credit_ok = credit[pointer] != 2'd0;
+  assign credit_ok = |(pointer_select & credit_one);
   assign deal = seen && credit_ok;
   assign drop = seen && !credit_ok;
   assign continue_slot = vector_valid && !vector_start && slot_open;
@@ -53,7 +56,7 @@ module mud_dealer (
   // drive the slot bus
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      bus_valid[s] = (deal && pointer == 3'(s)) || (continue_slot && dealing && target == 3'(s));
+      bus_valid[s] = take[s] || (continue_slot && dealing && target == 3'(s));
     end
   end
 
@@ -70,6 +73,7 @@ module mud_dealer (
       dealing <= 1'b0;
       target <= '0;
       pointer <= '0;
+      pointer_select <= 8'd1;
       sequence_number <= '0;
     end else if (start) begin
       slot_open <= 1'b1;
@@ -78,6 +82,7 @@ module mud_dealer (
       if (seen) begin
         target <= pointer;
         pointer <= pointer + 3'd1;
+        pointer_select <= {pointer_select[6:0], pointer_select[7]};
         sequence_number <= sequence_number + 12'd1;
       end
     end else if (continue_slot) begin
@@ -100,18 +105,21 @@ module mud_dealer (
   end
 
   // count credits per slice
+  // Each slice's two credits are kept as a thermometer code (at least one, two), with the pointer one-hot
+  // beside its binary count, so that the credit test and update are a few gates deep.
+  assign take = deal ? pointer_select : 8'd0;
+
   for (genvar s = 0; s < 8; s++) begin : g_credit
-    logic [2:0] credit_sum;
-
-    assign credit_sum = {1'b0, credit[s]} + 3'(credit_return[s]) - 3'(deal && pointer == 3'(s));
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[s] <= '0;
-      end else if (credit_sum > 3'd2) begin
-        credit[s] <= 2'd2;
-      end else begin
-        credit[s] <= credit_sum[1:0];
+        credit_one[s] <= 1'b0;
+        credit_two[s] <= 1'b0;
+      end else if (credit_return[s] && !take[s]) begin
+        credit_one[s] <= 1'b1;
+        credit_two[s] <= credit_one[s];
+      end else if (take[s] && !credit_return[s]) begin
+        credit_one[s] <= credit_two[s];
+        credit_two[s] <= 1'b0;
       end
     end
   end
