@@ -68,6 +68,8 @@ alone, so units 2 and 3 are filter-only units with narrower operands.
 
 .. include:: spec/slice.rst
 
+.. include:: spec/midamble.rst
+
 .. include:: spec/arithmetic.rst
 
 .. include:: spec/physical.rst

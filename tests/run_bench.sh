@@ -3,9 +3,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-design=designs/calicut_mud.json
-build=build/bench/verilator
-mkdir -p "$build" build/bench/logs
+design=${DESIGN:-designs/calicut_mud.json}
+bench_dir=${BENCH_BUILD:-build/bench}
+build=$bench_dir/verilator
+logs=$bench_dir/logs
+mkdir -p "$build" "$logs"
 
 if [ ! -f "$design" ]; then
   echo "run_bench: $design is missing"
@@ -51,9 +53,9 @@ echo "run_bench: building $top from ${#files[@]} files and ${#models[@]} models"
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale "$timescale" \
     --top-module "$top" -j 2 --threads 1 -Mdir "$build" -o sim \
-    "${models[@]}" "${files[@]}" > build/bench/logs/build.log 2>&1; then
-  grep -E "%Error" build/bench/logs/build.log | head -20
-  echo "run_bench: build failed, see build/bench/logs/build.log"
+    "${models[@]}" "${files[@]}" > "$logs/build.log" 2>&1; then
+  grep -E "%Error" "$logs/build.log" | head -20
+  echo "run_bench: build failed, see $logs/build.log"
   exit 1
 fi
 echo "run_bench: built in $(( $(date +%s) - start )) s"
@@ -63,7 +65,7 @@ failed=0
 total_ms=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-  log="build/bench/logs/${name//[^A-Za-z0-9_=,.-]/_}.log"
+  log="$logs/${name//[^A-Za-z0-9_=,.-]/_}.log"
   t0=$(date +%s%N)
   # shellcheck disable=SC2086
   timeout 300 "$build/sim" $run +period_ns=0.909 > "$log" 2>&1
