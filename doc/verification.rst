@@ -183,8 +183,8 @@ Review findings
    * - R1
      - ``workload`` (all slices busy, per-tag in-order scoreboard) and ``backpressure`` seed 1
    * - R2
-     - not in the ``base`` bench; the model's rotation case (``final_rotation``) waits for the
-       ``final`` RTL
+     - the ``final`` bench (``designs/calicut_mud_final.json``): ``cases`` with ``final_rotation``, opposite
+       phase offsets from the midamble and no noise, every beat equal to the model's
    * - R3, R4
      - every LLR compared with the model in all runs, and ``cases`` with ``base_unbiased`` and
        ``base_corner``
@@ -301,8 +301,10 @@ Not covered
   approached at the port only, with periodic ``llr_ready`` patterns that hold the port for 3 cycles.
 - The counters' saturation at 0xFFFF is not reached by any run.
 - Scan mode is not exercised: ``test_mode`` and ``scan_en`` stay low.
-- The ``final`` revision's cases (``final_workload``, ``final_rotation``) are not run, because the
-  ``base`` RTL reads ID 0x4D55_4401 and has no midamble.
+- The ``final`` revision runs the same bench on the patched RTL with ``DESIGN=designs/calicut_mud_final.json
+  tests/run_bench.sh`` (11 runs, the workload on ``final_workload``). No run there resets the core during a
+  midamble or during the rotation, and ``final_rotation`` must run alone, because the bench keeps one data-vector
+  count for all the cases of a run. The four-state check was run on the final RTL by hand, not by its script.
 - R2, R10 and R11 are outside the bench (model, floorplan and global route).
 - Each reset released in mid-traffic is run at one random skew (0 to 8 for the core reset of
   ``resets`` seed 1, 9 to 16 for that of ``feeds`` seed 2), not at every skew and feed order. A fabric
