@@ -42,10 +42,10 @@ module mud_deskew (
       .pop        (pop[n]),
       .head_valid (head_valid[n]),
       .head_data  (head_data),
+      .head_strobe (head_strobe[n]),
       .holds_strobe (holds_strobe)
     );
 
-    assign head_strobe[n] = head_valid[n] && head_data[24];
     assign head_sample[n] = head_data[23:0];
   end
 

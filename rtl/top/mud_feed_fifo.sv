@@ -9,6 +9,7 @@ module mud_feed_fifo (
   input  logic        pop,
   output logic        head_valid,
   output logic [24:0] head_data,
+  output logic        head_strobe,
   output logic        holds_strobe
 );
 
@@ -20,6 +21,10 @@ module mud_feed_fifo (
   logic [4:0]  strobe_count;
   logic        full;
   logic        push;
+  logic [15:0] entry_strobe;
+  logic [15:0] next_select;
+  logic        next_strobe;
+  logic        head_strobe_flag;
 
   // While hunting, only a strobe is worth keeping, so the FIFO drains towards it.
   assign full = count[4];
@@ -44,6 +49,7 @@ module mud_feed_fifo (
     end
 
     assign entry[i] = entry_data;
+    assign entry_strobe[i] = entry_data[24];
   end
 
   // advance pointers and count
@@ -61,9 +67,26 @@ module mud_feed_fifo (
         read_select <= {read_select[14:0], read_select[15]};
       end
       count <= count + 5'(push) - 5'(pop && head_valid);
-      strobe_count <= strobe_count + 5'(push && write_data[24]) - 5'(pop && head_valid && head_data[24]);
+      strobe_count <= strobe_count + 5'(push && write_data[24]) - 5'(pop && head_valid && head_strobe_flag);
     end
   end
+
+  // Keep the head's strobe bit in a flop, so that the deskew's decision does not wait for the head's read
+  // multiplexer; the entry after the head is looked up ahead of the pop.
+  assign next_select = {read_select[14:0], read_select[15]};
+  assign next_strobe = |(next_select & entry_strobe);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_strobe_flag <= 1'b0;
+    end else if (pop && head_valid) begin
+      head_strobe_flag <= (count == 5'd1) ? (push && write_data[24]) : next_strobe;
+    end else if (!head_valid) begin
+      head_strobe_flag <= push && write_data[24];
+    end
+  end
+
+  assign head_strobe = head_valid && head_strobe_flag;
 
   assign head_valid = count != 5'd0;
   assign holds_strobe = strobe_count != 5'd0;
