@@ -53,7 +53,7 @@ define sum_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL)-$(REV): inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan globalplace place cts route final abstract planned check-layout timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-top bad-layout-rejected clean
+.PHONY: FORCE synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-top bad-layout-rejected bad-top-layout-rejected clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
@@ -116,10 +116,34 @@ $(STAMPS)/place: $(STAMPS)/globalplace
 	$(LOG_CHECK) 3_
 	touch $@
 
-# Floorplan and scan targets on a placed database (ODB defaults to the detailed placement)
+# Floorplan, scan and routing targets on a placed or routed database (ODB defaults to the detailed placement).
+# STAGE=place asks for the placement targets alone; otherwise the clock at the slice boundary is checked too,
+# and a database without a clock tree or routing fails.
 ODB ?= $(RESULTS)/3_place.odb
+STAGE ?= route
 check-layout:
-	LEVEL=$(LEVEL) ODB=$(ODB) FLOW_CONFIG=flow/$(LEVEL)/floorplan.mk openroad -no_init -exit scripts/check_layout.tcl
+	status=0; \
+	LEVEL=$(LEVEL) REV=$(REV) STAGE=$(STAGE) ODB=$(ODB) FLOW_CONFIG=flow/$(LEVEL)/floorplan.mk \
+	  openroad -no_init -exit scripts/check_layout.tcl || status=1; \
+	$(if $(filter place,$(STAGE)),,$(MAKE) --no-print-directory check-clock LEVEL=$(LEVEL) REV=$(REV) ODB=$(ODB) || status=1;) \
+	exit $$status
+
+# Clock at the slice boundary, one corner a session: the slice's insertion delay from its own database, then
+# at the top the eight slice clock pins against the top's registers
+SLICE_ODB ?= $(BUILD)/mud_slice-$(REV)/results/asap7/mud_slice/$(REV)/6_final.odb
+INSERTION_DIR = $(BUILD)/clock-$(REV)
+check-clock: $(FLOW_SDC)
+ifeq ($(LEVEL),calicut_mud)
+	$(MAKE) --no-print-directory check-clock LEVEL=mud_slice REV=$(REV) ODB=$(SLICE_ODB)
+endif
+	mkdir -p $(INSERTION_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner STAGE=$(STAGE) CHECK_ODB=$(abspath $(ODB)) \
+	    INSERTION_FILE=$(INSERTION_DIR)/mud_slice_$$corner.txt $(if $(filter mud_slice,$(LEVEL)),MUD_NO_DRIVER=1) \
+	    RUN_SCRIPT=$(PROJECT)/scripts/check_clock_boundary.tcl RUN_LOG_NAME_STEM=check_clock_$$corner run || status=1; \
+	done; \
+	exit $$status
 
 # Timing at a saved stage (TIMING_STAGE: 3_place, 4_cts, 5_1_grt and so on), both corners
 TIMING_STAGE ?= 3_place
@@ -180,7 +204,7 @@ ci-bench-top:
 
 ci-slice:
 	$(MAKE) globalplace LEVEL=mud_slice REV=base
-	$(MAKE) check-layout LEVEL=mud_slice ODB=$(SLICE_PLACED)
+	$(MAKE) check-layout LEVEL=mud_slice REV=base STAGE=place ODB=$(SLICE_PLACED)
 	$(MAKE) bad-layout-rejected
 	signoff run signoff/mud_slice.toml --early $(SLICE_PLACED)
 
@@ -189,25 +213,62 @@ ci-top:
 	$(MAKE) synth LEVEL=calicut_mud REV=base SLICE_VIEWS=planned
 	signoff run signoff/calicut_mud.toml --early $(TOP_SYNTH) -D slice_views=$(BUILD_PATH)/planned-base
 
-# Everything from a clean checkout: both revisions, slice first, then the top on the slice's own views
+# Everything from a clean checkout: both revisions, slice first, then the top on the slice's own views. A build
+# stage that fails stops the run; a check that fails is reported at the end, and the run goes on.
 signoff:
+	status=0; \
 	for rev in base final; do \
 	  $(MAKE) abstract LEVEL=mud_slice REV=$$rev || exit 1; \
-	  $(MAKE) check-layout LEVEL=mud_slice REV=$$rev ODB=$(BUILD)/mud_slice-$$rev/results/asap7/mud_slice/$$rev/6_final.odb || exit 1; \
-	  signoff run signoff/mud_slice.toml -D rev=$$rev || exit 1; \
+	  $(MAKE) check-layout LEVEL=mud_slice REV=$$rev ODB=$(BUILD)/mud_slice-$$rev/results/asap7/mud_slice/$$rev/6_final.odb || status=1; \
+	  signoff run signoff/mud_slice.toml -D rev=$$rev || status=1; \
 	  $(MAKE) final LEVEL=calicut_mud REV=$$rev SLICE_VIEWS=built || exit 1; \
-	  $(MAKE) check-layout LEVEL=calicut_mud REV=$$rev ODB=$(BUILD)/calicut_mud-$$rev/results/asap7/calicut_mud/$$rev/6_final.odb || exit 1; \
-	  signoff run signoff/calicut_mud.toml -D rev=$$rev -D slice_views=build/mud_slice-$$rev/views || exit 1; \
-	done
+	  $(MAKE) check-layout LEVEL=calicut_mud REV=$$rev ODB=$(BUILD)/calicut_mud-$$rev/results/asap7/calicut_mud/$$rev/6_final.odb || status=1; \
+	  $(MAKE) bad-top-layout-rejected REV=$$rev || status=1; \
+	  signoff run signoff/calicut_mud.toml -D rev=$$rev -D slice_views=build/mud_slice-$$rev/views || status=1; \
+	done; \
+	echo "make signoff: status $$status"; \
+	exit $$status
 
+# A damaged copy (DAMAGE, source, folder, level, revision) must fail check-layout on the named target
+define reject
+	DAMAGE=$(1) openroad -no_init -exit -python scripts/damage_layout.py $(2) $(3)/$(1).odb
+	if $(MAKE) --no-print-directory check-layout LEVEL=$(4) REV=$(5) STAGE=place ODB=$(3)/$(1).odb > $(3)/$(1).log 2>&1; then \
+	  echo "check_layout passed the damage $(1)"; exit 1; \
+	fi
+	grep "check_layout: FAIL $(6)" $(3)/$(1).log
+	echo "check_layout rejects the damage $(1), as it must"
+endef
+
+# Damaged slices, on the placed slice of CI. The utilization damage is judged against the final revision's
+# ceiling, which the undamaged slice meets.
 bad-layout-rejected:
 	mkdir -p $(SLICE_WORK)/ci
-	openroad -no_init -exit -python scripts/damage_layout.py $(SLICE_PLACED) $(SLICE_WORK)/ci/damaged.odb
-	if $(MAKE) check-layout LEVEL=mud_slice ODB=$(SLICE_WORK)/ci/damaged.odb > $(SLICE_WORK)/ci/damaged.log 2>&1; then \
-	  echo "check_layout passed a slice with a misplaced SRAM"; exit 1; \
-	else \
-	  grep "check_layout: FAIL .*expected MY" $(SLICE_WORK)/ci/damaged.log && echo "check_layout rejects a misplaced SRAM, as it must"; \
+	$(call reject,sram,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,macro places: .*expected MY)
+	$(call reject,utilization,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,final,utilization: .*over 56)
+	$(call reject,slvt,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,SLVT share: .*over 25%)
+	$(call reject,pin,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,pin edges: .*out_valid is in the west half)
+	$(call reject,wire,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,routed layers: .*in_valid reaches M8)
+	if $(MAKE) --no-print-directory check-clock LEVEL=mud_slice ODB=$(SLICE_PLACED) > $(SLICE_WORK)/ci/no_tree.log 2>&1; then \
+	  echo "check_clock_boundary passed a slice without a clock tree"; exit 1; \
 	fi
+	grep "check_clock_boundary: FAIL slice insertion delay: not run: no clock tree" $(SLICE_WORK)/ci/no_tree.log
+	echo "check_clock_boundary rejects a slice without a clock tree, as it must"
+
+# Damaged tops, on the top's detailed placement and its routed database, outside CI
+TOP_RESULTS = $(BUILD)/calicut_mud-$(REV)/results/asap7/calicut_mud/$(REV)
+TOP_DAMAGED = $(BUILD)/calicut_mud-$(REV)/damaged
+TOP_PLACED ?= $(TOP_RESULTS)/3_place.odb
+TOP_FINAL ?= $(TOP_RESULTS)/6_final.odb
+bad-top-layout-rejected:
+	mkdir -p $(TOP_DAMAGED)
+	$(call reject,channel,$(TOP_PLACED),$(TOP_DAMAGED),calicut_mud,$(REV),channels: .*column 1 is 12.0 um)
+	$(call reject,pin,$(TOP_PLACED),$(TOP_DAMAGED),calicut_mud,$(REV),pin edges: .*feed0_valid is on the east edge)
+	DAMAGE=clock openroad -no_init -exit -python scripts/damage_layout.py $(TOP_FINAL) $(TOP_DAMAGED)/clock.odb
+	if $(MAKE) --no-print-directory check-clock LEVEL=calicut_mud REV=$(REV) ODB=$(TOP_DAMAGED)/clock.odb > $(TOP_DAMAGED)/clock.log 2>&1; then \
+	  echo "check_clock_boundary passed a slice clock pin on the clock port's net"; exit 1; \
+	fi
+	grep "check_clock_boundary: FAIL slice clock pins: .*earliest u_slice5" $(TOP_DAMAGED)/clock.log
+	echo "check_clock_boundary rejects a slice clock pin on the clock port's net, as it must"
 
 clean:
 	rm -rf $(WORK)

@@ -64,6 +64,32 @@ slots at full input rate. ``NUM_CMAC`` is therefore 3, the smallest count that s
 the workload measures 3,081 cycles for the longest slot at the port. The QR sequencer uses units 0 and 1
 alone, so units 2 and 3 are filter-only units with narrower operands.
 
+RTL freeze
+----------
+
+The RTL and both outlines are frozen from the commit that carries this section. The ``final`` revision is the
+frozen RTL with the patch in ``eco/``, built in the same outlines with the same pins. From here on an RTL change
+names, in its commit, the report, review finding or failing test that calls for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+   * - ``mud_slice``
+     - 0 0 162.648 174.15
+     - 0.216 0.27 162.432 173.88
+     - 28,325
+   * - ``calicut_mud``
+     - 0 0 722.412 369.09
+     - 0.216 0.54 722.196 368.55
+     - 266,635
+
+The slice outline comes from the final revision's measured area at 55.5% utilization, and the top's from the
+slice array with channels under 10 um; both derivations are in the physical design guide below.
+
 .. include:: spec/top.rst
 
 .. include:: spec/slice.rst

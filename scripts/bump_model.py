@@ -3,8 +3,8 @@
 
 # The M9 straps here must follow flow/calicut_mud/pdn.tcl.
 
-DIE_WIDTH = 758.592
-DIE_HEIGHT = 387.99
+DIE_WIDTH = 722.412
+DIE_HEIGHT = 369.09
 BUMP_PITCH = 60.0
 PAD = 16.0
 STRAP_WIDTH = 1.6

@@ -5,10 +5,10 @@ set die [$block getDieArea]
 set die_ux [ord::dbu_to_microns [$die xMax]]
 set die_uy [ord::dbu_to_microns [$die yMax]]
 
-# Array geometry in um: a column pitch of 420 times 0.432 um keeps the slice pins on the M5 tracks and the
+# Array geometry in um: a column pitch of 399 times 0.432 um keeps the slice pins on the M5 tracks and the
 # slices on the site grid; the south row starts 20 rows up, and the channel between the rows is 37 rows tall.
 set west_strip 24.192
-set column_pitch 181.44
+set column_pitch 172.368
 set south_row 5.4
 set row_channel 9.99
 

@@ -1,15 +1,34 @@
-# Floorplan and scan targets
+# Floorplan, scan and routing targets
 
-# LEVEL, ODB (a placed database) and FLOW_CONFIG (the level's floorplan.mk) come from the environment
+# LEVEL, ODB, FLOW_CONFIG and REV come from the environment. STAGE=place asks for the placement targets
+# alone; otherwise a database without routing fails the routing targets.
 set level $::env(LEVEL)
-set failures 0
-proc fail {message} {
-  global failures
-  puts "check_layout: FAIL $message"
-  incr failures
+set revision [expr {[info exists ::env(REV)] ? $::env(REV) : ""}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
+if {$stage ni {place route}} {
+  error "check_layout: STAGE is $stage, not place or route"
 }
-proc pass {message} {
-  puts "check_layout: pass $message"
+set failures 0
+
+# Print one line a target: its figure, then the first few misses if there are any
+proc verdict {target figure misses} {
+  global failures
+  if {[llength $misses]} {
+    set count [expr {[llength $misses] == 1 ? "1 miss" : "[llength $misses] misses"}]
+    puts "check_layout: FAIL $target: $figure; $count: [join [lrange $misses 0 3] {; }]"
+    incr failures
+  } else {
+    puts "check_layout: pass $target: $figure"
+  }
+}
+proc not_run {target reason} {
+  global failures stage
+  if {$stage eq "place"} {
+    puts "check_layout: skip $target: not run: $reason (STAGE=place)"
+  } else {
+    puts "check_layout: FAIL $target: not run: $reason"
+    incr failures
+  }
 }
 proc um {value} {
   return [ord::dbu_to_microns $value]
@@ -18,27 +37,29 @@ proc um {value} {
 # Targets by level: the slice's utilization counts cells, taps and macros over the core; the top's counts
 # cells and taps over the core outside the slices, which the slices fill to 81% on their own.
 if {$level eq "mud_slice"} {
-  set utilization_max 56.0
   set count_macros 1
   set top_layer M6
+  set supply_layer M6
   set chain_count 2
 } elseif {$level eq "calicut_mud"} {
-  set utilization_max 60.0
   set count_macros 0
   set top_layer M7
+  set supply_layer M9
   set chain_count 2
 } else {
   error "check_layout: unknown level $level"
 }
 
-puts "check_layout: reading $::env(ODB)"
+puts "check_layout: reading $::env(ODB) ($level, REV $revision, STAGE $stage)"
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set core_area [expr {[um [expr {[$core dx]}]] * [um [$core dy]]}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # Check utilization
+# The base revision must sit near 52% (taken as 50% to 54%), so that the final revision's 8% more cells
+# reach at most 56% in the same outline.
 set used 0.0
 set available $core_area
 foreach inst [$block getInsts] {
@@ -52,10 +73,24 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $available}]
-if {$utilization > $utilization_max} {
-  fail [format "utilization %.1f%% over %.1f%%" $utilization $utilization_max]
+set figure [format "%.1f%% of %.0f um2" $utilization $available]
+if {$level eq "mud_slice"} { append figure " for $revision" }
+if {$level eq "calicut_mud"} {
+  lassign {0.0 60.0} low high
+} elseif {$revision eq "base"} {
+  lassign {50.0 54.0} low high
+} elseif {$revision eq "final"} {
+  lassign {0.0 56.0} low high
 } else {
-  pass [format "utilization %.1f%% (at most %.1f%%)" $utilization $utilization_max]
+  lassign {0.0 0.0} low high
+}
+set range [expr {$low > 0.0 ? [format "%.0f%% to %.0f%%" $low $high] : [format "at most %.0f%%" $high]}]
+if {$high == 0.0} {
+  verdict utilization $figure [list "REV is '$revision', not base or final"]
+} elseif {$utilization < $low || $utilization > $high} {
+  verdict utilization $figure [list [expr {$utilization > $high ? "over $high%" : "under $low%"}]]
+} else {
+  verdict utilization "$figure ($range)" {}
 }
 
 # Check the SLVT share: at most a quarter of the standard cells, taps and fill aside
@@ -67,12 +102,9 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
-set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
-if {$share > 25.0} {
-  fail [format "SLVT share %.1f%% of %d cells, over 25%%" $share $cells]
-} else {
-  pass [format "SLVT share %.1f%% of %d cells (at most 25%%)" $share $cells]
-}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+set figure [format "%.1f%% (%d of %d cells, at most 25%%)" $share $slvt $cells]
+verdict "SLVT share" $figure [expr {$share > 25.0 || !$cells ? [list "over 25%"] : {}}]
 
 # Check keep-outs: no standard cell has its centre on a macro, and no row runs under one
 # Global placement may still let a cell's edge overlap a macro; legalization moves it off.
@@ -80,7 +112,7 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-set intruders {}
+set misses {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] eq "NONE"} continue
   set box [$inst getBBox]
@@ -89,88 +121,110 @@ foreach inst [$block getInsts] {
   foreach macro $macros {
     set keep [$macro getBBox]
     if {$x > [$keep xMin] && $x < [$keep xMax] && $y > [$keep yMin] && $y < [$keep yMax]} {
-      lappend intruders "[$inst getName] on [$macro getName]"
+      lappend misses "[$inst getName] on [$macro getName]"
     }
   }
 }
-set covered 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach macro $macros {
     set keep [$macro getBBox]
     if {[$box xMin] < [$keep xMax] && [$keep xMin] < [$box xMax] && [$box yMin] < [$keep yMax] && [$keep yMin] < [$box yMax]} {
-      incr covered
+      lappend misses "row [$row getName] under [$macro getName]"
     }
   }
 }
-if {[llength $intruders] || $covered} {
-  fail "[llength $intruders] standard cells on macros ([lrange $intruders 0 2]), $covered rows under macros"
-} else {
-  pass "no standard cell or row on the [llength $macros] macros"
-}
+verdict keep-outs "no standard cell or row on the [llength $macros] macros" $misses
 
 # Check macro places and orientations
+set misses {}
 if {$level eq "mud_slice"} {
   foreach macro $macros {
     if {![regexp {buf([01])_sram([0-2])} [$macro getName] -> buffer slot]} {
-      fail "macro [$macro getName] is no slot-buffer SRAM"
+      lappend misses "[$macro getName] is no slot-buffer SRAM"
       continue
     }
     set box [$macro getBBox]
     set expected [expr {$buffer == 0 ? "MY" : "R0"}]
     set edge_ok [expr {$buffer == 0 ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
-    set height [$box getDY]
-    set south_ok [expr {[$box yMin] == [$core yMin] + $slot * $height}]
+    set south_ok [expr {[$box yMin] == [$core yMin] + $slot * [$box getDY]}]
     if {[$macro getOrient] ne $expected || !$edge_ok || !$south_ok} {
-      fail "[$macro getName] is [$macro getOrient] at ([um [$box xMin]], [um [$box yMin]]), expected $expected flush with its column"
-    } else {
-      pass "[$macro getName] $expected in column $buffer, place $slot from the south edge"
+      lappend misses "[$macro getName] is [$macro getOrient] at ([um [$box xMin]], [um [$box yMin]]), expected $expected flush with its column"
     }
   }
-  if {[llength $macros] != 6} { fail "[llength $macros] SRAMs, expected 6" }
+  if {[llength $macros] != 6} { lappend misses "[llength $macros] SRAMs, expected 6" }
+  verdict "macro places" "[llength $macros] SRAMs, buffer 0 MY on the west core edge, buffer 1 R0 on the east" $misses
 } else {
-  set rows {}
+  set slices {}
   foreach macro $macros {
-    if {[[$macro getMaster] getName] ne "mud_slice"} {
-      fail "macro [$macro getName] at the top is no slice"
+    if {[[$macro getMaster] getName] ne "mud_slice" || ![regexp {(\d+)\D*$} [$macro getName] -> index]} {
+      lappend misses "[$macro getName] is no numbered slice"
       continue
     }
-    regexp {(\d+)\D*$} [$macro getName] -> index
+    dict set slices $index $macro
     set expected [expr {$index % 2 ? "MX" : "R0"}]
     if {[$macro getOrient] ne $expected} {
-      fail "[$macro getName] is [$macro getOrient], expected $expected"
-    } else {
-      pass "[$macro getName] $expected"
+      lappend misses "[$macro getName] is [$macro getOrient], expected $expected"
     }
-    dict lappend rows [$macro getOrient] [$macro getBBox]
   }
-  if {[llength $macros] != 8} { fail "[llength $macros] slices, expected 8" }
-  # Channel between the rows and between the columns at most 10 um
-  set south_top 0
-  foreach box [dict get $rows R0] { set south_top [expr {max($south_top, [$box yMax])}] }
-  set north_bottom [$die yMax]
-  foreach box [dict get $rows MX] { set north_bottom [expr {min($north_bottom, [$box yMin])}] }
-  set channel [um [expr {$north_bottom - $south_top}]]
-  set lefts [lsort -integer [lmap box [dict get $rows R0] {$box xMin}]]
-  set width [[lindex [dict get $rows R0] 0] getDX]
-  set widest 0
-  foreach a [lrange $lefts 0 end-1] b [lrange $lefts 1 end] {
-    set widest [expr {max($widest, $b - $a - $width)}]
+  if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
+    lappend misses "slices [lsort -integer [dict keys $slices]], expected 0 to 7"
   }
-  if {$channel > 10.0 || [um $widest] > 10.0} {
-    fail "channels of $channel um between rows and [um $widest] um between columns, over 10 um"
-  } else {
-    pass "channels of $channel um between rows and [um $widest] um between columns"
-  }
+  verdict "macro places" "[dict size $slices] slices, even ones R0 in the south row, odd ones MX in the north row" $misses
 }
 
-# Check pin sides
+# Check the channels between the placed slices: each column's slice pair across the horizontal channel,
+# and each pair of neighbours in a row across a vertical channel
+if {$level eq "calicut_mud"} {
+  set misses {}
+  set horizontal {}
+  set vertical {}
+  if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
+    lappend misses "the slice array is incomplete"
+  } else {
+    for {set column 0} {$column < 4} {incr column} {
+      set south [[dict get $slices [expr {2 * $column}]] getBBox]
+      set north [[dict get $slices [expr {2 * $column + 1}]] getBBox]
+      lappend horizontal [um [expr {[$north yMin] - [$south yMax]}]]
+      if {[$north xMin] != [$south xMin]} {
+        lappend misses "column $column is offset by [um [expr {[$north xMin] - [$south xMin]}]] um between its rows"
+      }
+    }
+    foreach row {0 1} {
+      for {set column 0} {$column < 3} {incr column} {
+        set west [[dict get $slices [expr {2 * $column + $row}]] getBBox]
+        set east [[dict get $slices [expr {2 * $column + 2 + $row}]] getBBox]
+        lappend vertical [um [expr {[$east xMin] - [$west xMax]}]]
+      }
+    }
+    foreach width $horizontal column {0 1 2 3} {
+      if {$width <= 0.0 || $width > 10.0} { lappend misses "horizontal channel at column $column is $width um" }
+    }
+    foreach width $vertical pair {0/2 2/4 4/6 1/3 3/5 5/7} {
+      if {$width <= 0.0 || $width > 10.0} { lappend misses "vertical channel between slices $pair is $width um" }
+    }
+  }
+  set figure "horizontal [join $horizontal {, }] um, vertical [join $vertical {, }] um (at most 10 um)"
+  verdict channels $figure $misses
+
+  # Check the aspect ratio: about 2:1, taken as 1.8 to 2.2
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  set figure [format "%.3f (%.3f x %.3f um, 1.8 to 2.2)" $ratio [um [$die dx]] [um [$die dy]]]
+  verdict "aspect ratio" $figure [expr {$ratio < 1.8 || $ratio > 2.2 ? [list "outside 1.8 to 2.2"] : {}}]
+}
+
+# Check pin edges and layers
+# Slice: every signal pin on the north edge on M5, inputs in its west half, outputs in its east half and
+# core_clk within 2 um of the middle. Top: feeds west and the LLR port east on M4, the rest south on M5.
+set misses {}
 set sides {}
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
+  set name [$term getName]
   set pins [$term getBPins]
   if {![llength $pins]} {
-    fail "port [$term getName] has no pin"
+    lappend misses "$name has no pin"
     continue
   }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
@@ -183,42 +237,38 @@ foreach term [$block getBTerms] {
     set side south
   } elseif {$x <= [$die xMin] + 1000} {
     set side west
-  } else {
+  } elseif {$x >= [$die xMax] - 1000} {
     set side east
-  }
-  set name [$term getName]
-  set direction [string tolower [$term getIoType]]
-  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-  if {$level eq "mud_slice"} {
-    if {$name eq "core_clk"} {
-      set wanted [expr {abs($x - $middle) < 2000 ? "north" : "off-centre"}]
-    } elseif {$direction eq "input"} {
-      set wanted [expr {$x < $middle ? "north" : "east half"}]
-    } else {
-      set wanted [expr {$x > $middle ? "north" : "west half"}]
-    }
-    set want_layer M5
   } else {
-    if {[string match feed* $name]} {
-      set wanted west
-      set want_layer M4
-    } elseif {[string match llr_* $name]} {
-      set wanted east
-      set want_layer M4
-    } else {
-      set wanted south
-      set want_layer M5
-    }
-  }
-  if {$side ne $wanted || $layer ne $want_layer} {
-    fail "port $name is on the $side edge on $layer, planned $wanted on $want_layer"
+    set side inside
   }
   dict incr sides $side
+  if {$level eq "mud_slice"} {
+    lassign {north M5} want_side want_layer
+    set direction [string tolower [$term getIoType]]
+    if {$name eq "core_clk"} {
+      if {abs($x - $middle) > 2000} { lappend misses "core_clk is [um [expr {$x - $middle}]] um off the middle" }
+    } elseif {$direction eq "input" && $x >= $middle} {
+      lappend misses "input $name is in the east half"
+    } elseif {$direction ne "input" && $x <= $middle} {
+      lappend misses "$direction $name is in the west half"
+    }
+  } elseif {[string match feed* $name]} {
+    lassign {west M4} want_side want_layer
+  } elseif {[string match llr_* $name]} {
+    lassign {east M4} want_side want_layer
+  } else {
+    lassign {south M5} want_side want_layer
+  }
+  if {$side ne $want_side || $layer ne $want_layer} {
+    lappend misses "$name is on the $side edge on $layer, planned $want_side on $want_layer"
+  }
 }
-pass "pin sides: $sides"
+verdict "pin edges" "[tcl::mathop::+ {*}[dict values $sides]] pins: $sides" $misses
 
 # Check scan chains: walk each from its scan input through SI pins to its scan output
 source flow/scan_trace.tcl
+set misses {}
 set scan_flops {}
 set domain_of {}
 foreach inst [$block getInsts] {
@@ -227,7 +277,7 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] 0
     dict set domain_of [$inst getName] [clock_source [$inst findITerm CLK]]
   }
-  if {[string match DFFH* $cell]} { fail "flop [$inst getName] is not a scan flop" }
+  if {[string match DFFH* $cell]} { lappend misses "flop [$inst getName] is not a scan flop" }
 }
 # The next flop of a chain or its scan output from a net, through buffers and inverters that repair put in
 proc next_in_chain {net out_port depth} {
@@ -250,7 +300,7 @@ proc next_in_chain {net out_port depth} {
   return {none {}}
 }
 
-set chains 0
+set chains {}
 foreach term [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> index]} continue
   set net [$term getNet]
@@ -260,7 +310,7 @@ foreach term [$block getBTerms] {
     lassign [next_in_chain $net "scan_out\[$index\]" 0] kind hop
     if {$kind ne "flop"} break
     if {[dict exists $seen [$hop getName]]} {
-      fail "chain $index loops at [$hop getName]"
+      lappend misses "chain $index loops at [$hop getName]"
       break
     }
     dict set seen [$hop getName] 1
@@ -269,23 +319,23 @@ foreach term [$block getBTerms] {
     set net [[$hop findITerm QN] getNet]
   }
   if {!$length} {
-    if {$level eq "mud_slice" || $index >= 16} { fail "chain $index holds no flop" }
+    if {$level eq "mud_slice" || $index >= 16} { lappend misses "chain $index holds no flop" }
     continue
   }
   set last [$block findInst [lindex [dict keys $seen] end]]
   set domains [lsort -unique [lmap name [dict keys $seen] {dict get $domain_of $name}]]
   if {$kind ne "port"} {
-    fail "chain $index ends on [$last getName], not on scan_out\[$index\]"
+    lappend misses "chain $index ends on [$last getName], not on scan_out\[$index\]"
   } elseif {[llength $domains] != 1} {
-    fail "chain $index mixes the clock domains $domains"
+    lappend misses "chain $index mixes the clock domains $domains"
   } elseif {[first_stage $last [lindex $domains 0] $domain_of]} {
-    fail "chain $index ends on [$last getName], the first stage of a synchronizer"
-  } else {
-    pass "chain $index holds $length flops of [lindex $domains 0]"
+    lappend misses "chain $index ends on [$last getName], the first stage of a synchronizer"
   }
-  incr chains
+  dict set chains $index "$length of [join $domains /]"
 }
-if {$chains != $chain_count} { fail "$chains chains stitched, expected $chain_count" }
+if {[dict size $chains] != $chain_count} {
+  lappend misses "[dict size $chains] chains stitched, expected $chain_count"
+}
 
 # At the top, chain C of slice S must run from scan_in[2S+C] to scan_out[2S+C], through buffers at most
 proc slice_pin_on {net direction depth} {
@@ -311,42 +361,105 @@ proc slice_pin_on {net direction depth} {
   }
   return ""
 }
+set joined 0
 if {$level eq "calicut_mud"} {
-  set joined 0
   for {set chain 0} {$chain < 16} {incr chain} {
     foreach {port direction} [list scan_in\[$chain\] in scan_out\[$chain\] out] {
-      set found [slice_pin_on [[$block findBTerm $port] getNet] $direction 0]
+      set term [$block findBTerm $port]
+      if {$term eq "NULL"} {
+        lappend misses "no port $port"
+        continue
+      }
+      set found [slice_pin_on [$term getNet] $direction 0]
       set wanted "[expr {$direction eq "in" ? "scan_in" : "scan_out"}]\[[expr {$chain % 2}]\]"
       if {$found eq ""} {
-        fail "$port reaches no slice"
+        lappend misses "$port reaches no slice"
         continue
       }
       lassign $found inst pin
       regexp {(\d+)\D*$} [$inst getName] -> index
       if {$index != $chain / 2 || $pin ne $wanted} {
-        fail "$port reaches [$inst getName]/$pin, expected slice [expr {$chain / 2}] $wanted"
+        lappend misses "$port reaches [$inst getName]/$pin, expected slice [expr {$chain / 2}] $wanted"
       } else {
         incr joined
       }
     }
   }
-  pass "$joined of 32 slice scan ports on their chains"
 }
 set loose [llength [lmap {name used} $scan_flops {if {$used} continue; set name}]]
-if {$loose} { fail "$loose scan flops in no chain" }
+if {$loose} { lappend misses "$loose scan flops in no chain" }
+set figure [join [lmap {index text} $chains {set text "chain $index $text"}] {, }]
+if {![dict size $chains]} { set figure "no chain" }
+if {$level eq "calicut_mud"} { append figure ", $joined of 32 slice scan ports on their chains" }
+verdict "scan chains" $figure $misses
 
-# Check routing layers in the flow's settings
+# Check the top routing layer in the flow's settings
 set config [open $::env(FLOW_CONFIG)]
 set text [read $config]
 close $config
-if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $text -> max_layer] || $max_layer ne $top_layer} {
-  fail "flow's top routing layer is [expr {[info exists max_layer] ? $max_layer : "unset"}], planned $top_layer"
+if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $text -> max_layer]} {
+  set max_layer unset
+}
+verdict "routing layer setting" "MAX_ROUTING_LAYER $max_layer (planned $top_layer)" \
+  [expr {$max_layer ne $top_layer ? [list "$max_layer is not $top_layer"] : {}}]
+
+# Check the layers of the routed wires: signal wires up to the level's top layer, supply wires up to its
+# supply layer, so that at the top only power and ground reach M8 and M9
+set tech [[ord::get_db] getTech]
+set signal_limit [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_limit [[$tech findLayer $supply_layer] getRoutingLevel]
+proc via_top {via} {
+  return [[$via getTopLayer] getRoutingLevel]
+}
+set decoder [odb::dbWireDecoder]
+set routed 0
+set highest {signal 0 supply 0}
+set misses {}
+foreach net [$block getNets] {
+  set kind [expr {[$net getSigType] in {POWER GROUND} ? "supply" : "signal"}]
+  set levels {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr routed
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        lappend levels [[$decoder getLayer] getRoutingLevel]
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        lappend levels [via_top [$decoder getTechVia]]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        lappend levels [via_top [$decoder getVia]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechVia] ne "NULL"} {
+        lappend levels [via_top [$box getTechVia]]
+      } elseif {[$box getBlockVia] ne "NULL"} {
+        lappend levels [via_top [$box getBlockVia]]
+      } else {
+        lappend levels [[$box getTechLayer] getRoutingLevel]
+      }
+    }
+  }
+  if {![llength $levels]} continue
+  set level_max [tcl::mathfunc::max {*}$levels]
+  dict set highest $kind [expr {max([dict get $highest $kind], $level_max)}]
+  if {$level_max > ($kind eq "signal" ? $signal_limit : $supply_limit)} {
+    lappend misses "$kind net [$net getName] reaches M$level_max"
+  }
+}
+set figure "$routed routed nets, signal wires up to M[dict get $highest signal] (at most $top_layer),"
+append figure " supply up to M[dict get $highest supply] (at most $supply_layer)"
+if {!$routed && ![llength $misses]} {
+  not_run "routed layers" "no routing (supply up to M[dict get $highest supply], at most $supply_layer)"
 } else {
-  pass "routing up to $max_layer"
+  verdict "routed layers" $figure $misses
 }
 
 if {$failures} {
-  puts "check_layout: $failures failures"
+  puts "check_layout: $failures targets missed"
   exit 1
 }
 puts "check_layout: all targets met"

@@ -6,8 +6,8 @@ import re
 import sys
 
 # Slice outline and pin edge, in um
-WIDTH = 171.612
-HEIGHT = 183.600
+WIDTH = 162.648
+HEIGHT = 174.150
 PIN_LAYER = "M5"
 TRACK_PITCH = 0.048
 TRACK_OFFSET = 0.012

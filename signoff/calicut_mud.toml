@@ -71,7 +71,7 @@ reason = "held configuration and status words (held_data, which synthesis names 
 # Estimate per slice until the slice's own sign-off power exists: 12 mW for its six SRAMs at 2 mW each,
 # and about 13 mW of logic, clock tree and leakage for 26,000 cells at 1.1 GHz.
 macro_mw.mud_slice = 25.0
-# VDD: 78 bumps, from scripts/bump_model.py
+# VDD: 72 bumps
 sources.VDD = [
   ["M9", 30.000, 24.000], ["M9", 30.000, 28.000], ["M9", 30.000, 32.000], ["M9", 30.000, 36.000],
   ["M9", 90.000, 24.000], ["M9", 90.000, 28.000], ["M9", 90.000, 32.000], ["M9", 90.000, 36.000],
@@ -85,7 +85,6 @@ sources.VDD = [
   ["M9", 570.000, 24.000], ["M9", 570.000, 28.000], ["M9", 570.000, 32.000], ["M9", 570.000, 36.000],
   ["M9", 630.000, 24.000], ["M9", 630.000, 28.000], ["M9", 630.000, 32.000], ["M9", 630.000, 36.000],
   ["M9", 690.000, 24.000], ["M9", 690.000, 28.000], ["M9", 690.000, 32.000], ["M9", 690.000, 36.000],
-  ["M9", 750.000, 24.000], ["M9", 750.000, 28.000], ["M9", 750.000, 32.000], ["M9", 750.000, 36.000],
   ["M9", 30.000, 84.000], ["M9", 30.000, 88.000], ["M9", 30.000, 92.000], ["M9", 30.000, 96.000],
   ["M9", 90.000, 84.000], ["M9", 90.000, 88.000], ["M9", 90.000, 92.000], ["M9", 90.000, 96.000],
   ["M9", 150.000, 84.000], ["M9", 150.000, 88.000], ["M9", 150.000, 92.000], ["M9", 150.000, 96.000],
@@ -98,7 +97,6 @@ sources.VDD = [
   ["M9", 570.000, 84.000], ["M9", 570.000, 88.000], ["M9", 570.000, 92.000], ["M9", 570.000, 96.000],
   ["M9", 630.000, 84.000], ["M9", 630.000, 88.000], ["M9", 630.000, 92.000], ["M9", 630.000, 96.000],
   ["M9", 690.000, 84.000], ["M9", 690.000, 88.000], ["M9", 690.000, 92.000], ["M9", 690.000, 96.000],
-  ["M9", 750.000, 84.000], ["M9", 750.000, 88.000], ["M9", 750.000, 92.000], ["M9", 750.000, 96.000],
   ["M9", 30.000, 144.000], ["M9", 30.000, 148.000], ["M9", 30.000, 152.000], ["M9", 30.000, 156.000],
   ["M9", 90.000, 144.000], ["M9", 90.000, 148.000], ["M9", 90.000, 152.000], ["M9", 90.000, 156.000],
   ["M9", 150.000, 144.000], ["M9", 150.000, 148.000], ["M9", 150.000, 152.000], ["M9", 150.000, 156.000],
@@ -111,7 +109,6 @@ sources.VDD = [
   ["M9", 570.000, 144.000], ["M9", 570.000, 148.000], ["M9", 570.000, 152.000], ["M9", 570.000, 156.000],
   ["M9", 630.000, 144.000], ["M9", 630.000, 148.000], ["M9", 630.000, 152.000], ["M9", 630.000, 156.000],
   ["M9", 690.000, 144.000], ["M9", 690.000, 148.000], ["M9", 690.000, 152.000], ["M9", 690.000, 156.000],
-  ["M9", 750.000, 144.000], ["M9", 750.000, 148.000], ["M9", 750.000, 152.000], ["M9", 750.000, 156.000],
   ["M9", 30.000, 204.000], ["M9", 30.000, 208.000], ["M9", 30.000, 212.000], ["M9", 30.000, 216.000],
   ["M9", 90.000, 204.000], ["M9", 90.000, 208.000], ["M9", 90.000, 212.000], ["M9", 90.000, 216.000],
   ["M9", 150.000, 204.000], ["M9", 150.000, 208.000], ["M9", 150.000, 212.000], ["M9", 150.000, 216.000],
@@ -124,7 +121,6 @@ sources.VDD = [
   ["M9", 570.000, 204.000], ["M9", 570.000, 208.000], ["M9", 570.000, 212.000], ["M9", 570.000, 216.000],
   ["M9", 630.000, 204.000], ["M9", 630.000, 208.000], ["M9", 630.000, 212.000], ["M9", 630.000, 216.000],
   ["M9", 690.000, 204.000], ["M9", 690.000, 208.000], ["M9", 690.000, 212.000], ["M9", 690.000, 216.000],
-  ["M9", 750.000, 204.000], ["M9", 750.000, 208.000], ["M9", 750.000, 212.000], ["M9", 750.000, 216.000],
   ["M9", 30.000, 264.000], ["M9", 30.000, 268.000], ["M9", 30.000, 272.000], ["M9", 30.000, 276.000],
   ["M9", 90.000, 264.000], ["M9", 90.000, 268.000], ["M9", 90.000, 272.000], ["M9", 90.000, 276.000],
   ["M9", 150.000, 264.000], ["M9", 150.000, 268.000], ["M9", 150.000, 272.000], ["M9", 150.000, 276.000],
@@ -137,7 +133,6 @@ sources.VDD = [
   ["M9", 570.000, 264.000], ["M9", 570.000, 268.000], ["M9", 570.000, 272.000], ["M9", 570.000, 276.000],
   ["M9", 630.000, 264.000], ["M9", 630.000, 268.000], ["M9", 630.000, 272.000], ["M9", 630.000, 276.000],
   ["M9", 690.000, 264.000], ["M9", 690.000, 268.000], ["M9", 690.000, 272.000], ["M9", 690.000, 276.000],
-  ["M9", 750.000, 264.000], ["M9", 750.000, 268.000], ["M9", 750.000, 272.000], ["M9", 750.000, 276.000],
   ["M9", 30.000, 324.000], ["M9", 30.000, 328.000], ["M9", 30.000, 332.000], ["M9", 30.000, 336.000],
   ["M9", 90.000, 324.000], ["M9", 90.000, 328.000], ["M9", 90.000, 332.000], ["M9", 90.000, 336.000],
   ["M9", 150.000, 324.000], ["M9", 150.000, 328.000], ["M9", 150.000, 332.000], ["M9", 150.000, 336.000],
@@ -150,9 +145,8 @@ sources.VDD = [
   ["M9", 570.000, 324.000], ["M9", 570.000, 328.000], ["M9", 570.000, 332.000], ["M9", 570.000, 336.000],
   ["M9", 630.000, 324.000], ["M9", 630.000, 328.000], ["M9", 630.000, 332.000], ["M9", 630.000, 336.000],
   ["M9", 690.000, 324.000], ["M9", 690.000, 328.000], ["M9", 690.000, 332.000], ["M9", 690.000, 336.000],
-  ["M9", 750.000, 324.000], ["M9", 750.000, 328.000], ["M9", 750.000, 332.000], ["M9", 750.000, 336.000],
 ]
-# VSS: 72 bumps, from scripts/bump_model.py
+# VSS: 66 bumps
 sources.VSS = [
   ["M9", 60.000, 54.000], ["M9", 60.000, 58.000], ["M9", 60.000, 62.000], ["M9", 60.000, 66.000],
   ["M9", 120.000, 54.000], ["M9", 120.000, 58.000], ["M9", 120.000, 62.000], ["M9", 120.000, 66.000],
@@ -165,7 +159,6 @@ sources.VSS = [
   ["M9", 540.000, 54.000], ["M9", 540.000, 58.000], ["M9", 540.000, 62.000], ["M9", 540.000, 66.000],
   ["M9", 600.000, 54.000], ["M9", 600.000, 58.000], ["M9", 600.000, 62.000], ["M9", 600.000, 66.000],
   ["M9", 660.000, 54.000], ["M9", 660.000, 58.000], ["M9", 660.000, 62.000], ["M9", 660.000, 66.000],
-  ["M9", 720.000, 54.000], ["M9", 720.000, 58.000], ["M9", 720.000, 62.000], ["M9", 720.000, 66.000],
   ["M9", 60.000, 114.000], ["M9", 60.000, 118.000], ["M9", 60.000, 122.000], ["M9", 60.000, 126.000],
   ["M9", 120.000, 114.000], ["M9", 120.000, 118.000], ["M9", 120.000, 122.000], ["M9", 120.000, 126.000],
   ["M9", 180.000, 114.000], ["M9", 180.000, 118.000], ["M9", 180.000, 122.000], ["M9", 180.000, 126.000],
@@ -177,7 +170,6 @@ sources.VSS = [
   ["M9", 540.000, 114.000], ["M9", 540.000, 118.000], ["M9", 540.000, 122.000], ["M9", 540.000, 126.000],
   ["M9", 600.000, 114.000], ["M9", 600.000, 118.000], ["M9", 600.000, 122.000], ["M9", 600.000, 126.000],
   ["M9", 660.000, 114.000], ["M9", 660.000, 118.000], ["M9", 660.000, 122.000], ["M9", 660.000, 126.000],
-  ["M9", 720.000, 114.000], ["M9", 720.000, 118.000], ["M9", 720.000, 122.000], ["M9", 720.000, 126.000],
   ["M9", 60.000, 174.000], ["M9", 60.000, 178.000], ["M9", 60.000, 182.000], ["M9", 60.000, 186.000],
   ["M9", 120.000, 174.000], ["M9", 120.000, 178.000], ["M9", 120.000, 182.000], ["M9", 120.000, 186.000],
   ["M9", 180.000, 174.000], ["M9", 180.000, 178.000], ["M9", 180.000, 182.000], ["M9", 180.000, 186.000],
@@ -189,7 +181,6 @@ sources.VSS = [
   ["M9", 540.000, 174.000], ["M9", 540.000, 178.000], ["M9", 540.000, 182.000], ["M9", 540.000, 186.000],
   ["M9", 600.000, 174.000], ["M9", 600.000, 178.000], ["M9", 600.000, 182.000], ["M9", 600.000, 186.000],
   ["M9", 660.000, 174.000], ["M9", 660.000, 178.000], ["M9", 660.000, 182.000], ["M9", 660.000, 186.000],
-  ["M9", 720.000, 174.000], ["M9", 720.000, 178.000], ["M9", 720.000, 182.000], ["M9", 720.000, 186.000],
   ["M9", 60.000, 234.000], ["M9", 60.000, 238.000], ["M9", 60.000, 242.000], ["M9", 60.000, 246.000],
   ["M9", 120.000, 234.000], ["M9", 120.000, 238.000], ["M9", 120.000, 242.000], ["M9", 120.000, 246.000],
   ["M9", 180.000, 234.000], ["M9", 180.000, 238.000], ["M9", 180.000, 242.000], ["M9", 180.000, 246.000],
@@ -201,7 +192,6 @@ sources.VSS = [
   ["M9", 540.000, 234.000], ["M9", 540.000, 238.000], ["M9", 540.000, 242.000], ["M9", 540.000, 246.000],
   ["M9", 600.000, 234.000], ["M9", 600.000, 238.000], ["M9", 600.000, 242.000], ["M9", 600.000, 246.000],
   ["M9", 660.000, 234.000], ["M9", 660.000, 238.000], ["M9", 660.000, 242.000], ["M9", 660.000, 246.000],
-  ["M9", 720.000, 234.000], ["M9", 720.000, 238.000], ["M9", 720.000, 242.000], ["M9", 720.000, 246.000],
   ["M9", 60.000, 294.000], ["M9", 60.000, 298.000], ["M9", 60.000, 302.000], ["M9", 60.000, 306.000],
   ["M9", 120.000, 294.000], ["M9", 120.000, 298.000], ["M9", 120.000, 302.000], ["M9", 120.000, 306.000],
   ["M9", 180.000, 294.000], ["M9", 180.000, 298.000], ["M9", 180.000, 302.000], ["M9", 180.000, 306.000],
@@ -213,7 +203,6 @@ sources.VSS = [
   ["M9", 540.000, 294.000], ["M9", 540.000, 298.000], ["M9", 540.000, 302.000], ["M9", 540.000, 306.000],
   ["M9", 600.000, 294.000], ["M9", 600.000, 298.000], ["M9", 600.000, 302.000], ["M9", 600.000, 306.000],
   ["M9", 660.000, 294.000], ["M9", 660.000, 298.000], ["M9", 660.000, 302.000], ["M9", 660.000, 306.000],
-  ["M9", 720.000, 294.000], ["M9", 720.000, 298.000], ["M9", 720.000, 302.000], ["M9", 720.000, 306.000],
   ["M9", 60.000, 354.000], ["M9", 60.000, 358.000], ["M9", 60.000, 362.000], ["M9", 60.000, 366.000],
   ["M9", 120.000, 354.000], ["M9", 120.000, 358.000], ["M9", 120.000, 362.000], ["M9", 120.000, 366.000],
   ["M9", 180.000, 354.000], ["M9", 180.000, 358.000], ["M9", 180.000, 362.000], ["M9", 180.000, 366.000],
@@ -225,5 +214,4 @@ sources.VSS = [
   ["M9", 540.000, 354.000], ["M9", 540.000, 358.000], ["M9", 540.000, 362.000], ["M9", 540.000, 366.000],
   ["M9", 600.000, 354.000], ["M9", 600.000, 358.000], ["M9", 600.000, 362.000], ["M9", 600.000, 366.000],
   ["M9", 660.000, 354.000], ["M9", 660.000, 358.000], ["M9", 660.000, 362.000], ["M9", 660.000, 366.000],
-  ["M9", 720.000, 354.000], ["M9", 720.000, 358.000], ["M9", 720.000, 362.000], ["M9", 720.000, 366.000],
 ]

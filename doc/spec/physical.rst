@@ -104,28 +104,41 @@ Slice floorplan
 The slice outline is fixed by the final revision, because the outline may not change after RTL freeze. The
 plan sized it from the architects' estimate of 26,000 cells (4,070 um2 with taps, 15,970 um2 of core, 122.1 x
 132.3 um). The RTL came out at 2.5 times that estimate, and in that outline detailed placement failed at 94.7%
-(run record slice-base-place). Until RTL freeze the slice is placed in an outline sized from the measured area:
+(run record slice-base-place). The frozen outline is therefore derived from measured areas. Utilization counts
+cells, taps and macros over the core after scan insertion and placement repair, where the flow reports it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - six ``fakeram_256x64`` (16.72 x 42.0 um each)
-     - 4,213
-   * - cells with taps after scan and placement repair, base revision (run slice-base-place-r2)
-     - 11,048
-   * - used area of the final revision (8% more)
-     - 16,480
-   * - core for the final revision at 56% (estimate until the midamble patch is synthesized)
-     - 29,430
-   * - core in use now
-     - 31,336
+     - Source
+   * - base revision after synthesis, SRAMs included
+     - 13,989.5
+     - ``synth_stat.txt``, commit b630c25
+   * - final revision after synthesis (midamble patch)
+     - 14,732.7
+     - ``synth_stat.txt`` of ``REV=final``, commit b630c25
+   * - growth from synthesis to placement (scan, taps, repair)
+     - 6.1%
+     - base: 14,839 placed against 13,989.5 (run slice-base-place-r3)
+   * - base revision after placement
+     - 14,839
+     - run slice-base-place-r3
+   * - final revision after placement, estimated
+     - 15,627
+     - 14,839 + 743.2 x 1.061
+   * - core for the final revision at 55.5%, leaving half a point for its own placement
+     - 28,157
+     -
+   * - frozen core, 3,004 sites by 643 rows
+     - 28,162
+     -
 
-The core is 183.06 um high (678 rows) and 171.18 um wide (3,170 sites). The die adds one row and four sites on
-each side, so that the outer rails can take their vias, and is 171.612 x 183.6 um. The base revision reaches
-48.7% in it, so the outline is about 6% larger than the 56% rule asks, and it is to be reduced to the final
-revision's measured area at RTL freeze. Utilization counts cells, taps and macros over the core.
+The core is 162.216 um wide and 173.61 um high, the same shape as the earlier placement outline. The die adds
+four sites and one row on each side, so that the outer rails can take their vias, and is 162.648 x 174.15 um
+(28,325 um2). The final revision then sits at about 55.5% and the base at 52.7%, which ``make check-layout``
+measures on each placed revision.
 
 The SRAMs stand in two columns flush with the west and east core edges and with the south core edge. Buffer 0 is
 the west column and is mirrored (``MY``), buffer 1 is the east column (``R0``), so that the pins on every SRAM's
@@ -146,16 +159,16 @@ the pins in the slice floorplan and draws them in the planned LEF, so both alway
    * - Span (um from the west edge)
      - Pins, west to east
      - Pitch
-   * - 1.98 to 60.06
+   * - 1.98 to 80.32
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``in_valid``, ``in_start``, ``in_abort``,
        ``in_desc``, ``in_data[0]`` to ``in_data[95]``, ``out_ready``
-     - 0.55 um
-   * - 61.07
+     - 0.74 um
+   * - 81.32
      - ``core_clk``
      -
-   * - 62.03 to 120.11
+   * - 82.33 to 160.67
      - ``slot_credit``, ``out_valid``, ``out_tag``, ``out_data[0]`` to ``out_data[95]``, ``scan_out``
-     - 0.51 um
+     - 0.69 um
 
 A port that is missing from the plan, or a planned pin that the RTL lacks, stops the floorplan.
 
@@ -169,7 +182,8 @@ top joins from M7. The grid is in ``flow/mud_slice/pdn.tcl``.
 Top floorplan
 -------------
 
-The top is 758.592 x 387.99 um (1.96:1). ``scripts/calicut_mud_floorplan.tcl`` places slice S in column S/2: the
+The top is 722.412 x 369.09 um (1.96:1, 266,635 um2), the smallest that holds the frozen slices with channels
+under 10 um. ``scripts/calicut_mud_floorplan.tcl`` places slice S in column S/2: the
 even slices in the south row (``R0``) and the odd ones in the north row, mirrored (``MX``), so that every slice's
 pin edge faces the horizontal channel between the rows.
 
@@ -180,10 +194,10 @@ pin edge faces the horizontal channel between the rows.
      - Size
    * - west strip (deskew, dealer, configuration, AHB at its south end)
      - 24.192 um
-   * - column pitch (420 x 0.432 um, on both the M5 track and the site grid)
-     - 181.44 um
+   * - column pitch (399 x 0.432 um, on both the M5 track and the site grid)
+     - 172.368 um
    * - vertical channels
-     - 9.828 um
+     - 9.72 um
    * - horizontal channel (37 rows)
      - 9.99 um
    * - east strip (``u_merge_out``)
@@ -372,20 +386,36 @@ it.
 Layout checks
 -------------
 
-``scripts/check_layout.tcl`` holds a placed database and the flow's settings to the targets above:
+``scripts/check_layout.tcl`` holds a placed or routed database and the flow's settings to the targets that
+``signoff`` does not measure, one line a target:
 
-* utilization: cells, taps and macros over the core at most 56% in the slice; cells over the core outside the
-  slices at most 60% at the top,
+* utilization (cells, taps and macros over the core): the final revision at most 56%, the base from 50% to 54%,
+  which is how this guide reads "near 52%"; at the top, cells over the core outside the slices at most 60%,
 * SLVT cells at most a quarter of the standard cells,
 * no standard cell centred on a macro and no row under one,
-* every SRAM or slice in its place and orientation, and channels of at most 10 um,
+* every SRAM or slice in its place and orientation,
+* every channel between neighbouring slices wider than 0 and at most 10 um, and the top's aspect ratio from 1.8
+  to 2.2 ("about 2:1"),
 * every pin on its planned edge and layer,
 * every flop a scan flop in exactly one chain, each chain from its ``scan_in`` to its ``scan_out`` in one clock
   domain and not ending on a synchronizer's first stage, and at the top each slice chain's ports on that slice,
-* the top routing layer in the flow's settings (M6 in the slice, M7 at the top).
+* the routing layers, in the flow's settings and in the routed wires: signals up to M6 in the slice and M7 at the
+  top, supplies up to M6 in the slice and M9 at the top.
 
-``make check-layout LEVEL=... ODB=...`` runs it. CI runs it on the slice after detailed placement, and also on a
-copy whose first SRAM has been turned to ``R0`` (``scripts/damage_layout.py``), which it must reject.
+``scripts/check_clock_boundary.tcl`` measures the clock at the slice boundary, one corner a session: the
+slice's insertion delay (its registers' mean clock arrival from ``core_clk``, without an input driver), and at the
+top the arrival at each of the eight slice clock pins, their spread, and each pin's lead over the top's registers'
+mean arrival against that insertion delay. The requirements give no figure, so the limits are the sign-off
+command's window for port registers on ASAP7: a spread of at most 5% of the period (45.5 ps) and each lead within
+45.5 ps of the insertion delay.
+
+``make check-layout LEVEL=... REV=... ODB=...`` runs both; ``STAGE=place`` asks for the placement targets
+alone, and otherwise a database without a clock tree or routing fails. Each check is seen to fail on a damaged
+copy made by ``scripts/damage_layout.py``: ``make bad-layout-rejected`` (in CI) turns an SRAM, overfills the
+core, swaps cells to SLVT, moves a pin into the wrong half and draws an M8 wire in the slice, and checks a slice
+without a clock tree; ``make bad-top-layout-rejected`` (in ``make signoff``) widens a channel to 12 um, moves a
+feed pin to the east edge and puts a slice clock pin straight on the clock port's net. A miss stands in
+``signoff/pending`` under a key without a colon.
 
 ``scripts/channel_usage.tcl`` routes a placed top globally and counts, at the middle of each column, the nets that
 cross the horizontal channel on each horizontal layer against the channel's tracks less the router's quarter. Run

@@ -1,9 +1,10 @@
 # Calicut-MUD top level from floorplan on
 
 # Floorplan
-# Two rows of four slices with 9.828 um vertical and 9.99 um horizontal channels; see the physical design guide.
-export DIE_AREA = 0 0 758.592 387.99
-export CORE_AREA = 0.216 0.54 758.376 387.45
+# Frozen outline: two rows of four slices with 9.72 um vertical and 9.99 um horizontal channels; see the
+# physical design guide.
+export DIE_AREA = 0 0 722.412 369.09
+export CORE_AREA = 0.216 0.54 722.196 368.55
 export FOOTPRINT_TCL = $(PROJECT)/scripts/calicut_mud_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

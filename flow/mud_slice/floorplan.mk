@@ -1,9 +1,9 @@
 # Detector slice from floorplan on
 
 # Floorplan
-# The outline is 3178 sites by 680 rows, the core 4 sites and one row inside it; see the physical design guide.
-export DIE_AREA = 0 0 171.612 183.6
-export CORE_AREA = 0.216 0.27 171.396 183.33
+# Frozen outline: 3012 sites by 645 rows, the core 4 sites and one row inside it; see the physical design guide.
+export DIE_AREA = 0 0 162.648 174.15
+export CORE_AREA = 0.216 0.27 162.432 173.88
 export SLICE_PIN_PLAN = $(RESULTS_DIR)/slice_pins.txt
 export FOOTPRINT_TCL = $(PROJECT)/scripts/mud_slice_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
