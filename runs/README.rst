@@ -62,10 +62,48 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - not run
      - not run
      - 1,274 of top cells
+   * - slice-base-cts-r3
+     - 52cc6a7 and the dealer change
+     - clock tree; hold repair stopped, not converging
+     - +0.1 after setup repair
+     - -0.35
+     - -31.1 after 6,685 buffers
+     - not run
+     - not run
+     - 14,839 placed in 171.6 x 183.6 um
+   * - top-base-place-r4
+     - 657955f's parent
+     - global placement failed (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-base-place-r5
+     - 657955f's parent, planned views
+     - detailed placement, channel global route
+     - -132.6
+     - -4.01
+     - -6.5
+     - 0
+     - not run
+     - 2,202 of top cells
+   * - top-base-place-r6
+     - 657955f, planned views
+     - detailed placement
+     - -83.5
+     - -2.10
+     - -3.9
+     - not run
+     - not run
+     -
 
 .. include:: slice-base-place.rst
 
 .. include:: top-base-place.rst
+
+.. include:: slice-base-cts.rst
 
 CI on a clean clone
 -------------------

@@ -33,7 +33,54 @@ In functional mode r3 misses the placement goal by 105 ps:
      - -132.1 ps
      - scan outputs under a 400 ps functional-mode output budget
 
-Still open: the scan ports need either a register stage on each chain port at the top or a functional-mode
-exception with its proof, and the dealer's credit logic needs another pipeline stage or repair after the
-clock tree. The earlier channel study on the plan's outline (global route, 0 overflow, M4 at 69 to 71% and
-M6 at 42 to 43% beside columns 1 and 2) has not been repeated in the new outline.
+Runs r4 to r6 (657955f and its parents) took up the misses of r3:
+
+* r4 moved the top's chain ports and diverged again, this time in routability-driven global placement, which
+  had inflated the top's 2,202 um2 of cells by 106% inside the channel regions::
+
+     [INFO GPL-1012] Total routability artificial inflation: 2341.08 (+106.31%)
+     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length
+
+  The top now places without routability inflation (``GPL_ROUTABILITY_DRIVEN = 0``); its channels are checked
+  by global routing instead.
+* r5 placed in 7 minutes. The dealer's credit path had left the worst list after the credits became two flags
+  a slice; what remained were the slices' scan outputs, which the planned views gave the slice's whole 40%
+  budget (424 ps) before a long wire to the south edge::
+
+     u_slice6/scan_out[0] (mud_slice)      423.7   423.7
+     output319/Y (BUFx2_ASAP7_75t_L)       185.0   608.7
+     scan_out[12] (out)                              611.6   -132.6 slack (VIOLATED)
+
+  Each slice chain ends on a flop beside its ``scan_out`` pin, so the slice now keeps 20% of the period at its
+  scan ports and gives the top 80% (slice SDC, ``signoff/mud_slice.toml`` and the planned views).
+* r6 met the scan ports and left the deskew: a 15-level path from a feed FIFO's read select through the head
+  multiplexer into the pop decision and back into the FIFO's counters (-83.5 ps). The head's strobe bit is now
+  registered (commit d4ba56a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Violators
+     - Worst path
+   * - r3
+     - -150.3
+     - -4.32
+     - 91
+     - ``scan_in[16]``, dealer credits, slice ``scan_out``
+   * - r5
+     - -132.6
+     - -4.01
+     - 80
+     - slice ``scan_out`` under planned 40% budgets
+   * - r6
+     - -83.5
+     - -2.10
+     - 65
+     - deskew head strobe into the pop decision
+
+The channel study was repeated on r5's placement (``scripts/channel_usage.tcl``): global routing with no
+overflow on any layer, and at the middle of each column M4 at 37%, 65%, 58% and 33% of the channel's tracks less
+the router's quarter, M6 at 27% at most and M2 at 55% at most, under the plan's 85%.
