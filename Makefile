@@ -248,6 +248,7 @@ bad-layout-rejected:
 	$(call reject,slvt,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,SLVT share: .*over 25%)
 	$(call reject,pin,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,pin edges: .*out_valid is in the west half)
 	$(call reject,wire,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,routed layers: .*in_valid reaches M8)
+	$(call reject,icg,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,clock gates: .*is not driven from scan_en)
 	if $(MAKE) --no-print-directory check-clock LEVEL=mud_slice ODB=$(SLICE_PLACED) > $(SLICE_WORK)/ci/no_tree.log 2>&1; then \
 	  echo "check_clock_boundary passed a slice without a clock tree"; exit 1; \
 	fi

@@ -393,6 +393,32 @@ if {![dict size $chains]} { set figure "no chain" }
 if {$level eq "calicut_mud"} { append figure ", $joined of 32 slice scan ports on their chains" }
 verdict "scan chains" $figure $misses
 
+# Check clock gates: every ICG's test enable comes from the scan_en port, through buffers at most
+proc from_port {net port depth} {
+  if {$net eq "NULL" || $depth > 12} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+    return [from_port [[$inst findITerm A] getNet] $port [expr {$depth + 1}]]
+  }
+  return 0
+}
+set misses {}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  if {![from_port [[$inst findITerm SE] getNet] scan_en 0]} {
+    lappend misses "[$inst getName]/SE is not driven from scan_en"
+  }
+}
+if {!$gates} { lappend misses "no clock gate found" }
+verdict "clock gates" "$gates ICG cells, test enable on scan_en" $misses
+
 # Check the top routing layer in the flow's settings
 set config [open $::env(FLOW_CONFIG)]
 set text [read $config]

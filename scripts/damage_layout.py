@@ -144,6 +144,18 @@ elif damage == "clock":
     pin.connect(root)
     print(f"damage_layout: u_slice5/core_clk moved to net {root.getName()}")
 
+# Tie the first clock gate's test enable to its functional enable
+elif damage == "icg":
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("ICG"):
+            test_enable = inst.findITerm("SE")
+            test_enable.disconnect()
+            test_enable.connect(inst.findITerm("ENA").getNet())
+            print(f"damage_layout: {inst.getName()}/SE moved to the functional enable")
+            break
+    else:
+        fail("no clock gate found")
+
 else:
     fail(f"unknown damage {damage}")
 

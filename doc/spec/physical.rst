@@ -399,6 +399,7 @@ Layout checks
 * every pin on its planned edge and layer,
 * every flop a scan flop in exactly one chain, each chain from its ``scan_in`` to its ``scan_out`` in one clock
   domain and not ending on a synchronizer's first stage, and at the top each slice chain's ports on that slice,
+* every clock gate's test enable driven from ``scan_en`` (through buffers at most), with the gates counted,
 * the routing layers, in the flow's settings and in the routed wires: signals up to M6 in the slice and M7 at the
   top, supplies up to M6 in the slice and M9 at the top.
 
@@ -412,7 +413,8 @@ command's window for port registers on ASAP7: a spread of at most 5% of the peri
 ``make check-layout LEVEL=... REV=... ODB=...`` runs both; ``STAGE=place`` asks for the placement targets
 alone, and otherwise a database without a clock tree or routing fails. Each check is seen to fail on a damaged
 copy made by ``scripts/damage_layout.py``: ``make bad-layout-rejected`` (in CI) turns an SRAM, overfills the
-core, swaps cells to SLVT, moves a pin into the wrong half and draws an M8 wire in the slice, and checks a slice
+core, swaps cells to SLVT, moves a pin into the wrong half, draws an M8 wire and ties a clock gate's test enable
+to its functional enable in the slice, and checks a slice
 without a clock tree; ``make bad-top-layout-rejected`` (in ``make signoff``) widens a channel to 12 um, moves a
 feed pin to the east edge and puts a slice clock pin straight on the clock port's net. A miss stands in
 ``signoff/pending`` under a key without a colon.
