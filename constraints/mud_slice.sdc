@@ -62,8 +62,9 @@ set_output_delay {*}$core_reference -max $outside [all_outputs]
 set_output_delay {*}$core_reference -min 0 [all_outputs]
 
 # Scan chain ports
-# Each chain starts and ends on a flop beside its pin, so the slice keeps a fifth of the period there and leaves
-# the rest to the top, whose chain ports lie across the die on its south edge.
-set scan_outside [expr {0.8 * $core_period}]
+# The slice keeps 30% of the period at its scan ports and leaves 70% to the top, whose chain ports lie across
+# the die on its south edge. Each chain starts and ends on the flop nearest its pin, but chain 1 holds the
+# southern half of the flops, about 90 um from the pin edge.
+set scan_outside [expr {0.7 * $core_period}]
 set_input_delay {*}$core_reference -max $scan_outside [get_ports {scan_in[*]}]
 set_output_delay {*}$core_reference -max $scan_outside [get_ports {scan_out[*]}]

@@ -22,8 +22,8 @@ STRAP_OFFSET = 0.513
 # slice's outputs is not hidden.
 PERIOD = 909.0
 INSIDE = 0.4 * PERIOD
-# Scan chain ports start and end on a flop beside the pin, so the slice keeps only a fifth of the period there
-SCAN_SHARE = 0.5
+# The slice keeps 30% of the period at its scan chain ports, against 40% at the others
+SCAN_SHARE = 0.75
 SCAN_PORTS = ("scan_in", "scan_out")
 CORNERS = {
     "slow": {"setup": INSIDE, "hold": 10.0, "clock_to_output": INSIDE, "transition": 20.0},

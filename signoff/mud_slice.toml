@@ -23,16 +23,16 @@ sdc = ["constraints/mud_slice.scan_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# Scan chain ports: a flop beside each pin, so the slice keeps 20% and leaves 80% to the top
+# Scan chain ports: the slice keeps 30% and leaves 70% to the top, whose chain ports lie on its south edge
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0.0, 80.0]
+input_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
 [[timing.port]]
 name = "scan_out*"
-output_pct = [0.0, 80.0]
+output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
