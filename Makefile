@@ -53,7 +53,11 @@ define sum_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL)-$(REV): inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-top bad-layout-rejected bad-top-layout-rejected clean
+# Damaged copies that the layout checks must reject
+REJECTED = sram utilization slvt pin wire icg no-tree
+
+.PHONY: FORCE synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
+  $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
@@ -202,10 +206,16 @@ ci-bench-slice:
 ci-bench-top:
 	signoff run signoff/calicut_mud.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-calicut_mud
 
-ci-slice:
+# The slice's checks run side by side once it is placed
+ci-slice: ci-slice-layout ci-slice-early bad-layout-rejected
+
+ci-slice-placed:
 	$(MAKE) globalplace LEVEL=mud_slice REV=base
+
+ci-slice-layout: ci-slice-placed
 	$(MAKE) check-layout LEVEL=mud_slice REV=base STAGE=place ODB=$(SLICE_PLACED)
-	$(MAKE) bad-layout-rejected
+
+ci-slice-early: ci-slice-placed
 	signoff run signoff/mud_slice.toml --early $(SLICE_PLACED)
 
 ci-top:
@@ -241,14 +251,34 @@ endef
 
 # Damaged slices, on the placed slice of CI. The utilization damage is judged against the final revision's
 # ceiling, which the undamaged slice meets.
-bad-layout-rejected:
+bad-layout-rejected: $(addprefix rejected-,$(REJECTED))
+
+rejected-sram: ci-slice-placed
 	mkdir -p $(SLICE_WORK)/ci
 	$(call reject,sram,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,macro places: .*expected MY)
+
+rejected-utilization: ci-slice-placed
+	mkdir -p $(SLICE_WORK)/ci
 	$(call reject,utilization,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,final,utilization: .*over 56)
+
+rejected-slvt: ci-slice-placed
+	mkdir -p $(SLICE_WORK)/ci
 	$(call reject,slvt,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,SLVT share: .*over 25%)
+
+rejected-pin: ci-slice-placed
+	mkdir -p $(SLICE_WORK)/ci
 	$(call reject,pin,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,pin edges: .*out_valid is in the west half)
+
+rejected-wire: ci-slice-placed
+	mkdir -p $(SLICE_WORK)/ci
 	$(call reject,wire,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,routed layers: .*in_valid reaches M8)
+
+rejected-icg: ci-slice-placed
+	mkdir -p $(SLICE_WORK)/ci
 	$(call reject,icg,$(SLICE_PLACED),$(SLICE_WORK)/ci,mud_slice,base,clock gates: .*is not driven from scan_en)
+
+rejected-no-tree: ci-slice-placed
+	mkdir -p $(SLICE_WORK)/ci
 	if $(MAKE) --no-print-directory check-clock LEVEL=mud_slice ODB=$(SLICE_PLACED) > $(SLICE_WORK)/ci/no_tree.log 2>&1; then \
 	  echo "check_clock_boundary passed a slice without a clock tree"; exit 1; \
 	fi
