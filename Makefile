@@ -23,6 +23,8 @@ endif
 SLICE_VIEWS ?= planned
 ifeq ($(SLICE_VIEWS),planned)
 SLICE_VIEW_DIR = $(BUILD)/planned-$(REV)
+else ifeq ($(SLICE_VIEWS),early)
+SLICE_VIEW_DIR = $(BUILD)/mud_slice-$(REV)/views-early
 else
 SLICE_VIEW_DIR = $(BUILD)/mud_slice-$(REV)/views
 endif
@@ -56,7 +58,7 @@ endef
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
+.PHONY: FORCE early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -189,6 +191,17 @@ $(STAMPS)/abstract: $(STAMPS)/final $(STAMPS)/abstract.sum
 	    RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(WORK)/views/$(LEVEL).gds
+	touch $@
+
+# Early slice views from the global route, for a top that starts before the slice is routed; the GDS is copied
+# in once the slice has one
+early-views: $(STAMPS)/early-views
+$(STAMPS)/early-views: flow/write_views.tcl
+	mkdir -p $(WORK)/views-early
+	for corner in slow typical fast; do \
+	  $(ORFS) MUD_NO_DRIVER=1 CORNERS=$$corner VIEW_STAGE=5_1_grt VIEWS_DIR=$(WORK)/views-early \
+	    RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_early_views_$$corner run || exit 1; \
+	done
 	touch $@
 
 # Continuous integration: benches and mutants, the slice through global placement, early sign-off on both levels

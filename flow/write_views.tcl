@@ -2,14 +2,19 @@
 
 # Load the routed slice; the Makefile runs this once a corner, with CORNERS holding that corner alone, so that
 # the timing model gets that corner's clock-to-output
+# VIEW_STAGE=5_1_grt writes early views from the global route, with estimated wires, so that the top can start
+# before the slice is routed
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $stage.odb $stage.sdc
 
 # Read the level's own constraints again on the routed tree, without drivers (MUD_NO_DRIVER), because
 # write_timing_model counts the clock port's driving cell into every arc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-if {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
+if {$stage ne "6_final"} {
+  estimate_parasitics -global_routing
+} elseif {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   error "write_views: no 6_final.spef"
