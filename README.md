@@ -11,24 +11,26 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![mud_slice, base revision, after detailed placement (run slice-base-place-r2)](runs/mud_slice_base_place.png)
 
-The design is **not signed off**. Both levels have been synthesized at full size and placed on their
-floorplans; clock trees, routing, GDS and the full `signoff` runs have not been made yet. The table gives
-what has been measured so far.
+The design is **not signed off**. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"):
+the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The table gives
+what has been measured so far; `signoff` has not yet been run in full on either level.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | signoff bench, top, 36a8239 |
-| Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | signoff bench, top, 36a8239 |
-| Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -16.1 ps, 28 endpoints | slice-base-place-r2, 2039630 |
-| Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | -150.3 ps, 91 endpoints (missed) | top-base-place-r3, 36a8239 |
+| Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
+| Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
+| Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
+| Slice setup and hold after the clock tree and global route, SS and FF | 0 | setup +0.03 ps, hold +5.0 ps (flow's estimate, 5 ps margin) | slice-base-r6, eaf40f2 |
+| Channel use at global route (top, planned views) | no overflow, M4 and M6 under 85% | no overflow, M4 at most 65%, M6 at most 27% | top-base-place-r5 |
+| Slice utilization (cells, taps, SRAMs over core) | base near 52%, final at most 56% | base 52.7% at placement; final 55.5% (estimate from its synthesis) | slice-base-place-r6, eaf40f2 |
+| Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | 2441524 |
+| SLVT share | at most 25% of cells | slice 0.5% after the clock tree | slice-base-r6 |
 | Slice cells | about 26,000 (plan) | 76,549 placed instances (missed) | slice-base-place-r2, 2039630 |
 | All cells | about 217,000 (plan) | about 647,000 (missed) | slice-base-place-r2, top-base-place-r3 |
-| Slice utilization (cells, taps, SRAMs over core) | base near 52%, final at most 56% | base 48.7% in 171.6 x 183.6 um (outline not frozen) | slice-base-place-r2 |
-| Top outline and channels | about 2:1, channels at most 10 um | 758.6 x 388.0 um (1.96:1), channels 9.83 and 9.99 um | floorplan of top-base-place-r3 |
-| RTL line and branch coverage | 90% | 99.8% lines, 99.1% branches | signoff coverage, slice, 83e65a3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, slice, 83e65a3 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, top, 08cae2e |
-| Hold, clock skew, routing, DRC, LVS, IR drop, SLVT share | see doc/plan.rst | not measured yet | |
+| RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 27 of 30 and 16 of 20, top 28 of 30 and 18 of 20 | signoff mutants, 83e65a3 and 08cae2e |
+| Routing, DRC, LVS, IR drop, clock skew at sign-off | see doc/plan.rst | not measured yet | |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
@@ -43,15 +45,17 @@ KLayout and Python 3 with NumPy. Nothing is fetched from a registry.
 
     make -k -j4 --output-sync=target ci
 
-This is what CI runs (`.ci/run`): `signoff run --only lock,design,bench,mutants` on both levels, the slice
-through global placement with the layout check and early sign-off, and the top's synthesis with early
-sign-off against the planned slice views. Other useful commands:
+This is what CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+slice through global placement with the layout checks (which must also reject seven damaged copies) and early
+sign-off, and the top's synthesis with early sign-off against the planned slice views. Other useful commands:
 
     tests/run_bench.sh                      # the top-level testbench in Verilator, every run
+    DESIGN=designs/calicut_mud_final.json tests/run_bench.sh   # the same on the final revision (after make build/rtl-final/.done)
     tests/xcheck/run_xcheck.sh              # four-state reset check in Icarus
     python3 tests/test_model.py             # the reference model against floating point
     make place LEVEL=mud_slice REV=base     # a level through detailed placement, under build/mud_slice-base/
     make timing LEVEL=mud_slice REV=base    # timing at a saved stage (TIMING_STAGE=3_place by default)
+    make check-layout LEVEL=mud_slice REV=base ODB=...   # the project's own target checks on a database
     make signoff                            # both revisions at both levels from a clean checkout, hours
 
 ## Layout of the repository
