@@ -98,12 +98,41 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - not run
      - not run
      -
+   * - slice-base-place-r5
+     - 2441524 (frozen outline)
+     - clock tree; stopped for the scan port budget
+     - -58.0 at placement, -78.7 after the tree
+     - -0.65 at placement
+     - -19.5 before repair
+     - not run
+     - not run
+     - 14,834 placed (52.7%)
+   * - slice-base-r6
+     - eaf40f2
+     - detailed routing stopped at 1,932 violations
+     - -44.9 at placement, +0.03 after global route
+     - -1.68 at placement, 0 after repair
+     - +5.0 after repair
+     - 0
+     - 1,932 (iteration 9)
+     - 14,834 placed (52.7%)
+   * - top-base-place-r7
+     - 2441524 (frozen outline), planned views
+     - detailed placement, channel global route
+     - +55.8
+     - 0
+     - -4.9
+     - 0
+     - not run
+     -
 
 .. include:: slice-base-place.rst
 
 .. include:: top-base-place.rst
 
 .. include:: slice-base-cts.rst
+
+.. include:: slice-base-route.rst
 
 CI on a clean clone
 -------------------

@@ -84,3 +84,9 @@ Runs r4 to r6 (657955f and its parents) took up the misses of r3:
 The channel study was repeated on r5's placement (``scripts/channel_usage.tcl``): global routing with no
 overflow on any layer, and at the middle of each column M4 at 37%, 65%, 58% and 33% of the channel's tracks less
 the router's quarter, M6 at 27% at most and M2 at 55% at most, under the plan's 85%.
+
+r7 (2441524) placed the top in the frozen outline (722.412 x 369.09 um) against the planned views with the
+30% scan budget's predecessor of 20%, and met the placement goal with room: worst setup slack +55.8 ps on the
+dealer's credit flags, no setup violator, hold -4.9 ps before any repair. The channel study on r7's placement
+gave no overflow on any layer, with M4 at 38%, 67%, 58% and 24% at the middle of columns 0 to 3, M6 at 26% at
+most and M2 at 59% at most.
