@@ -26,6 +26,28 @@ module mud_deskew (
   logic        all_valid;
   logic        timeout;
   logic        pop_together;
+  logic [23:0] sample_in [4];
+  logic [3:0]  valid_in;
+  logic [3:0]  slot_in;
+
+  // Register the feeds at the ports
+  // The FIFO entries sit behind clock gates whose enables come from the feed's valid and strobe; from the port
+  // those enables missed the gates' early clock by up to 217 ps (top-base-r8).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_in <= '0;
+      slot_in <= '0;
+    end else begin
+      valid_in <= feed_valid;
+      slot_in <= feed_slot;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_sample
+    always_ff @(posedge clk) begin
+      sample_in[n] <= feed_sample[n];
+    end
+  end
 
   // one FIFO per feed
   for (genvar n = 0; n < 4; n++) begin : g_feed
@@ -36,9 +58,9 @@ module mud_deskew (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .write      (feed_valid[n]),
+      .write      (valid_in[n]),
       .hunting    (!aligned && !holds_strobe),
-      .write_data ({feed_slot[n], feed_sample[n]}),
+      .write_data ({slot_in[n], sample_in[n]}),
       .pop        (pop[n]),
       .head_valid (head_valid[n]),
       .head_data  (head_data),
