@@ -125,6 +125,33 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - not run
      -
+   * - slice-base-r7
+     - 19cf349
+     - global route (same placement and tree as r6); detailed routing not finished
+     - +0.03 after global route
+     - 0
+     - +5.0 after repair
+     - 0
+     - not finished
+     - 14,834 placed (52.7%)
+   * - top-base-r8
+     - 19cf349, early slice views
+     - global route; detailed routing not finished
+     - -217.2 after the tree (functional)
+     - -7.16 after the tree
+     - -3.0 after repair (one endpoint)
+     - 0
+     - not finished
+     -
+   * - top-base-r9
+     - 9558171, early slice views
+     - clock tree, not finished
+     - -68.0 at placement
+     - -1.14 at placement
+     - -36.1 before repair
+     - not run
+     - not run
+     -
 
 .. include:: slice-base-place.rst
 
@@ -133,6 +160,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: slice-base-cts.rst
 
 .. include:: slice-base-route.rst
+
+.. include:: top-base-route.rst
 
 CI on a clean clone
 -------------------

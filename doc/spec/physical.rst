@@ -83,7 +83,7 @@ design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything 
      - every ``DFFHQN`` becomes the ``SDFH`` of the same drive, under the same name
    * - global placement
      - ``scan_stitch.tcl``, then ``flow_checks.tcl``
-     - chains are stitched by location; the flow stops on an unconstrained endpoint, an illegal macro or an
+     - chains are stitched by location, one clock group after another; the flow stops on an unconstrained endpoint, an illegal macro or an
        unconnected supply
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING = 1`` with ``cts_post.tcl``
@@ -92,8 +92,12 @@ design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything 
      - ``cts_pre.tcl`` and ``cts_post.tcl``
      - the SRAM clock pins are taken off the net before the tree and hung on the nearest register leaf after it
    * - clock tree
-     - ``HOLD_SLACK_MARGIN = 20`` ps
-     - hold inside a slice reads a few ps worse in flat timing than alone
+     - ``CTS_ARGS`` with ``-balance_levels``
+     - the clock gates' branches otherwise reach their flops 50 to 80 ps before the free register tree at SS
+   * - clock tree
+     - ``HOLD_SLACK_MARGIN = 5`` ps
+     - hold inside a slice reads a few ps worse in flat timing than alone; 20 ps made nearly every scan hop at FF
+       a repair target, and the repair stalled (run record slice-base-cts)
 
 Each stage's log is also searched for OpenSTA's warnings about names that match nothing, and the stage fails if
 one is found (``scripts/check_flow_log.py``).
@@ -175,7 +179,9 @@ A port that is missing from the plan, or a planned pin that the RTL lacks, stops
 Slice power grid
 ----------------
 
-The grid has M1 and M2 rails on every row and M5 and M6 straps at a 5.4 um pitch. The M5 straps also run across
+The grid has M1 and M2 rails on every row and M5 and M6 straps at a 5.4 um pitch. The M5 pairs are offset so
+that each keeps at least 1.7 um from the SRAM columns' pin edges, where the router needs room for the pins'
+access vias. The M5 straps also run across
 the SRAMs and connect to their M4 supply pins. The M6 straps (0.288 um wide) are the slice's supply pins, which the
 top joins from M7. The grid is in ``flow/mud_slice/pdn.tcl``.
 

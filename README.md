@@ -9,11 +9,12 @@ every data vector by filtering and one-cycle-per-user successive cancellation. T
 slave on the 400 MHz fabric clock. The specification is [doc/plan.rst](doc/plan.rst); the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![mud_slice, base revision, after detailed placement (run slice-base-place-r2)](runs/mud_slice_base_place.png)
+![mud_slice, base revision, in its frozen outline after the clock tree (run slice-base-r6)](runs/mud_slice_base_cts.png)
 
 The design is **not signed off**. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"):
-the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The table gives
-what has been measured so far; `signoff` has not yet been run in full on either level.
+the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Neither level is
+routed yet, so `signoff` has not been run in full on either level, and the scan-shift simulation and flat timing
+have no routed netlists to run on. The table gives what has been measured so far.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -22,6 +23,8 @@ what has been measured so far; `signoff` has not yet been run in full on either 
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
 | Slice setup and hold after the clock tree and global route, SS and FF | 0 | setup +0.03 ps, hold +5.0 ps (flow's estimate, 5 ps margin) | slice-base-r6, eaf40f2 |
+| Top functional setup after the clock tree, SS (early slice views, estimate) | 0 | -217.2 ps, 84 endpoints (feed ports into FIFO gate enables; RTL fixed in 9558171, not rerun) | top-base-r8, 19cf349 |
+| Slice detailed routing | 0 violations | stalled at 1,932 (SRAM pin edges under an M5 strap pair); grid fixed in 19cf349, rerun not finished | slice-base-r6, r7 |
 | Channel use at global route (top, planned views) | no overflow, M4 and M6 under 85% | no overflow, M4 at most 65%, M6 at most 27% | top-base-place-r5 |
 | Slice utilization (cells, taps, SRAMs over core) | base near 52%, final at most 56% | base 52.7% at placement; final 55.5% (estimate from its synthesis) | slice-base-place-r6, eaf40f2 |
 | Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | 2441524 |
