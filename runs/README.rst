@@ -145,10 +145,10 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      -
    * - top-base-r9
      - 9558171, early slice views
-     - clock tree, not finished
-     - -68.0 at placement
-     - -1.14 at placement
-     - -36.1 before repair
+     - clock tree
+     - -139.0 after the tree (functional)
+     - -9.31 after the tree
+     - -127.1 after repair
      - not run
      - not run
      -

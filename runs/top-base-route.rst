@@ -31,5 +31,19 @@ paths from ``scan_en`` to some 4,000 scan-enable pins (-1,363 ps in that setting
 where both are held by case analysis). This wastes repair time at the top and is still open.
 
 r9 (9558171), in a separate build folder, placed with -68.0 ps (48 endpoints, the feed 0 FIFO's count and select
-flops before any repair) and was still in its clock tree when this record was written. r8's global route had no
-overflow; its detailed route was still running.
+flops before any repair). The feed ports left the worst list after its clock tree, but the tree itself is now the
+top's main fault. At FF the top's registers receive the clock between about 520 and 860 ps after the port, and
+neighbours on one chain can be 260 ps apart, so hold repair stopped at -127.1 ps on scan hops and setup missed by
+-139.0 ps on the deskew's pop paths (152 endpoints in functional mode)::
+
+   Startpoint: u_status_handshake/dst_data[26]$_DFFE_PP_   596.7 clock network delay (propagated)
+   ... seven hold buffers ...
+   Endpoint: u_status_handshake/dst_data[2]$_DFFE_PP_/SI   855.6 clock network delay (propagated)
+                                                           -127.1 slack (VIOLATED)
+
+The tree builder puts the eight slice clock pins and the clock gates on one macro tree and delays the register
+tree behind it to honour the slices' insertion delay, with coarse balancing across branches. The next run builds
+the top's tree in two parts: the register tree alone, with the slice clock pins taken off the net as the slice's
+flow does with its SRAMs, and then each slice pin driven from a tap of that tree chosen so that it leads the
+registers' mean arrival by the slice's insertion delay. r8's global route had no overflow; its detailed route was
+still running when this record was written.

@@ -23,7 +23,7 @@ have no routed netlists to run on. The table gives what has been measured so far
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
 | Slice setup and hold after the clock tree and global route, SS and FF | 0 | setup +0.03 ps, hold +5.0 ps (flow's estimate, 5 ps margin) | slice-base-r6, eaf40f2 |
-| Top functional setup after the clock tree, SS (early slice views, estimate) | 0 | -217.2 ps, 84 endpoints (feed ports into FIFO gate enables; RTL fixed in 9558171, not rerun) | top-base-r8, 19cf349 |
+| Top functional setup after the clock tree, SS (early slice views, estimate) | 0 | -217.2 ps, 84 endpoints (feed ports into FIFO gate enables), then -139.0 ps after the RTL fix, with hold at -127.1 ps from the top's clock tree (missed) | top-base-r8, 19cf349; top-base-r9, 9558171 |
 | Slice detailed routing | 0 violations | stalled at 1,932 (SRAM pin edges under an M5 strap pair); grid fixed in 19cf349, rerun not finished | slice-base-r6, r7 |
 | Channel use at global route (top, planned views) | no overflow, M4 and M6 under 85% | no overflow, M4 at most 65%, M6 at most 27% | top-base-place-r5 |
 | Slice utilization (cells, taps, SRAMs over core) | base near 52%, final at most 56% | base 52.7% at placement; final 55.5% (estimate from its synthesis) | slice-base-place-r6, eaf40f2 |
