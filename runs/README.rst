@@ -172,3 +172,12 @@ placement with the layout check (which also rejected the deliberately misplaced 
 and the top's synthesis with early sign-off. The first such run (36a8239) failed twice: the ORFS stages ran
 out of order under ``make -j3``, and the top's mutant check failed with no mutant on because the bench took
 a beat offered before the first reset acted. Both were fixed in 08cae2e.
+
+``.ci/run`` on a clean clone of 2441524 with an empty HOME passed in 1,700 s, and on a clean clone of d07df40 in
+1,622 s: benches, coverage and mutants on both levels, the slice through global placement in the frozen outline
+(52.2% utilization for the base) with the layout checks, all seven damaged copies rejected, early sign-off on both
+levels. Both runs shared the machine with an 8-thread and a 4-thread flow run, so their times overstate CI's
+own; the run of a22ed2f, alone, took 971 s, and CI has since gained coverage (about 2.5 minutes a level, side by
+side) and the damaged copies, which now run side by side. CI's time on a quiet machine has not been measured
+since, so the 20-minute aim is not yet shown to hold.
+
