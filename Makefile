@@ -55,10 +55,21 @@ define sum_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL)-$(REV): inputs of $(basename $(@F)) changed"; fi
 endef
 
+# Scan shift through every chain of the routed netlists, and a netlist with chain 16 cut, which must fail
+scan-shift:
+	tests/scan/run_scan_shift.sh --rev $(REV)
+
+scan-shift-rejected:
+	if tests/scan/run_scan_shift.sh --rev $(REV) --level calicut_mud --break 16 > $(BUILD)/scan-break.log 2>&1; then \
+	  echo "run_scan_shift passed a cut chain"; exit 1; \
+	fi
+	grep "SCAN SHIFT FAIL: 1 chains" $(BUILD)/scan-break.log
+	echo "run_scan_shift rejects a cut chain, as it must"
+
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
+.PHONY: FORCE scan-shift scan-shift-rejected early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -247,6 +258,8 @@ signoff:
 	  $(MAKE) final LEVEL=calicut_mud REV=$$rev SLICE_VIEWS=built || exit 1; \
 	  $(MAKE) check-layout LEVEL=calicut_mud REV=$$rev ODB=$(BUILD)/calicut_mud-$$rev/results/asap7/calicut_mud/$$rev/6_final.odb || status=1; \
 	  $(MAKE) bad-top-layout-rejected REV=$$rev || status=1; \
+	  $(MAKE) scan-shift REV=$$rev || status=1; \
+	  $(MAKE) scan-shift-rejected REV=$$rev || status=1; \
 	  signoff run signoff/calicut_mud.toml -D rev=$$rev -D slice_views=build/mud_slice-$$rev/views || status=1; \
 	done; \
 	echo "make signoff: status $$status"; \

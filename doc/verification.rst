@@ -300,7 +300,13 @@ Not covered
 - R1's directed case (a slice's grant blocked for 3 cycles while its FIFO holds two beats) is
   approached at the port only, with periodic ``llr_ready`` patterns that hold the port for 3 cycles.
 - The counters' saturation at 0xFFFF is not reached by any run.
-- Scan mode is not exercised: ``test_mode`` and ``scan_en`` stay low.
+- Scan mode is not exercised by the bench: ``test_mode`` and ``scan_en`` stay low. The chains are checked on the
+  netlists instead by ``tests/scan/run_scan_shift.sh`` (``make scan-shift``): with ``scan_en`` and ``test_mode``
+  high and both resets released, it shifts a pattern longer than each chain through all 18 chains of the top,
+  the slice netlists instantiated under it, and checks each chain's length and polarity against a count of its
+  scan flops in the netlist. It has been run on placed netlists only (the slice's detailed placement and a top
+  placed against planned views): 18 chains passed, and a copy with chain 16 cut failed, as
+  ``make scan-shift-rejected`` requires. The routed netlists do not exist yet.
 - The ``final`` revision runs the same bench on the patched RTL with ``DESIGN=designs/calicut_mud_final.json
   tests/run_bench.sh`` (11 runs, the workload on ``final_workload``). No run there resets the core during a
   midamble or during the rotation, and ``final_rotation`` must run alone, because the bench keeps one data-vector
