@@ -147,13 +147,42 @@ if {$level eq "mud_slice"} {
     set box [$macro getBBox]
     set expected [expr {$buffer == 0 ? "MY" : "R0"}]
     set edge_ok [expr {$buffer == 0 ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
-    set south_ok [expr {[$box yMin] == [$core yMin] + $slot * [$box getDY]}]
+    # Stacked from the south core edge, each raised by less than one M4 track pitch to put its pins on track
+    set m4_step [lindex [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridPatternY 0] 2]
+    set pitch [expr {(([$box getDY] + $m4_step - 1) / $m4_step) * $m4_step}]
+    set rise [expr {[$box yMin] - ([$core yMin] + $slot * $pitch)}]
+    set south_ok [expr {$rise >= 0 && $rise < $m4_step}]
     if {[$macro getOrient] ne $expected || !$edge_ok || !$south_ok} {
       lappend misses "[$macro getName] is [$macro getOrient] at ([um [$box xMin]], [um [$box yMin]]), expected $expected flush with its column"
     }
   }
   if {[llength $macros] != 6} { lappend misses "[llength $macros] SRAMs, expected 6" }
   verdict "macro places" "[llength $macros] SRAMs, buffer 0 MY on the west core edge, buffer 1 R0 on the east" $misses
+
+  # Every SRAM signal pin on M4 has its centre on an M4 track, so that the router reaches it on M4
+  set grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+  set tracks {}
+  for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} { lappend tracks [$grid getGridPatternY $i] }
+  set misses {}
+  set pins 0
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      # The SRAM's signal pins are single M4 squares, so the terminal's box is the pin's, in block coordinates
+      set box [$iterm getBBox]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set on_track 0
+      foreach pattern $tracks {
+        lassign $pattern origin count step
+        if {($centre - $origin) % $step == 0 && $centre >= $origin && $centre <= $origin + ($count - 1) * $step} {
+          set on_track 1
+        }
+      }
+      incr pins
+      if {!$on_track} { lappend misses "[$macro getName]/[[$iterm getMTerm] getName] at y [um $centre]" }
+    }
+  }
+  verdict "SRAM pins on track" "$pins M4 pins" $misses
 } else {
   set slices {}
   foreach macro $macros {

@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_lx [ord::dbu_to_microns [$core xMin]]
-set core_ly [ord::dbu_to_microns [$core yMin]]
 set core_ux [ord::dbu_to_microns [$core xMax]]
 set die [$block getDieArea]
 set die_uy [ord::dbu_to_microns [$die yMax]]
@@ -24,14 +23,38 @@ if {[dict size $srams] != 6} {
   error "mud_slice_floorplan: found [dict size $srams] SRAMs, expected 6"
 }
 
-# Stack each buffer in a column flush with the south core edge
-# The west column is mirrored so that the pins on the SRAM's left edge face the centre.
+# The SRAM's signal pins are 24 nm squares on M4 at its edge. Each must sit on an M4 track, or the router
+# reaches it only through a via to the one M5 track beside the edge, which all pins then share: 108 to 141
+# shorts and spacing faults there after 59 detailed-route iterations (run slice-base-r7, SRAMs at y = 0.27).
+# Find the lowest origin offset that puts the pins' centres on the M4 track grid.
+proc sram_track_shift {block master} {
+  set layer [[$block getTech] findLayer M4]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        return [list [expr {$origin - $centre}] $step]
+      }
+    }
+  }
+  error "mud_slice_floorplan: [$master getName] has no signal pin on M4"
+}
+
+# Stack each buffer in a column from the south core edge, each SRAM raised to the first origin that puts its pins
+# on track. The west column is mirrored so that the pins on the SRAM's left edge face the centre; mirroring about
+# the y axis keeps the pins' heights.
 dict for {key inst} $srams {
   lassign [split $key ,] buffer slot
   set master [$inst getMaster]
   set width [ord::dbu_to_microns [$master getWidth]]
-  set height [ord::dbu_to_microns [$master getHeight]]
-  set y [expr {$core_ly + $slot * $height}]
+  lassign [sram_track_shift $block $master] phase step
+  set pitch [expr {(([$master getHeight] + $step - 1) / $step) * $step}]
+  set base [expr {[$core yMin] + $slot * $pitch}]
+  set y_dbu [expr {$base + (($phase - $base) % $step + $step) % $step}]
+  set y [ord::dbu_to_microns $y_dbu]
   if {$buffer == 0} {
     set x $core_lx
     set orientation MY
