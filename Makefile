@@ -66,10 +66,14 @@ scan-shift-rejected:
 	grep "SCAN SHIFT FAIL: 1 chains" $(BUILD)/scan-break.log
 	echo "run_scan_shift rejects a cut chain, as it must"
 
+# Flat timing of the top with its slices from signoff's netlists and parasitics, one sta session a mode and corner
+flat-timing:
+	FLAT_REV=$(REV) NUM_CORES=$(NUM_CORES) scripts/flat_timing.sh
+
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE scan-shift scan-shift-rejected early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
+.PHONY: FORCE scan-shift scan-shift-rejected flat-timing early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -169,7 +173,8 @@ timing:
 	  RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) run
 
 # Clock tree and timing repair
-$(STAMPS)/cts.sum: FORCE flow/cts_pre.tcl flow/cts_post.tcl
+$(STAMPS)/cts.sum: FORCE flow/cts_pre.tcl flow/cts_post.tcl flow/clock_arrival.tcl flow/slice_clock_trunk.tcl \
+    $(if $(filter calicut_mud,$(LEVEL)),$(SLICE_VIEW_DIR)/mud_slice_slow.insertion)
 	$(sum_inputs)
 
 $(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.sum
@@ -192,7 +197,7 @@ $(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.sum
 	touch $@
 
 # Slice views, one corner a session, without the port drivers
-$(STAMPS)/abstract.sum: FORCE flow/write_views.tcl
+$(STAMPS)/abstract.sum: FORCE flow/write_views.tcl flow/clock_arrival.tcl
 	$(sum_inputs)
 
 $(STAMPS)/abstract: $(STAMPS)/final $(STAMPS)/abstract.sum
@@ -207,7 +212,7 @@ $(STAMPS)/abstract: $(STAMPS)/final $(STAMPS)/abstract.sum
 # Early slice views from the global route, for a top that starts before the slice is routed; the GDS is copied
 # in once the slice has one
 early-views: $(STAMPS)/early-views
-$(STAMPS)/early-views: flow/write_views.tcl
+$(STAMPS)/early-views: flow/write_views.tcl flow/clock_arrival.tcl $(RESULTS)/5_1_grt.odb
 	mkdir -p $(WORK)/views-early
 	for corner in slow typical fast; do \
 	  $(ORFS) MUD_NO_DRIVER=1 CORNERS=$$corner VIEW_STAGE=5_1_grt VIEWS_DIR=$(WORK)/views-early \
@@ -261,6 +266,7 @@ signoff:
 	  $(MAKE) scan-shift REV=$$rev || status=1; \
 	  $(MAKE) scan-shift-rejected REV=$$rev || status=1; \
 	  signoff run signoff/calicut_mud.toml -D rev=$$rev -D slice_views=build/mud_slice-$$rev/views || status=1; \
+	  $(MAKE) flat-timing REV=$$rev || status=1; \
 	done; \
 	echo "make signoff: status $$status"; \
 	exit $$status

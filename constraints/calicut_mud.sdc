@@ -106,11 +106,17 @@ set_input_delay {*}$core_reference -min 0 $test_controls
 set_input_delay {*}$fab_reference -max $test_in -add_delay $test_controls
 set_input_delay {*}$fab_reference -min 0 -add_delay $test_controls
 
-# The flow times scan_en and test_mode at the functional period from the port itself: they are constant in
-# functional mode and shift at 10 ns.
+# The flow times scan_en and test_mode from the port itself within ten core periods (9.09 ns), the nearest multiple
+# to the 10 ns scan clock: they are constant in functional mode and change only at the scan clock's pace. Both
+# sign-off modes hold them by case analysis, so this reaches the flow alone. Timed at one core period, some 4,000
+# paths from scan_en to the slices' and the top's scan-enable pins missed by up to 910 ps and took most of the
+# top's repair effort (runs top-base-r9 and top-base-cts-r10), while neither sign-off mode times them.
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_reference -max 0 $test_controls
   set_input_delay {*}$fab_reference -max 0 -add_delay $test_controls
+  # A bound from the ports, rather than a multicycle, so that it also replaces the one-period bound on the
+  # fabric-to-core crossing, which their fabric-clock input delay would otherwise meet
+  set_max_delay [expr {10 * $core_period}] -from $test_controls
 }
 
 # Resets

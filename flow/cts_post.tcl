@@ -31,7 +31,20 @@ proc feeds_from {net root} {
   return 0
 }
 
-foreach entry $::sram_clock_pins {
+# The held clock pins by kind: SRAMs go on the register tree's leaves, slices on a trunk of their own
+set sram_pins {}
+set slice_pins {}
+foreach entry $::held_clock_pins {
+  lassign $entry pin root
+  if {[[[$pin getInst] getMaster] getName] eq "mud_slice"} {
+    lappend slice_pins $pin
+    set slice_root $root
+  } else {
+    lappend sram_pins $entry
+  }
+}
+
+foreach entry $sram_pins {
   lassign $entry pin root
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -54,6 +67,12 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+if {[llength $slice_pins]} {
+  source $::env(PROJECT)/flow/slice_clock_trunk.tcl
+  build_slice_trunk $slice_pins $slice_root
+  estimate_parasitics -placement
+}
 
 # Repair setup and hold against them, then legalize
 repair_timing_helper

@@ -20,8 +20,17 @@ if {$stage ne "6_final"} {
   error "write_views: no 6_final.spef"
 }
 
-# Write the timing model and the abstract
+# The slice's insertion delay at this corner: the mean arrival at its registers from the clock pin, which the
+# top's clock tree leads the top's registers by
 set corner $::env(CORNERS)
+source $::env(PROJECT)/flow/clock_arrival.tcl
+set insertion [mean_clock_arrival core_clk mid]
+set file [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
+puts $file [format %.1f $insertion]
+close $file
+puts [format "write_views: insertion delay %.1f ps at %s" $insertion $corner]
+
+# Write the timing model and the abstract
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

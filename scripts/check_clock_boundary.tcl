@@ -2,6 +2,7 @@
 
 # One corner a session, so that every arrival below belongs to that corner alone
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PROJECT)/flow/clock_arrival.tcl
 set level $::env(DESIGN_NAME)
 set timing_corner $::env(CORNERS)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
@@ -91,6 +92,9 @@ puts "check_clock_boundary: parasitics $parasitics"
 
 # Mean clock arrival at the level's own registers, macros aside, as the port budgets count it
 set registers [mean_clock_arrival core_clk]
+lassign [clock_arrival_range core_clk] earliest latest
+puts [format "check_clock_boundary: registers' clock arrivals at %s from %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+  $timing_corner $earliest $latest $registers [expr {$latest - $earliest}]]
 
 # Slice: the insertion delay is the registers' mean arrival from the core_clk pin, which the constraints
 # leave without a driving cell in this run (MUD_NO_DRIVER), as in the slice's timing views

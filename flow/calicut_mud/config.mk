@@ -6,6 +6,7 @@ export DESIGN_NICKNAME = calicut_mud
 RTL_ROOT ?= $(PROJECT)/rtl
 export VERILOG_FILES ?= $(sort $(wildcard $(RTL_ROOT)/common/*.sv)) $(sort $(wildcard $(RTL_ROOT)/top/*.sv))
 export SDC_FILE = $(FLOW_SDC_FILE)
+export SLICE_VIEW_DIR
 
 # Slice views, planned or built (SLICE_VIEW_DIR from the root Makefile)
 export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/mud_slice.lef

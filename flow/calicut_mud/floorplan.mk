@@ -22,6 +22,15 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Scan: chain 16 over the core-domain flops, chain 17 over the fabric-domain flops
 export SCAN_CHAINS = {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] fab_clk}
 
+# Clock tree
+# Without the obstruction-aware mode: with it, branch points over the slices were moved aside and the top's
+# register tree reached the west strip's corners through long buffered detours. Trials on run top-base-r9's
+# placement, slice clock pins held back, before repair: with it, the registers' arrivals spread from 644 to
+# 1,032 ps at SS (346 to 620 ps at FF) and hold stood at -317.5 ps; without it, 679 to 869 ps (365 to 501 ps)
+# and -123.1 ps. The tree's buffers over a slice are legalized into the channels. -balance_levels, set for the
+# slice, is obsolete in this OpenROAD and left out.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -buf_list {$(CTS_BUF_LIST)}
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

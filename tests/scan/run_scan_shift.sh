@@ -102,7 +102,9 @@ for name in $levels; do
   options=()
   if [ "$name" = calicut_mud ]; then
     netlists+=("$out/netlist/calicut_mud.v")
-    options=(-DTOP_LEVEL --hierarchical tests/scan/scan_shift.vlt)
+    # Build the slice's library and the top serially: with parallel jobs the top was once linked against a
+    # half-written slice archive
+    options=(-DTOP_LEVEL --hierarchical --build-jobs 1 tests/scan/scan_shift.vlt)
   fi
 
   # Trace the chains in the netlist: length, inversions and clock of each
