@@ -210,8 +210,13 @@ $(STAMPS)/abstract: $(STAMPS)/final $(STAMPS)/abstract.sum
 	touch $@
 
 # Early slice views from the global route, for a top that starts before the slice is routed; the GDS is copied
-# in once the slice has one
+# in once the slice has one. A global route older than the clock tree is redone first, so that the views never
+# come from an earlier run's database (they once did: the slice's r7 route under r8's tree).
 early-views: $(STAMPS)/early-views
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/cts
+	$(ORFS) do-5_1_grt
+	$(LOG_CHECK) 5_1
+
 $(STAMPS)/early-views: flow/write_views.tcl flow/clock_arrival.tcl $(RESULTS)/5_1_grt.odb
 	mkdir -p $(WORK)/views-early
 	for corner in slow typical fast; do \

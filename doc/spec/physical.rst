@@ -288,21 +288,41 @@ In the slice, the tree is built by the flow's tree builder with BUFx4 to BUFx12 
 clock pins are taken off the clock net before the tree is built and connected to the nearest leaf of the register
 tree after it, so that the SRAMs are clocked with their flops rather than on an early macro tree.
 
-At the top, ``core_clk`` enters at the south foot of the middle vertical channel, rises through it to the
-horizontal channel and branches east and west. The clock pins of the two slices of a column face each other across
-the channel at the same x, so the eight slice clock pins are balanced in pairs. The top's tree must deliver the clock
-to each slice pin earlier than to the top's own registers by the slice's insertion delay. The tree builder takes
-that delay from the clock-tree-path arcs of the slice's Liberty view, which ``write_timing_model`` writes for the
-routed slice. The planned views carry no such arcs (OpenROAD crashed in ``report_lib_cell`` on a hand-written
-view that had them). They are referenced to the slice's registers instead, so a top built on them is timed as if
-the skew were in place, and its tree is not skewed.
+At the top, ``core_clk`` enters at the south foot of the middle vertical channel. The clock pins of the two
+slices of a column face each other across the channel between the rows at the same x, so the eight slice clock
+pins stand in four pairs along that channel. The top's tree must deliver the clock to each slice pin earlier than
+to the top's own registers by the slice's insertion delay.
+
+The stock tree builder, given the slice pins, put them and the clock gates on a macro tree and delayed the
+register tree behind it by the slices' insertion delay with coarse balancing: in run top-base-r9 the top's
+registers received the clock from about 520 to 860 ps after the port at FF, and hold repair stopped at -127.1 ps
+on scan hops. The top's tree is therefore built in two parts:
+
+* ``flow/cts_pre.tcl`` takes the slices' clock pins off the clock net, as it takes the SRAMs' in the slice, and
+  the tree builder makes the register tree alone. It runs without its obstruction-aware mode, which had moved
+  branch points off the slices and reached the corners of the west strip through long detours (trials on r9's
+  placement, before repair: register arrivals 644 to 1,032 ps at SS with it, 679 to 869 ps without; hold
+  -317.5 ps against -123.1 ps).
+* ``flow/slice_clock_trunk.tcl`` (from ``flow/cts_post.tcl``) then drives the slice pins from a trunk of its own:
+  BUFx12 buffers at most 95 um apart from the port up the middle vertical channel, then an H along the channel
+  between the rows, each leaf buffer driving one pair of facing pins. It adds BUFx4 delay stages next to the
+  port, ahead of whichever side is earlier, until the pins lead the registers' mean arrival (``flow/clock_arrival.tcl``)
+  by the slice's insertion delay at SS within half a stage. The insertion delay comes from the slice's views:
+  ``write_views.tcl`` writes ``mud_slice_CORNER.insertion`` beside each Liberty view, the slice registers' mean
+  clock arrival from its pin in that corner's session.
+
+The balance is struck at SS only; the fast-corner lead is measured by ``scripts/check_clock_boundary.tcl`` against
+the fast view's insertion delay.
 
 Constraint budgets
 ------------------
 
 The constraints are in ``constraints/``, one body per level (``mud_slice.sdc``, ``calicut_mud.sdc``) read through
 one file per mode (``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``). The flow reads the body with the mode ``flow``,
-which leaves ``scan_en`` and ``test_mode`` free so that shift paths get hold repair. Times are in ps and
+which leaves ``scan_en`` and ``test_mode`` free so that shift paths get hold repair. At the top it bounds the paths
+from those two ports at ten core periods (9.09 ns, the nearest multiple to the 10 ns scan clock): at one period some
+4,000 paths to scan-enable pins missed by up to 910 ps and took the top's repair effort, while both sign-off modes
+hold the ports by case analysis and time none of them. Times are in ps and
 capacitances in fF. Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``).
 
 .. list-table::
