@@ -23,13 +23,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] fab_clk}
 
 # Clock tree
-# Without the obstruction-aware mode: with it, branch points over the slices were moved aside and the top's
-# register tree reached the west strip's corners through long buffered detours. Trials on run top-base-r9's
-# placement, slice clock pins held back, before repair: with it, the registers' arrivals spread from 644 to
-# 1,032 ps at SS (346 to 620 ps at FF) and hold stood at -317.5 ps; without it, 679 to 869 ps (365 to 501 ps)
-# and -123.1 ps. The tree's buffers over a slice are legalized into the channels. -balance_levels, set for the
-# slice, is obsolete in this OpenROAD and left out.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -buf_list {$(CTS_BUF_LIST)}
+# The stock tree builder's settings, without -balance_levels (obsolete in this OpenROAD). Its obstruction-aware mode
+# stays on: without it (run top-base-r10) the register tree's arrivals spread less on paper (679 to 869 ps at SS
+# against 644 to 1,032 ps, trials on run top-base-r9's placement), but it drove the west strip's copy gate from a
+# buffer in the first vertical channel, straight across slice 0, which global routing after repair could not
+# route (GRT-0232): the spread it showed was not the routed one.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 
 # Routing
 export MIN_ROUTING_LAYER = M2
