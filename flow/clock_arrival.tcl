@@ -1,5 +1,8 @@
 # Clock arrivals at a level's own registers
 
+# The registers' mean arrival is sign-off's mean_clock_arrival, from /opt/signoff/sdc.tcl, which the level's SDC
+# sources: the port budgets count from it, so the clock plan does too. These procedures add the spread.
+
 # Clock pins of the registers that a clock reaches, macros (SRAMs, slices) and clock gates aside
 proc own_register_clock_pins {clock} {
   set pins {}
@@ -10,32 +13,6 @@ proc own_register_clock_pins {clock} {
     lappend pins $pin
   }
   return $pins
-}
-
-# Mean arrival of the clock's rising edge at those pins, in ps: "max" takes the latest corner's arrival, "min"
-# the earliest, "mid" the midpoint of the two (with one corner loaded, the mean of its early and late arrivals)
-proc mean_clock_arrival {clock {which mid}} {
-  set sum 0.0
-  set count 0
-  foreach pin [own_register_clock_pins $clock] {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-      error "mean_clock_arrival: no arrival of $clock at [get_full_name $pin]"
-    }
-    switch $which {
-      max { set arrival $late }
-      min { set arrival $early }
-      mid { set arrival [expr {($early + $late) / 2.0}] }
-      default { error "mean_clock_arrival: $which is not max, min or mid" }
-    }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  if {!$count} {
-    error "mean_clock_arrival: no register clocked by $clock"
-  }
-  return [expr {$sum / $count}]
 }
 
 # Earliest and latest arrival of the clock's rising edge at those pins, in ps, over the loaded corners

@@ -63,8 +63,11 @@ foreach entry $sram_pins {
   puts "cts_post: [[$pin getInst] getName]/clk on [$best getName]"
 }
 
-# Read the constraints again, with port budgets taken from the built tree
+# Read the constraints again, with port budgets taken from the built tree. The parasitics come first: the SDC
+# picks the register nearest the mean arrival as each port's reference, and without wires it picked one 245 ps
+# later than the mean at SS (run top-base-r11).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

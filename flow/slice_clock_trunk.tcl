@@ -5,8 +5,8 @@
 # FF (run top-base-r9). Here the register tree is built without the slices (flow/cts_pre.tcl), and this file then
 # drives the slices from a trunk of its own: from the clock port up the middle vertical channel, then an H along
 # the channel between the slice rows, where every slice's clock pin lies. A delay chain ahead of the earlier of
-# the two trees then makes each slice pin lead the registers' mean arrival by the slice's insertion delay at the
-# slow corner, as the clock plan asks.
+# the two trees then makes each slice pin lead the registers' mean arrival (sign-off's mean_clock_arrival, from
+# which the port budgets count) by the slice's insertion delay at the slow corner, as the clock plan asks.
 
 source $::env(PROJECT)/flow/clock_arrival.tcl
 
@@ -131,7 +131,7 @@ proc build_slice_trunk {slice_pins root} {
   set first_inst [$block findInst clktrunk_port]
   for {set stage 0} {$stage < 60} {incr stage} {
     estimate_parasitics -placement
-    set registers [mean_clock_arrival core_clk max]
+    set registers [mean_clock_arrival core_clk slow]
     set pins [mean [slice_pin_arrivals $slice_pins]]
     set lead [expr {$registers - $pins}]
     set error [expr {$lead - $insertion}]
@@ -165,7 +165,7 @@ proc build_slice_trunk {slice_pins root} {
     [$inst findITerm Y] connect $output
     if {$stage == 0} {
       estimate_parasitics -placement
-      set moved [expr {$error < 0 ? [mean_clock_arrival core_clk max] - $registers : [mean [slice_pin_arrivals $slice_pins]] - $pins}]
+      set moved [expr {$error < 0 ? [mean_clock_arrival core_clk slow] - $registers : [mean [slice_pin_arrivals $slice_pins]] - $pins}]
       set step_delay [expr {max($moved, 1.0)}]
       puts [format "slice_clock_trunk: one delay stage moves its side by %.1f ps" $step_delay]
     }

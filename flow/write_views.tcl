@@ -8,10 +8,7 @@ set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $stage.sdc
 
-# Read the level's own constraints again on the routed tree, without drivers (MUD_NO_DRIVER), because
-# write_timing_model counts the clock port's driving cell into every arc
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# Parasitics first, so that the constraints' port references are picked with the wires in place
 if {$stage ne "6_final"} {
   estimate_parasitics -global_routing
 } elseif {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
@@ -20,11 +17,16 @@ if {$stage ne "6_final"} {
   error "write_views: no 6_final.spef"
 }
 
+# Read the level's own constraints again on the routed tree, without drivers (MUD_NO_DRIVER), because
+# write_timing_model counts the clock port's driving cell into every arc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
 # The slice's insertion delay at this corner: the mean arrival at its registers from the clock pin, which the
 # top's clock tree leads the top's registers by
+# (mean_clock_arrival is sign-off's, which the SDC sources; with one corner loaded it needs no corner)
 set corner $::env(CORNERS)
-source $::env(PROJECT)/flow/clock_arrival.tcl
-set insertion [mean_clock_arrival core_clk mid]
+set insertion [mean_clock_arrival core_clk]
 set file [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
 puts $file [format %.1f $insertion]
 close $file
