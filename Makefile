@@ -226,12 +226,17 @@ $(STAMPS)/early-views: flow/write_views.tcl flow/clock_arrival.tcl $(RESULTS)/5_
 	touch $@
 
 # Continuous integration: benches and mutants, the slice through global placement, early sign-off on both levels
-# and the layout targets, which must also reject a slice with a misplaced SRAM.
+# and the layout targets, which must also reject a slice with a misplaced SRAM. CI builds in folders of its own,
+# so that a local 'make ci' leaves the flow's databases alone, and places the slice without the timing- and
+# routability-driven modes, which took 8 of its 11 minutes of global placement (the clean-clone CI of a22ed2f ran
+# 971 s, later ones up to 1,700 s with the flow beside them): the checks that CI runs on it judge floorplan, scan,
+# pins and layers, not timing.
 # BUILD must lie inside the repository, because signoff takes paths from its root.
 BUILD_PATH = $(patsubst $(PROJECT)/%,%,$(BUILD))
-SLICE_WORK = $(BUILD)/mud_slice-base
-SLICE_PLACED = $(BUILD_PATH)/mud_slice-base/results/asap7/mud_slice/base/3_3_place_gp.odb
-TOP_SYNTH = $(BUILD_PATH)/calicut_mud-base/results/asap7/calicut_mud/base/1_2_yosys.v
+SLICE_WORK = $(BUILD)/ci/mud_slice-base
+SLICE_PLACED = $(BUILD_PATH)/ci/mud_slice-base/results/asap7/mud_slice/base/3_3_place_gp.odb
+TOP_SYNTH = $(BUILD_PATH)/ci/calicut_mud-base/results/asap7/calicut_mud/base/1_2_yosys.v
+CI_SLICE = LEVEL=mud_slice REV=base WORK=$(SLICE_WORK)
 ci: ci-bench-slice ci-bench-top ci-slice ci-top
 
 ci-bench-slice:
@@ -244,18 +249,19 @@ ci-bench-top:
 ci-slice: ci-slice-layout ci-slice-early bad-layout-rejected
 
 ci-slice-placed:
-	$(MAKE) globalplace LEVEL=mud_slice REV=base
+	$(MAKE) globalplace $(CI_SLICE) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci-slice-layout: ci-slice-placed
-	$(MAKE) check-layout LEVEL=mud_slice REV=base STAGE=place ODB=$(SLICE_PLACED)
+	$(MAKE) check-layout $(CI_SLICE) STAGE=place ODB=$(SLICE_PLACED)
 
 ci-slice-early: ci-slice-placed
-	signoff run signoff/mud_slice.toml --early $(SLICE_PLACED)
+	signoff run signoff/mud_slice.toml --early $(SLICE_PLACED) --out build/signoff/ci-early-mud_slice
 
 ci-top:
 	$(MAKE) planned REV=base
-	$(MAKE) synth LEVEL=calicut_mud REV=base SLICE_VIEWS=planned
-	signoff run signoff/calicut_mud.toml --early $(TOP_SYNTH) -D slice_views=$(BUILD_PATH)/planned-base
+	$(MAKE) synth LEVEL=calicut_mud REV=base SLICE_VIEWS=planned WORK=$(BUILD)/ci/calicut_mud-base
+	signoff run signoff/calicut_mud.toml --early $(TOP_SYNTH) -D slice_views=$(BUILD_PATH)/planned-base \
+	  --out build/signoff/ci-early-calicut_mud
 
 # Everything from a clean checkout: both revisions, slice first, then the top on the slice's own views. A build
 # stage that fails stops the run; a check that fails is reported at the end, and the run goes on.
@@ -316,7 +322,7 @@ rejected-icg: ci-slice-placed
 
 rejected-no-tree: ci-slice-placed
 	mkdir -p $(SLICE_WORK)/ci
-	if $(MAKE) --no-print-directory check-clock LEVEL=mud_slice ODB=$(SLICE_PLACED) > $(SLICE_WORK)/ci/no_tree.log 2>&1; then \
+	if $(MAKE) --no-print-directory check-clock $(CI_SLICE) ODB=$(SLICE_PLACED) > $(SLICE_WORK)/ci/no_tree.log 2>&1; then \
 	  echo "check_clock_boundary passed a slice without a clock tree"; exit 1; \
 	fi
 	grep "check_clock_boundary: FAIL slice insertion delay: not run: no clock tree" $(SLICE_WORK)/ci/no_tree.log
