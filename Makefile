@@ -225,16 +225,17 @@ $(STAMPS)/early-views: flow/write_views.tcl flow/clock_arrival.tcl $(RESULTS)/5_
 	done
 	touch $@
 
-# Continuous integration: benches and mutants, the slice through global placement, early sign-off on both levels
+# Continuous integration: benches and mutants, the slice through detailed placement, early sign-off on both levels
 # and the layout targets, which must also reject a slice with a misplaced SRAM. CI builds in folders of its own,
 # so that a local 'make ci' leaves the flow's databases alone, and places the slice without the timing- and
 # routability-driven modes, which took 8 of its 11 minutes of global placement (the clean-clone CI of a22ed2f ran
 # 971 s, later ones up to 1,700 s with the flow beside them): the checks that CI runs on it judge floorplan, scan,
-# pins and layers, not timing.
+# pins and layers, not timing. They read the detailed placement, since global placement may leave a cell's centre
+# on an SRAM, which legalization moves off (seen once without those modes).
 # BUILD must lie inside the repository, because signoff takes paths from its root.
 BUILD_PATH = $(patsubst $(PROJECT)/%,%,$(BUILD))
 SLICE_WORK = $(BUILD)/ci/mud_slice-base
-SLICE_PLACED = $(BUILD_PATH)/ci/mud_slice-base/results/asap7/mud_slice/base/3_3_place_gp.odb
+SLICE_PLACED = $(BUILD_PATH)/ci/mud_slice-base/results/asap7/mud_slice/base/3_place.odb
 TOP_SYNTH = $(BUILD_PATH)/ci/calicut_mud-base/results/asap7/calicut_mud/base/1_2_yosys.v
 CI_SLICE = LEVEL=mud_slice REV=base WORK=$(SLICE_WORK)
 ci: ci-bench-slice ci-bench-top ci-slice ci-top
@@ -249,7 +250,7 @@ ci-bench-top:
 ci-slice: ci-slice-layout ci-slice-early bad-layout-rejected
 
 ci-slice-placed:
-	$(MAKE) globalplace $(CI_SLICE) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) place $(CI_SLICE) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci-slice-layout: ci-slice-placed
 	$(MAKE) check-layout $(CI_SLICE) STAGE=place ODB=$(SLICE_PLACED)

@@ -49,8 +49,10 @@ KLayout and Python 3 with NumPy. Nothing is fetched from a registry.
     make -k -j4 --output-sync=target ci
 
 This is what CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
-slice through global placement with the layout checks (which must also reject seven damaged copies) and early
-sign-off, and the top's synthesis with early sign-off against the planned slice views. Other useful commands:
+slice through detailed placement with the layout checks (which must also reject seven damaged copies) and early
+sign-off, and the top's synthesis with early sign-off against the planned slice views. CI builds under
+`build/ci/` and places the slice without the timing- and routability-driven modes, to stay within its time; the
+flow's own databases are not touched. Other useful commands:
 
     tests/run_bench.sh                      # the top-level testbench in Verilator, every run
     DESIGN=designs/calicut_mud_final.json tests/run_bench.sh   # the same on the final revision (after make build/rtl-final/.done)
@@ -59,6 +61,9 @@ sign-off, and the top's synthesis with early sign-off against the planned slice 
     make place LEVEL=mud_slice REV=base     # a level through detailed placement, under build/mud_slice-base/
     make timing LEVEL=mud_slice REV=base    # timing at a saved stage (TIMING_STAGE=3_place by default)
     make check-layout LEVEL=mud_slice REV=base ODB=...   # the project's own target checks on a database
+    make check-clock LEVEL=calicut_mud REV=base ODB=...  # insertion delay, skew and the slice clock lead
+    make scan-shift REV=base                # shift a pattern through every chain of the routed netlists
+    make flat-timing REV=base               # the top and its slices in one sta session, each mode and corner
     make signoff                            # both revisions at both levels from a clean checkout, hours
 
 ## Layout of the repository
