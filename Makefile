@@ -183,7 +183,10 @@ $(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.sum
 	touch $@
 
 # Routing
-$(STAMPS)/route: $(STAMPS)/cts
+$(STAMPS)/route.sum: FORCE flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/grt_pre.tcl)
+	$(sum_inputs)
+
+$(STAMPS)/route: $(STAMPS)/cts $(STAMPS)/route.sum
 	$(ORFS) do-route
 	$(LOG_CHECK) 5_
 	touch $@

@@ -47,3 +47,38 @@ the top's tree in two parts: the register tree alone, with the slice clock pins 
 flow does with its SRAMs, and then each slice pin driven from a tap of that tree chosen so that it leads the
 registers' mean arrival by the slice's insertion delay. r8's global route had no overflow; its detailed route was
 still running when this record was written.
+
+Two-part tree (r10 to r12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock plan was first tried on r9's placement (trials in a scratch folder, slice clock pins held back, timing
+before repair, placement parasitics). The register tree alone, with the stock settings, put the top's registers
+between 644 and 1,032 ps at SS (346 to 620 ps at FF), hold at -317.5 ps: its late tail is a few leaf clusters in
+the corners of the west strip, reached through long buffered detours around the slices. Without the
+obstruction-aware mode the spread was 679 to 869 ps (365 to 501 ps at FF) and hold -123.1 ps. Sink-clustering
+settings (diameter 25 and 40 um, 12 and 20 sinks) and a 60 um buffer distance did no better. The trunk
+(``flow/slice_clock_trunk.tcl``) then balanced the slice pins in one delay stage: pins at 409.8 ps against a
+register mean of 741.2 ps, a lead of 331.4 ps for an insertion delay of 344 ps.
+
+The same trial showed the flow's repair spending itself on scan-enable paths: at one core period, 3,957 paths
+from ``scan_en`` to scan-enable pins missed by up to 909.9 ps. The flow's constraints now bound paths from
+``scan_en`` and ``test_mode`` at ten core periods (63545cd); the placement's worst slack then read -68.0 ps, as
+r9's did without those paths.
+
+r10 (63545cd) was built from synthesis on early views written from the slice's r7 global route, without the
+obstruction-aware mode. After its tree and repair: setup -39.0 ps (``u_merge_out`` clock-gate enable), hold +5.0 ps
+in the flow's estimate, 2,708 hold buffers; register arrivals 669 to 936 ps at SS (364 to 558 ps at FF), pins at
+409.8 and 225.8 ps, leads of 334 ps at SS and 197 ps at FF. The first global route needed 19 extra iterations to
+reach no overflow; the incremental route after repair then stopped (GRT-0232). The tree had driven the west
+strip's copy gate (``u_core_config/u_copy_gate``, at x = 11.6 um) from a buffer legalized into the first vertical
+channel at x = 188 um, a wire straight across slice 0, where no horizontal layer is free. The spread it showed was
+not the routed one, so the obstruction-aware mode is back (5b1ab08).
+
+r11 (5b1ab08) reran the tree on r10's placement and was stopped in global routing: ``cts_post`` had read the
+constraints before estimating parasitics, so each port's reference register was picked without wires, a deskew
+input flop 245.6 ps later than the mean at SS, and that choice stood in every later stage's SDC. The trunk also
+balanced against a mean of its own making (741 ps) rather than sign-off's (697.8 ps), from which the port budgets
+count. Both are fixed in 6b4abe2.
+
+r12 (6b4abe2) is built from synthesis on early views written again from the slice's r8 global route (insertion
+delay 325.4 ps at SS, 192.3 ps at FF).

@@ -423,8 +423,9 @@ if {$level eq "calicut_mud"} { append figure ", $joined of 32 slice scan ports o
 verdict "scan chains" $figure $misses
 
 # Check clock gates: every ICG's test enable comes from the scan_en port, through buffers at most
+# Buffers only, so the depth limit just stops a loop: repair_design has strung scan_en through 20 buffers
 proc from_port {net port depth} {
-  if {$net eq "NULL" || $depth > 12} { return 0 }
+  if {$net eq "NULL" || $depth > 64} { return 0 }
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} { return 1 }
   }
