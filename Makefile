@@ -196,7 +196,7 @@ $(STAMPS)/final.sum: FORCE flow/final_pre.tcl
 	$(sum_inputs)
 
 $(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.sum
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # Slice views, one corner a session, without the port drivers
