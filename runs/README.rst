@@ -127,12 +127,12 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      -
    * - slice-base-r7
      - 19cf349
-     - global route (same placement and tree as r6); detailed routing not finished
+     - detailed routing stopped after 59 iterations (SRAM pins off the M4 tracks)
      - +0.03 after global route
      - 0
      - +5.0 after repair
      - 0
-     - not finished
+     - 108 to 332 routing violations
      - 14,834 placed (52.7%)
    * - top-base-r8
      - 19cf349, early slice views
@@ -151,6 +151,42 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - -127.1 after repair
      - not run
      - not run
+     -
+   * - slice-base-r8
+     - 63545cd
+     - GDS, full sign-off (SIGNOFF FAIL)
+     - +5.8 (sign-off)
+     - 0
+     - -12.0 at FF (sign-off, 16 endpoints)
+     - 0
+     - 4 routing violations; sign-off drc passes
+     - 10,863 (53.8% with SRAMs and taps)
+   * - top-base-r10
+     - 63545cd, early views (slice r7)
+     - global route failed after repair (GRT-0232)
+     - -39.0 after the tree
+     - -0.06 after the tree
+     - +5.0 after repair
+     - 0, then a route across slice 0
+     - not run
+     -
+   * - top-base-r11
+     - 5b1ab08, early views (slice r7)
+     - stopped in global route (port references picked without parasitics)
+     - -17.0 after the tree
+     - -0.02 after the tree
+     - -168.1 after repair
+     - not finished
+     - not run
+     -
+   * - top-base-r12
+     - 6b4abe2 to f1ec0d0, early views (slice r8)
+     - cut off in detailed routing (machine shut down)
+     - -26.2 after the tree
+     - -0.03 after the tree
+     - +5.0 after repair
+     - 21 tracks (allowed to detailed routing)
+     - see runs/top-base-route.rst
      -
 
 .. include:: slice-base-place.rst
@@ -180,4 +216,13 @@ levels. Both runs shared the machine with an 8-thread and a 4-thread flow run, s
 own; the run of a22ed2f, alone, took 971 s, and CI has since gained coverage (about 2.5 minutes a level, side by
 side) and the damaged copies, which now run side by side. CI's time on a quiet machine has not been measured
 since, so the 20-minute aim is not yet shown to hold.
+
+CI now builds under ``build/ci/`` and places the slice without the timing- and routability-driven modes
+(d33cbe9). Its clean-clone run of d33cbe9 failed the keep-out check on the global placement, where a cell's centre
+lay on an SRAM, and that of 5f0d4d4, on the detailed placement, failed the clock-gate check, whose trace from
+``scan_en`` stopped at 12 buffers; both were fixed (5f0d4d4, f1ec0d0). The clean-clone run of f1ec0d0 with an
+empty HOME passed (status 0) in 1,562 s, run at low priority (nice 15) beside the slice's detailed route and the
+top's flow; the top's mutants alone took about 1,360 s of such a run. The 20-minute aim is still not shown.
+
+``runs/signoff.csv`` is written by ``signoff run --record`` (the slice's full run of r8); it is not edited by hand.
 

@@ -62,3 +62,86 @@ them, pins along the north edge.
 
 .. image:: mud_slice_base_cts.png
    :width: 350
+
+r7 (19cf349) reached the same placement, tree and global route as r6 and its detailed route ran 59 iterations
+without converging: it fell to 283 violations by the fourth and then wandered between 108 and 332, all of them at
+the two SRAM pin edges again (M5 shorts and end-of-line faults at x = 145.68 and 16.9 um, and M4 shorts and
+spacing). The cause was the SRAMs' height above the core: at y = 0.27 + 42k um the centres of their 24 nm M4
+pins lie 18 nm off the M4 tracks (pitch 48 nm, offset 12 nm), so the router could reach a pin only through a via
+to the single M5 track beside the edge, which every pin then shared. The run was stopped at the end of the last
+session. The floorplan script now raises each SRAM onto the track grid (y = 0.288, 42.288, 84.288 um), and the
+layout check gains "SRAM pins on track", which fails on r7's placement (834 of 834 pins off track) and passes on
+r8's (a2a2c9b).
+
+r8 was run from the floorplan with the flow as committed in 63545cd (the SRAM placement of a2a2c9b, the clock-tree
+hooks of 63545cd); the GDS and views were made as described below. It is the slice of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r8)
+     - After the tree and repair
+     - After global route and repair
+     - Detailed route and sign-off
+   * - worst setup slack, SS
+     - +0.10 ps (flow estimate)
+     - +0.10 ps (flow estimate)
+     - +5.8 ps (sign-off, func, SS)
+   * - worst hold slack
+     - +5.03 ps, 787 hold buffers
+     - +5.05 ps, 87 more
+     - -12.0 ps at FF, 16 endpoints, 74.1 ps in all (sign-off)
+   * - routing
+     -
+     - 0 overflow, 0 antenna violations
+     - 4 violations after 64 iterations (1 h 53 min at 8 threads)
+   * - utilization (check_layout)
+     -
+     -
+     - 53.8% (cells, taps, SRAMs over the core); SLVT 1.3%
+
+Detailed routing fell from 24,243 violations to 4 by the fourth iteration and kept those four to the end. Each is
+an M4 spacing fault where two SRAMs of a column meet: the first pin of the upper SRAM lies 48 nm above the lower
+one's top edge, whose M4 obstruction runs to that edge::
+
+   violation type: Metal Spacing
+     srcs: net:read_data0\[64\] inst:u_slot_buffer/u_buf0_sram0/u_ram
+     bbox = (16.9120, 42.2880) - (16.9360, 42.3360) on Layer M4
+
+The cure is a gap between the SRAMs of a column (their pitch is now exactly their height); it needs a new floorplan
+and is not yet made. The fault is sign-off's open routing item.
+
+ORFS's ``do-finish`` wrote no GDS, so r8's GDS was made by ``do-gds`` on the same database; the final stage now
+runs both (d52ecaa). Because flow/cts_post.tcl, flow/clock_arrival.tcl and the route stage's inputs changed after
+r8 was built (6b4abe2, f1ec0d0), make's content stamps would rebuild r8 from its clock tree; its views were
+therefore written by ``flow/write_views.tcl`` run directly with ORFS's ``run`` target, one corner a session, as
+``make abstract`` does. Their insertion delays: 282.3 ps at SS, 209.8 ps typical, 168.4 ps at FF.
+``make check-clock`` on the routed database (extracted parasitics): mean register arrival 260.9 ps at SS and
+160.3 ps at FF, spread 217.6 to 314.0 ps (96.4 ps) and 134.4 to 190.2 ps (55.8 ps). The two figures of the
+insertion delay differ by 21 ps at SS, and the cause is not yet found.
+
+``make check-layout`` on 6_final.odb: every target met.
+
+Scan shift (``tests/scan/run_scan_shift.sh --level mud_slice``) on r8's routed netlist, 6_final.v: both chains
+pass, 4,636 and 4,635 flops, none of 13,987 and 13,988 shifted bits wrong.
+
+Sign-off, ``signoff run signoff/mud_slice.toml`` on r8 (6 cores, 52 minutes): SIGNOFF FAIL, 23 checks passed,
+failed rtl, structure and electrical, open routing and slack. Its figures are in ``runs/signoff.csv``.
+
+* slack: setup met in both modes at SS, TT and FF (worst +5.8 ps). Hold missed at FF by -12.0 ps on 16 paths
+  from ``u_input/corr_data`` flops to the SRAMs' ``wd_in`` pins, whose timing view is typical only.
+* electrical: 91 pins over the 320 ps slew limit at SS (worst 682 ps, inputs of
+  ``u_filter/g_unit[2].g_filter_only.u_cmac``), and ``scan_out[0]``, ``scan_out[1]`` drive the port straight from
+  a flop, without a buffer.
+* structure: ``test_mode`` is an unread input of the slice.
+* rtl: 37 of 9,366 registers' next states differ from the RTL (``u_qr.qr_a_re``, ``u_qr.qr_a_im`` and
+  ``u_qr.tag[10]``), and nine more are undecided; equiv (netlist against the synthesized netlist) passed, so the
+  difference lies between the RTL and synthesis. Not yet investigated.
+* routing: the four M4 faults above.
+* passed, among others: drc (on 62 of 306 windows, as the command samples), lvs, ir (static, ideal supplies on
+  the M6 pins), power (49.4 mW), equiv, gatesim, bench, coverage, mutants, macros, grid, placement, crossings.
+
+.. image:: mud_slice_base_route.png
+   :width: 350
+
+The picture is ORFS's final routing image of r8.

@@ -82,3 +82,12 @@ count. Both are fixed in 6b4abe2.
 
 r12 (6b4abe2) is built from synthesis on early views written again from the slice's r8 global route (insertion
 delay 325.4 ps at SS, 192.3 ps at FF).
+Its trunk balanced the slice pins in one register stage and two trunk stages: a lead of 328.3 ps against the
+views' 325.4 ps. After the tree's repair the flow's estimate read setup -26.2 ps (the merge output's clock-gate
+enable) and hold +5.0 ps, with 3,375 hold buffers. Global routing with the platform's reserve above M3 overflowed
+at the merge output stages in the channel between the slice rows (x about 328 to 350 um, where cells fill 65 to
+75% of the area); with an adjustment of 0.15 on M4 to M7, 21 tracks of overflow were left and allowed through to
+detailed routing (f1ec0d0). The repair after that route (r12d) ran 57 minutes, stalled on hold at -226.5 ps, and
+after antenna repair the routes were gone (EST-0005), so the stage wrote nothing. r12e skipped both repairs and
+reached detailed routing (about 3,880 violations at 30% of the first iteration); it was cut off there when its
+machine was shut down, and its build folder was lost with the machine. The top has no routed database yet.

@@ -8,4 +8,19 @@
 # overflow were left at the same merge outputs, and the route goes on with them to detailed routing, which is
 # left to clear them. The lasting fix is to spread the merge output stages in placement.
 set_global_routing_layer_adjustment M4-M7 0.15
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# Every global_route call of the stage, the incremental ones after repair too, goes on with the overflow
+if {[info commands global_route_stock] eq ""} {
+  rename global_route global_route_stock
+  proc global_route {args} {
+    global_route_stock {*}$args -allow_congestion
+  }
+}
+
+# Run top-base-r12 spent 57 minutes in this stage: repair after the route stalled on hold at -226.5 ps (deskew
+# vector registers, with the global route's view of the tree's detours), and after antenna repair the routes were
+# gone (EST-0005), so the stage wrote nothing. The top now goes from the route to detailed routing without repair
+# here: the tree's repair has met hold and left setup at -26.2 ps in placement parasitics, and sign-off times the
+# routed result. Antenna repair is left out with it: the kit has no antenna rules that sign-off checks, and the
+# slice routed with none found by the flow's check.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(SKIP_ANTENNA_REPAIR) 1

@@ -9,12 +9,14 @@ every data vector by filtering and one-cycle-per-user successive cancellation. T
 slave on the 400 MHz fabric clock. The specification is [doc/plan.rst](doc/plan.rst); the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![mud_slice, base revision, in its frozen outline after the clock tree (run slice-base-r6)](runs/mud_slice_base_cts.png)
+![mud_slice, base revision, routed in its frozen outline (run slice-base-r8)](runs/mud_slice_base_route.png)
 
 The design is **not signed off**. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"):
-the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Neither level is
-routed yet, so `signoff` has not been run in full on either level, and the scan-shift simulation and flat timing
-have no routed netlists to run on. The table gives what has been measured so far.
+the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The slice is routed
+and has GDS and a full `signoff` run (SIGNOFF FAIL: rtl, structure and electrical fail, routing and slack are
+open; runs/slice-base-route.rst). The top's last run (r12, on early slice views) was cut off in detailed routing, so the top has no routed database
+and no full `signoff` run yet.
+Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -22,18 +24,22 @@ have no routed netlists to run on. The table gives what has been measured so far
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
-| Slice setup and hold after the clock tree and global route, SS and FF | 0 | setup +0.03 ps, hold +5.0 ps (flow's estimate, 5 ps margin) | slice-base-r6, eaf40f2 |
-| Top functional setup after the clock tree, SS (early slice views, estimate) | 0 | -217.2 ps, 84 endpoints (feed ports into FIFO gate enables), then -139.0 ps after the RTL fix, with hold at -127.1 ps from the top's clock tree (missed) | top-base-r8, 19cf349; top-base-r9, 9558171 |
-| Slice detailed routing | 0 violations | stalled at 1,932 (SRAM pin edges under an M5 strap pair); grid fixed in 19cf349, rerun not finished | slice-base-r6, r7 |
+| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +5.8 ps; hold -12.0 ps at FF, 16 paths into SRAM write data (missed) | signoff, slice-base-r8, 63545cd |
+| Top functional setup after the clock tree, SS (early slice views, flow estimate) | 0 | -26.2 ps (merge output clock-gate enable), hold met after repair | top-base-r12, 6b4abe2 |
+| Slice detailed routing | 0 violations | 4 (M4 spacing where stacked SRAMs abut; missed) | slice-base-r8, 63545cd |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc and lvs pass (drc sampled on 62 of 306 windows by the command), static IR passes, 49.4 mW | signoff, slice-base-r8 |
+| Slice slew, port buffers | 320 ps | 91 pins over, worst 682 ps; scan_out[0:1] without port buffer (missed) | signoff, slice-base-r8 |
+| Slice netlist against RTL | every register equal | 37 of 9,366 differ (u_qr), 9 undecided (missed) | signoff rtl, slice-base-r8 |
+| Slice insertion delay and skew | reported | 282.3 ps SS / 168.4 ps FF in its views; registers spread 96.4 ps SS, 55.8 ps FF | make check-clock, slice-base-r8 |
 | Channel use at global route (top, planned views) | no overflow, M4 and M6 under 85% | no overflow, M4 at most 65%, M6 at most 27% | top-base-place-r5 |
 | Slice utilization (cells, taps, SRAMs over core) | base near 52%, final at most 56% | base 52.7% at placement; final 55.5% (estimate from its synthesis) | slice-base-place-r6, eaf40f2 |
 | Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | 2441524 |
-| SLVT share | at most 25% of cells | slice 0.5% after the clock tree | slice-base-r6 |
+| SLVT share | at most 25% of cells | slice 1.3% routed | check-layout, slice-base-r8 |
 | Slice cells | about 26,000 (plan) | 76,549 placed instances (missed) | slice-base-place-r2, 2039630 |
 | All cells | about 217,000 (plan) | about 647,000 (missed) | slice-base-place-r2, top-base-place-r3 |
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 27 of 30 and 16 of 20, top 28 of 30 and 18 of 20 | signoff mutants, 83e65a3 and 08cae2e |
-| Routing, DRC, LVS, IR drop, clock skew at sign-off | see doc/plan.rst | not measured yet | |
+| Top routing, DRC, LVS, IR drop, clock lead at sign-off | see doc/plan.rst | not measured yet | |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
