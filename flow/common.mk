@@ -41,8 +41,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Level balancing brings the gated branches nearer the free register tree (80 ps apart at SS without it)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
+# -balance_levels is left out: this OpenROAD takes it as obsolete and does nothing with it
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 # A hold margin of 20 ps made every scan hop at FF a repair target (8,476 endpoints) and the repair stalled;
 # 5 ps covers the few ps that flat timing finds worse than the block alone
 export HOLD_SLACK_MARGIN = 5

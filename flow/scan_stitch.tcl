@@ -49,6 +49,27 @@ proc distance {xy flop} {
   return [expr {abs([lindex $xy 0] - [lindex $flop 1]) + abs([lindex $xy 1] - [lindex $flop 2])}]
 }
 
+# A buffer between a chain port and the chain, placed at the port's pin and left to the detailed placer.
+# Global placement buffered the ports before the chains existed, when scan_out was tied and scan_in unread, so
+# without these the last flop drove its scan_out port straight (sign-off's electrical check, run slice-base-r8).
+proc port_buffer {block bterm inner_net outer_net name} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  lassign [pin_centre $bterm] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $outer_net
+    [$inst findITerm Y] connect $inner_net
+  } else {
+    [$inst findITerm A] connect $inner_net
+    [$inst findITerm Y] connect $outer_net
+  }
+}
+
 # Stitch each chain: scan_in port, flops, scan_out port
 # SCAN_CHAINS holds one entry a chain: input port, output port, clock port.
 set chains $::env(SCAN_CHAINS)
@@ -130,12 +151,15 @@ dict for {source domain_chains} $per_domain {
       set order [linsert [lreplace $order $pick $pick] end [lindex $order $pick]]
     }
 
-    set in_net [[$block findBTerm $in_port] getNet]
+    set in_term [$block findBTerm $in_port]
+    set in_net [$in_term getNet]
     if {$in_net eq "NULL"} {
       set in_net [odb::dbNet_create $block $in_port]
-      [$block findBTerm $in_port] connect $in_net
+      $in_term connect $in_net
     }
-    set previous $in_net
+    set previous [odb::dbNet_create $block "${in_port}_chain"]
+    port_buffer $block $in_term $previous $in_net "${in_port}_port_buffer"
+
     foreach flop $order {
       set inst [lindex $flop 0]
       set si [$inst findITerm SI]
@@ -166,7 +190,9 @@ dict for {source domain_chains} $per_domain {
         odb::dbNet_destroy $old
       }
     }
-    $out_term connect $previous
+    set out_net [odb::dbNet_create $block "${out_port}_port"]
+    $out_term connect $out_net
+    port_buffer $block $out_term $previous $out_net "${out_port}_port_buffer"
     puts "scan_stitch: chain $in_port -> $out_port, [llength $order] flops of $source in [dict size $groups] clock groups"
   }
 }

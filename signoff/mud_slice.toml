@@ -49,3 +49,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after floorplan and stitches two chains after global placement"
+
+# The plan of record gives the slice a test_mode port (Architecture, "Slice interface"), but the slice's reset is
+# synchronous and comes from the top, so the slice has no reset synchronizer for test_mode to bypass; its only
+# test logic is scan, which scan_en drives.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass; scan_en alone drives its scan logic"
