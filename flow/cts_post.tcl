@@ -71,6 +71,13 @@ estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Repair hold into the SRAMs with 20 ps over the clock's 8 ps. With the plain margin, 16 paths into the SRAMs'
+# write data read +5 ps in the flow and -12.0 ps at FF in sign-off's extracted timing (run slice-base-r8).
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+if {[llength $srams]} {
+  set_clock_uncertainty -hold 28 [get_pins -of_objects $srams -filter "name == clk"]
+}
+
 if {[llength $slice_pins]} {
   source $::env(PROJECT)/flow/slice_clock_trunk.tcl
   build_slice_trunk $slice_pins $slice_root
