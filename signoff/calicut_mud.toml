@@ -68,9 +68,8 @@ from = ["*_handshake*dst_data*"]
 reason = "held configuration and status words (held_data, which synthesis names after dst_data), loaded only while the other side is idle and taken on the synchronized request"
 
 [power]
-# Estimate per slice until the slice's own sign-off power exists: 12 mW for its six SRAMs at 2 mW each,
-# and about 13 mW of logic, clock tree and leakage for 26,000 cells at 1.1 GHz.
-macro_mw.mud_slice = 25.0
+# Each slice draws its own sign-off power under the workload (run slice-base-r8)
+macro_mw.mud_slice = 49.4
 # VDD: 72 bumps
 sources.VDD = [
   ["M9", 30.000, 24.000], ["M9", 30.000, 28.000], ["M9", 30.000, 32.000], ["M9", 30.000, 36.000],
