@@ -11,7 +11,12 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT)/flow/calicut_mud/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The channel regions pack their merge stages next to the slices' output pins at the target density, and at 0.60
+# those stretches overflowed in global routing once the tree and hold buffers joined them (run top-base-r12).
+# At 0.35 the peaks in 10 um of the channel fall from 58 to 61% of the area to 34 to 40%, and the global route of
+# the placement needs a quarter less wire (trial on the planned slice views). The top's own cells cover about 6%
+# of the core outside the slices.
+export PLACE_DENSITY = 0.35
 # The channel regions hold few cells in a large die, and timing-driven placement diverged there
 # (GPL-0307) with either phi setting; the regions already fix where the channel logic goes.
 export GPL_TIMING_DRIVEN = 0

@@ -6,7 +6,7 @@
 # route ended with nine gcells one track over, at x = 328 to 330 um (column 1's merge output), and stopped
 # (GRT-0116); the rest of the top uses 11% of its tracks. The upper layers keep 15% instead, where 21 tracks of
 # overflow were left at the same merge outputs, and the route goes on with them to detailed routing, which is
-# left to clear them. The lasting fix is to spread the merge output stages in placement.
+# left to clear them. The placement now spreads the merge output stages (PLACE_DENSITY).
 set_global_routing_layer_adjustment M4-M7 0.15
 # Every global_route call of the stage, the incremental ones after repair too, goes on with the overflow
 if {[info commands global_route_stock] eq ""} {
