@@ -111,7 +111,7 @@ $(STAMPS)/synth: $(STAMPS)/synth.sum
 	mkdir -p $(@D) && touch $@
 
 # Floorplan, macros, pins, scan swap, taps and power grid
-$(STAMPS)/floorplan.sum: FORCE flow/$(LEVEL)/floorplan.mk scripts/$(LEVEL)_floorplan.tcl scripts/slice_pins.py \
+$(STAMPS)/floorplan.sum: FORCE flow/$(LEVEL)/floorplan.mk flow/fold_constants.tcl scripts/$(LEVEL)_floorplan.tcl scripts/slice_pins.py \
     flow/$(LEVEL)/pdn.tcl flow/scan_swap.tcl flow/flow_checks.tcl
 	$(sum_inputs)
 

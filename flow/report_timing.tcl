@@ -25,3 +25,7 @@ puts "timing: setup violators [sta::endpoint_violation_count max] hold violators
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+
+# list slew and capacitance violators
+puts "timing: slew violators [sta::max_slew_violation_count] capacitance violators [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators -digits 1

@@ -1,6 +1,7 @@
 # Calicut-MUD top level from floorplan on
 
 # Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/fold_constants.tcl
 # Frozen outline: two rows of four slices with 9.72 um vertical and 9.99 um horizontal channels; see the
 # physical design guide.
 export DIE_AREA = 0 0 722.412 369.09

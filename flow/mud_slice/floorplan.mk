@@ -1,6 +1,7 @@
 # Detector slice from floorplan on
 
 # Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/fold_constants.tcl
 # Frozen outline: 3012 sites by 645 rows, the core 4 sites and one row inside it; see the physical design guide.
 export DIE_AREA = 0 0 162.648 174.15
 export CORE_AREA = 0.216 0.27 162.432 173.88
