@@ -367,8 +367,14 @@ module mud_qr_seq #(
   end
 
   // find each pair's projection entry once the order is final
+  // The entries are reset because bit 2 of the last one is always written as 1. Without a reset, synthesis
+  // replaces that flop by its constant, and the netlist then lacks a register that the RTL has.
   always_ff @(posedge clk) begin
-    if (step == ROWS) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 6; p++) begin
+        pair_entries[p] <= '0;
+      end
+    end else if (step == ROWS) begin
       for (int p = 0; p < 6; p++) begin
         logic [1:0] layer_index;
         logic [1:0] later_index;
