@@ -139,6 +139,12 @@ verdict keep-outs "no standard cell or row on the [llength $macros] macros" $mis
 # Check macro places and orientations
 set misses {}
 if {$level eq "mud_slice"} {
+  set config [open $::env(FLOW_CONFIG)]
+  if {![regexp -line {^export SRAM_GAP\s*=\s*(\S+)} [read $config] -> gap_um]} {
+    error "check_layout: $::env(FLOW_CONFIG) sets no SRAM_GAP"
+  }
+  close $config
+  set sram_gap [ord::microns_to_dbu $gap_um]
   foreach macro $macros {
     if {![regexp {buf([01])_sram([0-2])} [$macro getName] -> buffer slot]} {
       lappend misses "[$macro getName] is no slot-buffer SRAM"
@@ -147,9 +153,10 @@ if {$level eq "mud_slice"} {
     set box [$macro getBBox]
     set expected [expr {$buffer == 0 ? "MY" : "R0"}]
     set edge_ok [expr {$buffer == 0 ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
-    # Stacked from the south core edge, each raised by less than one M4 track pitch to put its pins on track
+    # Stacked from the south core edge SRAM_GAP apart, each raised by less than one M4 track pitch to put its
+    # pins on track
     set m4_step [lindex [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridPatternY 0] 2]
-    set pitch [expr {(([$box getDY] + $m4_step - 1) / $m4_step) * $m4_step}]
+    set pitch [expr {(([$box getDY] + $sram_gap + $m4_step - 1) / $m4_step) * $m4_step}]
     set rise [expr {[$box yMin] - ([$core yMin] + $slot * $pitch)}]
     set south_ok [expr {$rise >= 0 && $rise < $m4_step}]
     if {[$macro getOrient] ne $expected || !$edge_ok || !$south_ok} {

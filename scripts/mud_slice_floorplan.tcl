@@ -45,10 +45,10 @@ proc sram_track_shift {block master} {
 
 # Stack each buffer in a column from the south core edge, each SRAM raised to the first origin that puts its pins
 # on track. The west column is mirrored so that the pins on the SRAM's left edge face the centre; mirroring about
-# the y axis keeps the pins' heights. SRAMs of a column stand 0.5 um apart: abutting, the upper one's lowest pin
+# the y axis keeps the pins' heights. SRAMs of a column stand SRAM_GAP apart: abutting, the upper one's lowest pin
 # lay 48 nm above the lower one's M4 obstruction, and its wire there broke M4 spacing four times after detailed
 # routing (run slice-base-r8).
-set sram_gap [ord::microns_to_dbu 0.5]
+set sram_gap [ord::microns_to_dbu $::env(SRAM_GAP)]
 dict for {key inst} $srams {
   lassign [split $key ,] buffer slot
   set master [$inst getMaster]

@@ -7,6 +7,8 @@ export DIE_AREA = 0 0 162.648 174.15
 export CORE_AREA = 0.216 0.27 162.432 173.88
 export SLICE_PIN_PLAN = $(RESULTS_DIR)/slice_pins.txt
 export FOOTPRINT_TCL = $(PROJECT)/scripts/mud_slice_floorplan.tcl
+# SRAMs of a column stand apart by this much, in um, plus what puts the upper one's pins on track
+export SRAM_GAP = 0.5
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT)/flow/mud_slice/pdn.tcl
