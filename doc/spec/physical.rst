@@ -79,12 +79,18 @@ design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything 
      - clock wires estimated on M5
      - the platform's default of 51 ohm/um is far above M5's 19 ohm/um
    * - floorplan
+     - ``fold_constants.tcl`` before floorplan
+     - hierarchical synthesis leaves a parent's constant to the gates inside a module: an inverter on a filter unit's
+       ``conj`` tie drove 89 pins at 680 ps, which repair leaves alone because the net is constant (run slice-base-r8);
+       each inverter or buffer on a tie becomes a tie cell
+   * - floorplan
      - ``scan_swap.tcl`` after floorplan
      - every ``DFFHQN`` becomes the ``SDFH`` of the same drive, under the same name
    * - global placement
      - ``scan_stitch.tcl``, then ``flow_checks.tcl``
-     - chains are stitched by location, one clock group after another; the flow stops on an unconstrained endpoint, an illegal macro or an
-       unconnected supply
+     - chains are stitched by location, one clock group after another, with a buffer at each chain port (the ports
+       were buffered before the chains existed); the flow stops on an unconstrained endpoint, an illegal macro or
+       an unconnected supply
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING = 1`` with ``cts_post.tcl``
      - port budgets count from the tree's mean arrival, so the SDC is read again after the tree and repair runs then
@@ -92,12 +98,18 @@ design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything 
      - ``cts_pre.tcl`` and ``cts_post.tcl``
      - the SRAM clock pins are taken off the net before the tree and hung on the nearest register leaf after it
    * - clock tree
-     - ``CTS_ARGS`` with ``-balance_levels``
-     - the clock gates' branches otherwise reach their flops 50 to 80 ps before the free register tree at SS
+     - ``cts_post.tcl``: hold uncertainty of 28 ps at the SRAM clock pins
+     - with the clock's 8 ps, 16 paths into the SRAMs' write data read +5 ps in the flow and -12.0 ps at FF in
+       sign-off's extracted timing (run slice-base-r8)
    * - clock tree
      - ``HOLD_SLACK_MARGIN = 5`` ps
      - hold inside a slice reads a few ps worse in flat timing than alone; 20 ps made nearly every scan hop at FF
        a repair target, and the repair stalled (run record slice-base-cts)
+   * - routing
+     - ``eco_repair.tcl`` before the filler cells
+     - the wires are extracted and hold is repaired against them, then the new buffers are placed around the fixed
+       cells and routed; after the top's global route hold at FF read -106 ps where the routed tree's wires differ
+       from the estimate (run top-base-r13)
 
 Each stage's log is also searched for OpenSTA's warnings about names that match nothing, and the stage fails if
 one is found (``scripts/check_flow_log.py``).
@@ -147,8 +159,10 @@ measures on each placed revision.
 The SRAMs stand in two columns flush with the west and east core edges and with the south core edge. Buffer 0 is
 the west column and is mirrored (``MY``), buffer 1 is the east column (``R0``), so that the pins on every SRAM's
 left edge face the centre. ``scripts/mud_slice_floorplan.tcl`` finds the SRAMs by master and by the ``bufB_sramK``
-part of their names. SRAM K of a buffer stands K places up from the south edge. Rows are cut 1 um around each
-SRAM. The 86 um between the columns holds the CMAC array and the QR sequencer.
+part of their names. SRAM K of a buffer stands K places up from the south edge, 0.5 um (``SRAM_GAP``) above the
+one below it and raised to the first origin that puts its M4 pins on track. Abutting, the upper SRAM's lowest pin
+lay 48 nm above the lower one's M4 obstruction, and its wire broke M4 spacing four times (run slice-base-r8).
+Rows are cut 1 um around each SRAM. The 86 um between the columns holds the CMAC array and the QR sequencer.
 
 Slice pin plan
 --------------
@@ -214,7 +228,10 @@ pin edge faces the horizontal channel between the rows.
 During global placement, each column's bus stage ``u_bus_colN`` is held to the channel under the west half of its
 slices, where their input pins are, and its merge node ``u_merge_colN`` to the east half, under their output pins.
 ``u_merge_out`` is held to the east strip. The regions are released once the chains are stitched, because the
-detailed placer stalls on them; legalization then moves cells only locally. The feeds are on the west edge and the
+detailed placer stalls on them; legalization then moves cells only locally. The top places at a target density
+of 0.35. At 0.60 each merge node packed the 20 to 30 um of channel next to its slices' output pins to 58 to 61% of
+the area, and once the tree's and the hold repair's buffers joined them, global routing overflowed there (run
+top-base-r12); at 0.35 those stretches hold 34 to 40%, and run top-base-r13 routed globally without overflow. The feeds are on the west edge and the
 LLR port on the east, both on M4. AHB-Lite, ``fab_clk`` and ``fab_rst_n`` are on the south edge under the west
 strip, and ``core_clk`` at the foot of the middle vertical channel with ``core_rst_n``, ``test_mode`` and ``scan_en``
 just west of it, all on M5. Chain 17 and the input of chain 16 sit at the east end of the west strip, next to the
@@ -299,10 +316,10 @@ registers received the clock from about 520 to 860 ps after the port at FF, and 
 on scan hops. The top's tree is therefore built in two parts:
 
 * ``flow/cts_pre.tcl`` takes the slices' clock pins off the clock net, as it takes the SRAMs' in the slice, and
-  the tree builder makes the register tree alone. It runs without its obstruction-aware mode, which had moved
-  branch points off the slices and reached the corners of the west strip through long detours (trials on r9's
-  placement, before repair: register arrivals 644 to 1,032 ps at SS with it, 679 to 869 ps without; hold
-  -317.5 ps against -123.1 ps).
+  the tree builder makes the register tree alone, in its obstruction-aware mode. Without that mode the register
+  arrivals spread less before repair (679 to 869 ps at SS against 644 to 1,032 ps, trials on r9's placement), but
+  in run top-base-r10 the tree drove the west strip's copy gate from a buffer in the first vertical channel, with
+  a wire straight across slice 0 that global routing could not route.
 * ``flow/slice_clock_trunk.tcl`` (from ``flow/cts_post.tcl``) then drives the slice pins from a trunk of its own:
   BUFx12 buffers at most 95 um apart from the port up the middle vertical channel, then an H along the channel
   between the rows, each leaf buffer driving one pair of facing pins. It adds BUFx4 delay stages next to the
