@@ -224,5 +224,9 @@ lay on an SRAM, and that of 5f0d4d4, on the detailed placement, failed the clock
 empty HOME passed (status 0) in 1,562 s, run at low priority (nice 15) beside the slice's detailed route and the
 top's flow; the top's mutants alone took about 1,360 s of such a run. The 20-minute aim is still not shown.
 
+The clean-clone run of becd69c failed the layout check's macro-place test, which still assumed abutting SRAMs
+after the slice's SRAM gap; the gap is now one setting that both read (e6ca67a). The clean-clone run of e6ca67a
+with an empty HOME passed (status 0) in 1,367 s at nice 15, beside the slice's and the top's flows.
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the slice's full run of r8); it is not edited by hand.
 
