@@ -1,9 +1,9 @@
-# Hold repair on the routed database
+# Slew and hold repair on the routed database
 
 # The flow's last repair times the global route, whose view of the top's long clock wires put hold at FF up to
 # 100 ps apart from the routed result (run top-base-r13), and the slice's SRAM inputs read 17 ps worse once
-# extracted (run slice-base-r8). This step extracts the routed wires, repairs hold against them, and routes the
-# new buffers, before the filler cells go in.
+# extracted (run slice-base-r8). This step extracts the routed wires, repairs slew and hold against them, and
+# routes the new and changed cells, before the filler cells go in.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -23,35 +23,45 @@ proc worst {min_max} {
 }
 set setup_before [worst max]
 set hold_before [worst min]
-puts [format "eco_repair: extracted, setup %.1f ps, hold %.1f ps, %d hold violators" $setup_before $hold_before \
-  [sta::endpoint_violation_count min]]
-if {$hold_before >= $::env(ECO_HOLD_MARGIN)} {
-  puts "eco_repair: hold met, nothing to repair"
+set slew_before [sta::max_slew_violation_count]
+puts [format "eco_repair: extracted, setup %.1f ps, hold %.1f ps, %d hold violators, %d slew violators" \
+  $setup_before $hold_before [sta::endpoint_violation_count min] $slew_before]
+if {$hold_before >= $::env(ECO_HOLD_MARGIN) && $slew_before == 0} {
+  puts "eco_repair: hold and slew met, nothing to repair"
   return
 }
 
-# Record each net's pins and each cell's placement status, so that only the new cells move and only the nets
-# whose pins changed lose their wires
+# Record each net's pins with their cells' places and masters, and each cell's placement status, so that only
+# new and resized cells move and only the nets whose pins changed or moved lose their wires
 proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  return [lsort [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+  }]]
 }
 set pins_before {}
 foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
-set status_before {}
-foreach inst [$block getInsts] { dict set status_before [$inst getName] [$inst getPlacementStatus] }
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
 
-# Repair hold against the extracted wires
+# Repair slew, then hold, against the extracted wires
 global_route -start_incremental
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Legalize the new buffers around the fixed cells
+# Legalize the new and resized cells around the others, which stay where they are
 foreach inst [$block getInsts] {
-  if {[dict exists $status_before [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $status_before $name]} { $inst setPlacementStatus [dict get $status_before $name] }
+  if {[dict exists $cells_before $name]} { $inst setPlacementStatus [lindex [dict get $cells_before $name] 0] }
 }
 check_placement
 
@@ -72,5 +82,6 @@ if {![design_is_routed]} {
 
 # Time the result
 extract_routed
-puts [format "eco_repair: repaired, setup %.1f ps (%.1f before), hold %.1f ps (%.1f before), %d hold violators" \
-  [worst max] $setup_before [worst min] $hold_before [sta::endpoint_violation_count min]]
+puts [format "eco_repair: repaired, setup %.1f ps (%.1f before), hold %.1f ps (%.1f before), %d hold violators, %d slew violators (%d before)" \
+  [worst max] $setup_before [worst min] $hold_before [sta::endpoint_violation_count min] \
+  [sta::max_slew_violation_count] $slew_before]
