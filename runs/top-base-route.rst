@@ -91,3 +91,54 @@ detailed routing (f1ec0d0). The repair after that route (r12d) ran 57 minutes, s
 after antenna repair the routes were gone (EST-0005), so the stage wrote nothing. r12e skipped both repairs and
 reached detailed routing (about 3,880 violations at 30% of the first iteration); it was cut off there when its
 machine was shut down, and its build folder was lost with the machine. The top has no routed database yet.
+
+r13 (becd69c to 42a4660)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+r13 is built from synthesis on early views written from the global route of the slice's r9 (insertion delay
+328.0 ps at SS, 242.5 ps typical, 194.1 ps at FF), with the top placed at a density of 0.35 instead of 0.60 and
+inverters and buffers on constants folded into tie cells (19 at the top). A trial on the planned views had shown
+the channel's peaks fall from 58 to 61% of the area to 34 to 40%, in 10 um bins, and the global route of the
+placement need a quarter less wire (262 mm against 344 mm). From synthesis to the start of detailed routing took 35
+minutes at 7 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree and repair
+     - After global route (no repair)
+   * - trunk
+     - registers 671.9 ps, slice pins 343.9 ps: lead 328.0 ps for 328.0 ps, after one register stage and two trunk
+       stages
+     -
+   * - worst setup slack, SS
+     - -34.6 ps (``u_merge_out/u_main_gate`` enable)
+     - -44.0 ps, 29 endpoints
+   * - worst hold slack
+     - +5.0 ps, 3,523 hold buffers
+     - -106.0 ps at FF, 235 endpoints
+   * - slew
+     -
+     - 44 pins over 320 ps (worst 480 ps)
+   * - global routing
+     -
+     - no overflow; M2 12.2%, M4 10.7%, M6 4.3% of their tracks
+
+The setup misses are clock-gate enables: ``llr_ready`` to the merge output's main gate, and the core reset
+register to the deskew FIFO entries' gates. Both gates are clocked about 216 ps before the registers that they
+feed, which leaves the enable about 150 ps of the period. The hold misses follow the tree's spread at FF once its
+wires are globally routed: the deskew's input registers receive the clock at 644 ps against the registers' mean of
+430 ps, so the feed inputs, already behind eleven hold buffers, miss by 105.7 ps::
+
+   Startpoint: feed0_sample[1] (input port clocked by core_clk)
+   Endpoint: u_deskew/sample_in[0][1]$_DFF_P_
+    430.5  430.5   clock network delay (propagated)
+    ... eleven buffers, 120.6 ps ...
+    644.1  644.1   clock network delay (propagated)
+                   -105.7   slack (VIOLATED)
+
+The route stage now repairs slew and hold once more on the extracted routed wires, before the filler cells
+(``flow/eco_repair.tcl``, 42a4660 and later). A trial of that step on r13's global route, with the global route's
+estimate in place of the extraction and detailed routing left out, inserted 24 buffers for slew and 628 for hold,
+and left hold at -27.8 ps on 10 endpoints (the deskew's feed inputs, RSZ-0064) and one slew miss.
