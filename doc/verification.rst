@@ -287,7 +287,7 @@ samples, the first at 15 ns.
 
 ``signoff``'s mutant check (run by CI; figures from the clean-clone CI run of e6ca67a) caught 27 of 30 mutants
 in the slice, 16 of 20 of them in control logic, and 28 of 30 at the top, 18 of 20 in control, against the
-specification's 26 of 30 and 14 of 20. The survivors are weaknesses of the bench and are not yet answered by
+specification's 26 of 30 and 14 of 20 (one more slice mutant was proved equivalent). The survivors are weaknesses of the bench and are not yet answered by
 better tests:
 
 .. list-table::
@@ -305,6 +305,10 @@ better tests:
      - ``mud_qr_store.sv:35``, ``~rst_n`` stuck at 0 in the ring gate's enable
    * - slice
      - ``mud_qr_seq.sv:149``, ``start`` inverted in ``active``
+   * - slice
+     - ``mud_buffer_ctrl.sv:88``, ``~hold`` stuck at 1 in ``send``
+   * - slice
+     - ``mud_qr_seq.sv:1095``, the case match of ``if (start)`` stuck at 1 in ``phase``
    * - top
      - ``mud_buffer_ctrl.sv:100``, ``owed_q[0]`` stuck at 0 in slice 3
    * - top
