@@ -5,8 +5,13 @@
 # VIEW_STAGE=5_1_grt writes early views from the global route, with estimated wires, so that the top can start
 # before the slice is routed
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $stage.odb $stage.sdc
+# The stage's own SDC is left unread: it carries the flow's driving cells, which a later read_sdc does not take
+# away, and the views then counted the clock port's driver into the insertion delay and every arc (282.3 ps at SS
+# in run slice-base-r8's views against 260.9 ps in check_clock_boundary)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
 
 # Parasitics first, so that the constraints' port references are picked with the wires in place
 if {$stage ne "6_final"} {
@@ -21,6 +26,7 @@ if {$stage ne "6_final"} {
 # write_timing_model counts the clock port's driving cell into every arc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # The slice's insertion delay at this corner: the mean arrival at its registers from the clock pin, which the
 # top's clock tree leads the top's registers by
