@@ -75,7 +75,11 @@ foreach net [$block getNets] {
 }
 puts "eco_repair: $rerouted nets to route again"
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] -verbose 1
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "eco_repair: nets left unrouted"
 }

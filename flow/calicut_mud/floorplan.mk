@@ -40,3 +40,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/calicut_mud/grt_pre.tcl
+# Detailed routing stops after seven iterations. In run top-base-r13 the first six took 95 minutes to 32
+# violations, then the first stubborn-tile iteration ran 23 minutes to 60% and grew from 10 to 29 GB, enough to
+# push the slice's detailed routing beside it out of memory; what is left is sign-off's routing item.
+export DETAILED_ROUTE_END_ITERATION = 7
