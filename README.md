@@ -12,10 +12,11 @@ registers are in [doc/interface.rst](doc/interface.rst).
 ![mud_slice, base revision, routed in its frozen outline (run slice-base-r8)](runs/mud_slice_base_route.png)
 
 The design is **not signed off**. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"):
-the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The slice is routed
-and has GDS and a full `signoff` run (SIGNOFF FAIL: rtl, structure and electrical fail, routing and slack are
-open; runs/slice-base-route.rst). The top's last run (r12, on early slice views) was cut off in detailed routing, so the top has no routed database
-and no full `signoff` run yet.
+the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The slice's r8 was
+routed, with GDS and a full `signoff` run (SIGNOFF FAIL: rtl, structure and electrical failed, routing and slack
+were open; runs/slice-base-route.rst). Each of its misses now has a fix in the flow or the RTL (one RTL change,
+de217f3, for the rtl check), and the slice is being rebuilt with them (r11). The top's r13, on early slice views,
+routed globally without overflow and is in detailed routing; it has no full `signoff` run yet.
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 | Target | Specification | Measured | Run, commit |
