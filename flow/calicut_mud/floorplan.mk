@@ -40,7 +40,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/calicut_mud/grt_pre.tcl
-# Detailed routing stops after seven iterations. In run top-base-r13 the first six took 95 minutes to 32
-# violations, then the first stubborn-tile iteration ran 23 minutes to 60% and grew from 10 to 29 GB, enough to
-# push the slice's detailed routing beside it out of memory; what is left is sign-off's routing item.
-export DETAILED_ROUTE_END_ITERATION = 7
+# Detailed routing stops after iteration 6, the seventh. In run top-base-r13 those took 95 minutes to 32
+# violations, and iteration 7, the first on stubborn tiles, grew from 10 to 29 GB at 60% and ran out of memory
+# beside the slice's routing, twice; what is left is sign-off's routing item.
+export DETAILED_ROUTE_END_ITERATION = 6
