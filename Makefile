@@ -183,7 +183,7 @@ $(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.sum
 	touch $@
 
 # Routing
-$(STAMPS)/route.sum: FORCE flow/$(LEVEL)/config.mk flow/eco_repair.tcl $(wildcard flow/$(LEVEL)/grt_pre.tcl)
+$(STAMPS)/route.sum: FORCE flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/grt_pre.tcl)
 	$(sum_inputs)
 
 $(STAMPS)/route: $(STAMPS)/cts $(STAMPS)/route.sum

@@ -138,7 +138,16 @@ wires are globally routed: the deskew's input registers receive the clock at 644
     644.1  644.1   clock network delay (propagated)
                    -105.7   slack (VIOLATED)
 
-The route stage now repairs slew and hold once more on the extracted routed wires, before the filler cells
-(``flow/eco_repair.tcl``, 42a4660 and later). A trial of that step on r13's global route, with the global route's
-estimate in place of the extraction and detailed routing left out, inserted 24 buffers for slew and 628 for hold,
-and left hold at -27.8 ps on 10 endpoints (the deskew's feed inputs, RSZ-0064) and one slew miss.
+A repair of slew and hold on the extracted routed wires, before the filler cells, was added to the route stage
+(42a4660, 921687b). A trial on r13's global route, with the global route's estimate in place of the extraction and
+detailed routing left out, inserted 24 buffers for slew and 628 for hold, and left hold at -27.8 ps on 10
+endpoints (the deskew's feed inputs, RSZ-0064) and one slew miss. On the slice's routed r11, whose extracted hold
+read -42.1 ps, it inserted 5 hold buffers (one scan-input hop left at -42.1 ps, RSZ-0064), but its detailed route
+over the routed database reported 944,366 violations at 30% of its first iteration and 1,504,906 at 60%, so it was
+stopped and the step withdrawn. A metal-only repair that keeps the other nets' wires is still to be written.
+
+r13's detailed routing reached 32 violations after iteration 6 (95 minutes at 7 threads); its first stubborn-tile
+iteration then grew from 10 to 29 GB and pushed the slice's routing beside it out of memory (signal 9). Rerun with
+the router's end iteration at 7, which the router counts inclusively, it reached iteration 7 again and was itself
+killed for memory (the top ran with the higher OOM score, so that the slice survived). The top now stops after
+iteration 6 (DETAILED_ROUTE_END_ITERATION = 6), and its third detailed route is running at landing.

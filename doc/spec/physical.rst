@@ -106,10 +106,9 @@ design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything 
      - hold inside a slice reads a few ps worse in flat timing than alone; 20 ps made nearly every scan hop at FF
        a repair target, and the repair stalled (run record slice-base-cts)
    * - routing
-     - ``eco_repair.tcl`` before the filler cells
-     - the wires are extracted and hold is repaired against them, then the new buffers are placed around the fixed
-       cells and routed; after the top's global route hold at FF read -106 ps where the routed tree's wires differ
-       from the estimate (run top-base-r13)
+     - ``DETAILED_ROUTE_END_ITERATION = 6`` at the top
+     - the top's first stubborn-tile iteration grew past 29 GB and ran out of memory beside the slice's routing
+       (run top-base-r13); the violations left after iteration 6 are sign-off's routing item
 
 Each stage's log is also searched for OpenSTA's warnings about names that match nothing, and the stage fails if
 one is found (``scripts/check_flow_log.py``).

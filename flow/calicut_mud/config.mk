@@ -18,9 +18,5 @@ export ADDITIONAL_GDS = $(wildcard $(SLICE_VIEW_DIR)/mud_slice.gds)
 
 include $(PROJECT)/flow/common.mk
 
-# Hold repair on the routed database, before the filler cells
-export PRE_FILLCELL_TCL = $(PROJECT)/flow/eco_repair.tcl
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-
 # Floorplan, placement and routing
 include $(PROJECT)/flow/calicut_mud/floorplan.mk

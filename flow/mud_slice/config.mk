@@ -16,9 +16,5 @@ MACRO_TYPICAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 include $(PROJECT)/flow/common.mk
 
-# Hold repair on the routed database, before the filler cells
-export PRE_FILLCELL_TCL = $(PROJECT)/flow/eco_repair.tcl
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-
 # Floorplan, placement and routing
 include $(PROJECT)/flow/mud_slice/floorplan.mk
