@@ -157,8 +157,10 @@ dict for {source domain_chains} $per_domain {
       set in_net [odb::dbNet_create $block $in_port]
       $in_term connect $in_net
     }
-    set previous [odb::dbNet_create $block "${in_port}_chain"]
-    port_buffer $block $in_term $previous $in_net "${in_port}_port_buffer"
+    # Name the new cells and nets without the port's brackets, which the parasitics' names do not carry
+    set in_name [string map {[ _ ] {}} $in_port]
+    set previous [odb::dbNet_create $block "${in_name}_chain"]
+    port_buffer $block $in_term $previous $in_net "${in_name}_port_buffer"
 
     foreach flop $order {
       set inst [lindex $flop 0]
@@ -190,9 +192,10 @@ dict for {source domain_chains} $per_domain {
         odb::dbNet_destroy $old
       }
     }
-    set out_net [odb::dbNet_create $block "${out_port}_port"]
+    set out_name [string map {[ _ ] {}} $out_port]
+    set out_net [odb::dbNet_create $block "${out_name}_port"]
     $out_term connect $out_net
-    port_buffer $block $out_term $previous $out_net "${out_port}_port_buffer"
+    port_buffer $block $out_term $previous $out_net "${out_name}_port_buffer"
     puts "scan_stitch: chain $in_port -> $out_port, [llength $order] flops of $source in [dict size $groups] clock groups"
   }
 }
