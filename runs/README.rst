@@ -188,6 +188,24 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 21 tracks (allowed to detailed routing)
      - see runs/top-base-route.rst
      -
+   * - slice-base-r11
+     - de217f3, flow of e6ca67a
+     - GDS and views; sign-off running at landing
+     - +0.08 after global route; -8.7 extracted
+     - 0
+     - +5.0 after global route; -42.1 extracted
+     - 0
+     - 0 violations
+     - 54.1% with SRAMs and taps (over its band)
+   * - top-base-r13
+     - becd69c to 54937de, early views (slice r9)
+     - detailed routing: killed twice for memory, third route running at landing
+     - -44.0 after global route
+     - 0
+     - -106.0 at FF after global route (no repair)
+     - 0
+     - 32 after iteration 6
+     -
 
 .. include:: slice-base-place.rst
 

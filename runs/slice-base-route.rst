@@ -141,7 +141,91 @@ failed rtl, structure and electrical, open routing and slack. Its figures are in
 * passed, among others: drc (on 62 of 306 windows, as the command samples), lvs, ir (static, ideal supplies on
   the M6 pins), power (49.4 mW), equiv, gatesim, bench, coverage, mutants, macros, grid, placement, crossings.
 
+
+r9 to r11
+~~~~~~~~~
+
+The machine that held r8's build folder was replaced, so the slice was built again from synthesis, with the fixes
+that r8's sign-off called for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in r8
+     - Fix
+     - Commit
+   * - routing: four M4 faults where stacked SRAMs abut
+     - SRAMs of a column 0.5 um apart (``SRAM_GAP``)
+     - ce8aba7, e6ca67a
+   * - electrical: scan_out driven straight from a flop
+     - a buffer at each chain port, placed by the stitch
+     - ce8aba7
+   * - structure: test_mode unread
+     - listed under [[allow]] with its reason: the slice has no reset synchronizer
+     - ce8aba7
+   * - slack: hold -12.0 ps at FF into the SRAMs' write data
+     - 28 ps of hold uncertainty at the SRAM clock pins for the flow's repair
+     - ec6c8c9
+   * - electrical: 89 pins at 680 ps behind an inverter on a constant
+     - inverters and buffers on constants folded into tie cells before the floorplan (131 in the slice)
+     - becd69c
+   * - rtl: 37 registers differ from the RTL in u_qr
+     - the QR sequencer's pair entries get a reset
+     - de217f3
+
+r9 (ec6c8c9) was built from synthesis with the first four fixes and stopped after its global route, which wrote the
+early views for the top's r13 (insertion delay 328.0 ps at SS, with the driver fault described below). r10 added
+the constant folding and was stopped when the RTL fix came. r11 (de217f3, with the flow of e6ca67a) is the
+slice of record. Synthesis took 6 minutes, global placement 10, the tree 4 and global routing 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r11)
+     - After the tree and repair
+     - After global route and repair
+     - Detailed route and final report
+   * - worst setup slack, SS
+     - +0.80 ps (flow estimate)
+     - +0.08 ps (flow estimate)
+     - -8.7 ps (extracted by the withdrawn repair step)
+   * - worst hold slack
+     - +5.05 ps, 860 hold buffers
+     - +5.01 ps, 38 more
+     - -42.1 ps at a scan hop in u_corr (same extraction)
+   * - routing
+     -
+     - 0 overflow, 0 antenna violations (560 mm)
+     - 0 violations after 8 iterations (1 h 39 min at 8 threads)
+   * - utilization and SLVT (check_layout)
+     -
+     -
+     - 54.1% (over the 50 to 54% band); SLVT 0.4%
+   * - insertion delay (views and check_clock_boundary agree)
+     -
+     -
+     - 266.2 ps SS, 201.4 ps TT, 164.2 ps FF; registers 216.1 to 309.9 ps at SS, 134.4 to 196.1 ps at FF
+
+The SRAM gap removed the four M4 faults: detailed routing fell from 24,653 violations to 10 by the fourth iteration
+and to none in the eighth. The first attempt at this route was killed by the kernel for memory (signal 9) at 27 GB,
+beside the top's routing, and was run again alone.
+
+The views' insertion delay now equals ``check_clock_boundary``'s at every corner. Up to r9, ``write_views.tcl``
+loaded the stage's SDC, whose driving cells the views' own SDC did not take away, so the clock port's driver was
+counted into the insertion delay and into every arc (282.3 ps against 260.9 ps in r8); it now reads the database
+and the libraries without that SDC (95ca6d7).
+
+Utilization rose to 54.1% (53.8% in r8), over the band of 50 to 54% that ``check_layout`` holds the base to; the
+final revision's 56% cap is not affected by this figure, but the base is now 0.1 point over its band. The route
+stage's repair on extracted wires (``flow/eco_repair.tcl``) ran on r11 and was stopped: its detailed route over
+the routed database reported 1.5 million violations (see the top's record), so r11's filler cells went in without
+it, from the database that detailed routing wrote.
+
+The final report's extraction names the chain port buffers' nets and cells, whose names carry the port's
+brackets, differently from the netlist (STA-1648 and STA-1650 on ``scan_out``); the names lose the brackets from
+5025605 on.
+
 .. image:: mud_slice_base_route.png
    :width: 350
 
-The picture is ORFS's final routing image of r8.
+The picture is ORFS's final routing image of r11.

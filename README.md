@@ -9,14 +9,15 @@ every data vector by filtering and one-cycle-per-user successive cancellation. T
 slave on the 400 MHz fabric clock. The specification is [doc/plan.rst](doc/plan.rst); the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![mud_slice, base revision, routed in its frozen outline (run slice-base-r8)](runs/mud_slice_base_route.png)
+![mud_slice, base revision, routed in its frozen outline (run slice-base-r11)](runs/mud_slice_base_route.png)
 
 The design is **not signed off**. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"):
-the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The slice's r8 was
-routed, with GDS and a full `signoff` run (SIGNOFF FAIL: rtl, structure and electrical failed, routing and slack
-were open; runs/slice-base-route.rst). Each of its misses now has a fix in the flow or the RTL (one RTL change,
-de217f3, for the rtl check), and the slice is being rebuilt with them (r11). The top's r13, on early slice views,
-routed globally without overflow and is in detailed routing; it has no full `signoff` run yet.
+the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The slice's r8 had a
+full `signoff` run (SIGNOFF FAIL). Each of its misses got a fix in the flow or the RTL (one RTL change, de217f3,
+for the rtl check), and the rebuilt slice, r11, is routed without violations and has GDS and views; its full
+`signoff` run was still running at landing. The top's r13, on early slice views, routed globally without
+overflow, but its detailed routing was killed twice for memory and runs a third time; the top has no routed
+database and no full `signoff` run yet (runs/top-base-route.rst).
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 | Target | Specification | Measured | Run, commit |
@@ -25,17 +26,17 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
-| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +5.8 ps; hold -12.0 ps at FF, 16 paths into SRAM write data (missed) | signoff, slice-base-r8, 63545cd |
-| Top functional setup after the clock tree, SS (early slice views, flow estimate) | 0 | -26.2 ps (merge output clock-gate enable), hold met after repair | top-base-r12, 6b4abe2 |
-| Slice detailed routing | 0 violations | 4 (M4 spacing where stacked SRAMs abut; missed) | slice-base-r8, 63545cd |
+| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | r8: setup +5.8 ps; hold -12.0 ps at FF, 16 paths into SRAM write data (missed). r11, flow's extraction: setup -8.7 ps, hold -42.1 ps at one scan hop | signoff, slice-base-r8, 63545cd; flow, slice-base-r11, de217f3 |
+| Top setup and hold after global route (early slice views, flow estimate) | 0 | setup -44.0 ps (clock-gate enables), hold -106.0 ps at FF (missed) | top-base-r13, becd69c |
+| Slice detailed routing | 0 violations | 0 (r8 had 4 where stacked SRAMs abut) | slice-base-r11, de217f3 |
 | Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc and lvs pass (drc sampled on 62 of 306 windows by the command), static IR passes, 49.4 mW | signoff, slice-base-r8 |
 | Slice slew, port buffers | 320 ps | 91 pins over, worst 682 ps; scan_out[0:1] without port buffer (missed) | signoff, slice-base-r8 |
 | Slice netlist against RTL | every register equal | 37 of 9,366 differ (u_qr), 9 undecided (missed) | signoff rtl, slice-base-r8 |
-| Slice insertion delay and skew | reported | 282.3 ps SS / 168.4 ps FF in its views; registers spread 96.4 ps SS, 55.8 ps FF | make check-clock, slice-base-r8 |
-| Channel use at global route (top, planned views) | no overflow, M4 and M6 under 85% | no overflow, M4 at most 65%, M6 at most 27% | top-base-place-r5 |
-| Slice utilization (cells, taps, SRAMs over core) | base near 52%, final at most 56% | base 52.7% at placement; final 55.5% (estimate from its synthesis) | slice-base-place-r6, eaf40f2 |
+| Slice insertion delay and skew | reported | 266.2 ps SS / 164.2 ps FF, views and check agree; registers spread 93.8 ps SS, 61.7 ps FF | make check-clock, slice-base-r11 |
+| Channel use at global route (top) | no overflow, M4 and M6 under 85% | no overflow (r12 overflowed at 0.60 density) | top-base-r13, becd69c |
+| Slice utilization (cells, taps, SRAMs over core) | base near 52% (50 to 54%), final at most 56% | base 54.1% routed (missed); final 55.5% (estimate from its synthesis) | check-layout, slice-base-r11; b630c25 |
 | Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | 2441524 |
-| SLVT share | at most 25% of cells | slice 1.3% routed | check-layout, slice-base-r8 |
+| SLVT share | at most 25% of cells | slice 0.4% routed | check-layout, slice-base-r11 |
 | Slice cells | about 26,000 (plan) | 76,549 placed instances (missed) | slice-base-place-r2, 2039630 |
 | All cells | about 217,000 (plan) | about 647,000 (missed) | slice-base-place-r2, top-base-place-r3 |
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
