@@ -81,7 +81,8 @@ def parse_expression(stream, module):
     name = value
     bits = None
     lookahead = next(stream)
-    if lookahead[1] == "[" and not escaped:
+    # A bit-select may follow an escaped name too, after the space that ends it (\u_sic/decision [2])
+    if lookahead[1] == "[":
         index = next(stream)[1]
         closing = next(stream)[1]
         if closing == ":":
