@@ -244,7 +244,8 @@ top's flow; the top's mutants alone took about 1,360 s of such a run. The 20-min
 
 The clean-clone run of becd69c failed the layout check's macro-place test, which still assumed abutting SRAMs
 after the slice's SRAM gap; the gap is now one setting that both read (e6ca67a). The clean-clone run of e6ca67a
-with an empty HOME passed (status 0) in 1,367 s at nice 15, beside the slice's and the top's flows.
+with an empty HOME passed (status 0) in 1,367 s at nice 15, beside the slice's and the top's flows, and that of
+5025605 passed in 1,732 s in the same conditions. The 20-minute aim is still not shown on a quiet machine.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the slice's full run of r8); it is not edited by hand.
 
