@@ -225,6 +225,40 @@ The final report's extraction names the chain port buffers' nets and cells, whos
 brackets, differently from the netlist (STA-1648 and STA-1650 on ``scan_out``); the names lose the brackets from
 5025605 on.
 
+Scan shift on r11's routed netlist (``tests/scan/run_scan_shift.sh --level mud_slice``): both chains pass, 4,636
+flops each, none of 13,987 shifted bits wrong. The chain trace first stopped on a bit-select after an escaped name
+(``\u_sic/u_stage_c/decision [2]``), which it now reads.
+
+Sign-off, ``signoff run signoff/mud_slice.toml -j 6 --record`` on r11, started at 20:36 and was still running at
+landing; the checks that had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r8
+     - r11
+   * - rtl
+     - fail, 37 registers differ
+     - every register proved but 8 points that rest on 20,000 random cycles; fails only on the stale pending row
+   * - structure
+     - fail, test_mode unread
+     - passes but for the stale pending row (test_mode listed)
+   * - slack
+     - setup +5.8 ps, hold -12.0 ps at FF into the SRAMs
+     - setup -8.7 ps at SS (4 endpoints, u_qr/qr_b_re to the filter's held_im); hold -36.1 ps at SS and -21.1 ps
+       at FF from ``scan_in[1]`` to its chain's first flop, both modes; the SRAM paths meet
+   * - electrical
+     - 91 pins over 320 ps (682 ps), scan ports unbuffered
+     - 23 pins over at FF, worst 329 ps
+   * - parasitics
+     - pass
+     - fail: 8 nets on the chain port buffers without full parasitics (bracketed names, renamed in 5025605)
+   * - passed in both
+     - lock, placement, size, grid, design, equiv, lvs, macros, crossings, corners, coverage, bench, exceptions,
+       constrained, clocks, sdc
+     -
+
 .. image:: mud_slice_base_route.png
    :width: 350
 
