@@ -90,6 +90,22 @@ names, in its commit, the report, review finding or failing test that calls for 
 The slice outline comes from the final revision's measured area at 55.5% utilization, and the top's from the
 slice array with channels under 10 um; both derivations are in the physical design guide below.
 
+RTL changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Called for by
+   * - 9558171
+     - the deskew registers each feed at its port before the FIFOs
+     - run top-base-r8: 84 feed ports missed setup into the FIFO entries' clock-gate enables
+   * - de217f3
+     - the QR sequencer's pair entries are reset
+     - sign-off's rtl check on run slice-base-r8: synthesis replaced an unreset flop that is always written as 1
+       by a constant, and 37 registers differed from the RTL
+
 .. include:: spec/top.rst
 
 .. include:: spec/slice.rst
