@@ -15,7 +15,7 @@ The design is **not signed off**. The RTL and both outlines are frozen (doc/plan
 the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The slice's r8 had a
 full `signoff` run (SIGNOFF FAIL). Each of its misses got a fix in the flow or the RTL (one RTL change, de217f3,
 for the rtl check), and the rebuilt slice, r11, is routed without violations and has GDS and views; its full
-`signoff` run was still running at landing. The top's r13, on early slice views, routed globally without
+`signoff` run was still running at landing (rtl and structure now pass; runs/slice-base-route.rst). The top's r13, on early slice views, routed globally without
 overflow, but its detailed routing was killed twice for memory and runs a third time; the top has no routed
 database and no full `signoff` run yet (runs/top-base-route.rst).
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
@@ -26,12 +26,12 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
-| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | r8: setup +5.8 ps; hold -12.0 ps at FF, 16 paths into SRAM write data (missed). r11, flow's extraction: setup -8.7 ps, hold -42.1 ps at one scan hop | signoff, slice-base-r8, 63545cd; flow, slice-base-r11, de217f3 |
+| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup -8.7 ps at SS (4 endpoints); hold -36.1 ps at SS, -21.1 ps at FF, from scan_in[1] to its first flop (missed); SRAM paths met | signoff, slice-base-r11, de217f3 |
 | Top setup and hold after global route (early slice views, flow estimate) | 0 | setup -44.0 ps (clock-gate enables), hold -106.0 ps at FF (missed) | top-base-r13, becd69c |
 | Slice detailed routing | 0 violations | 0 (r8 had 4 where stacked SRAMs abut) | slice-base-r11, de217f3 |
 | Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc and lvs pass (drc sampled on 62 of 306 windows by the command), static IR passes, 49.4 mW | signoff, slice-base-r8 |
-| Slice slew, port buffers | 320 ps | 91 pins over, worst 682 ps; scan_out[0:1] without port buffer (missed) | signoff, slice-base-r8 |
-| Slice netlist against RTL | every register equal | 37 of 9,366 differ (u_qr), 9 undecided (missed) | signoff rtl, slice-base-r8 |
+| Slice slew, port buffers | 320 ps | 23 pins over, worst 329 ps (missed); chain ports buffered | signoff, slice-base-r11 |
+| Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r11 |
 | Slice insertion delay and skew | reported | 266.2 ps SS / 164.2 ps FF, views and check agree; registers spread 93.8 ps SS, 61.7 ps FF | make check-clock, slice-base-r11 |
 | Channel use at global route (top) | no overflow, M4 and M6 under 85% | no overflow (r12 overflowed at 0.60 density) | top-base-r13, becd69c |
 | Slice utilization (cells, taps, SRAMs over core) | base near 52% (50 to 54%), final at most 56% | base 54.1% routed (missed); final 55.5% (estimate from its synthesis) | check-layout, slice-base-r11; b630c25 |
