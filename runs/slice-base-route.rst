@@ -251,12 +251,15 @@ landing; the checks that had finished:
    * - electrical
      - 91 pins over 320 ps (682 ps), scan ports unbuffered
      - 23 pins over at FF, worst 329 ps
+   * - routing
+     - open, 4 M4 faults
+     - passes but for the stale pending row
    * - parasitics
      - pass
      - fail: 8 nets on the chain port buffers without full parasitics (bracketed names, renamed in 5025605)
    * - passed in both
      - lock, placement, size, grid, design, equiv, lvs, macros, crossings, corners, coverage, bench, exceptions,
-       constrained, clocks, sdc
+       constrained, clocks, sdc, gatesim
      -
 
 .. image:: mud_slice_base_route.png
