@@ -229,8 +229,11 @@ Scan shift on r11's routed netlist (``tests/scan/run_scan_shift.sh --level mud_s
 flops each, none of 13,987 shifted bits wrong. The chain trace first stopped on a bit-select after an escaped name
 (``\u_sic/u_stage_c/decision [2]``), which it now reads.
 
-Sign-off, ``signoff run signoff/mud_slice.toml -j 6 --record`` on r11, started at 20:36 and was still running at
-landing; the checks that had finished:
+Sign-off, ``signoff run signoff/mud_slice.toml -j 6 --record`` on r11 (58 minutes): SIGNOFF FAIL, 20 checks
+passed. rtl, structure and routing failed only on their pending rows, which r8's misses had left and which are now
+removed. power and ir stopped because the parasitics did not fit the layout (``instance scan_in\[1\]_port_buffer:A
+not found``), and parasitics failed on the same eight nets: the chain port buffers' names carried the port's
+brackets, which 5025605 removes. slack and electrical are open:
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +262,11 @@ landing; the checks that had finished:
      - fail: 8 nets on the chain port buffers without full parasitics (bracketed names, renamed in 5025605)
    * - passed in both
      - lock, placement, size, grid, design, equiv, lvs, macros, crossings, corners, coverage, bench, exceptions,
-       constrained, clocks, sdc, gatesim
+       constrained, clocks, sdc, gatesim, drc (62 of 306 windows, as the command samples), mutants
      -
+   * - power, ir
+     - pass (49.4 mW)
+     - stopped: parasitics do not fit the layout (bracketed buffer names)
 
 .. image:: mud_slice_base_route.png
    :width: 350

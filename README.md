@@ -15,7 +15,9 @@ The design is **not signed off**. The RTL and both outlines are frozen (doc/plan
 the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The slice's r8 had a
 full `signoff` run (SIGNOFF FAIL). Each of its misses got a fix in the flow or the RTL (one RTL change, de217f3,
 for the rtl check), and the rebuilt slice, r11, is routed without violations and has GDS and views; its full
-`signoff` run was still running at landing (rtl, structure and routing now pass; runs/slice-base-route.rst). The top's r13, on early slice views, routed globally without
+`signoff` run reads SIGNOFF FAIL: rtl, structure and routing now pass (bar their stale pending rows), slack
+and slew miss by a few ps, and power, ir and parasitics stopped on the chain port buffers' bracketed names, fixed
+since (runs/slice-base-route.rst). The top's r13, on early slice views, routed globally without
 overflow, but its detailed routing was killed twice for memory and runs a third time; the top has no routed
 database and no full `signoff` run yet (runs/top-base-route.rst).
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
@@ -29,7 +31,7 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup -8.7 ps at SS (4 endpoints); hold -36.1 ps at SS, -21.1 ps at FF, from scan_in[1] to its first flop (missed); SRAM paths met | signoff, slice-base-r11, de217f3 |
 | Top setup and hold after global route (early slice views, flow estimate) | 0 | setup -44.0 ps (clock-gate enables), hold -106.0 ps at FF (missed) | top-base-r13, becd69c |
 | Slice detailed routing | 0 violations | 0, and sign-off's routing check passes (r8 had 4 where stacked SRAMs abut) | slice-base-r11, de217f3 |
-| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc and lvs pass (drc sampled on 62 of 306 windows by the command), static IR passes, 49.4 mW | signoff, slice-base-r8 |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc and lvs pass (drc sampled on 62 of 306 windows by the command); power and IR stopped on bracketed buffer names (r8: IR passed, 49.4 mW) | signoff, slice-base-r11 |
 | Slice slew, port buffers | 320 ps | 23 pins over, worst 329 ps (missed); chain ports buffered | signoff, slice-base-r11 |
 | Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r11 |
 | Slice insertion delay and skew | reported | 266.2 ps SS / 164.2 ps FF, views and check agree; registers spread 93.8 ps SS, 61.7 ps FF | make check-clock, slice-base-r11 |
