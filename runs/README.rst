@@ -190,10 +190,10 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      -
    * - slice-base-r11
      - de217f3, flow of e6ca67a
-     - GDS and views; sign-off running at landing
-     - +0.08 after global route; -8.7 extracted
+     - GDS, views, full sign-off (SIGNOFF FAIL)
+     - -8.7 (sign-off, SS)
      - 0
-     - +5.0 after global route; -42.1 extracted
+     - -36.1 at SS, -21.1 at FF (sign-off, scan_in[1])
      - 0
      - 0 violations
      - 54.1% with SRAMs and taps (over its band)
