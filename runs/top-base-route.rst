@@ -150,4 +150,9 @@ r13's detailed routing reached 32 violations after iteration 6 (95 minutes at 7 
 iteration then grew from 10 to 29 GB and pushed the slice's routing beside it out of memory (signal 9). Rerun with
 the router's end iteration at 7, which the router counts inclusively, it reached iteration 7 again and was itself
 killed for memory (the top ran with the higher OOM score, so that the slice survived). The top now stops after
-iteration 6 (DETAILED_ROUTE_END_ITERATION = 6), and its third detailed route is running at landing.
+iteration 6 (DETAILED_ROUTE_END_ITERATION = 6). The third detailed route, from r13's global route, ran 1 h 55 min
+at 7 threads (peak 11.7 GB) and ended with 32 violations, as the first had at iteration 6 (9,302, 1,361, 886, 73,
+33, 33 and 32 after iterations 0 to 6). Filler cells went in without the withdrawn repair, and the finish stage
+wrote 6_final.odb, its netlist and its extracted parasitics at 22:01. The GDS with the slice's r11 GDS, the layout
+and clock checks, the scan shift through the 18 chains, flat timing and the full sign-off run were still to come
+when the session ended.

@@ -18,8 +18,8 @@ for the rtl check), and the rebuilt slice, r11, is routed without violations and
 `signoff` run reads SIGNOFF FAIL: rtl, structure and routing now pass (bar their stale pending rows), slack
 and slew miss by a few ps, and power, ir and parasitics stopped on the chain port buffers' bracketed names, fixed
 since (runs/slice-base-route.rst). The top's r13, on early slice views, routed globally without
-overflow, but its detailed routing was killed twice for memory and runs a third time; the top has no routed
-database and no full `signoff` run yet (runs/top-base-route.rst).
+overflow; its detailed routing was killed twice for memory and, bounded at iteration 6, ended with 32 violations.
+It has a routed database but no GDS and no full `signoff` run yet (runs/top-base-route.rst).
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 | Target | Specification | Measured | Run, commit |
@@ -43,7 +43,8 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | All cells | about 217,000 (plan) | about 647,000 (missed) | slice-base-place-r2, top-base-place-r3 |
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 27 of 30 and 16 of 20, top 28 of 30 and 18 of 20 | signoff mutants, 83e65a3 and 08cae2e |
-| Top routing, DRC, LVS, IR drop, clock lead at sign-off | see doc/plan.rst | not measured yet | |
+| Top detailed routing | 0 violations | 32 after iteration 6 (missed) | top-base-r13, 54937de |
+| Top DRC, LVS, IR drop, clock lead at sign-off | see doc/plan.rst | not measured yet | |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
