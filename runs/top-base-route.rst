@@ -153,6 +153,10 @@ killed for memory (the top ran with the higher OOM score, so that the slice surv
 iteration 6 (DETAILED_ROUTE_END_ITERATION = 6). The third detailed route, from r13's global route, ran 1 h 55 min
 at 7 threads (peak 11.7 GB) and ended with 32 violations, as the first had at iteration 6 (9,302, 1,361, 886, 73,
 33, 33 and 32 after iterations 0 to 6). Filler cells went in without the withdrawn repair, and the finish stage
-wrote 6_final.odb, its netlist and its extracted parasitics at 22:01. The GDS with the slice's r11 GDS, the layout
-and clock checks, the scan shift through the 18 chains, flat timing and the full sign-off run were still to come
-when the session ended.
+wrote 6_final.odb, its netlist and its extracted parasitics at 22:01. ``do-gds`` then merged the slice's r11 GDS into
+6_final.gds (22:07). ``make check-layout`` on 6_final.odb met every target but two: the scan chain trace found
+chain 16 ending on ``u_deskew/g_feed[2].u_fifo/g_entry[2].entry_data[23]`` rather than ``scan_out[16]``, with
+2,148 scan flops on no chain (cause not yet found), and the slice clock lead was 327.7 to 354.6 ps against the
+slice's 266.2 ps (slice pins 299.5 to 326.4 ps at SS, registers' mean 654.1 ps), because r13's trunk was balanced
+to the early views' 328.0 ps, which counted the clock port's driver. The scan shift through the 18 chains, flat
+timing and the full sign-off run were still running or not started when the session ended.

@@ -19,7 +19,7 @@ for the rtl check), and the rebuilt slice, r11, is routed without violations and
 and slew miss by a few ps, and power, ir and parasitics stopped on the chain port buffers' bracketed names, fixed
 since (runs/slice-base-route.rst). The top's r13, on early slice views, routed globally without
 overflow; its detailed routing was killed twice for memory and, bounded at iteration 6, ended with 32 violations.
-It has a routed database but no GDS and no full `signoff` run yet (runs/top-base-route.rst).
+It has a routed database and GDS, but no full `signoff` run yet (runs/top-base-route.rst).
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 | Target | Specification | Measured | Run, commit |
@@ -44,7 +44,8 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 27 of 30 and 16 of 20, top 28 of 30 and 18 of 20 | signoff mutants, 83e65a3 and 08cae2e |
 | Top detailed routing | 0 violations | 32 after iteration 6 (missed) | top-base-r13, 54937de |
-| Top DRC, LVS, IR drop, clock lead at sign-off | see doc/plan.rst | not measured yet | |
+| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | 327.7 to 354.6 ps against 266.2 ps (missed) | make check-clock, top-base-r13 |
+| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | not measured yet | |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
