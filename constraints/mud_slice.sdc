@@ -68,3 +68,11 @@ set_output_delay {*}$core_reference -min 0 [all_outputs]
 set scan_outside [expr {0.7 * $core_period}]
 set_input_delay {*}$core_reference -max $scan_outside [get_ports {scan_in[*]}]
 set_output_delay {*}$core_reference -max $scan_outside [get_ports {scan_out[*]}]
+
+# The reference register is the one nearest the mean arrival when the constraints are read, and sign-off picks
+# it again on the final tree. A chain's first flop sits right behind its port, and in run slice-base-r11 it was
+# clocked 46 ps after sign-off's reference (hold -36.1 ps at SS from scan_in[1]). The flow therefore repairs
+# these ports' hold 50 ps past the target.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_reference -min -50 [get_ports {scan_in[*]}]
+}

@@ -46,7 +46,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # A hold margin of 20 ps made every scan hop at FF a repair target (8,476 endpoints) and the repair stalled;
 # 5 ps covers the few ps that flat timing finds worse than the block alone
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Slice r11 read +0.1 ps of setup after global route and -8.7 ps in sign-off on extracted wires: the repair
+# aims 15 ps past the target
+export SETUP_SLACK_MARGIN = 15
+# The flow repairs slew at the slow corner; sign-off of slice r11 found 23 pins at up to 329 ps at FF against
+# the 320 ps limit, where the same pins read 304 ps at SS
+export SLEW_MARGIN = 15
 
 # Reports
 export SKIP_REPORT_METRICS = 1
