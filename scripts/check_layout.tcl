@@ -315,9 +315,10 @@ foreach inst [$block getInsts] {
   }
   if {[string match DFFH* $cell]} { lappend misses "flop [$inst getName] is not a scan flop" }
 }
-# The next flop of a chain or its scan output from a net, through buffers and inverters that repair put in
+# The next flop of a chain or its scan output from a net, through buffers and inverters that repair put in.
+# Hold repair strung nine buffers on one hop of the top's chain 16 in run top-base-r13, so the walk goes 64 deep.
 proc next_in_chain {net out_port depth} {
-  if {$net eq "NULL" || $depth > 6} { return {none {}} }
+  if {$net eq "NULL" || $depth > 64} { return {none {}} }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       return [list flop [$iterm getInst]]
