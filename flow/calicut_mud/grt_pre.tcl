@@ -18,9 +18,14 @@ if {[info commands global_route_stock] eq ""} {
 
 # Run top-base-r12 spent 57 minutes in this stage: repair after the route stalled on hold at -226.5 ps (deskew
 # vector registers, with the global route's view of the tree's detours), and after antenna repair the routes were
-# gone (EST-0005), so the stage wrote nothing. The top now goes from the route to detailed routing without repair
-# here: the tree's repair has met hold and left setup at -26.2 ps in placement parasitics, and sign-off times the
-# routed result. Antenna repair is left out with it: the kit has no antenna rules that sign-off checks, and the
-# slice routed with none found by the flow's check.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# gone (EST-0005), so the stage wrote nothing. Run top-base-r13 then skipped the repair here, and its sign-off found
+# 86 pins over the slew limit at SS, up to 600 ps on the scan feedthroughs from the south edge to the slices, whose
+# 190 um wires the placement's estimate had passed, and setup -66.5 ps on the same wires. The stage now repairs
+# slew, capacitance and setup on the global route's wires, and leaves hold to the tree's repair and sign-off.
+# Antenna repair stays out: the kit has no antenna rules that sign-off checks, and the slice routed with none
+# found by the flow's check.
+set ::env(SKIP_INCREMENTAL_REPAIR) 0
 set ::env(SKIP_ANTENNA_REPAIR) 1
+proc repair_timing_helper {args} {
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+}
