@@ -46,11 +46,8 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through mud_reset_sync in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["scan_shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
+# In scan_shift mode test_mode bypasses the reset synchronizers and the tester holds both resets released; signoff
+# searches no crossing in that mode, and an entry for it matched nothing and failed (sign-off of run top-base-r13)
 
 [[crossing]]
 scheme = "synchroniser"
@@ -59,7 +56,7 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["config_loaded", "core_alive"]
+from = ["u_core_config.config_loaded", "u_core_config.core_alive"]
 reason = "the core's loaded and alive flags, static for many fabric cycles, through mud_sync in u_config_regs"
 
 [[crossing]]
