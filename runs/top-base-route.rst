@@ -158,5 +158,105 @@ wrote 6_final.odb, its netlist and its extracted parasitics at 22:01. ``do-gds``
 chain 16 ending on ``u_deskew/g_feed[2].u_fifo/g_entry[2].entry_data[23]`` rather than ``scan_out[16]``, with
 2,148 scan flops on no chain (cause not yet found), and the slice clock lead was 327.7 to 354.6 ps against the
 slice's 266.2 ps (slice pins 299.5 to 326.4 ps at SS, registers' mean 654.1 ps), because r13's trunk was balanced
-to the early views' 328.0 ps, which counted the clock port's driver. The scan shift through the 18 chains, flat
-timing and the full sign-off run were still running or not started when the session ended.
+to the early views' 328.0 ps, which counted the clock port's driver. The scan shift through the 18 chains and flat
+timing were not finished when the session ended.
+
+Sign-off of r13
+~~~~~~~~~~~~~~~
+
+The next session ran ``signoff run signoff/calicut_mud.toml -j 6`` on r13 (out ``build/signoff/top-r13``, with the
+slice's r11 views, whose insertion delay is the corrected 266.2 ps). It was stopped after 73 minutes, during
+``drc`` (127 windows read), because both levels' detailed routes beside it had left 6 GB of memory; ``drc``,
+``levels``, ``goals`` and ``faults`` did not report. What did report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and what was done
+   * - lock, size, design, equiv, placement, corners, constrained, exceptions, sdc, grid, rtl, bench, coverage,
+       gatesim, mutants
+     - pass
+     -
+   * - structure
+     - fail
+     - 8 constant ``ahb_hrdata`` bits and 19 unread AHB inputs not listed under ``[[allow]]``
+   * - crossings
+     - fail
+     - the core's ``config_loaded`` and ``core_alive`` flags were listed without their register names, and an entry
+       for scan_shift mode, which sign-off does not search, matched nothing; fixed in ad40503
+       (``signoff --only crossings`` passes)
+   * - parasitics, power, ir
+     - fail, error
+     - 8 nets without parasitics, on the chain port buffers whose names carried brackets (fixed in 5025605 after
+       r13 was built); power and ir stopped on the same names
+   * - electrical
+     - fail
+     - 86 pins over the 320 ps slew limit at SS, worst 600 ps on the input buffers of the slice scan feedthroughs
+       (``scan_in[14]``: port on the south edge at x = 545 um, buffer 188 um north beside the slice pin); the
+       top's global route had skipped repair since r12, and now repairs slew, capacitance and setup (b760d66)
+   * - slack
+     - open
+     - setup -66.5 ps at SS on the same feedthrough (``scan_in[14]`` to ``u_slice7/scan_in[0]``); hold -22.2 ps at
+       SS and -73.7 ps at FF from the slices' ``out_data`` into the merge stages' registers, 944 endpoints at FF:
+       the slice clock pins led by 328 to 355 ps against the views' 266.2 ps, so the slices launch early
+   * - clocks
+     - fail
+     - port skew 109.5 ps at SS against 45.5 ps: the deskew's input registers (``sample_in``, on the west edge)
+       receive the clock at up to 763.6 ps against the mean of 654.1 ps; 57 of 219 port registers over
+   * - macros
+     - fail
+     - the slice LEF differs from the one the top was built with (r9's early LEF, whose obstructions start at
+       y = 0.247 um instead of 0.139 um)
+   * - routing, lvs
+     - open, fail
+     - the 32 violations that detailed routing left (3 shorts of signal wires to VDD and VSS on M3), and one top net
+       that touches the inside of ``u_slice0``, where the early LEF left 0.108 um of the slice's bottom edge
+       unobstructed
+
+The register tree's arrivals at SS, from sign-off's sink report (``timing/func/SS/sta.tsv``), by block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - slot bus stages (``u_bus_col0`` to ``u_bus_col3``)
+     - 444
+     - 539.7
+     - 564.9 to 626.0
+     - 633.0
+   * - merge stages
+     - 1,152
+     - 539.9
+     - 644.2 to 674.8
+     - 678.9
+   * - deskew FIFO entries (behind their clock gates)
+     - 1,600
+     - 631.4
+     - 653.2
+     - 671.8
+   * - deskew input registers (``sample_in``)
+     - 96
+     - 652.4
+     - 709.9
+     - 763.6
+   * - status counters and handshakes
+     - 131
+     - 700.1
+     - 716.3 to 725.8
+     - 771.8
+   * - all of the top's core-domain registers
+     - 3,765
+     - 539.7
+     - 654.1
+     - 773.0
+
+The tree reaches the west edge through the register tree's branch that first runs east along the channel to
+x = 451 um and back (``clkbuf_1_1_*_core_clk_regs`` to ``wire1210``), so the input registers on the west edge
+come last; the clock-gate branches are balanced among themselves within 40 ps. A tree that follows the channels
+from the clock port is still to be built.

@@ -40,6 +40,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after floorplan and stitches chains 16 and 17 after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[28]",
+  "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "above bit 15 only the ID register (0x4D55_4401, 0x4D55_4402 in the final revision) has bits, and these are its zeros (doc/interface/calicut_mud.rst, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+  "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+  "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+  "ahb_hwdata[31]"]
+reason = "the widest writable register, the slot configuration, has 14 bits; a transfer is taken on htrans[1] alone (NONSEQ and SEQ), as AHB-Lite allows"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]

@@ -105,6 +105,21 @@ design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything 
      - ``HOLD_SLACK_MARGIN = 5`` ps
      - hold inside a slice reads a few ps worse in flat timing than alone; 20 ps made nearly every scan hop at FF
        a repair target, and the repair stalled (run record slice-base-cts)
+   * - every repair
+     - ``SETUP_SLACK_MARGIN = 15`` ps, ``SLEW_MARGIN = 15`` (%)
+     - slice r11 read +0.1 ps of setup after global route and -8.7 ps in sign-off; the flow repairs slew at the
+       slow corner, and sign-off found 23 pins up to 329 ps at FF against the 320 ps limit where the same pins read
+       304 ps at SS (run slice-base-r11)
+   * - every repair
+     - flow constraints: ``scan_in`` hold repaired 50 ps past the target (``set_input_delay -min -50``)
+     - sign-off picks the port budgets' reference register again on the final tree, and the first flop of a slice
+       chain was clocked 46 ps after it (hold -36.1 ps at SS from ``scan_in[1]``, run slice-base-r11)
+   * - global route
+     - top: slew, capacitance and setup repaired on the route's wires, hold left to the tree's repair
+       (``grt_pre.tcl``)
+     - without it the top's sign-off found 86 pins over the slew limit, up to 600 ps on the 190 um scan
+       feedthroughs from the south edge to the slices (run top-base-r13); with hold as well, the repair had
+       stalled for 57 minutes (run top-base-r12)
    * - routing
      - ``DETAILED_ROUTE_END_ITERATION = 6`` at the top
      - the top's first stubborn-tile iteration grew past 29 GB and ran out of memory beside the slice's routing
