@@ -16,10 +16,15 @@ set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
 set rev [setting FLAT_REV base]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
-set top_netlist [setting FLAT_TOP_NETLIST build/signoff/calicut_mud-$rev/layout/final.v]
-set slice_netlist [setting FLAT_SLICE_NETLIST build/signoff/mud_slice-$rev/layout/final.v]
-set top_spef [setting FLAT_TOP_SPEF build/signoff/calicut_mud-$rev/parasitics/$corner.spef]
-set slice_spef [setting FLAT_SLICE_SPEF build/signoff/mud_slice-$rev/parasitics/$corner.spef]
+# Sign-off names its corners SS and FF
+set corner_tag [dict get {slow SS fast FF} $corner]
+# Each level's sign-off output folder, with its layout/final.v and parasitics/CORNER.spef
+set top_dir [setting FLAT_TOP_DIR build/signoff/calicut_mud-$rev]
+set slice_dir [setting FLAT_SLICE_DIR build/signoff/mud_slice-$rev]
+set top_netlist $top_dir/layout/final.v
+set slice_netlist $slice_dir/layout/final.v
+set top_spef $top_dir/parasitics/$corner_tag.spef
+set slice_spef $slice_dir/parasitics/$corner_tag.spef
 set sdc [setting FLAT_SDC constraints/calicut_mud.$mode.sdc]
 set paths [setting FLAT_PATHS 3]
 puts "flat_timing: mode $mode, corner $corner"
@@ -27,7 +32,6 @@ puts "flat_timing: top netlist $top_netlist, parasitics $top_spef"
 puts "flat_timing: slice netlist $slice_netlist, parasitics $slice_spef"
 
 # Liberty of one corner: LVT and SLVT cells and the SRAM's only view
-set corner_tag [dict get {slow SS fast FF} $corner]
 set libraries {}
 foreach vt {LVT SLVT} {
   foreach family {AO INVBUF OA SEQ SIMPLE} {
