@@ -73,7 +73,7 @@ flat-timing:
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE scan-shift scan-shift-rejected flat-timing early-views eco synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
+.PHONY: FORCE scan-shift scan-shift-rejected flat-timing early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -197,23 +197,6 @@ $(STAMPS)/final.sum: FORCE flow/final_pre.tcl
 
 $(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
-	touch $@
-
-# Engineering change on the routed database (flow/eco_route.tcl): hold and setup repaired against the extracted
-# wires (ECO_REPAIR=0 leaves them), and the nets that detailed routing left in violation routed again; then the
-# final report and the GDS again. The routed database is kept as 6_1_fill.routed.odb, and a later change starts
-# from it again unless the route has been redone since (the checksum of the change's own output tells).
-ECO_REPAIR ?= 1
-eco: $(STAMPS)/eco
-$(STAMPS)/eco: $(STAMPS)/final flow/eco_route.tcl
-	if ! [ -f $(STAMPS)/eco.out ] || ! sha256sum -c --status $(STAMPS)/eco.out; then \
-	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.routed.odb; \
-	fi
-	$(ORFS) ECO_INPUT=6_1_fill.routed.odb ECO_REPAIR=$(ECO_REPAIR) \
-	  ECO_DRC_REPORT=$(WORK)/reports/asap7/$(LEVEL)/$(REV)/5_route_drc.rpt \
-	  RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	sha256sum $(RESULTS)/6_1_fill.odb > $(STAMPS)/eco.out
-	$(ORFS) do-6_report do-gds
 	touch $@
 
 # Slice views, one corner a session, without the port drivers
