@@ -5,14 +5,15 @@ mud_slice-base,bench_slot_cycles,3081
 mud_slice-base,bench_slot_output_cycles,2563
 mud_slice-base,bench_workload_end_ns,17940
 mud_slice-base,bench_workload_start_ns,70
-mud_slice-base,cell_area_um2,10924.6
+mud_slice-base,cell_area_um2,10932.5
 mud_slice-base,core_area_um2,28162.3
 mud_slice-base,die_area_um2,28325.1
 mud_slice-base,excepted_endpoints,0
 mud_slice-base,exceptions,4
-mud_slice-base,hold_slack_ns,-0.036135
+mud_slice-base,hold_slack_ns,-0.005244
 mud_slice-base,period_ns,0.909
-mud_slice-base,setup_slack_ns,-0.00873
+mud_slice-base,power_mw,49.4017
+mud_slice-base,setup_slack_ns,0.007585
 mud_slice-base,synth_cells,79706
 mud_slice-base,timed_endpoints,38258
-mud_slice-base,wire_length_um,431996
+mud_slice-base,wire_length_um,432623
