@@ -206,6 +206,24 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - 32 routing violations
      -
+   * - slice-base-r12
+     - d9b61b5 (flow margins), RTL of de217f3
+     - GDS, views, full sign-off (SIGNOFF FAIL: slack and clocks by a few ps; four stale pending rows)
+     - +7.6 (sign-off, SS)
+     - 0
+     - -5.2 at FF, -0.4 at TT (sign-off, u_input to u_corr)
+     - 0
+     - 0 violations
+     - 54.1% with SRAMs and taps (over its band)
+   * - top-base-r14
+     - 4893bcc with b760d66's route repair, slice r11's final views; GDS with slice r12
+     - GDS, full sign-off
+     - -62.0 (sign-off, SS, llr_ready)
+     - -0.15
+     - -44.9 at FF (sign-off, 341 endpoints)
+     - 0
+     - 21 routing violations
+     - 8.3% of the top's own core outside the slices
 
 .. include:: slice-base-place.rst
 
@@ -246,6 +264,8 @@ The clean-clone run of becd69c failed the layout check's macro-place test, which
 after the slice's SRAM gap; the gap is now one setting that both read (e6ca67a). The clean-clone run of e6ca67a
 with an empty HOME passed (status 0) in 1,367 s at nice 15, beside the slice's and the top's flows, and that of
 5025605 passed in 1,732 s in the same conditions. The 20-minute aim is still not shown on a quiet machine.
+
+CI_RESULT_PLACEHOLDER
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the slice's full run of r8); it is not edited by hand.
 

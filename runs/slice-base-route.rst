@@ -268,7 +268,78 @@ brackets, which 5025605 removes. slack and electrical are open:
      - pass (49.4 mW)
      - stopped: parasitics do not fit the layout (bracketed buffer names)
 
+r12
+~~~
+
+r12 is r11's RTL (de217f3) through the flow of d9b61b5, which answers r11's sign-off misses with margins: setup
+repair aims 15 ps past the target, slew repair 15% under the limit, and the flow's constraints repair the
+``scan_in`` ports' hold 50 ps past the target (doc/spec/physical.rst, flow settings). The chain port buffers now
+carry names without brackets (5025605). ``make abstract LEVEL=mud_slice NUM_CORES=8`` ran from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r11
+     - r12
+   * - after the tree (flow, placement parasitics)
+     - setup +0.8 ps, hold +5.0 ps, 860 hold buffers
+     - setup +15.0 ps, 62 setup and 891 hold buffers; hold repair stopped at -23.7 ps against its margin on one
+       scan hop (``u_corr/c_re[170]`` SI, RSZ-0064)
+   * - after global route (flow estimate)
+     - setup +0.1 ps, hold +5.0 ps
+     - setup +15.1 ps, 82 more buffers, 43 more hold buffers; the same scan hop at -26.3 ps; no overflow
+   * - detailed route (8 threads)
+     - 0 violations, 1 h 39 min, 27 GB
+     - 0 violations after 8 iterations (24,857, 3,408, 2,334, 96, 5, 4, 4, 0), 1 h 46 min, 27.4 GB
+   * - ``make check-layout``
+     - all met but utilization 54.1%
+     - all met but utilization 54.1%; SLVT 1.0% (777 of 80,157 cells)
+   * - insertion delay (views and ``check-clock``)
+     - 266.2 ps SS, 164.2 ps FF
+     - 270.3 ps SS, 204.4 ps TT, 166.6 ps FF; register skew 89.6 ps SS, 61.0 ps FF
+
+The abstract is byte for byte r11's, so the top, built on r11's views, takes r12's GDS unchanged.
+
+Sign-off, ``signoff run signoff/mud_slice.toml -j 5 --record`` (58 minutes, beside the top's sign-off):
+SIGNOFF FAIL, 22 checks passed. power, ir, parasitics and electrical failed only on their pending rows, which r11
+had left and which are now removed: the renamed port buffers fixed parasitics, power (49.4 mW) and IR drop (0.57%,
+4.0 mV), and the slew margin fixed all 23 slew misses. Two small misses remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r11
+     - r12
+   * - slack
+     - setup -8.7 ps at SS; hold -36.1 ps at SS from ``scan_in[1]``
+     - setup +7.6 ps at SS; hold -5.2 ps at FF (6 endpoints) and -0.4 ps at TT (1), both modes, from
+       ``u_input/corr_data`` to ``u_corr/samples``; ``scan_in`` meets
+   * - clocks
+     - pass
+     - clock slew 60.135 ps at TT against 60 ps on 2 register clock pins (``u_corr/samples[93]``)
+   * - electrical
+     - 23 pins over, worst 329 ps at FF
+     - pass
+   * - parasitics, power, ir
+     - stopped or failed on the bracketed names
+     - pass: 49.4 mW, IR drop 0.57%
+   * - drc
+     - pass, 62 of 306 windows
+     - pass, 62 of 306 windows, 0 violations
+   * - passed in both
+     - lock, placement, size, structure, grid, design, lvs, equiv, macros, crossings, corners, routing, coverage,
+       bench, exceptions, constrained, sdc, gatesim, mutants, rtl, goals
+     -
+
+The hold misses are small enough for a hold buffer each, but no repair of the routed database works yet
+(``routed_repair`` in signoff/pending).
+
+Scan shift on r12's routed netlist, with the top's r14 (``make scan-shift REV=base``): both slice chains pass
+(4,636 flops each, none of 13,987 bits wrong), and so do all sixteen slice chains inside the top.
+
 .. image:: mud_slice_base_route.png
    :width: 350
 
-The picture is ORFS's final routing image of r11.
+The picture is r12's routed layout, drawn by ``scripts/layout_picture.py`` from 6_final.def.

@@ -260,3 +260,142 @@ The tree reaches the west edge through the register tree's branch that first run
 x = 451 um and back (``clkbuf_1_1_*_core_clk_regs`` to ``wire1210``), so the input registers on the west edge
 come last; the clock-gate branches are balanced among themselves within 40 ps. A tree that follows the channels
 from the clock port is still to be built.
+
+r14
+~~~
+
+r14 is r13's RTL and outline with the fixes that r13's sign-off called for: the chain trace of ``check_layout``
+follows up to 64 repair buffers a hop (4893bcc; hold repair had strung nine on one hop of chain 16, which the old
+limit of 6 took for a broken chain), the global route repairs slew, capacitance and setup again (b760d66), and the
+flow margins of d9b61b5 (setup 15 ps, slew 15%). It was built on the slice's r11 final views, whose insertion delay
+(266.2 ps at SS) no longer counts the clock port's driver, copied into ``views-early`` (``make final
+LEVEL=calicut_mud SLICE_VIEWS=early NUM_CORES=7``, 22:50 to 00:51). The GDS was merged again with the slice's r12
+GDS once that existed (``do-gds`` with the slice's ``views``); r12's abstract is byte for byte r11's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r13
+     - r14
+   * - after the tree (flow)
+     - setup -34.6 ps, 3,523 hold buffers
+     - 35 setup violators left (RSZ-0062), 3,243 hold buffers
+   * - after global route (flow estimate, repair of slew and setup)
+     - no repair; setup -44.0 ps
+     - 39 buffers on 21 slew violators; setup -37.2 ps on ``u_merge_out/u_main_gate`` (llr_ready), 2 endpoints
+       left; no overflow
+   * - detailed route (7 threads, end at iteration 6)
+     - 32 violations
+     - 21 violations (9,286, 1,357, 970, 125, 39, 30, 21), 1 h 52 min, peak 12.1 GB
+   * - ``make check-layout`` (on the routed database)
+     - chain 16 and the slice clock lead missed
+     - all targets met: chains 16 (3,763 flops) and 17 (116), 32 of 32 slice scan ports on their chains, 77 clock
+       gates, SLVT 0.8%
+   * - ``check-clock``, slice clock lead at SS (global-route estimate)
+     - 327.7 to 354.6 ps against 266.2 ps
+     - 276.5 to 299.8 ps against 266.2 ps (r12: 270.3 ps), within 45.5 ps; slice pins spread 23.3 ps
+   * - top registers' clock arrivals (same)
+     - 539.7 to 773.0 ps at SS in sign-off
+     - 540.3 to 903.1 ps at SS (mean 666.9 ps), 337.9 to 634.7 ps at FF
+
+A repair of the routed database (flow/eco_route.tcl, withdrawn in d0d1097) was tried on r14 before its sign-off:
+it read the routed and filled database, took the 19 signal nets of the router's report, dropped the guides of the
+18,058 nets that keep their wires and removed the 19 nets' wires. Its detailed route then reported 150,604
+violations at 10% and 235,240 at 20% of its first iteration, and was stopped: the router does not take a routed
+net without a guide as routed. With the guides kept (a trial on the slice's r11), it routes every net again.
+
+Sign-off, ``signoff run signoff/calicut_mud.toml -j 9 --record`` on r14 with the slice's r12 views, beside the
+slice's own run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r13 (stopped during drc)
+     - r14
+   * - structure, crossings, parasitics, macros
+     - fail
+     - pass (``[[allow]]`` entries for the ID register's zeros and the unused AHB inputs; crossings named by their
+       registers; bracket-free buffer names; LEF as built)
+   * - electrical
+     - 86 pins over at SS, worst 600 ps
+     - 5 pins over at SS, worst 438 ps on ``llr_ready``'s input buffer (the pin is at the east edge, y = 9 um,
+       and the buffer 170 um north beside the merge output)
+   * - slack
+     - setup -66.5 ps; hold -73.7 ps at FF, 944 endpoints
+     - setup -62.0 ps at SS (4 endpoints, ``llr_ready`` into the merge output's clock gates); hold -44.9 ps at FF
+       (341 endpoints) and -21.0 ps at TT, ``u_core_config/slot_config`` to ``u_dealer/desc_shift`` and others
+   * - clocks
+     - port skew 109.5 ps
+     - port skew 90.1 ps at SS against 45.5 ps (deskew input registers up to 697 ps, mean 607 ps)
+   * - routing, lvs
+     - 32 violations, 3 shorts and a short into ``u_slice0``
+     - 21 violations; lvs finds the 2 shorts among them (``u_merge_col1`` on M2, one net to VSS on M3), none into
+       a slice
+   * - power, ir
+     - stopped on the bracketed names
+     - stopped: the slice's report did not exist yet, because the slice's run beside it had emptied its folder
+
+Flat timing of r14 with the slice's r12 (``make flat-timing REV=base NUM_CORES=2``: each mode and corner in an sta
+session of its own, both levels' sign-off netlists and parasitics, the slice's read once for each of the eight
+instances). Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - All setup
+     - All hold
+     - Registers, setup
+     - Registers, hold
+     - Into slices, setup / hold
+     - Out of slices, setup / hold
+   * - func, SS
+     - -80.7
+     - +3.3
+     - +7.6
+     - +3.3
+     - +71.5 / +12.5
+     - +44.4 / +50.1
+   * - func, FF
+     - +101.2
+     - -44.9
+     - +350.5
+     - -44.9
+     - +202.8 / -15.6
+     - +162.1 / -30.8
+   * - scan_shift, SS
+     - +7,469.0
+     - +9.6
+     - +9,098.6
+     - +9.6
+     - +9,276.9 / +12.5
+     - +9,460.9 / +61.1
+   * - scan_shift, FF
+     - +7,648.5
+     - -35.4
+     - +9,441.5
+     - -35.4
+     - +9,530.3 / -15.6
+     - +9,684.7 / -4.7
+
+The worst paths across the slice boundary (functional mode):
+
+- setup into a slice, SS, +71.5 ps: ``scan_in[15]`` to ``u_slice7/u_corr/samples[42]`` (the chain feedthrough);
+- hold into a slice, FF, -15.6 ps: ``u_bus_col0/data_out[29]`` to ``u_slice0/u_input/corr_data[29]``, through the
+  slice's five input hold buffers, where the slice's register tree clocks the capture 438.5 ps after the port;
+- setup out of a slice, SS, +44.4 ps: ``u_slice5/u_input/upper_q[13]`` to ``scan_out[10]``;
+- hold out of a slice, FF, -30.8 ps: ``u_slice6/u_out/out_data[80]`` to ``u_merge_col3/u_out/spare_data[80]``.
+
+The worst setup path between registers, +7.6 ps at SS, lies inside slice 2 (``u_qr/qr_b_re[26]`` to the filter's
+``held_im[50]``), as in the slice's own sign-off; the worst overall setup is the ``llr_ready`` port into the merge
+output's gates (-80.7 ps flat, where port budgets count from the mean arrival over every register, the slices'
+included; -62.0 ps in the top's sign-off). Each session reported 6,713 drivers without parasitics; on the slice
+alone, 808 of its 809 are the clock tree's dummy loads (``clkload*``), whose outputs drive nothing, and the last is
+the unread ``test_mode`` input, so the eight slices account for 6,472 of them. The top's remaining 241 were not
+listed.
+
+Scan shift on the routed netlists of r14 and r12 (``make scan-shift REV=base``): all 18 chains pass, none of the
+shifted bits wrong (chains 0 to 15 through the slices, 4,636 flops each; chain 16, 3,763 flops, inverting; chain
+17, 116 flops on the fabric clock). The same run on r13 with r11 had passed too.

@@ -12,10 +12,18 @@ STRAP_SPACING = 8.4
 STRAP_PITCH = 20.0
 STRAP_OFFSET = 9.2
 FEED_OFFSETS = (-6.0, -2.0, 2.0, 6.0)
+# pdngen counts the offset to the first strap's centre from the core's lower left corner, lays VSS first and
+# VDD one width and spacing further, and ends each M9 strap at the last M8 strap of its net. As read from run
+# top-base-r14's 6_final.odb: VSS straps have centres at x = 9.416 + 20k and span y = 8.94 to 350.54 um, VDD at
+# 19.416 + 20k and 18.94 to 360.54 um. The first version of this model counted from the die's corner with VDD
+# first, and every point missed its strap (sign-off's ir check on run top-base-r14).
+CORE_X0 = 0.216
+NET_ORDER = ("VSS", "VDD")
+STRAP_SPAN = {"VSS": (8.94, 350.54), "VDD": (18.94, 360.54)}
 
 
 def strap_centres(net_index):
-    first = STRAP_OFFSET + net_index * (STRAP_WIDTH + STRAP_SPACING) + STRAP_WIDTH / 2
+    first = CORE_X0 + STRAP_OFFSET + net_index * (STRAP_WIDTH + STRAP_SPACING)
     centres = []
     x = first
     while x + STRAP_WIDTH / 2 <= DIE_WIDTH:
@@ -40,11 +48,16 @@ def bumps(start):
 
 def main():
     """Print the power.sources table: VDD and VSS bumps at a 60 um pitch per rail, staggered by half a pitch,
-    each on an M9 strap of its net and fed at four points along it under its 16 um pad."""
-    for net_index, (net, start) in enumerate((("VDD", BUMP_PITCH / 2), ("VSS", BUMP_PITCH))):
-        centres = strap_centres(net_index)
+    each fed at four points along the nearest M9 strap of its net, which lies up to 10 um from the bump's centre
+    because the straps of one net are 20 um apart."""
+    for net, start in (("VDD", BUMP_PITCH / 2), ("VSS", BUMP_PITCH)):
+        centres = strap_centres(NET_ORDER.index(net))
+        low, high = STRAP_SPAN[net]
         points = []
         for x, y in bumps(start):
+            # A bump whose feed points pass the end of the straps has no strap under it
+            if y + FEED_OFFSETS[0] < low or y + FEED_OFFSETS[-1] > high:
+                continue
             strap = min(centres, key=lambda centre: abs(centre - x))
             points += [f'["M9", {strap:.3f}, {y + offset:.3f}]' for offset in FEED_OFFSETS]
         print(f"# {net}: {len(points) // len(FEED_OFFSETS)} bumps")

@@ -83,145 +83,134 @@ reason = "held configuration and status words (held_data, which synthesis names 
 macro_mw.mud_slice = 49.4
 # VDD: 72 bumps
 sources.VDD = [
-  ["M9", 30.000, 24.000], ["M9", 30.000, 28.000], ["M9", 30.000, 32.000], ["M9", 30.000, 36.000],
-  ["M9", 90.000, 24.000], ["M9", 90.000, 28.000], ["M9", 90.000, 32.000], ["M9", 90.000, 36.000],
-  ["M9", 150.000, 24.000], ["M9", 150.000, 28.000], ["M9", 150.000, 32.000], ["M9", 150.000, 36.000],
-  ["M9", 210.000, 24.000], ["M9", 210.000, 28.000], ["M9", 210.000, 32.000], ["M9", 210.000, 36.000],
-  ["M9", 270.000, 24.000], ["M9", 270.000, 28.000], ["M9", 270.000, 32.000], ["M9", 270.000, 36.000],
-  ["M9", 330.000, 24.000], ["M9", 330.000, 28.000], ["M9", 330.000, 32.000], ["M9", 330.000, 36.000],
-  ["M9", 390.000, 24.000], ["M9", 390.000, 28.000], ["M9", 390.000, 32.000], ["M9", 390.000, 36.000],
-  ["M9", 450.000, 24.000], ["M9", 450.000, 28.000], ["M9", 450.000, 32.000], ["M9", 450.000, 36.000],
-  ["M9", 510.000, 24.000], ["M9", 510.000, 28.000], ["M9", 510.000, 32.000], ["M9", 510.000, 36.000],
-  ["M9", 570.000, 24.000], ["M9", 570.000, 28.000], ["M9", 570.000, 32.000], ["M9", 570.000, 36.000],
-  ["M9", 630.000, 24.000], ["M9", 630.000, 28.000], ["M9", 630.000, 32.000], ["M9", 630.000, 36.000],
-  ["M9", 690.000, 24.000], ["M9", 690.000, 28.000], ["M9", 690.000, 32.000], ["M9", 690.000, 36.000],
-  ["M9", 30.000, 84.000], ["M9", 30.000, 88.000], ["M9", 30.000, 92.000], ["M9", 30.000, 96.000],
-  ["M9", 90.000, 84.000], ["M9", 90.000, 88.000], ["M9", 90.000, 92.000], ["M9", 90.000, 96.000],
-  ["M9", 150.000, 84.000], ["M9", 150.000, 88.000], ["M9", 150.000, 92.000], ["M9", 150.000, 96.000],
-  ["M9", 210.000, 84.000], ["M9", 210.000, 88.000], ["M9", 210.000, 92.000], ["M9", 210.000, 96.000],
-  ["M9", 270.000, 84.000], ["M9", 270.000, 88.000], ["M9", 270.000, 92.000], ["M9", 270.000, 96.000],
-  ["M9", 330.000, 84.000], ["M9", 330.000, 88.000], ["M9", 330.000, 92.000], ["M9", 330.000, 96.000],
-  ["M9", 390.000, 84.000], ["M9", 390.000, 88.000], ["M9", 390.000, 92.000], ["M9", 390.000, 96.000],
-  ["M9", 450.000, 84.000], ["M9", 450.000, 88.000], ["M9", 450.000, 92.000], ["M9", 450.000, 96.000],
-  ["M9", 510.000, 84.000], ["M9", 510.000, 88.000], ["M9", 510.000, 92.000], ["M9", 510.000, 96.000],
-  ["M9", 570.000, 84.000], ["M9", 570.000, 88.000], ["M9", 570.000, 92.000], ["M9", 570.000, 96.000],
-  ["M9", 630.000, 84.000], ["M9", 630.000, 88.000], ["M9", 630.000, 92.000], ["M9", 630.000, 96.000],
-  ["M9", 690.000, 84.000], ["M9", 690.000, 88.000], ["M9", 690.000, 92.000], ["M9", 690.000, 96.000],
-  ["M9", 30.000, 144.000], ["M9", 30.000, 148.000], ["M9", 30.000, 152.000], ["M9", 30.000, 156.000],
-  ["M9", 90.000, 144.000], ["M9", 90.000, 148.000], ["M9", 90.000, 152.000], ["M9", 90.000, 156.000],
-  ["M9", 150.000, 144.000], ["M9", 150.000, 148.000], ["M9", 150.000, 152.000], ["M9", 150.000, 156.000],
-  ["M9", 210.000, 144.000], ["M9", 210.000, 148.000], ["M9", 210.000, 152.000], ["M9", 210.000, 156.000],
-  ["M9", 270.000, 144.000], ["M9", 270.000, 148.000], ["M9", 270.000, 152.000], ["M9", 270.000, 156.000],
-  ["M9", 330.000, 144.000], ["M9", 330.000, 148.000], ["M9", 330.000, 152.000], ["M9", 330.000, 156.000],
-  ["M9", 390.000, 144.000], ["M9", 390.000, 148.000], ["M9", 390.000, 152.000], ["M9", 390.000, 156.000],
-  ["M9", 450.000, 144.000], ["M9", 450.000, 148.000], ["M9", 450.000, 152.000], ["M9", 450.000, 156.000],
-  ["M9", 510.000, 144.000], ["M9", 510.000, 148.000], ["M9", 510.000, 152.000], ["M9", 510.000, 156.000],
-  ["M9", 570.000, 144.000], ["M9", 570.000, 148.000], ["M9", 570.000, 152.000], ["M9", 570.000, 156.000],
-  ["M9", 630.000, 144.000], ["M9", 630.000, 148.000], ["M9", 630.000, 152.000], ["M9", 630.000, 156.000],
-  ["M9", 690.000, 144.000], ["M9", 690.000, 148.000], ["M9", 690.000, 152.000], ["M9", 690.000, 156.000],
-  ["M9", 30.000, 204.000], ["M9", 30.000, 208.000], ["M9", 30.000, 212.000], ["M9", 30.000, 216.000],
-  ["M9", 90.000, 204.000], ["M9", 90.000, 208.000], ["M9", 90.000, 212.000], ["M9", 90.000, 216.000],
-  ["M9", 150.000, 204.000], ["M9", 150.000, 208.000], ["M9", 150.000, 212.000], ["M9", 150.000, 216.000],
-  ["M9", 210.000, 204.000], ["M9", 210.000, 208.000], ["M9", 210.000, 212.000], ["M9", 210.000, 216.000],
-  ["M9", 270.000, 204.000], ["M9", 270.000, 208.000], ["M9", 270.000, 212.000], ["M9", 270.000, 216.000],
-  ["M9", 330.000, 204.000], ["M9", 330.000, 208.000], ["M9", 330.000, 212.000], ["M9", 330.000, 216.000],
-  ["M9", 390.000, 204.000], ["M9", 390.000, 208.000], ["M9", 390.000, 212.000], ["M9", 390.000, 216.000],
-  ["M9", 450.000, 204.000], ["M9", 450.000, 208.000], ["M9", 450.000, 212.000], ["M9", 450.000, 216.000],
-  ["M9", 510.000, 204.000], ["M9", 510.000, 208.000], ["M9", 510.000, 212.000], ["M9", 510.000, 216.000],
-  ["M9", 570.000, 204.000], ["M9", 570.000, 208.000], ["M9", 570.000, 212.000], ["M9", 570.000, 216.000],
-  ["M9", 630.000, 204.000], ["M9", 630.000, 208.000], ["M9", 630.000, 212.000], ["M9", 630.000, 216.000],
-  ["M9", 690.000, 204.000], ["M9", 690.000, 208.000], ["M9", 690.000, 212.000], ["M9", 690.000, 216.000],
-  ["M9", 30.000, 264.000], ["M9", 30.000, 268.000], ["M9", 30.000, 272.000], ["M9", 30.000, 276.000],
-  ["M9", 90.000, 264.000], ["M9", 90.000, 268.000], ["M9", 90.000, 272.000], ["M9", 90.000, 276.000],
-  ["M9", 150.000, 264.000], ["M9", 150.000, 268.000], ["M9", 150.000, 272.000], ["M9", 150.000, 276.000],
-  ["M9", 210.000, 264.000], ["M9", 210.000, 268.000], ["M9", 210.000, 272.000], ["M9", 210.000, 276.000],
-  ["M9", 270.000, 264.000], ["M9", 270.000, 268.000], ["M9", 270.000, 272.000], ["M9", 270.000, 276.000],
-  ["M9", 330.000, 264.000], ["M9", 330.000, 268.000], ["M9", 330.000, 272.000], ["M9", 330.000, 276.000],
-  ["M9", 390.000, 264.000], ["M9", 390.000, 268.000], ["M9", 390.000, 272.000], ["M9", 390.000, 276.000],
-  ["M9", 450.000, 264.000], ["M9", 450.000, 268.000], ["M9", 450.000, 272.000], ["M9", 450.000, 276.000],
-  ["M9", 510.000, 264.000], ["M9", 510.000, 268.000], ["M9", 510.000, 272.000], ["M9", 510.000, 276.000],
-  ["M9", 570.000, 264.000], ["M9", 570.000, 268.000], ["M9", 570.000, 272.000], ["M9", 570.000, 276.000],
-  ["M9", 630.000, 264.000], ["M9", 630.000, 268.000], ["M9", 630.000, 272.000], ["M9", 630.000, 276.000],
-  ["M9", 690.000, 264.000], ["M9", 690.000, 268.000], ["M9", 690.000, 272.000], ["M9", 690.000, 276.000],
-  ["M9", 30.000, 324.000], ["M9", 30.000, 328.000], ["M9", 30.000, 332.000], ["M9", 30.000, 336.000],
-  ["M9", 90.000, 324.000], ["M9", 90.000, 328.000], ["M9", 90.000, 332.000], ["M9", 90.000, 336.000],
-  ["M9", 150.000, 324.000], ["M9", 150.000, 328.000], ["M9", 150.000, 332.000], ["M9", 150.000, 336.000],
-  ["M9", 210.000, 324.000], ["M9", 210.000, 328.000], ["M9", 210.000, 332.000], ["M9", 210.000, 336.000],
-  ["M9", 270.000, 324.000], ["M9", 270.000, 328.000], ["M9", 270.000, 332.000], ["M9", 270.000, 336.000],
-  ["M9", 330.000, 324.000], ["M9", 330.000, 328.000], ["M9", 330.000, 332.000], ["M9", 330.000, 336.000],
-  ["M9", 390.000, 324.000], ["M9", 390.000, 328.000], ["M9", 390.000, 332.000], ["M9", 390.000, 336.000],
-  ["M9", 450.000, 324.000], ["M9", 450.000, 328.000], ["M9", 450.000, 332.000], ["M9", 450.000, 336.000],
-  ["M9", 510.000, 324.000], ["M9", 510.000, 328.000], ["M9", 510.000, 332.000], ["M9", 510.000, 336.000],
-  ["M9", 570.000, 324.000], ["M9", 570.000, 328.000], ["M9", 570.000, 332.000], ["M9", 570.000, 336.000],
-  ["M9", 630.000, 324.000], ["M9", 630.000, 328.000], ["M9", 630.000, 332.000], ["M9", 630.000, 336.000],
-  ["M9", 690.000, 324.000], ["M9", 690.000, 328.000], ["M9", 690.000, 332.000], ["M9", 690.000, 336.000],
+  ["M9", 39.416, 24.000], ["M9", 39.416, 28.000], ["M9", 39.416, 32.000], ["M9", 39.416, 36.000],
+  ["M9", 99.416, 24.000], ["M9", 99.416, 28.000], ["M9", 99.416, 32.000], ["M9", 99.416, 36.000],
+  ["M9", 159.416, 24.000], ["M9", 159.416, 28.000], ["M9", 159.416, 32.000], ["M9", 159.416, 36.000],
+  ["M9", 219.416, 24.000], ["M9", 219.416, 28.000], ["M9", 219.416, 32.000], ["M9", 219.416, 36.000],
+  ["M9", 279.416, 24.000], ["M9", 279.416, 28.000], ["M9", 279.416, 32.000], ["M9", 279.416, 36.000],
+  ["M9", 339.416, 24.000], ["M9", 339.416, 28.000], ["M9", 339.416, 32.000], ["M9", 339.416, 36.000],
+  ["M9", 399.416, 24.000], ["M9", 399.416, 28.000], ["M9", 399.416, 32.000], ["M9", 399.416, 36.000],
+  ["M9", 459.416, 24.000], ["M9", 459.416, 28.000], ["M9", 459.416, 32.000], ["M9", 459.416, 36.000],
+  ["M9", 519.416, 24.000], ["M9", 519.416, 28.000], ["M9", 519.416, 32.000], ["M9", 519.416, 36.000],
+  ["M9", 579.416, 24.000], ["M9", 579.416, 28.000], ["M9", 579.416, 32.000], ["M9", 579.416, 36.000],
+  ["M9", 639.416, 24.000], ["M9", 639.416, 28.000], ["M9", 639.416, 32.000], ["M9", 639.416, 36.000],
+  ["M9", 699.416, 24.000], ["M9", 699.416, 28.000], ["M9", 699.416, 32.000], ["M9", 699.416, 36.000],
+  ["M9", 39.416, 84.000], ["M9", 39.416, 88.000], ["M9", 39.416, 92.000], ["M9", 39.416, 96.000],
+  ["M9", 99.416, 84.000], ["M9", 99.416, 88.000], ["M9", 99.416, 92.000], ["M9", 99.416, 96.000],
+  ["M9", 159.416, 84.000], ["M9", 159.416, 88.000], ["M9", 159.416, 92.000], ["M9", 159.416, 96.000],
+  ["M9", 219.416, 84.000], ["M9", 219.416, 88.000], ["M9", 219.416, 92.000], ["M9", 219.416, 96.000],
+  ["M9", 279.416, 84.000], ["M9", 279.416, 88.000], ["M9", 279.416, 92.000], ["M9", 279.416, 96.000],
+  ["M9", 339.416, 84.000], ["M9", 339.416, 88.000], ["M9", 339.416, 92.000], ["M9", 339.416, 96.000],
+  ["M9", 399.416, 84.000], ["M9", 399.416, 88.000], ["M9", 399.416, 92.000], ["M9", 399.416, 96.000],
+  ["M9", 459.416, 84.000], ["M9", 459.416, 88.000], ["M9", 459.416, 92.000], ["M9", 459.416, 96.000],
+  ["M9", 519.416, 84.000], ["M9", 519.416, 88.000], ["M9", 519.416, 92.000], ["M9", 519.416, 96.000],
+  ["M9", 579.416, 84.000], ["M9", 579.416, 88.000], ["M9", 579.416, 92.000], ["M9", 579.416, 96.000],
+  ["M9", 639.416, 84.000], ["M9", 639.416, 88.000], ["M9", 639.416, 92.000], ["M9", 639.416, 96.000],
+  ["M9", 699.416, 84.000], ["M9", 699.416, 88.000], ["M9", 699.416, 92.000], ["M9", 699.416, 96.000],
+  ["M9", 39.416, 144.000], ["M9", 39.416, 148.000], ["M9", 39.416, 152.000], ["M9", 39.416, 156.000],
+  ["M9", 99.416, 144.000], ["M9", 99.416, 148.000], ["M9", 99.416, 152.000], ["M9", 99.416, 156.000],
+  ["M9", 159.416, 144.000], ["M9", 159.416, 148.000], ["M9", 159.416, 152.000], ["M9", 159.416, 156.000],
+  ["M9", 219.416, 144.000], ["M9", 219.416, 148.000], ["M9", 219.416, 152.000], ["M9", 219.416, 156.000],
+  ["M9", 279.416, 144.000], ["M9", 279.416, 148.000], ["M9", 279.416, 152.000], ["M9", 279.416, 156.000],
+  ["M9", 339.416, 144.000], ["M9", 339.416, 148.000], ["M9", 339.416, 152.000], ["M9", 339.416, 156.000],
+  ["M9", 399.416, 144.000], ["M9", 399.416, 148.000], ["M9", 399.416, 152.000], ["M9", 399.416, 156.000],
+  ["M9", 459.416, 144.000], ["M9", 459.416, 148.000], ["M9", 459.416, 152.000], ["M9", 459.416, 156.000],
+  ["M9", 519.416, 144.000], ["M9", 519.416, 148.000], ["M9", 519.416, 152.000], ["M9", 519.416, 156.000],
+  ["M9", 579.416, 144.000], ["M9", 579.416, 148.000], ["M9", 579.416, 152.000], ["M9", 579.416, 156.000],
+  ["M9", 639.416, 144.000], ["M9", 639.416, 148.000], ["M9", 639.416, 152.000], ["M9", 639.416, 156.000],
+  ["M9", 699.416, 144.000], ["M9", 699.416, 148.000], ["M9", 699.416, 152.000], ["M9", 699.416, 156.000],
+  ["M9", 39.416, 204.000], ["M9", 39.416, 208.000], ["M9", 39.416, 212.000], ["M9", 39.416, 216.000],
+  ["M9", 99.416, 204.000], ["M9", 99.416, 208.000], ["M9", 99.416, 212.000], ["M9", 99.416, 216.000],
+  ["M9", 159.416, 204.000], ["M9", 159.416, 208.000], ["M9", 159.416, 212.000], ["M9", 159.416, 216.000],
+  ["M9", 219.416, 204.000], ["M9", 219.416, 208.000], ["M9", 219.416, 212.000], ["M9", 219.416, 216.000],
+  ["M9", 279.416, 204.000], ["M9", 279.416, 208.000], ["M9", 279.416, 212.000], ["M9", 279.416, 216.000],
+  ["M9", 339.416, 204.000], ["M9", 339.416, 208.000], ["M9", 339.416, 212.000], ["M9", 339.416, 216.000],
+  ["M9", 399.416, 204.000], ["M9", 399.416, 208.000], ["M9", 399.416, 212.000], ["M9", 399.416, 216.000],
+  ["M9", 459.416, 204.000], ["M9", 459.416, 208.000], ["M9", 459.416, 212.000], ["M9", 459.416, 216.000],
+  ["M9", 519.416, 204.000], ["M9", 519.416, 208.000], ["M9", 519.416, 212.000], ["M9", 519.416, 216.000],
+  ["M9", 579.416, 204.000], ["M9", 579.416, 208.000], ["M9", 579.416, 212.000], ["M9", 579.416, 216.000],
+  ["M9", 639.416, 204.000], ["M9", 639.416, 208.000], ["M9", 639.416, 212.000], ["M9", 639.416, 216.000],
+  ["M9", 699.416, 204.000], ["M9", 699.416, 208.000], ["M9", 699.416, 212.000], ["M9", 699.416, 216.000],
+  ["M9", 39.416, 264.000], ["M9", 39.416, 268.000], ["M9", 39.416, 272.000], ["M9", 39.416, 276.000],
+  ["M9", 99.416, 264.000], ["M9", 99.416, 268.000], ["M9", 99.416, 272.000], ["M9", 99.416, 276.000],
+  ["M9", 159.416, 264.000], ["M9", 159.416, 268.000], ["M9", 159.416, 272.000], ["M9", 159.416, 276.000],
+  ["M9", 219.416, 264.000], ["M9", 219.416, 268.000], ["M9", 219.416, 272.000], ["M9", 219.416, 276.000],
+  ["M9", 279.416, 264.000], ["M9", 279.416, 268.000], ["M9", 279.416, 272.000], ["M9", 279.416, 276.000],
+  ["M9", 339.416, 264.000], ["M9", 339.416, 268.000], ["M9", 339.416, 272.000], ["M9", 339.416, 276.000],
+  ["M9", 399.416, 264.000], ["M9", 399.416, 268.000], ["M9", 399.416, 272.000], ["M9", 399.416, 276.000],
+  ["M9", 459.416, 264.000], ["M9", 459.416, 268.000], ["M9", 459.416, 272.000], ["M9", 459.416, 276.000],
+  ["M9", 519.416, 264.000], ["M9", 519.416, 268.000], ["M9", 519.416, 272.000], ["M9", 519.416, 276.000],
+  ["M9", 579.416, 264.000], ["M9", 579.416, 268.000], ["M9", 579.416, 272.000], ["M9", 579.416, 276.000],
+  ["M9", 639.416, 264.000], ["M9", 639.416, 268.000], ["M9", 639.416, 272.000], ["M9", 639.416, 276.000],
+  ["M9", 699.416, 264.000], ["M9", 699.416, 268.000], ["M9", 699.416, 272.000], ["M9", 699.416, 276.000],
+  ["M9", 39.416, 324.000], ["M9", 39.416, 328.000], ["M9", 39.416, 332.000], ["M9", 39.416, 336.000],
+  ["M9", 99.416, 324.000], ["M9", 99.416, 328.000], ["M9", 99.416, 332.000], ["M9", 99.416, 336.000],
+  ["M9", 159.416, 324.000], ["M9", 159.416, 328.000], ["M9", 159.416, 332.000], ["M9", 159.416, 336.000],
+  ["M9", 219.416, 324.000], ["M9", 219.416, 328.000], ["M9", 219.416, 332.000], ["M9", 219.416, 336.000],
+  ["M9", 279.416, 324.000], ["M9", 279.416, 328.000], ["M9", 279.416, 332.000], ["M9", 279.416, 336.000],
+  ["M9", 339.416, 324.000], ["M9", 339.416, 328.000], ["M9", 339.416, 332.000], ["M9", 339.416, 336.000],
+  ["M9", 399.416, 324.000], ["M9", 399.416, 328.000], ["M9", 399.416, 332.000], ["M9", 399.416, 336.000],
+  ["M9", 459.416, 324.000], ["M9", 459.416, 328.000], ["M9", 459.416, 332.000], ["M9", 459.416, 336.000],
+  ["M9", 519.416, 324.000], ["M9", 519.416, 328.000], ["M9", 519.416, 332.000], ["M9", 519.416, 336.000],
+  ["M9", 579.416, 324.000], ["M9", 579.416, 328.000], ["M9", 579.416, 332.000], ["M9", 579.416, 336.000],
+  ["M9", 639.416, 324.000], ["M9", 639.416, 328.000], ["M9", 639.416, 332.000], ["M9", 639.416, 336.000],
+  ["M9", 699.416, 324.000], ["M9", 699.416, 328.000], ["M9", 699.416, 332.000], ["M9", 699.416, 336.000],
 ]
-# VSS: 66 bumps
+# VSS: 55 bumps
 sources.VSS = [
-  ["M9", 60.000, 54.000], ["M9", 60.000, 58.000], ["M9", 60.000, 62.000], ["M9", 60.000, 66.000],
-  ["M9", 120.000, 54.000], ["M9", 120.000, 58.000], ["M9", 120.000, 62.000], ["M9", 120.000, 66.000],
-  ["M9", 180.000, 54.000], ["M9", 180.000, 58.000], ["M9", 180.000, 62.000], ["M9", 180.000, 66.000],
-  ["M9", 240.000, 54.000], ["M9", 240.000, 58.000], ["M9", 240.000, 62.000], ["M9", 240.000, 66.000],
-  ["M9", 300.000, 54.000], ["M9", 300.000, 58.000], ["M9", 300.000, 62.000], ["M9", 300.000, 66.000],
-  ["M9", 360.000, 54.000], ["M9", 360.000, 58.000], ["M9", 360.000, 62.000], ["M9", 360.000, 66.000],
-  ["M9", 420.000, 54.000], ["M9", 420.000, 58.000], ["M9", 420.000, 62.000], ["M9", 420.000, 66.000],
-  ["M9", 480.000, 54.000], ["M9", 480.000, 58.000], ["M9", 480.000, 62.000], ["M9", 480.000, 66.000],
-  ["M9", 540.000, 54.000], ["M9", 540.000, 58.000], ["M9", 540.000, 62.000], ["M9", 540.000, 66.000],
-  ["M9", 600.000, 54.000], ["M9", 600.000, 58.000], ["M9", 600.000, 62.000], ["M9", 600.000, 66.000],
-  ["M9", 660.000, 54.000], ["M9", 660.000, 58.000], ["M9", 660.000, 62.000], ["M9", 660.000, 66.000],
-  ["M9", 60.000, 114.000], ["M9", 60.000, 118.000], ["M9", 60.000, 122.000], ["M9", 60.000, 126.000],
-  ["M9", 120.000, 114.000], ["M9", 120.000, 118.000], ["M9", 120.000, 122.000], ["M9", 120.000, 126.000],
-  ["M9", 180.000, 114.000], ["M9", 180.000, 118.000], ["M9", 180.000, 122.000], ["M9", 180.000, 126.000],
-  ["M9", 240.000, 114.000], ["M9", 240.000, 118.000], ["M9", 240.000, 122.000], ["M9", 240.000, 126.000],
-  ["M9", 300.000, 114.000], ["M9", 300.000, 118.000], ["M9", 300.000, 122.000], ["M9", 300.000, 126.000],
-  ["M9", 360.000, 114.000], ["M9", 360.000, 118.000], ["M9", 360.000, 122.000], ["M9", 360.000, 126.000],
-  ["M9", 420.000, 114.000], ["M9", 420.000, 118.000], ["M9", 420.000, 122.000], ["M9", 420.000, 126.000],
-  ["M9", 480.000, 114.000], ["M9", 480.000, 118.000], ["M9", 480.000, 122.000], ["M9", 480.000, 126.000],
-  ["M9", 540.000, 114.000], ["M9", 540.000, 118.000], ["M9", 540.000, 122.000], ["M9", 540.000, 126.000],
-  ["M9", 600.000, 114.000], ["M9", 600.000, 118.000], ["M9", 600.000, 122.000], ["M9", 600.000, 126.000],
-  ["M9", 660.000, 114.000], ["M9", 660.000, 118.000], ["M9", 660.000, 122.000], ["M9", 660.000, 126.000],
-  ["M9", 60.000, 174.000], ["M9", 60.000, 178.000], ["M9", 60.000, 182.000], ["M9", 60.000, 186.000],
-  ["M9", 120.000, 174.000], ["M9", 120.000, 178.000], ["M9", 120.000, 182.000], ["M9", 120.000, 186.000],
-  ["M9", 180.000, 174.000], ["M9", 180.000, 178.000], ["M9", 180.000, 182.000], ["M9", 180.000, 186.000],
-  ["M9", 240.000, 174.000], ["M9", 240.000, 178.000], ["M9", 240.000, 182.000], ["M9", 240.000, 186.000],
-  ["M9", 300.000, 174.000], ["M9", 300.000, 178.000], ["M9", 300.000, 182.000], ["M9", 300.000, 186.000],
-  ["M9", 360.000, 174.000], ["M9", 360.000, 178.000], ["M9", 360.000, 182.000], ["M9", 360.000, 186.000],
-  ["M9", 420.000, 174.000], ["M9", 420.000, 178.000], ["M9", 420.000, 182.000], ["M9", 420.000, 186.000],
-  ["M9", 480.000, 174.000], ["M9", 480.000, 178.000], ["M9", 480.000, 182.000], ["M9", 480.000, 186.000],
-  ["M9", 540.000, 174.000], ["M9", 540.000, 178.000], ["M9", 540.000, 182.000], ["M9", 540.000, 186.000],
-  ["M9", 600.000, 174.000], ["M9", 600.000, 178.000], ["M9", 600.000, 182.000], ["M9", 600.000, 186.000],
-  ["M9", 660.000, 174.000], ["M9", 660.000, 178.000], ["M9", 660.000, 182.000], ["M9", 660.000, 186.000],
-  ["M9", 60.000, 234.000], ["M9", 60.000, 238.000], ["M9", 60.000, 242.000], ["M9", 60.000, 246.000],
-  ["M9", 120.000, 234.000], ["M9", 120.000, 238.000], ["M9", 120.000, 242.000], ["M9", 120.000, 246.000],
-  ["M9", 180.000, 234.000], ["M9", 180.000, 238.000], ["M9", 180.000, 242.000], ["M9", 180.000, 246.000],
-  ["M9", 240.000, 234.000], ["M9", 240.000, 238.000], ["M9", 240.000, 242.000], ["M9", 240.000, 246.000],
-  ["M9", 300.000, 234.000], ["M9", 300.000, 238.000], ["M9", 300.000, 242.000], ["M9", 300.000, 246.000],
-  ["M9", 360.000, 234.000], ["M9", 360.000, 238.000], ["M9", 360.000, 242.000], ["M9", 360.000, 246.000],
-  ["M9", 420.000, 234.000], ["M9", 420.000, 238.000], ["M9", 420.000, 242.000], ["M9", 420.000, 246.000],
-  ["M9", 480.000, 234.000], ["M9", 480.000, 238.000], ["M9", 480.000, 242.000], ["M9", 480.000, 246.000],
-  ["M9", 540.000, 234.000], ["M9", 540.000, 238.000], ["M9", 540.000, 242.000], ["M9", 540.000, 246.000],
-  ["M9", 600.000, 234.000], ["M9", 600.000, 238.000], ["M9", 600.000, 242.000], ["M9", 600.000, 246.000],
-  ["M9", 660.000, 234.000], ["M9", 660.000, 238.000], ["M9", 660.000, 242.000], ["M9", 660.000, 246.000],
-  ["M9", 60.000, 294.000], ["M9", 60.000, 298.000], ["M9", 60.000, 302.000], ["M9", 60.000, 306.000],
-  ["M9", 120.000, 294.000], ["M9", 120.000, 298.000], ["M9", 120.000, 302.000], ["M9", 120.000, 306.000],
-  ["M9", 180.000, 294.000], ["M9", 180.000, 298.000], ["M9", 180.000, 302.000], ["M9", 180.000, 306.000],
-  ["M9", 240.000, 294.000], ["M9", 240.000, 298.000], ["M9", 240.000, 302.000], ["M9", 240.000, 306.000],
-  ["M9", 300.000, 294.000], ["M9", 300.000, 298.000], ["M9", 300.000, 302.000], ["M9", 300.000, 306.000],
-  ["M9", 360.000, 294.000], ["M9", 360.000, 298.000], ["M9", 360.000, 302.000], ["M9", 360.000, 306.000],
-  ["M9", 420.000, 294.000], ["M9", 420.000, 298.000], ["M9", 420.000, 302.000], ["M9", 420.000, 306.000],
-  ["M9", 480.000, 294.000], ["M9", 480.000, 298.000], ["M9", 480.000, 302.000], ["M9", 480.000, 306.000],
-  ["M9", 540.000, 294.000], ["M9", 540.000, 298.000], ["M9", 540.000, 302.000], ["M9", 540.000, 306.000],
-  ["M9", 600.000, 294.000], ["M9", 600.000, 298.000], ["M9", 600.000, 302.000], ["M9", 600.000, 306.000],
-  ["M9", 660.000, 294.000], ["M9", 660.000, 298.000], ["M9", 660.000, 302.000], ["M9", 660.000, 306.000],
-  ["M9", 60.000, 354.000], ["M9", 60.000, 358.000], ["M9", 60.000, 362.000], ["M9", 60.000, 366.000],
-  ["M9", 120.000, 354.000], ["M9", 120.000, 358.000], ["M9", 120.000, 362.000], ["M9", 120.000, 366.000],
-  ["M9", 180.000, 354.000], ["M9", 180.000, 358.000], ["M9", 180.000, 362.000], ["M9", 180.000, 366.000],
-  ["M9", 240.000, 354.000], ["M9", 240.000, 358.000], ["M9", 240.000, 362.000], ["M9", 240.000, 366.000],
-  ["M9", 300.000, 354.000], ["M9", 300.000, 358.000], ["M9", 300.000, 362.000], ["M9", 300.000, 366.000],
-  ["M9", 360.000, 354.000], ["M9", 360.000, 358.000], ["M9", 360.000, 362.000], ["M9", 360.000, 366.000],
-  ["M9", 420.000, 354.000], ["M9", 420.000, 358.000], ["M9", 420.000, 362.000], ["M9", 420.000, 366.000],
-  ["M9", 480.000, 354.000], ["M9", 480.000, 358.000], ["M9", 480.000, 362.000], ["M9", 480.000, 366.000],
-  ["M9", 540.000, 354.000], ["M9", 540.000, 358.000], ["M9", 540.000, 362.000], ["M9", 540.000, 366.000],
-  ["M9", 600.000, 354.000], ["M9", 600.000, 358.000], ["M9", 600.000, 362.000], ["M9", 600.000, 366.000],
-  ["M9", 660.000, 354.000], ["M9", 660.000, 358.000], ["M9", 660.000, 362.000], ["M9", 660.000, 366.000],
+  ["M9", 69.416, 54.000], ["M9", 69.416, 58.000], ["M9", 69.416, 62.000], ["M9", 69.416, 66.000],
+  ["M9", 129.416, 54.000], ["M9", 129.416, 58.000], ["M9", 129.416, 62.000], ["M9", 129.416, 66.000],
+  ["M9", 189.416, 54.000], ["M9", 189.416, 58.000], ["M9", 189.416, 62.000], ["M9", 189.416, 66.000],
+  ["M9", 249.416, 54.000], ["M9", 249.416, 58.000], ["M9", 249.416, 62.000], ["M9", 249.416, 66.000],
+  ["M9", 309.416, 54.000], ["M9", 309.416, 58.000], ["M9", 309.416, 62.000], ["M9", 309.416, 66.000],
+  ["M9", 369.416, 54.000], ["M9", 369.416, 58.000], ["M9", 369.416, 62.000], ["M9", 369.416, 66.000],
+  ["M9", 429.416, 54.000], ["M9", 429.416, 58.000], ["M9", 429.416, 62.000], ["M9", 429.416, 66.000],
+  ["M9", 489.416, 54.000], ["M9", 489.416, 58.000], ["M9", 489.416, 62.000], ["M9", 489.416, 66.000],
+  ["M9", 549.416, 54.000], ["M9", 549.416, 58.000], ["M9", 549.416, 62.000], ["M9", 549.416, 66.000],
+  ["M9", 609.416, 54.000], ["M9", 609.416, 58.000], ["M9", 609.416, 62.000], ["M9", 609.416, 66.000],
+  ["M9", 669.416, 54.000], ["M9", 669.416, 58.000], ["M9", 669.416, 62.000], ["M9", 669.416, 66.000],
+  ["M9", 69.416, 114.000], ["M9", 69.416, 118.000], ["M9", 69.416, 122.000], ["M9", 69.416, 126.000],
+  ["M9", 129.416, 114.000], ["M9", 129.416, 118.000], ["M9", 129.416, 122.000], ["M9", 129.416, 126.000],
+  ["M9", 189.416, 114.000], ["M9", 189.416, 118.000], ["M9", 189.416, 122.000], ["M9", 189.416, 126.000],
+  ["M9", 249.416, 114.000], ["M9", 249.416, 118.000], ["M9", 249.416, 122.000], ["M9", 249.416, 126.000],
+  ["M9", 309.416, 114.000], ["M9", 309.416, 118.000], ["M9", 309.416, 122.000], ["M9", 309.416, 126.000],
+  ["M9", 369.416, 114.000], ["M9", 369.416, 118.000], ["M9", 369.416, 122.000], ["M9", 369.416, 126.000],
+  ["M9", 429.416, 114.000], ["M9", 429.416, 118.000], ["M9", 429.416, 122.000], ["M9", 429.416, 126.000],
+  ["M9", 489.416, 114.000], ["M9", 489.416, 118.000], ["M9", 489.416, 122.000], ["M9", 489.416, 126.000],
+  ["M9", 549.416, 114.000], ["M9", 549.416, 118.000], ["M9", 549.416, 122.000], ["M9", 549.416, 126.000],
+  ["M9", 609.416, 114.000], ["M9", 609.416, 118.000], ["M9", 609.416, 122.000], ["M9", 609.416, 126.000],
+  ["M9", 669.416, 114.000], ["M9", 669.416, 118.000], ["M9", 669.416, 122.000], ["M9", 669.416, 126.000],
+  ["M9", 69.416, 174.000], ["M9", 69.416, 178.000], ["M9", 69.416, 182.000], ["M9", 69.416, 186.000],
+  ["M9", 129.416, 174.000], ["M9", 129.416, 178.000], ["M9", 129.416, 182.000], ["M9", 129.416, 186.000],
+  ["M9", 189.416, 174.000], ["M9", 189.416, 178.000], ["M9", 189.416, 182.000], ["M9", 189.416, 186.000],
+  ["M9", 249.416, 174.000], ["M9", 249.416, 178.000], ["M9", 249.416, 182.000], ["M9", 249.416, 186.000],
+  ["M9", 309.416, 174.000], ["M9", 309.416, 178.000], ["M9", 309.416, 182.000], ["M9", 309.416, 186.000],
+  ["M9", 369.416, 174.000], ["M9", 369.416, 178.000], ["M9", 369.416, 182.000], ["M9", 369.416, 186.000],
+  ["M9", 429.416, 174.000], ["M9", 429.416, 178.000], ["M9", 429.416, 182.000], ["M9", 429.416, 186.000],
+  ["M9", 489.416, 174.000], ["M9", 489.416, 178.000], ["M9", 489.416, 182.000], ["M9", 489.416, 186.000],
+  ["M9", 549.416, 174.000], ["M9", 549.416, 178.000], ["M9", 549.416, 182.000], ["M9", 549.416, 186.000],
+  ["M9", 609.416, 174.000], ["M9", 609.416, 178.000], ["M9", 609.416, 182.000], ["M9", 609.416, 186.000],
+  ["M9", 669.416, 174.000], ["M9", 669.416, 178.000], ["M9", 669.416, 182.000], ["M9", 669.416, 186.000],
+  ["M9", 69.416, 234.000], ["M9", 69.416, 238.000], ["M9", 69.416, 242.000], ["M9", 69.416, 246.000],
+  ["M9", 129.416, 234.000], ["M9", 129.416, 238.000], ["M9", 129.416, 242.000], ["M9", 129.416, 246.000],
+  ["M9", 189.416, 234.000], ["M9", 189.416, 238.000], ["M9", 189.416, 242.000], ["M9", 189.416, 246.000],
+  ["M9", 249.416, 234.000], ["M9", 249.416, 238.000], ["M9", 249.416, 242.000], ["M9", 249.416, 246.000],
+  ["M9", 309.416, 234.000], ["M9", 309.416, 238.000], ["M9", 309.416, 242.000], ["M9", 309.416, 246.000],
+  ["M9", 369.416, 234.000], ["M9", 369.416, 238.000], ["M9", 369.416, 242.000], ["M9", 369.416, 246.000],
+  ["M9", 429.416, 234.000], ["M9", 429.416, 238.000], ["M9", 429.416, 242.000], ["M9", 429.416, 246.000],
+  ["M9", 489.416, 234.000], ["M9", 489.416, 238.000], ["M9", 489.416, 242.000], ["M9", 489.416, 246.000],
+  ["M9", 549.416, 234.000], ["M9", 549.416, 238.000], ["M9", 549.416, 242.000], ["M9", 549.416, 246.000],
+  ["M9", 609.416, 234.000], ["M9", 609.416, 238.000], ["M9", 609.416, 242.000], ["M9", 609.416, 246.000],
+  ["M9", 669.416, 234.000], ["M9", 669.416, 238.000], ["M9", 669.416, 242.000], ["M9", 669.416, 246.000],
+  ["M9", 69.416, 294.000], ["M9", 69.416, 298.000], ["M9", 69.416, 302.000], ["M9", 69.416, 306.000],
+  ["M9", 129.416, 294.000], ["M9", 129.416, 298.000], ["M9", 129.416, 302.000], ["M9", 129.416, 306.000],
+  ["M9", 189.416, 294.000], ["M9", 189.416, 298.000], ["M9", 189.416, 302.000], ["M9", 189.416, 306.000],
+  ["M9", 249.416, 294.000], ["M9", 249.416, 298.000], ["M9", 249.416, 302.000], ["M9", 249.416, 306.000],
+  ["M9", 309.416, 294.000], ["M9", 309.416, 298.000], ["M9", 309.416, 302.000], ["M9", 309.416, 306.000],
+  ["M9", 369.416, 294.000], ["M9", 369.416, 298.000], ["M9", 369.416, 302.000], ["M9", 369.416, 306.000],
+  ["M9", 429.416, 294.000], ["M9", 429.416, 298.000], ["M9", 429.416, 302.000], ["M9", 429.416, 306.000],
+  ["M9", 489.416, 294.000], ["M9", 489.416, 298.000], ["M9", 489.416, 302.000], ["M9", 489.416, 306.000],
+  ["M9", 549.416, 294.000], ["M9", 549.416, 298.000], ["M9", 549.416, 302.000], ["M9", 549.416, 306.000],
+  ["M9", 609.416, 294.000], ["M9", 609.416, 298.000], ["M9", 609.416, 302.000], ["M9", 609.416, 306.000],
+  ["M9", 669.416, 294.000], ["M9", 669.416, 298.000], ["M9", 669.416, 302.000], ["M9", 669.416, 306.000],
 ]

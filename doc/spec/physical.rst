@@ -268,9 +268,12 @@ Top power grid
 The rails on M1 and M2 are fed from M7 straps (0.544 um wide, 4.32 um pitch), which cross the channels and the
 slices and join the slices' M6 straps. Above them is a mesh of M8 and M9 straps (1.6 um wide, 20 um pitch). The
 grid is in ``flow/calicut_mud/pdn.tcl``. The bump model for ``signoff`` puts the VDD and VSS bumps at a 60 um
-pitch per rail, staggered by 30 um. The 20 um strap pitch places a strap of each net under every bump, and each
-bump feeds its strap at four points under its 16 um pad (``scripts/bump_model.py``, whose output is the
-``power.sources`` table of ``signoff/calicut_mud.toml``).
+pitch per rail, staggered by 30 um. Each bump feeds the nearest M9 strap of its net at four points 4 um apart;
+since the straps of one net lie 20 um apart and pdngen places them from the core's corner (VSS centres at
+x = 9.416 + 20k um, VDD at 19.416 + 20k um), that strap lies up to 10 um from the bump's centre. Bumps beyond the
+straps' ends get no source (``scripts/bump_model.py``, whose output is the ``power.sources`` table of
+``signoff/calicut_mud.toml``; its first version put every point beside the straps, and sign-off's ir check of run
+top-base-r14 stopped on it).
 
 The static drop limit of 3% per rail is shared out between the levels: 1% inside the slice and 2% at the top.
 Until the slice's own sign-off run gives its power, the top takes an estimated 25 mW per slice: 12 mW for the six

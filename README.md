@@ -9,18 +9,20 @@ every data vector by filtering and one-cycle-per-user successive cancellation. T
 slave on the 400 MHz fabric clock. The specification is [doc/plan.rst](doc/plan.rst); the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![mud_slice, base revision, routed in its frozen outline (run slice-base-r11)](runs/mud_slice_base_route.png)
+![mud_slice, base revision, routed in its frozen outline (run slice-base-r12)](runs/mud_slice_base_route.png)
 
 The design is **not signed off**. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"):
-the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). The slice's r8 had a
-full `signoff` run (SIGNOFF FAIL). Each of its misses got a fix in the flow or the RTL (one RTL change, de217f3,
-for the rtl check), and the rebuilt slice, r11, is routed without violations and has GDS and views; its full
-`signoff` run reads SIGNOFF FAIL: rtl, structure and routing now pass (bar their stale pending rows), slack
-and slew miss by a few ps, and power, ir and parasitics stopped on the chain port buffers' bracketed names, fixed
-since (runs/slice-base-route.rst). The top's r13, on early slice views, routed globally without
-overflow; its detailed routing was killed twice for memory and, bounded at iteration 6, ended with 32 violations.
-It has a routed database and GDS, but no full `signoff` run yet (runs/top-base-route.rst).
+the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Both levels of the
+base revision have GDS and a full `signoff` run. The slice's r12 routes without violations and reads SIGNOFF FAIL
+on two small misses: hold by 5.2 ps at FF on six endpoints and clock slew by 0.1 ps on two pins
+(runs/slice-base-route.rst). The top's r14, built on the slice's final views and merged with r12's GDS, reads
+SIGNOFF FAIL: the `llr_ready` enable path misses setup by 62 ps, hold misses by 44.9 ps at FF across the top's
+register tree spread, port skew is 90 ps against 45.5 ps, and detailed routing left 21 violations
+(runs/top-base-route.rst). The scan shift passes through all 18 chains of the routed netlists, and flat timing
+runs across the hierarchy. No repair of a routed database works yet, so the last small misses wait for one.
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
+
+![calicut_mud, base revision r14, with its eight slices as abstracts](runs/calicut_mud_base_route.png)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -28,24 +30,27 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
-| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup -8.7 ps at SS (4 endpoints); hold -36.1 ps at SS, -21.1 ps at FF, from scan_in[1] to its first flop (missed); SRAM paths met | signoff, slice-base-r11, de217f3 |
-| Top setup and hold after global route (early slice views, flow estimate) | 0 | setup -44.0 ps (clock-gate enables), hold -106.0 ps at FF (missed) | top-base-r13, becd69c |
-| Slice detailed routing | 0 violations | 0, and sign-off's routing check passes (r8 had 4 where stacked SRAMs abut) | slice-base-r11, de217f3 |
-| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc and lvs pass (drc sampled on 62 of 306 windows by the command); power and IR stopped on bracketed buffer names (r8: IR passed, 49.4 mW) | signoff, slice-base-r11 |
-| Slice slew, port buffers | 320 ps | 23 pins over, worst 329 ps (missed); chain ports buffered | signoff, slice-base-r11 |
-| Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r11 |
-| Slice insertion delay and skew | reported | 266.2 ps SS / 164.2 ps FF, views and check agree; registers spread 93.8 ps SS, 61.7 ps FF | make check-clock, slice-base-r11 |
+| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +7.6 ps at SS; hold -5.2 ps at FF (6 endpoints) and -0.4 ps at TT, u_input to u_corr (missed) | signoff, slice-base-r12, d9b61b5 |
+| Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup -62.0 ps at SS (llr_ready into the merge output's clock gates); hold -44.9 ps at FF, 341 endpoints (missed) | signoff, top-base-r14, b760d66 |
+| Slice detailed routing | 0 violations | 0, and sign-off's routing check passes | slice-base-r12, d9b61b5 |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc (62 of 306 windows, as the command samples) and lvs pass; IR drop 0.57%; 49.4 mW | signoff, slice-base-r12 |
+| Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 60.1 ps at TT on 2 pins (missed) | signoff, slice-base-r12 |
+| Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r12 |
+| Slice insertion delay and skew | reported | 270.3 ps SS / 166.6 ps FF, views and check agree; registers spread 89.6 ps SS, 61.0 ps FF | make check-clock, slice-base-r12 |
 | Channel use at global route (top) | no overflow, M4 and M6 under 85% | no overflow (r12 overflowed at 0.60 density) | top-base-r13, becd69c |
-| Slice utilization (cells, taps, SRAMs over core) | base near 52% (50 to 54%), final at most 56% | base 54.1% routed (missed); final 55.5% (estimate from its synthesis) | check-layout, slice-base-r11; b630c25 |
+| Slice utilization (cells, taps, SRAMs over core) | base near 52% (50 to 54%), final at most 56% | base 54.1% routed (missed); final 55.5% (estimate from its synthesis) | check-layout, slice-base-r12; b630c25 |
 | Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | 2441524 |
-| SLVT share | at most 25% of cells | slice 0.4% routed | check-layout, slice-base-r11 |
+| SLVT share | at most 25% of cells | slice 1.0%, top 0.8% routed | check-layout, slice-base-r12, top-base-r14 |
 | Slice cells | about 26,000 (plan) | 76,549 placed instances (missed) | slice-base-place-r2, 2039630 |
 | All cells | about 217,000 (plan) | about 647,000 (missed) | slice-base-place-r2, top-base-place-r3 |
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 27 of 30 and 16 of 20, top 28 of 30 and 18 of 20 | signoff mutants, 83e65a3 and 08cae2e |
-| Top detailed routing | 0 violations | 32 after iteration 6 (missed) | top-base-r13, 54937de |
-| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | 327.7 to 354.6 ps against 266.2 ps (missed) | make check-clock, top-base-r13 |
-| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | not measured yet | |
+| Top detailed routing | 0 violations | 21 after iteration 6 (missed) | top-base-r14, b760d66 |
+| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | 276.5 to 299.8 ps against 266.2 ps (r12: 270.3 ps) | make check-clock, top-base-r14 |
+| Top port skew (sign-off clocks) | at most 45.5 ps | 90.1 ps at SS (missed) | signoff, top-base-r14 |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17) | make scan-shift, top-base-r14 with slice-base-r12 |
+| Flat timing across the hierarchy, SS and FF | 0 | setup -80.7 ps at SS (llr_ready), hold -44.9 ps at FF; into the slices -15.6 ps, out of them -30.8 ps at FF (missed) | make flat-timing, top-base-r14 with slice-base-r12 |
+| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | TOPDRC_PLACEHOLDER | signoff, top-base-r14 |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
