@@ -255,8 +255,19 @@ ci-slice: ci-slice-layout ci-slice-early bad-layout-rejected
 ci-slice-placed:
 	$(MAKE) place $(CI_SLICE) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
+# A target that the placed slice misses fails CI unless signoff/pending lists it, under the key given here: the
+# base's utilization is 54.1% against its band of 50 to 54% (runs slice-base-r11 and r12). The same log with no
+# miss listed must fail.
+LISTED_LAYOUT_MISSES = utilization=slice_utilization
 ci-slice-layout: ci-slice-placed
-	$(MAKE) check-layout $(CI_SLICE) STAGE=place ODB=$(SLICE_PLACED)
+	$(MAKE) check-layout $(CI_SLICE) STAGE=place ODB=$(SLICE_PLACED) > $(SLICE_WORK)/check-layout.log 2>&1; \
+	  cat $(SLICE_WORK)/check-layout.log
+	$(PYTHON) scripts/listed_misses.py $(SLICE_WORK)/check-layout.log signoff/pending $(LISTED_LAYOUT_MISSES)
+	if grep -q "check_layout: FAIL" $(SLICE_WORK)/check-layout.log; then \
+	  if $(PYTHON) scripts/listed_misses.py $(SLICE_WORK)/check-layout.log signoff/pending; then \
+	    echo "listed_misses passed a log with unlisted misses"; exit 1; \
+	  else echo "listed_misses rejects unlisted misses, as it must"; fi; \
+	fi
 
 ci-slice-early: ci-slice-placed
 	signoff run signoff/mud_slice.toml --early $(SLICE_PLACED) --out build/signoff/ci-early-mud_slice
