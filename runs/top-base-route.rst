@@ -335,7 +335,27 @@ slice's own run:
        a slice
    * - power, ir
      - stopped on the bracketed names
-     - stopped: the slice's report did not exist yet, because the slice's run beside it had emptied its folder
+     - stopped: the slice's report did not exist yet, because the slice's run beside it had emptied its folder.
+       Run again once it existed (``signoff run signoff/calicut_mud.toml --only power,ir --out
+       build/signoff/top-power``): ir first stopped because no bump point lay on an M9 strap (the bump model
+       counted the straps from the die's corner with VDD first; pdngen counts from the core's corner with VSS
+       first, fixed in 50308ed); then power passed at 407.4 mW and ir read a static drop of 5.1% on VSS (35.8 mV
+       at ``u_slice0``) and 4.2% on VDD (29.7 mV at ``u_slice6``) against 2%
+   * - drc
+     - not reached
+     - 97,359 V6 spacing markers (V6.S.1-2-3) in the 541 windows that the command samples of 2,701 (done 2 h 16 min into the run):
+       the top grid's M2-to-M7 via stacks are cut at pdngen's default pitch, where the slices' M6-to-M7 connection
+       has a -cut_pitch; 807,597 markers in 19 rules that stock blocks break too are not judged
+   * - levels
+     - not reached
+     - stopped in the full run on the slice's then missing report; ``--only levels`` afterwards: open, because
+       the slice's r12 reads SIGNOFF FAIL
+   * - passed
+     - 
+     - lock, size, placement, structure, design, equiv, parasitics, corners, crossings, grid, constrained,
+       exceptions, sdc, rtl, macros, coverage, bench, gatesim, mutants, goals (20)
+
+The run read SIGNOFF FAIL: failed power, ir, drc, lvs, clocks and electrical; open routing, slack and levels.
 
 Flat timing of r14 with the slice's r12 (``make flat-timing REV=base NUM_CORES=2``: each mode and corner in an sta
 session of its own, both levels' sign-off netlists and parasitics, the slice's read once for each of the eight

@@ -17,8 +17,8 @@ base revision have GDS and a full `signoff` run. The slice's r12 routes without 
 on two small misses: hold by 5.2 ps at FF on six endpoints and clock slew by 0.1 ps on two pins
 (runs/slice-base-route.rst). The top's r14, built on the slice's final views and merged with r12's GDS, reads
 SIGNOFF FAIL: the `llr_ready` enable path misses setup by 62 ps, hold misses by 44.9 ps at FF across the top's
-register tree spread, port skew is 90 ps against 45.5 ps, and detailed routing left 21 violations
-(runs/top-base-route.rst). The scan shift passes through all 18 chains of the routed netlists, and flat timing
+register tree spread, port skew is 90 ps against 45.5 ps, detailed routing left 21 violations, the grid's via
+stacks break a V6 spacing rule, and the static IR drop is 5.1% against 2% (runs/top-base-route.rst). The scan shift passes through all 18 chains of the routed netlists, and flat timing
 runs across the hierarchy. No repair of a routed database works yet, so the last small misses wait for one.
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
@@ -50,7 +50,7 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Top port skew (sign-off clocks) | at most 45.5 ps | 90.1 ps at SS (missed) | signoff, top-base-r14 |
 | Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17) | make scan-shift, top-base-r14 with slice-base-r12 |
 | Flat timing across the hierarchy, SS and FF | 0 | setup -80.7 ps at SS (llr_ready), hold -44.9 ps at FF; into the slices -15.6 ps, out of them -30.8 ps at FF (missed) | make flat-timing, top-base-r14 with slice-base-r12 |
-| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | TOPDRC_PLACEHOLDER | signoff, top-base-r14 |
+| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | drc: 97,359 V6 spacing markers in the grid's via stacks (missed); lvs: the 2 shorts left by routing (missed); IR drop 5.1% VSS, 4.2% VDD against 2% (missed); 407.4 mW | signoff, top-base-r14 |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
@@ -66,7 +66,8 @@ KLayout and Python 3 with NumPy. Nothing is fetched from a registry.
     make -k -j4 --output-sync=target ci
 
 This is what CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
-slice through detailed placement with the layout checks (which must also reject seven damaged copies) and early
+slice through detailed placement with the layout checks (a missed target passes only where `signoff/pending`
+lists it, now the base's utilization; the checks must also reject seven damaged copies) and early
 sign-off, and the top's synthesis with early sign-off against the planned slice views. CI builds under
 `build/ci/` and places the slice without the timing- and routability-driven modes, to stay within its time; the
 flow's own databases are not touched. Other useful commands:
