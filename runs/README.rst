@@ -199,7 +199,7 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 54.1% with SRAMs and taps (over its band)
    * - top-base-r13
      - becd69c to 54937de, early views (slice r9)
-     - routed (third detailed route, bounded at iteration 6); GDS and sign-off not yet run
+     - routed (third detailed route, bounded at iteration 6), GDS; sign-off stopped during drc (see its record)
      - -44.0 after global route
      - 0
      - -106.0 at FF after global route (no repair)
