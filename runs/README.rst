@@ -269,7 +269,8 @@ The clean-clone run of 763da15 with an empty HOME failed (status 2, 1,657 s) in 
 slice: the base's utilization, 54.1% against its band since r11, now shows at placement too. CI now passes a
 missed target only where signoff/pending lists it (``scripts/listed_misses.py``, which CI also sees reject the
 same log with nothing listed). The clean-clone run of a596f89 passed (status 0) in 1,432 s at nice 5, beside the
-top's sign-off run.
+top's sign-off run. The clean-clone run of f069d97 with an empty HOME, alone on the machine, passed (status 0) in
+1,077 s, within the 20-minute aim.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the slice's full run of r8); it is not edited by hand.
 
