@@ -231,7 +231,11 @@ every beat that a node sends east comes from a register, so no combinational pat
   cycle. The next node's take signal (or ``u_merge_out``'s ready) moves the buffer's head.
 - ``u_merge_out`` is a two-entry skid buffer. Its ready to node 3 comes from a flop, ``llr_valid``,
   ``llr_data`` and ``llr_tag`` come from its main register, and ``llr_ready`` moves its beat on in the
-  same cycle.
+  same cycle. ``llr_ready`` reaches only flop D pins: the main register holds its data through a mux
+  rather than a clock gate, and the spare register loads on every accepted beat. With the main register
+  behind a gate, the port drove the gate's enable, whose clock arrives well before the registers' and
+  left the port's input path 62 ps short at SS (run top-base-r14's sign-off). The behaviour at the port
+  is the same cycle for cycle, which ``make prove-skid`` proves against the gated version.
 
 Weighted round robin
 ^^^^^^^^^^^^^^^^^^^^
@@ -474,8 +478,8 @@ Both are inserted by the flow, so the RTL ties ``scan_out[16]`` and ``scan_out[1
 chain, and ``test_mode`` bypasses them.
 
 Register banks that load on a condition sit behind clock gates (``mud_clock_gate``): each FIFO entry
-of the deskew, ``SLOT_CFG``, the core copy, the fabric's snapshot registers, and the two data
-registers of every skid buffer in the merge. Each gate's enable is the bank's load enable or the
+of the deskew, ``SLOT_CFG``, the core copy, the fabric's snapshot registers, the two data registers of
+every merge node's skid buffer, and the spare register of ``u_merge_out``. Each gate's enable is the bank's load enable or the
 domain's reset, so every gate is open during reset, and ``scan_en`` opens every gate in scan shift.
 The held-data registers of the two handshakes use a plain enable instead of a gate, because a gate
 open during reset would change held data that the other domain may be taking.

@@ -577,9 +577,11 @@ module calicut_mud (
     .out_data       (merge_data[3])
   );
 
-  // last merge stage ahead of the port
+  // Last merge stage ahead of the port. llr_ready reaches only flop D pins here: behind a clock gate's enable it
+  // had the gate's early clock as its capture edge and missed setup by 62 ps (run top-base-r14's sign-off).
   mud_skid_buffer #(
-    .WIDTH (112)
+    .WIDTH      (112),
+    .PORT_READY (1'b1)
   ) u_merge_out (
     .clk       (core_clk),
     .rst_n     (stage_reset_n[4]),

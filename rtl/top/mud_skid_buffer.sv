@@ -1,6 +1,7 @@
 // Two-entry skid buffer
 module mud_skid_buffer #(
-  parameter int WIDTH = 112
+  parameter int WIDTH = 112,
+  parameter bit PORT_READY = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,24 +40,46 @@ module mud_skid_buffer #(
     end
   end
 
-  // gate the data registers on their loads
-  mud_clock_gate u_main_gate (
-    .clk       (clk),
-    .enable    ((main_free && (spare_valid || push)) || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (main_clk)
-  );
+  // Gate the data registers on their loads. Where out_ready comes from a chip port (PORT_READY), it must
+  // reach only flop D pins: the main register then holds its data by a mux, and the spare register loads on
+  // every push, which the spare's valid flag ignores unless the main entry is busy.
+  logic main_load;
+  logic spare_load;
+
+  assign main_load = main_free && (spare_valid || push);
+
+  if (PORT_READY) begin : g_port_ready
+    assign spare_load = push;
+    assign main_clk = clk;
+  end else begin : g_flop_ready
+    assign spare_load = !main_free && push;
+
+    mud_clock_gate u_main_gate (
+      .clk       (clk),
+      .enable    (main_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (main_clk)
+    );
+  end
 
   mud_clock_gate u_spare_gate (
     .clk       (clk),
-    .enable    ((!main_free && push) || !rst_n),
+    .enable    (spare_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (spare_clk)
   );
 
   // Select by the two load conditions instead of a mux, so each bit maps to one AND-OR cell.
-  always_ff @(posedge main_clk) begin
-    out_data <= ({WIDTH{spare_valid}} & spare_data) | ({WIDTH{push}} & in_data);
+  if (PORT_READY) begin : g_port_main
+    always_ff @(posedge main_clk) begin
+      if (main_load || !rst_n) begin
+        out_data <= ({WIDTH{spare_valid}} & spare_data) | ({WIDTH{push}} & in_data);
+      end
+    end
+  end else begin : g_gated_main
+    always_ff @(posedge main_clk) begin
+      out_data <= ({WIDTH{spare_valid}} & spare_data) | ({WIDTH{push}} & in_data);
+    end
   end
 
   always_ff @(posedge spare_clk) begin
