@@ -66,6 +66,19 @@ scan-shift-rejected:
 	grep "SCAN SHIFT FAIL: 1 chains" $(BUILD)/scan-break.log
 	echo "run_scan_shift rejects a cut chain, as it must"
 
+# Equivalence of the LLR port's output stage with the skid buffer as first committed, and the cone of llr_ready,
+# then a broken copy of the stage, which must fail
+SKID_SLICE_LIB = $(BUILD)/planned-$(REV)/mud_slice_slow.lib
+prove-skid: $(BUILD)/planned-$(REV)/mud_slice.lef
+	tests/formal/prove_skid.sh --out $(BUILD)/formal-skid --slice-lib $(SKID_SLICE_LIB)
+	if tests/formal/prove_skid.sh --break --out $(BUILD)/formal-skid-broken --slice-lib $(SKID_SLICE_LIB) \
+	    > $(BUILD)/formal-skid-broken.log 2>&1; then \
+	  echo "prove_skid passed a broken skid buffer"; exit 1; \
+	fi
+	grep "prove_skid: port_common FAIL" $(BUILD)/formal-skid-broken.log
+	grep "port_cone: FAIL llr_ready reaches ICGx2_ASAP7_75t_L pin ENA" $(BUILD)/formal-skid-broken.log
+	echo "prove_skid rejects a broken skid buffer, as it must"
+
 # Flat timing of the top with its slices from signoff's netlists and parasitics, one sta session a mode and corner
 flat-timing:
 	FLAT_REV=$(REV) NUM_CORES=$(NUM_CORES) scripts/flat_timing.sh
@@ -73,7 +86,7 @@ flat-timing:
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE scan-shift scan-shift-rejected flat-timing early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
+.PHONY: FORCE scan-shift scan-shift-rejected prove-skid flat-timing early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -139,12 +152,14 @@ $(STAMPS)/place: $(STAMPS)/globalplace
 
 # Floorplan, scan and routing targets on a placed or routed database (ODB defaults to the detailed placement).
 # STAGE=place asks for the placement targets alone; otherwise the clock at the slice boundary is checked too,
-# and a database without a clock tree or routing fails.
+# and a database without a clock tree or routing fails. Utilization is held on PLACED_ODB: ODB itself at
+# STAGE=place, else the detailed placement in ODB's folder.
 ODB ?= $(RESULTS)/3_place.odb
 STAGE ?= route
+PLACED_ODB ?= $(if $(filter place,$(STAGE)),$(ODB),$(dir $(ODB))3_place.odb)
 check-layout:
 	status=0; \
-	LEVEL=$(LEVEL) REV=$(REV) STAGE=$(STAGE) ODB=$(ODB) FLOW_CONFIG=flow/$(LEVEL)/floorplan.mk \
+	LEVEL=$(LEVEL) REV=$(REV) STAGE=$(STAGE) ODB=$(ODB) PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/$(LEVEL)/floorplan.mk \
 	  openroad -no_init -exit scripts/check_layout.tcl || status=1; \
 	$(if $(filter place,$(STAGE)),,$(MAKE) --no-print-directory check-clock LEVEL=$(LEVEL) REV=$(REV) ODB=$(ODB) || status=1;) \
 	exit $$status
@@ -173,7 +188,7 @@ timing:
 	  RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) run
 
 # Clock tree and timing repair
-$(STAMPS)/cts.sum: FORCE flow/cts_pre.tcl flow/cts_post.tcl flow/clock_arrival.tcl flow/slice_clock_trunk.tcl \
+$(STAMPS)/cts.sum: FORCE flow/cts_pre.tcl flow/cts_post.tcl flow/clock_arrival.tcl flow/top_clock_tree.tcl \
     $(if $(filter calicut_mud,$(LEVEL)),$(SLICE_VIEW_DIR)/mud_slice_slow.insertion)
 	$(sum_inputs)
 
@@ -255,10 +270,11 @@ ci-slice: ci-slice-layout ci-slice-early bad-layout-rejected
 ci-slice-placed:
 	$(MAKE) place $(CI_SLICE) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
-# A target that the placed slice misses fails CI unless signoff/pending lists it, under the key given here: the
-# base's utilization is 54.1% against its band of 50 to 54% (runs slice-base-r11 and r12). The same log with no
-# miss listed must fail.
-LISTED_LAYOUT_MISSES = utilization=slice_utilization
+# A target that the placed slice misses fails CI unless signoff/pending lists it, under the key given here. CI's
+# placement skips remove_buffers with the timing-driven mode and reads 54.1% utilization against the base's band
+# of 50 to 54% (clean-clone run of f069d97), where the flow's placement of slice r12 reads 52.6%. The same log
+# with no miss listed must fail.
+LISTED_LAYOUT_MISSES = utilization=ci_slice_utilization
 ci-slice-layout: ci-slice-placed
 	$(MAKE) check-layout $(CI_SLICE) STAGE=place ODB=$(SLICE_PLACED) > $(SLICE_WORK)/check-layout.log 2>&1; \
 	  cat $(SLICE_WORK)/check-layout.log

@@ -31,20 +31,8 @@ proc feeds_from {net root} {
   return 0
 }
 
-# The held clock pins by kind: SRAMs go on the register tree's leaves, slices on a trunk of their own
-set sram_pins {}
-set slice_pins {}
+# The held clock pins are the SRAMs': the top's slices hang on the spine already
 foreach entry $::held_clock_pins {
-  lassign $entry pin root
-  if {[[[$pin getInst] getMaster] getName] eq "mud_slice"} {
-    lappend slice_pins $pin
-    set slice_root $root
-  } else {
-    lappend sram_pins $entry
-  }
-}
-
-foreach entry $sram_pins {
   lassign $entry pin root
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -78,9 +66,9 @@ if {[llength $srams]} {
   set_clock_uncertainty -hold 28 [get_pins -of_objects $srams -filter "name == clk"]
 }
 
-if {[llength $slice_pins]} {
-  source $::env(PROJECT)/flow/slice_clock_trunk.tcl
-  build_slice_trunk $slice_pins $slice_root
+# At the top, balance the register leaves and the slices on the spine
+if {[info exists ::spine_group_roots]} {
+  balance_top_clock
   estimate_parasitics -placement
 }
 

@@ -15,3 +15,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "cts_pre: [llength $::held_clock_pins] macro clock pins held back from the tree"
+
+# At the top, build the clock spine and let the tree builder grow only the register groups below it
+set slice_pins {}
+set kept {}
+foreach entry $::held_clock_pins {
+  lassign $entry pin root
+  if {[[[$pin getInst] getMaster] getName] eq "mud_slice"} {
+    lappend slice_pins $pin
+    set slice_root $root
+  } else {
+    lappend kept $entry
+  }
+}
+if {[llength $slice_pins]} {
+  source $::env(PROJECT)/flow/top_clock_tree.tcl
+  set ::held_clock_pins $kept
+  set tree_nets [build_top_spine $slice_pins $slice_root]
+  # Names with brackets go in raw: the tree builder splits the list on spaces and takes no Tcl quoting
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
+  puts "cts_pre: the tree builder grows [llength $tree_nets] nets below the spine"
+}

@@ -1,66 +1,74 @@
 #!/usr/bin/env python3
 """Top bump model"""
 
-# The M9 straps here must follow flow/calicut_mud/pdn.tcl.
+# The M9 straps here must follow flow/calicut_mud/pdn.tcl, as read from its grid on the top's floorplan:
+# VSS strap centres at x = 2.216 + 6k um spanning y = 1.64 to 363.44 um, VDD at 5.216 + 6k um spanning
+# y = 4.64 to 366.44 um. pdngen counts the offset from the core's corner and lays VSS first.
 
 DIE_WIDTH = 722.412
 DIE_HEIGHT = 369.09
 BUMP_PITCH = 60.0
 PAD = 16.0
-STRAP_WIDTH = 1.6
-STRAP_SPACING = 8.4
-STRAP_PITCH = 20.0
-STRAP_OFFSET = 9.2
+STRAP_PITCH = 6.0
+STRAP_CENTRE = {"VSS": 2.216, "VDD": 5.216}
+STRAP_SPAN = {"VSS": (1.64, 363.44), "VDD": (4.64, 366.44)}
 FEED_OFFSETS = (-6.0, -2.0, 2.0, 6.0)
-# pdngen counts the offset to the first strap's centre from the core's lower left corner, lays VSS first and
-# VDD one width and spacing further, and ends each M9 strap at the last M8 strap of its net. As read from run
-# top-base-r14's 6_final.odb: VSS straps have centres at x = 9.416 + 20k and span y = 8.94 to 350.54 um, VDD at
-# 19.416 + 20k and 18.94 to 360.54 um. The first version of this model counted from the die's corner with VDD
-# first, and every point missed its strap (sign-off's ir check on run top-base-r14).
-CORE_X0 = 0.216
-NET_ORDER = ("VSS", "VDD")
-STRAP_SPAN = {"VSS": (8.94, 350.54), "VDD": (18.94, 360.54)}
+
+# Both rails on a 60 um square lattice, VSS offset from VDD by half a pitch in x and y, and the whole pattern
+# centred on the die so that each rail gets 12 columns and 6 rows of bumps
+ORIGIN = {"VDD": (16.2, 19.5), "VSS": (46.2, 49.5)}
 
 
-def strap_centres(net_index):
-    first = CORE_X0 + STRAP_OFFSET + net_index * (STRAP_WIDTH + STRAP_SPACING)
-    centres = []
-    x = first
-    while x + STRAP_WIDTH / 2 <= DIE_WIDTH:
-        centres.append(round(x, 3))
-        x += STRAP_PITCH
-    return centres
-
-
-def bumps(start):
-    xs = []
-    x = start
-    while x + PAD / 2 <= DIE_WIDTH:
-        xs.append(x)
-        x += BUMP_PITCH
-    ys = []
-    y = start
-    while y + PAD / 2 <= DIE_HEIGHT:
-        ys.append(y)
-        y += BUMP_PITCH
+def bumps(net):
+    x0, y0 = ORIGIN[net]
+    xs = [x0 + BUMP_PITCH * i for i in range(12)]
+    ys = [y0 + BUMP_PITCH * j for j in range(6)]
+    for x in xs:
+        if x - PAD / 2 < 0 or x + PAD / 2 > DIE_WIDTH:
+            raise SystemExit(f"bump_model: {net} bump at x = {x} leaves the die")
+    for y in ys:
+        if y - PAD / 2 < 0 or y + PAD / 2 > DIE_HEIGHT:
+            raise SystemExit(f"bump_model: {net} bump at y = {y} leaves the die")
     return [(x, y) for y in ys for x in xs]
 
 
+def straps_under(net, x):
+    """Centres of the net's M9 straps that lie inside the pad centred at x"""
+    first = STRAP_CENTRE[net]
+    low = first + STRAP_PITCH * max(0, int((x - PAD / 2 - first) // STRAP_PITCH))
+    centres = []
+    centre = low
+    while centre <= x + PAD / 2:
+        if centre >= x - PAD / 2 and centre + STRAP_PITCH / 2 <= DIE_WIDTH:
+            centres.append(round(centre, 3))
+        centre += STRAP_PITCH
+    return centres
+
+
 def main():
-    """Print the power.sources table: VDD and VSS bumps at a 60 um pitch per rail, staggered by half a pitch,
-    each fed at four points along the nearest M9 strap of its net, which lies up to 10 um from the bump's centre
-    because the straps of one net are 20 um apart."""
-    for net, start in (("VDD", BUMP_PITCH / 2), ("VSS", BUMP_PITCH)):
-        centres = strap_centres(NET_ORDER.index(net))
+    """Print the power.sources table: each bump fed at four points along every M9 strap of its net under its
+    16 um pad"""
+    counts = {}
+    tables = {}
+    for net in ("VDD", "VSS"):
         low, high = STRAP_SPAN[net]
         points = []
-        for x, y in bumps(start):
-            # A bump whose feed points pass the end of the straps has no strap under it
+        count = 0
+        for x, y in bumps(net):
             if y + FEED_OFFSETS[0] < low or y + FEED_OFFSETS[-1] > high:
-                continue
-            strap = min(centres, key=lambda centre: abs(centre - x))
-            points += [f'["M9", {strap:.3f}, {y + offset:.3f}]' for offset in FEED_OFFSETS]
-        print(f"# {net}: {len(points) // len(FEED_OFFSETS)} bumps")
+                raise SystemExit(f"bump_model: {net} bump at ({x}, {y}) lies past the straps' ends")
+            straps = straps_under(net, x)
+            if not straps:
+                raise SystemExit(f"bump_model: no {net} strap under the bump at ({x}, {y})")
+            points += [f'["M9", {strap:.3f}, {y + offset:.3f}]' for strap in straps for offset in FEED_OFFSETS]
+            count += 1
+        counts[net] = count
+        tables[net] = points
+    if counts["VDD"] != counts["VSS"]:
+        raise SystemExit(f"bump_model: {counts['VDD']} VDD bumps against {counts['VSS']} VSS bumps")
+    for net in ("VDD", "VSS"):
+        points = tables[net]
+        print(f"# {net}: {counts[net]} bumps, {len(points)} feed points (generated by scripts/bump_model.py)")
         print(f"sources.{net} = [")
         for index in range(0, len(points), 4):
             print("  " + ", ".join(points[index:index + 4]) + ",")

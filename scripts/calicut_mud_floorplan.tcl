@@ -104,14 +104,25 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
+# Gather the feeds and the LLR port around the row channel's height, where the deskew's output and the merge
+# output meet the channel. Spread over the whole edge, the feeds stretched the deskew from y = 40 to 283 um, and
+# llr_ready's pin lay 170 um south of the merge output (run top-base-r14).
+set channel_y [expr {$channel_ly + $row_channel / 2}]
+proc centred {names layer edge centre pitch} {
+  set half [expr {([llength $names] - 1) * $pitch / 2}]
+  spread $names $layer $edge [expr {$centre - $half}] [expr {$centre + $half}]
+}
+
 set feeds {}
 foreach feed {0 1 2 3} {
   lappend feeds {*}[ports feed${feed}_sample*] feed${feed}_valid feed${feed}_slot
 }
-spread $feeds M4 west 6.0 [expr {$die_uy - 6.0}]
+centred $feeds M4 west $channel_y 0.864
 
-set llr [concat llr_valid llr_ready [ports llr_tag*] [ports llr_data*]]
-spread $llr M4 east 6.0 [expr {$die_uy - 6.0}]
+# The LLR port in bit order from south to north, with its handshake in the middle
+set llr_south [concat [ports llr_tag*] [lrange [ports llr_data*] 0 39]]
+set llr_north [lrange [ports llr_data*] 40 end]
+centred [concat $llr_south llr_valid llr_ready $llr_north] M4 east $channel_y 0.432
 
 # AHB-Lite and the fabric clock under the west strip, where the configuration logic sits
 set ahb [concat fab_clk fab_rst_n [ports ahb_h*]]

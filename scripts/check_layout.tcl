@@ -1,7 +1,7 @@
 # Floorplan, scan and routing targets
 
-# LEVEL, ODB, FLOW_CONFIG and REV come from the environment. STAGE=place asks for the placement targets
-# alone; otherwise a database without routing fails the routing targets.
+# LEVEL, ODB, PLACED_ODB, FLOW_CONFIG and REV come from the environment. STAGE=place asks for the placement
+# targets alone; otherwise a database without routing fails the routing targets.
 set level $::env(LEVEL)
 set revision [expr {[info exists ::env(REV)] ? $::env(REV) : ""}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
@@ -55,26 +55,60 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# Check utilization
+# Check utilization on the placed database
+# The band budgets the cells after scan insertion and placement repair (3_place.odb), so the placed
+# database beside a routed ODB is held to it. The clock tree and hold buffers count only in ODB's own figure,
+# which is printed as information.
 # The base revision must sit near 52% (taken as 50% to 54%), so that the final revision's 8% more cells
 # reach at most 56% in the same outline.
-set used 0.0
-set available $core_area
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller]} continue
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock] && !$count_macros} {
-    set available [expr {$available - $area}]
+proc utilization_of {block count_macros} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set available [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock] && !$count_macros} {
+      set available [expr {$available - $area}]
+    } else {
+      set used [expr {$used + $area}]
+    }
+  }
+  return [list [expr {100.0 * $used / $available}] $available]
+}
+
+if {![info exists ::env(PLACED_ODB)]} {
+  error "check_layout: PLACED_ODB is not set"
+}
+set placed_odb $::env(PLACED_ODB)
+set misses {}
+set beside ""
+lassign [utilization_of $block $count_macros] utilization available
+if {[file normalize $placed_odb] ne [file normalize $::env(ODB)]} {
+  set beside [format "; %.1f%% in %s, not held" $utilization [file tail $::env(ODB)]]
+  if {[file exists $placed_odb]} {
+    puts "check_layout: reading $placed_odb for utilization"
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $placed_odb
+    set placed_block [[$placed_db getChip] getBlock]
+    lassign [utilization_of $placed_block $count_macros] utilization available
+    set placed_core [$placed_block getCoreArea]
+    set sides {xMin yMin xMax yMax}
+    if {[lmap side $sides {$placed_core $side}] ne [lmap side $sides {$core $side}]} {
+      lappend misses "the core of [file tail $placed_odb] differs from that of [file tail $::env(ODB)]"
+    }
+    odb::dbDatabase_destroy $placed_db
   } else {
-    set used [expr {$used + $area}]
+    lappend misses "no placed database $placed_odb"
   }
 }
-set utilization [expr {100.0 * $used / $available}]
 set figure [format "%.1f%% of %.0f um2" $utilization $available]
 if {$level eq "mud_slice"} { append figure " for $revision" }
+append figure " in [file tail $placed_odb]"
+if {![file exists $placed_odb]} { set figure "not run" }
 if {$level eq "calicut_mud"} {
   lassign {0.0 60.0} low high
 } elseif {$revision eq "base"} {
@@ -85,12 +119,14 @@ if {$level eq "calicut_mud"} {
   lassign {0.0 0.0} low high
 }
 set range [expr {$low > 0.0 ? [format "%.0f%% to %.0f%%" $low $high] : [format "at most %.0f%%" $high]}]
-if {$high == 0.0} {
-  verdict utilization $figure [list "REV is '$revision', not base or final"]
+if {[llength $misses]} {
+  verdict utilization $figure$beside $misses
+} elseif {$high == 0.0} {
+  verdict utilization $figure$beside [list "REV is '$revision', not base or final"]
 } elseif {$utilization < $low || $utilization > $high} {
-  verdict utilization $figure [list [expr {$utilization > $high ? "over $high%" : "under $low%"}]]
+  verdict utilization $figure$beside [list [expr {$utilization > $high ? "over $high%" : "under $low%"}]]
 } else {
-  verdict utilization "$figure ($range)" {}
+  verdict utilization "$figure ($range)$beside" {}
 }
 
 # Check the SLVT share: at most a quarter of the standard cells, taps and fill aside

@@ -132,10 +132,12 @@ Slice floorplan
 ---------------
 
 The slice outline is fixed by the final revision, because the outline may not change after RTL freeze. The
-plan sized it from the architects' estimate of 26,000 cells (4,070 um2 with taps, 15,970 um2 of core, 122.1 x
-132.3 um). The RTL came out at 2.5 times that estimate, and in that outline detailed placement failed at 94.7%
-(run record slice-base-place). The frozen outline is therefore derived from measured areas. Utilization counts
-cells, taps and macros over the core after scan insertion and placement repair, where the flow reports it.
+first outline was sized from the architects' estimate of 26,000 cells (4,070 um2 with taps, 15,970 um2 of core,
+122.1 x 132.3 um). The first synthesis gave 2.5 times that cell area, and in that outline detailed placement
+failed at 94.7% (run record slice-base-place). The planned size is now about 80,000 cells for the base and 84,000
+for the final revision (section "Size and the number of CMAC units"), and the frozen outline is derived from
+measured areas. Utilization counts cells, taps and macros over the core after scan insertion and placement
+repair, that is in the detailed placement ``3_place.odb`` (section "Layout checks").
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +169,8 @@ cells, taps and macros over the core after scan insertion and placement repair, 
 
 The core is 162.216 um wide and 173.61 um high, the same shape as the earlier placement outline. The die adds
 four sites and one row on each side, so that the outer rails can take their vias, and is 162.648 x 174.15 um
-(28,325 um2). The final revision then sits at about 55.5% and the base at 52.7%, which ``make check-layout``
-measures on each placed revision.
+(28,325 um2). The final revision then sits at about 55.5% and the base at 52.7%. ``make check-layout`` measures
+each placed revision, and the base read 52.6% in run slice-base-r12.
 
 The SRAMs stand in two columns flush with the west and east core edges and with the south core edge. Buffer 0 is
 the west column and is mirrored (``MY``), buffer 1 is the east column (``R0``), so that the pins on every SRAM's
@@ -266,18 +268,50 @@ Top power grid
 ~~~~~~~~~~~~~~
 
 The rails on M1 and M2 are fed from M7 straps (0.544 um wide, 4.32 um pitch), which cross the channels and the
-slices and join the slices' M6 straps. Above them is a mesh of M8 and M9 straps (1.6 um wide, 20 um pitch). The
-grid is in ``flow/calicut_mud/pdn.tcl``. The bump model for ``signoff`` puts the VDD and VSS bumps at a 60 um
-pitch per rail, staggered by 30 um. Each bump feeds the nearest M9 strap of its net at four points 4 um apart;
-since the straps of one net lie 20 um apart and pdngen places them from the core's corner (VSS centres at
-x = 9.416 + 20k um, VDD at 19.416 + 20k um), that strap lies up to 10 um from the bump's centre. Bumps beyond the
-straps' ends get no source (``scripts/bump_model.py``, whose output is the ``power.sources`` table of
-``signoff/calicut_mud.toml``; its first version put every point beside the straps, and sign-off's ir check of run
-top-base-r14 stopped on it).
+slices and join the slices' M6 straps. Above them is a mesh of M8 and M9 straps that carries nothing but power:
+on each layer a VSS and a VDD strap of 1.8 um every 6 um, 1.2 um apart, so that the mesh covers 60% of both
+layers. The grid is in ``flow/calicut_mud/pdn.tcl``. Every connection through V6 (the M2-to-M7 stacks and the
+slices' M6-to-M7 vias) has a cut pitch of 78 nm, since pdngen's default arrays put V6 cuts 34 nm apart against
+the deck's 45 nm (97,359 markers in run top-base-r14's sign-off), and the M8-to-M9 vias have a pitch of 114 nm.
+
+The widths follow from the current per bump and a drop budget per layer. The top draws 407.4 mW (run
+top-base-r14's sign-off), 0.58 A per rail at 0.7 V, and each rail has 72 bumps, so that a bump carries 8.1 mA and
+serves 3,600 um2. Sign-off reads M7 to M9 at 0.40 ohm a square. A mesh of straps of width w at a pitch p per net
+acts as a sheet of 0.40 p / w ohm a square, and a bump that feeds a pad of radius r0 into a sheet of R ohm a square
+sees a drop of about I R / (2 pi) ln(0.56 P / r0) at the far corner of its cell of pitch P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh (M8 and M9)
+     - Sheet (ohm/sq)
+     - Feed
+     - Drop estimate
+   * - 1.6 um every 20 um, 55 VSS bumps (run top-base-r14)
+     - 5.0
+     - 4 points on one strap, r0 about 2 um
+     - 10.6 mA, 24 mV (3.4%)
+   * - 1.8 um every 6 um, 72 bumps a rail
+     - 1.33
+     - 4 points on each of the 2 or 3 straps under the 16 um pad, r0 about 8 um
+     - 8.1 mA, 2.5 mV (0.35%)
+
+The first row matches the 5.1% that sign-off measured on r14 once the 5 mV that its best-fed cells already read is
+added. The straps are at most 2 um wide on M8 and M9 (the deck's M8.W.5 and M9.W.5), and at 1.8 um they stay
+clear of the two-cut rule for wires of 1.805 um and more. M7 carries the current at most 3 um from an M8 strap and
+the rails at most 2.2 um from a stack, which adds well under 1 mV. The top's own budget is 2% (14 mV), so that
+the mesh leaves most of it to the slices' share and to what the estimate leaves out.
+
+The bump model for ``signoff`` puts each rail's bumps on a 60 um square lattice, VSS half a pitch from VDD in x
+and y, and centres the pattern on the die, so that both rails have 12 columns and 6 rows (72 bumps each; r14's
+model kept 72 for VDD and 55 for VSS). Each bump feeds every M9 strap of its net under its 16 um pad at four
+points 4 um apart. ``scripts/bump_model.py`` writes the ``power.sources`` table of ``signoff/calicut_mud.toml``
+from the straps' positions as pdngen lays them (VSS centres at x = 2.216 + 6k um, VDD at 5.216 + 6k um, counted
+from the core's corner), and stops if a bump lies past the straps' ends or the rails' counts differ.
 
 The static drop limit of 3% per rail is shared out between the levels: 1% inside the slice and 2% at the top.
-Until the slice's own sign-off run gives its power, the top takes an estimated 25 mW per slice: 12 mW for the six
-SRAMs at 2 mW each and about 13 mW for 26,000 cells at 1.1 GHz. This figure is an estimate.
+The top takes each slice's power from the slice's own sign-off run (49.4 mW in run slice-base-r12, SRAMs at
+2 mW each included), given as ``macro_mw.mud_slice`` in ``signoff/calicut_mud.toml``.
 
 Planned slice views
 -------------------
@@ -325,25 +359,47 @@ tree after it, so that the SRAMs are clocked with their flops rather than on an 
 At the top, ``core_clk`` enters at the south foot of the middle vertical channel. The clock pins of the two
 slices of a column face each other across the channel between the rows at the same x, so the eight slice clock
 pins stand in four pairs along that channel. The top's tree must deliver the clock to each slice pin earlier than
-to the top's own registers by the slice's insertion delay.
+to the top's own registers by the slice's insertion delay, and the top's registers must see one arrival, because
+every top-level port register is judged against their mean.
 
-The stock tree builder, given the slice pins, put them and the clock gates on a macro tree and delayed the
-register tree behind it by the slices' insertion delay with coarse balancing: in run top-base-r9 the top's
-registers received the clock from about 520 to 860 ps after the port at FF, and hold repair stopped at -127.1 ps
-on scan hops. The top's tree is therefore built in two parts:
+Up to run top-base-r14 the top's register tree was the stock tree builder's, with the slices on a trunk of
+their own. Its arrivals spread from 540 to 903 ps at SS (mean 667 ps), and the deskew's input registers on the
+west edge were reached last, through a branch that first ran east along the channel. That spread broke port skew
+(90.1 ps against 45.5 ps) and left 341 hold misses at FF. The top's tree is therefore one structure, built by
+``flow/top_clock_tree.tcl`` around the floorplan:
 
-* ``flow/cts_pre.tcl`` takes the slices' clock pins off the clock net, as it takes the SRAMs' in the slice, and
-  the tree builder makes the register tree alone, in its obstruction-aware mode. Without that mode the register
-  arrivals spread less before repair (679 to 869 ps at SS against 644 to 1,032 ps, trials on r9's placement), but
-  in run top-base-r10 the tree drove the west strip's copy gate from a buffer in the first vertical channel, with
-  a wire straight across slice 0 that global routing could not route.
-* ``flow/slice_clock_trunk.tcl`` (from ``flow/cts_post.tcl``) then drives the slice pins from a trunk of its own:
-  BUFx12 buffers at most 95 um apart from the port up the middle vertical channel, then an H along the channel
-  between the rows, each leaf buffer driving one pair of facing pins. It adds BUFx4 delay stages next to the
-  port, ahead of whichever side is earlier, until the pins lead the registers' mean arrival (``flow/clock_arrival.tcl``)
-  by the slice's insertion delay at SS within half a stage. The insertion delay comes from the slice's views:
-  ``write_views.tcl`` writes ``mud_slice_CORNER.insertion`` beside each Liberty view, the slice registers' mean
-  clock arrival from its pin in that corner's session.
+* A spine of BUFx16f buffers (``clkspine_*``) runs from the port up the middle vertical channel to the row
+  channel (y = 184.5 um), then along an H in the row channel to four column taps, one under each pair of facing
+  slice pins. Every tap lies 258 um of channel from the H's centre. At the two outer taps an arm, behind a
+  buffer of its own so that the outer taps carry no more load than the inner ones, runs on to the middle of the
+  west strip (x = 12.2 um) and of the east strip (x = 713.1 um). The spine nets get a rule of double width and
+  double spacing (``clkspine``), which halves their resistance once routed.
+* Each tap drives a root buffer for its group of registers: the column's bus stage and merge node, or, at the
+  arms' ends, the west strip's deskew, dealer and configuration and the east strip's merge output. Before the
+  tree is built, ``flow/cts_pre.tcl`` takes the slices' clock pins off the clock net, and every register and
+  clock gate on it moves to the group whose tap is nearest. The tree builder then grows only the groups' roots,
+  every gated net below them and the fabric clock (``-clk_nets``).
+* Each column's two slice pins hang on their tap through a buffer of their own. The path that a slice shares with
+  the top registers that talk to it therefore runs from the port to the tap, about half of the registers' delay.
+* After the tree, ``balance_top_clock`` delays the registers' leaves to one arrival: BUFx4 stages ahead of each
+  group's root by its latest leaf, then stages between each leaf net's driver and its registers, in passes that
+  round down so that no leaf passes the target. The target is chosen so that the slices lead the registers'
+  mean by their insertion delay. Each column's slice buffer then gets whole stages ahead of it and is sized down
+  from BUFx16f to BUFx4, a few ps a step, until its lead is within 3 ps of the insertion delay.
+
+The buffer pitch follows from the wire estimate that the flow uses for clocks (M5, 19.3 ohm and 0.172 fF a um).
+A 95 um span has 1.83 kohm and 16.3 fF, and an Elmore delay of 15 ps, so that a BUFx16f stage takes 45 to
+50 ps at SS, about 0.5 ps a um. Halving the span adds a buffer's intrinsic delay of about 20 ps for 11 ps of wire
+saved, and doubling it adds 45 ps of wire for 20 ps saved, so 95 um (as on the earlier trunk) is kept. The spine
+is 442 um from the port to a tap, which puts the slice pins about 300 ps after the port at SS in the placement
+estimate. The registers must come the slices' insertion delay (270.3 ps at SS, slice r12's views) later, at
+about 580 ps. The routed spine is faster than the estimate, but the slices and the registers share it, so that
+the error moves both and leaves the lead alone.
+
+On run top-base-r14's placement (trial, before the pins were gathered), the spine reached the taps at 296 to
+298 ps at SS, the register arrivals spread over 30 ps (606 to 636 ps late), and the tree took about 220 delay
+buffers. The fabric clock's 200 registers lie within 20 by 60 um at the west strip's south end, so that the tree
+builder's own tree serves it, and its leaves are balanced the same way (132 to 152 ps at SS).
 
 The balance is struck at SS only; the fast-corner lead is measured by ``scripts/check_clock_boundary.tcl`` against
 the fast view's insertion delay.
@@ -462,6 +518,33 @@ Layout checks
 * every clock gate's test enable driven from ``scan_en`` (through buffers at most), with the gates counted,
 * the routing layers, in the flow's settings and in the routed wires: signals up to M6 in the slice and M7 at the
   top, supplies up to M6 in the slice and M9 at the top.
+
+Utilization is measured in the detailed placement, ``3_place.odb``, because the band and the outline's
+derivation budget the cells after scan insertion and placement repair. The scan flops replace the plain flops at
+floorplan and the chains are stitched in global placement. ``repair_design`` then adds its buffers in
+``3_4_place_resized.odb``, and detailed placement only moves cells, so ``3_5_place_dp.odb`` and its copy
+``3_place.odb`` hold the same cells (80,184 instances and 14,814.1 um2 in run slice-base-r12). The flow prints no
+area report at placement (``SKIP_REPORT_METRICS``), so the check computes the figure itself. The clock tree and
+hold repair that follow add cells that the band does not budget. When you check a routed database, the
+placed database in the same folder is read for utilization (set ``PLACED_ODB`` to name another), and the routed
+figure is printed beside it as information only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed (``3_place.odb``), held to the target
+     - Routed (``6_final.odb``), information
+   * - slice-base-r12
+     - 52.6% of 28,162 um2 (50% to 54%)
+     - 54.1%, with the clock tree and about 930 hold buffers
+   * - top-base-r14
+     - 7.3% of 39,095 um2 outside the slices (at most 60%)
+     - 8.3%
+
+CI places the slice without the timing-driven mode, which in this flow also skips ``remove_buffers``. Its
+placement keeps 4,168 more buffers than the flow's and reads 54.1% (clean-clone CI run of f069d97), which stands
+in ``signoff/pending`` as ``ci_slice_utilization``.
 
 ``scripts/check_clock_boundary.tcl`` measures the clock at the slice boundary, one corner a session: the
 slice's insertion delay (its registers' mean clock arrival from ``core_clk``, without an input driver), and at the

@@ -35,12 +35,17 @@ export SCAN_CHAINS = {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[1
 # buffer in the first vertical channel, straight across slice 0, which global routing after repair could not
 # route (GRT-0232): the spread it showed was not the routed one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+# The spine (flow/top_clock_tree.tcl, from flow/cts_pre.tcl) adds the register groups as -clk_nets.
+
+# Hold repair aims 15 ps past the target. Flat timing of run top-base-r14 missed hold by 15.6 ps into the slices
+# and 30.8 ps out of them at FF, where the top's own repair, against the slices' timing views, had met them.
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/calicut_mud/grt_pre.tcl
-# Detailed routing stops after iteration 6, the seventh. In run top-base-r13 those took 95 minutes to 32
-# violations, and iteration 7, the first on stubborn tiles, grew from 10 to 29 GB at 60% and ran out of memory
-# beside the slice's routing, twice; what is left is sign-off's routing item.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Detailed routing runs to its end, alone on the machine. Capped after iteration 6 beside the slice's routing
+# (iteration 7 grew from 10 to 29 GB there), run top-base-r14 kept 21 violations: 18 M3 spacing faults between
+# clock-tree nets, which carry the tree's double-spacing rule, and the M3 pads of the grid's via stacks, and 3
+# shorts in u_merge_col1's stretch of the channel.
