@@ -53,16 +53,96 @@ hold.
 Size and the number of CMAC units
 ---------------------------------
 
-``NUM_CMAC`` sets the number of complex multiply-accumulate units in each slice's filter, 2 to 4. The first
-synthesis and placement of the full design (run slice-base-place-r2) gave 76,549 placed instances per slice
-(cells, taps and SRAMs, 11,048 um2 of cells) and 34,195 at the top, about 647,000 in all against the plan's
-217,000. The excess lies in every datapath unit and is recorded in runs/slice-base-place.rst.
+A slice is planned at about 80,000 cells in the base revision and 84,000 in the final revision, whose midamble
+adds about 5%. With the top's 9,000 cells of its own logic the block is planned at about 649,000 cells in the
+base and 681,000 in the final revision. The slice's sign-off limits set ``cells`` to twice the corrected 84,000
+(168,000).
 
-Fewer units would come nearest the planned count, but two units take 4,337 cycles per slot (shell
-simulation on the workload case, port always ready) against the limit of 4,096, so the dealer would drop
-slots at full input rate. ``NUM_CMAC`` is therefore 3, the smallest count that sustains one vector a cycle:
-the workload measures 3,081 cycles for the longest slot at the port. The QR sequencer uses units 0 and 1
-alone, so units 2 and 3 are filter-only units with narrower operands.
+This plan corrects the architects' estimate of about 26,000 cells a slice, 217,000 in all. The first synthesis of
+the full design came out at about three times the slice estimate (run record slice-base-place), with
+``NUM_CMAC`` already at its smallest workable value (below), so the planned size was corrected rather than the
+design changed. In run slice-base-r12 (RTL of commit de217f3) the slice synthesizes to 79,706 standard cells
+beside the six SRAMs. The table lists them by unit, each with its submodules, from the design hierarchy in that
+run's synthesis report (``synth_stat.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Area (um2)
+   * - filter, with its three CMAC units (8,517, 7,986 and 5,067 cells)
+     - ``u_filter``
+     - 25,744
+     - 3,235.5
+   * - QR sequencer, with its matrix store, results, noise estimate and two reciprocal units
+     - ``u_qr``
+     - 19,960
+     - 2,610.3
+   * - pilot correlator
+     - ``u_corr``
+     - 15,154
+     - 1,767.8
+   * - successive cancellation
+     - ``u_sic``
+     - 6,872
+     - 833.9
+   * - LLR
+     - ``u_llr``
+     - 6,515
+     - 785.9
+   * - output FIFO
+     - ``u_fifo``
+     - 2,765
+     - 454.3
+   * - slot reader
+     - ``u_reader``
+     - 1,009
+     - 103.7
+   * - output port
+     - ``u_out``
+     - 636
+     - 75.2
+   * - input
+     - ``u_input``
+     - 483
+     - 65.5
+   * - descriptor deserializer
+     - ``u_desc``
+     - 262
+     - 32.9
+   * - slice control
+     - ``u_ctrl``
+     - 178
+     - 23.2
+   * - buffer control
+     - ``u_buffer_ctrl``
+     - 79
+     - 10.0
+   * - slot buffers, SRAMs aside
+     - ``u_slot_buffer``
+     - 43
+     - 4.5
+   * - slice top level
+     - ``mud_slice``
+     - 6
+     - 0.7
+   * - total
+     -
+     - 79,706
+     - 10,003.3
+
+The architecture's size estimate went wrong mainly in the QR sequencer and the pilot correlator, which it takes
+as a user of the CMAC array with one reciprocal square-root unit and as sign flips and adds, but which synthesize
+to 35,114 cells together, more than its 26,000 for the whole slice.
+
+``NUM_CMAC`` sets the number of complex multiply-accumulate units in each slice's filter, 2 to 4. Fewer units
+would make a smaller slice, but two units take 4,337 cycles per slot (shell simulation on the workload case,
+port always ready) against the limit of 4,096, so the dealer would drop slots at full input rate. ``NUM_CMAC``
+is therefore 3, the smallest count that sustains one vector a cycle: the workload measures 3,081 cycles for the
+longest slot at the port. The QR sequencer uses units 0 and 1 alone, so units 2 and 3 are filter-only units
+with narrower operands.
 
 RTL freeze
 ----------

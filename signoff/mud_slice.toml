@@ -50,7 +50,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after floorplan and stitches two chains after global placement"
 
-# The plan of record gives the slice a test_mode port (Architecture, "Slice interface"), but the slice's reset is
+# The interface gives the slice a test_mode port (Interfaces, "Detector slice ports"), but the slice's reset is
 # synchronous and comes from the top, so the slice has no reset synchronizer for test_mode to bypass; its only
 # test logic is scan, which scan_en drives.
 [[allow]]
