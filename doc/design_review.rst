@@ -108,8 +108,8 @@ run records under runs/ give the present state of each test.
      - High
      - The top's sign-off configuration gives every slice a power figure (macro_mw) taken from the
        slice's own sign-off power under the workload, including its 12 mW of SRAMs.
-     - Top-level IR-drop check, not run yet. signoff/calicut_mud.toml gives each slice 25 mW, an
-       estimate until the slice's sign-off power exists.
+     - Sign-off's power and ir checks of the top, with each slice at its own sign-off power (49.4 mW,
+       run slice-base-r12; 407.4 mW for the top in run top-base-r14).
    * - S2
      - A fabric reset during a configuration transfer resets the held data while the core samples it,
        so the core can load a mixture of old and default bits.
@@ -134,3 +134,43 @@ run records under runs/ give the present state of each test.
        reception in progress, and takes effect before ``in_start`` in the same cycle.
      - Bench runs ``feeds`` (short slots); the shell's own slice-level self-test drives an abort in
        the same cycle as the next start.
+
+Top clock structure
+-------------------
+
+The top's clock structure was changed after run top-base-r14 (a spine with register groups below it, in the
+physical design guide's "Clock tree"), and the new plan was reviewed once more by a reviewer who had only the
+requirements, the specification and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The planned slice views count their arcs from the slice's register clock, but the balance makes the
+       slice pins lead the top's registers by the slices' insertion delay (270.3 ps at SS). On planned views
+       the slice's registers would sit 270 ps early: top-to-slice setup loses 270 ps at SS (the slice's scan
+       inputs -158 ps), and every slice output misses hold at FF by about 146 ps.
+     - High
+     - ``scripts/slice_abstract.py`` writes an insertion delay of zero beside each planned view, so that the
+       balance gives the slice pins no lead on them; the lead comes only with the slice's own views.
+     - Planned views in ``make planned``; the top's builds on built views (run top-base-r15).
+   * - C2
+     - The top's power grid section took 25 mW per slice from the architects' 26,000 cells; at the corrected
+       80,000 cells a slice draws 52 to 54 mW, and eight slices about twice the current.
+     - Medium
+     - The top takes each slice's sign-off power (49.4 mW in run slice-base-r12) and the grid is sized for
+       the top's 407.4 mW (physical design guide, "Top power grid").
+     - Sign-off's ir check of the top (run top-base-r15).
+
+The review worked further cases without a fault: the spine's geometry and buffer pitch (its optimum near 110 um),
+setup and hold across the slice boundary with 5% OCV on the paths that are not common, port skew and the fabric
+tree's spread, the lead's drift once routed, hold between the top's registers and on scan hops between groups,
+clock slew on the spine and the delay chains, the channel's tracks with the spine's double-width rule (87% in the
+worst stretch), clock gates and their enables, and the power of the spine and its delay buffers (about 0.8 mW).
+

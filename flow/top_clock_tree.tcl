@@ -469,7 +469,9 @@ proc balance_top_clock {} {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
       set input [$driver findITerm A]
-      delay_loads_plain [$input getNet] [list $input] clkdelay_slice
+      for {set stage 0} {$stage < max(1, int($error / 25.0))} {incr stage} {
+        delay_loads_plain [$input getNet] [list $input] clkdelay_slice
+      }
       incr changed
     }
     if {!$changed} break

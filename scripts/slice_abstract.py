@@ -163,6 +163,9 @@ def main():
     for corner, figures in CORNERS.items():
         write_liberty(pins, corner, figures, out / f"mud_slice_{corner}.lib")
         print(f"slice_abstract: planned {corner} Liberty in {out / f'mud_slice_{corner}.lib'}")
+        # Write an insertion delay of zero, since these arcs already count from the slice's register clock: the
+        # top's tree then gives the slice pins no lead on planned views, and the slice's own views bring the lead.
+        (out / f"mud_slice_{corner}.insertion").write_text("0.0\n")
 
 
 if __name__ == "__main__":

@@ -321,8 +321,10 @@ floorplanned, placed and timed before the slice is routed. They are planned view
 the outline, the pins of the pin plan, the M6 supply straps of the slice grid, and obstructions on M1 to M4 whole,
 on M5 below the pin band and on M6 between the straps. The Liberty files give every input a setup and hold time and
 every output a clock-to-output delay from ``core_clk``, taken from the slice's share of the period rather than from
-measurement. They are referenced to the slice's mean register clock, as if the top's tree already started each
-slice clock pin earlier by the slice's insertion delay, which is the clock plan below.
+measurement. They count from the slice's mean register clock, so that they carry an insertion delay of zero
+(``mud_slice_CORNER.insertion`` beside each view), and the top's tree gives the slice pins no lead on them. A lead
+taken from the slice's own views would have put the planned arcs 270 ps early at the pin, and every slice output
+about 146 ps short of hold at FF (design review, row C1).
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +391,9 @@ west edge were reached last, through a branch that first ran east along the chan
 
 The buffer pitch follows from the wire estimate that the flow uses for clocks (M5, 19.3 ohm and 0.172 fF a um).
 A 95 um span has 1.83 kohm and 16.3 fF, and an Elmore delay of 15 ps, so that a BUFx16f stage takes 45 to
-50 ps at SS, about 0.5 ps a um. Halving the span adds a buffer's intrinsic delay of about 20 ps for 11 ps of wire
-saved, and doubling it adds 45 ps of wire for 20 ps saved, so 95 um (as on the earlier trunk) is kept. The spine
+50 ps at SS, about 0.5 ps a um. Halving the span saves 7.5 ps of wire per 95 um for a buffer's intrinsic delay of
+about 20 ps, and doubling it adds 30 ps of wire for 20 ps saved. The optimum lies near 110 um, and 95 um, as on
+the earlier trunk, is kept. The spine
 is 442 um from the port to a tap, which puts the slice pins about 300 ps after the port at SS in the placement
 estimate. The registers must come the slices' insertion delay (270.3 ps at SS, slice r12's views) later, at
 about 580 ps. The routed spine is faster than the estimate, but the slices and the registers share it, so that
