@@ -201,8 +201,9 @@ $(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.sum
 $(STAMPS)/route.sum: FORCE flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/grt_pre.tcl)
 	$(sum_inputs)
 
-$(STAMPS)/route: $(STAMPS)/cts $(STAMPS)/route.sum
-	$(ORFS) do-route
+# The global route is its own target, so that detailed routing starts from the one that was judged
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(LOG_CHECK) 5_
 	touch $@
 
@@ -212,6 +213,35 @@ $(STAMPS)/final.sum: FORCE flow/final_pre.tcl
 
 $(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
+	touch $@
+
+# Engineering change on the routed database (flow/eco.tcl, settings in flow/eco.mk). It reads the level's
+# 6_final.odb with sign-off's parasitics of it, and writes the flow variant REV_eco, whose 6_1_fill.odb goes
+# through ORFS's final report and GDS. The database that it starts from is neither written nor rebuilt here, so
+# the flow's own stages keep their database; build and sign off the level first.
+include flow/eco.mk
+ECO_VARIANT = $(REV)_eco
+ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
+ECO_PARASITICS = $(addprefix $(ECO_SIGNOFF_DIR)/parasitics/,SS.spef TT.spef FF.spef)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_ROUTE_CORES)
+eco: $(STAMPS)/eco
+$(STAMPS)/eco.sum: FORCE flow/eco.tcl flow/eco.mk constraints/$(LEVEL).func.sdc constraints/$(LEVEL).sdc \
+    $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PARASITICS)
+	$(sum_inputs)
+
+# The parasitics must be sign-off's of this very database, whose checksum its report lists
+$(STAMPS)/eco: $(STAMPS)/eco.sum
+	grep -q $$(sha256sum < $(RESULTS)/6_final.odb | cut -c1-64) $(ECO_SIGNOFF_DIR)/report.json || \
+	  { echo "eco: $(ECO_SIGNOFF_DIR) is the sign-off of another database"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(addsuffix /asap7/$(LEVEL)/$(ECO_VARIANT),$(addprefix $(WORK)/,logs reports objects))
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) CORNERS="slow typical fast" ECO_SOURCE_DB=$(RESULTS)/6_final.odb \
+	  ECO_SDC=$(PROJECT)/constraints/$(LEVEL).func.sdc \
+	  ECO_SPEF="slow $(word 1,$(ECO_PARASITICS)) typical $(word 2,$(ECO_PARASITICS)) fast $(word 3,$(ECO_PARASITICS))" \
+	  RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	touch $@
 
 # Slice views, one corner a session, without the port drivers
@@ -231,7 +261,7 @@ $(STAMPS)/abstract: $(STAMPS)/final $(STAMPS)/abstract.sum
 # in once the slice has one. A global route older than the clock tree is redone first, so that the views never
 # come from an earlier run's database (they once did: the slice's r7 route under r8's tree).
 early-views: $(STAMPS)/early-views
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/cts
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/cts $(STAMPS)/route.sum
 	$(ORFS) do-5_1_grt
 	$(LOG_CHECK) 5_1
 
@@ -374,6 +404,13 @@ bad-top-layout-rejected:
 	fi
 	grep "check_clock_boundary: FAIL slice clock pins: .*earliest u_slice5" $(TOP_DAMAGED)/clock.log
 	echo "check_clock_boundary rejects a slice clock pin on the clock port's net, as it must"
+	DAMAGE=register-clock openroad -no_init -exit -python scripts/damage_layout.py $(TOP_FINAL) $(TOP_DAMAGED)/register-clock.odb
+	if $(MAKE) --no-print-directory check-clock LEVEL=calicut_mud REV=$(REV) ODB=$(TOP_DAMAGED)/register-clock.odb \
+	    > $(TOP_DAMAGED)/register-clock.log 2>&1; then \
+	  echo "check_clock_boundary passed a register on the clock port's net"; exit 1; \
+	fi
+	grep "check_clock_boundary: FAIL top register clock spread: .*earliest u_merge_out" $(TOP_DAMAGED)/register-clock.log
+	echo "check_clock_boundary rejects a register on the clock port's net, as it must"
 
 clean:
 	rm -rf $(WORK)

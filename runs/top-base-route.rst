@@ -419,3 +419,56 @@ listed.
 Scan shift on the routed netlists of r14 and r12 (``make scan-shift REV=base``): all 18 chains pass, none of the
 shifted bits wrong (chains 0 to 15 through the slices, 4,636 flops each; chain 16, 3,763 flops, inverting; chain
 17, 116 flops on the fabric clock). The same run on r13 with r11 had passed too.
+
+r15
+~~~
+
+r15 is the first build with the top's own clock structure (``flow/top_clock_tree.tcl``, physical design guide
+"Clock tree"), on the RTL of 2d146d1, in which ``llr_ready`` reaches only flop D pins, and with the pins of the
+feeds and the LLR port gathered at the row channel's height, the new M8/M9 mesh with its V6 cut pitch, a hold
+margin of 15 ps at the top and no cap on detailed routing (inputs of a667c65). It was built on the slice's r12
+views (``make cts LEVEL=calicut_mud SLICE_VIEWS=built NUM_CORES=4``, 05:11 to 05:31, then the global route at 8
+threads, 13 minutes and 2.9 GB).
+
+The spine starts at (364.09, 0.14) um and reaches the row channel at y = 184.54 um. Before the tree, 637 sinks
+went to the west strip's group, 119 to the east strip's, and 105, 125, 119 and 111 to the four columns. The balance
+added 168 delay buffers and put the registers at 604.4 to 634.1 ps at SS (late arrivals, placement estimate),
+with the four columns' slice leads within 2.9 ps of the slices' 270.3 ps. Hold repair after the tree found 703
+endpoints, the worst -77.0 ps at ``u_deskew/sample_in`` (the feeds' minimum input delay of 0 counts from the
+reference register's early latency, while the capture register takes its late latency, so 5% OCV on about
+580 ps costs every input port about 60 ps), and inserted 1,436 buffers, against 3,243 in r14.
+
+Global routing needed its extra iterations, and it cleared its overflow once it had dropped the spine's
+double-width rule on the four short nets from the column buffers to the slice pins, which end in the slices' pin
+band (GRT-0273). It then ended with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global route (flow estimate)
+     - r14
+     - r15
+   * - setup (``make timing``, both corners)
+     - -37.2 ps on ``u_merge_out/u_main_gate`` (llr_ready)
+     - +30.8 ps, worst ``llr_ready`` to ``u_merge_out/out_data[94]`` (a D pin); no violator
+   * - hold
+     - repaired after the tree only
+     - +2.4 ps; no violator
+   * - slew and capacitance
+     - 39 buffers on 21 nets
+     - 44 buffers on 25 nets, then no violator
+   * - top registers' clock latencies at SS (``make check-clock``)
+     - 540.3 to 903.1 ps (mean 666.9 ps)
+     - 523.3 to 574.2 ps, spread 50.9 ps (mean 539.7 ps)
+   * - the same at FF
+     - 337.9 to 634.7 ps
+     - 322.8 to 362.9 ps, spread 40.1 ps (mean 335.4 ps)
+   * - slice clock pins and their lead at SS
+     - lead 276.5 to 299.8 ps against 266.2 ps, pins spread 23.3 ps
+     - lead 266.7 to 273.7 ps against 270.3 ps, pins spread 7.0 ps
+   * - the same at FF
+     - not recorded
+     - lead 163.7 to 168.8 ps against 166.6 ps, pins spread 5.1 ps
+
+``make check-clock`` now also holds the top's registers to a spread of 60 ps at each corner, so that the port
+registers keep margin on sign-off's 45.5 ps of port skew; on r14's routed database it reads 221.3 ps at SS.

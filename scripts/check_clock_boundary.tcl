@@ -57,7 +57,7 @@ while {[llength $nets]} {
     }
   }
 }
-set targets [expr {$level eq "mud_slice" ? {{slice insertion delay}} : {{slice clock pins} {slice clock lead}}}]
+set targets [expr {$level eq "mud_slice" ? {{slice insertion delay}} : {{top register clock spread} {slice clock pins} {slice clock lead}}}]
 if {!$tree_buffers} {
   foreach target $targets {
     if {$stage eq "place"} {
@@ -108,6 +108,22 @@ if {$level eq "mud_slice"} {
   }
   finish
 }
+
+# Top: the spread of the registers' own latencies, midway between early and late as the port budgets count them,
+# so that the port registers keep their skew limit with margin
+set latencies {}
+set latest_pin ""
+set earliest_pin ""
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set latency [expr {[sta::time_sta_ui [dict get $corners $timing_corner]]}]
+  if {![llength $latencies] || $latency > [tcl::mathfunc::max {*}$latencies]} { set latest_pin [sta::get_full_name $pin] }
+  if {![llength $latencies] || $latency < [tcl::mathfunc::min {*}$latencies]} { set earliest_pin [sta::get_full_name $pin] }
+  lappend latencies $latency
+}
+set register_spread [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]
+set figure [format "%d registers from %.1f to %.1f ps at %s, spread %.1f ps (at most 60.0 ps), %s" [llength $latencies] \
+  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $timing_corner $register_spread $parasitics]
+verdict "top register clock spread" $figure [expr {$register_spread > 60.0 ? [list "earliest $earliest_pin" "latest $latest_pin"] : {}}]
 
 # Top: arrival of the clock's rise at each slice clock pin, midway between early and late
 set pins {}

@@ -144,6 +144,21 @@ elif damage == "clock":
     pin.connect(root)
     print(f"damage_layout: u_slice5/core_clk moved to net {root.getName()}")
 
+# Hang one of the merge output's registers straight on the clock port's net
+elif damage == "register-clock":
+    root = block.findBTerm("core_clk").getNet()
+    for inst in block.getInsts():
+        if inst.getName().startswith("u_merge_out") and inst.getMaster().isSequential():
+            pin = inst.findITerm("CLK")
+            if pin is None or pin.getNet() == root:
+                continue
+            pin.disconnect()
+            pin.connect(root)
+            print(f"damage_layout: {inst.getName()}/CLK moved to net {root.getName()}")
+            break
+    else:
+        fail("no register of u_merge_out found")
+
 # Tie the first clock gate's test enable to its functional enable
 elif damage == "icg":
     for inst in block.getInsts():

@@ -554,7 +554,10 @@ slice's insertion delay (its registers' mean clock arrival from ``core_clk``, wi
 top the arrival at each of the eight slice clock pins, their spread, and each pin's lead over the top's registers'
 mean arrival against that insertion delay. The requirements give no figure, so the limits are the sign-off
 command's window for port registers on ASAP7: a spread of at most 5% of the period (45.5 ps) and each lead within
-45.5 ps of the insertion delay.
+45.5 ps of the insertion delay. At the top it also holds the latencies of the top's own registers (midway between
+early and late, as the port budgets count them) to a spread of 60 ps, so that the port registers, a subset of
+them, keep margin on that window. ``make bad-top-layout-rejected`` hangs one of the merge output's registers on the
+clock port's net and must see this check fail (570.7 ps at SS on run top-base-r15's global route).
 
 ``make check-layout LEVEL=... REV=... ODB=...`` runs both; ``STAGE=place`` asks for the placement targets
 alone, and otherwise a database without a clock tree or routing fails. Each check is seen to fail on a damaged
