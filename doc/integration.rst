@@ -1,0 +1,356 @@
+Integration notes
+=================
+
+``calicut_mud`` is a multi-user MIMO detector for four adjacent beams of one return-link carrier, built in ASAP7
+for a 1.1 GHz core clock. It aligns four beam feeds of one 24-bit complex sample a cycle, deals whole 512-vector
+slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 48 in all) and returns four users'
+6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
+the 400 MHz fabric clock.
+
+The block is not signed off. Both levels of the base revision are routed and have full sign-off runs (slice run
+slice-base-r12, top run top-base-r14), and both read SIGNOFF FAIL. The open items are listed at the end. The ports,
+the register map and the behaviour at the ports are specified in the Interfaces document, and the design behind
+them in the Calicut-MUD plan.
+
+Outline and layers
+------------------
+
+The outline was frozen at RTL freeze (Calicut-MUD plan, section "RTL freeze") and is the same in both revisions.
+It stands in the locked sign-off limits as a die-area goal of at most 266,636 um2.
+
+==============  ==================================================================================================
+Item            Value
+==============  ==================================================================================================
+Die             0 0 722.412 369.09 um (266,635 um2, 1.96:1)
+Core            0.216 0.54 722.196 368.55 um
+Slices          eight of 162.648 x 174.15 um in two rows of four, column c at x = 24.192 + 172.368 c um, the south
+                row (``R0``) at y = 5.4 um and the north row (``MX``) at y = 189.54 um
+Channels        9.72 um between columns, 9.99 um between the rows (y = 179.55 to 189.54 um)
+West strip      24.192 um wide, with the deskew, the dealer and the configuration (AHB slave at its south end)
+East strip      18.468 um wide, with the LLR port's output stage
+Signal routing  M1 to M7
+Power           M8 and M9 mesh over the whole die, M7 straps down to the rails and to the slices' M6 straps
+==============  ==================================================================================================
+
+Pins
+----
+
+The feeds are on the west edge and the LLR port on the east edge, both on M4 (pins of 0.288 x 0.024 um). The
+other ports are on the south edge on M5 (pins of 0.024 x 0.288 um). The positions below are computed from the
+placement rules in ``scripts/calicut_mud_floorplan.tcl``. They are pin centres in um, y from the south die edge on
+the west and east edges and x from the west die edge on the south edge. They were not read from a placed
+database, and the placer can move a pin onto its nearest track, so take exact coordinates from the delivered
+layout. The feeds and the LLR port are gathered around the row channel's height (y = 184.545 um), where the
+deskew's output and the merge output meet the channel.
+
+=====  =====  =======================  ==================================================================
+Edge   Pitch  Position (um)            Ports, in order along the edge
+=====  =====  =======================  ==================================================================
+west   0.864  y = 140.049 to 161.649   ``feed0_sample[0]`` to ``[23]``, ``feed0_valid``, ``feed0_slot``
+west   0.864  y = 162.513 to 184.113   ``feed1_`` in the same order
+west   0.864  y = 184.977 to 206.577   ``feed2_`` in the same order
+west   0.864  y = 207.441 to 229.041   ``feed3_`` in the same order
+east   0.432  y = 160.137 to 166.617   ``llr_tag[0]`` to ``[15]``
+east   0.432  y = 167.049 to 183.897   ``llr_data[0]`` to ``[39]``
+east   0.432  y = 184.329, 184.761     ``llr_valid``, ``llr_ready``
+east   0.432  y = 185.193 to 208.953   ``llr_data[40]`` to ``[95]``
+south  0.221  x = 1.0, 1.221           ``fab_clk``, ``fab_rst_n``
+south  0.221  x = 1.441 to 3.868       ``ahb_haddr[0]`` to ``[11]``
+south  0.221  x = 4.088 to 10.927      ``ahb_hrdata[0]`` to ``[31]``
+south  0.221  x = 11.147 to 11.809     ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``
+south  0.221  x = 12.030 to 12.912     ``ahb_hsize[0]`` to ``[2]``, ``ahb_htrans[0]`` and ``[1]``
+south  0.221  x = 13.133 to 20.192     ``ahb_hwdata[0]`` to ``[31]``, ``ahb_hwrite``
+south  1.0    x = 21.192 to 23.192     ``scan_in[16]``, ``scan_in[17]``, ``scan_out[17]``, at the east
+                                       end of the west strip
+south         under each slice column  ``scan_in[15:0]``, ``scan_out[15:0]``, see Scan
+south  2.0    x = 358.068 to 364.068   ``core_rst_n``, ``test_mode``, ``scan_en``, ``core_clk``, the last
+                                       at the foot of the middle vertical channel
+south         x = 705.944              ``scan_out[16]``, below the east strip
+=====  =====  =======================  ==================================================================
+
+The floorplan stops if a pin is left unplaced, and ``make check-layout`` holds each pin to its planned edge and
+layer.
+
+Clocks
+------
+
+============  ================  ==========  ======================  =========================================
+Clock         Function          Scan shift  Uncertainty             Logic
+============  ================  ==========  ======================  =========================================
+``core_clk``  909 ps (1.1 GHz)  10 ns       setup 30 ps, hold 8 ps  feeds, LLR port, slot bus, merge, slices,
+                                                                    chains 0 to 16
+``fab_clk``   2.5 ns (400 MHz)  10 ns       setup 75 ps, hold 8 ps  AHB-Lite slave and registers, chain 17
+============  ================  ==========  ======================  =========================================
+
+The two clocks are asynchronous, and both must run during either reset. Sign-off checks setup and hold at SS, TT
+and FF with 5% OCV on cells and nets. The targets are set at SS 0.63 V 100 C for setup and at SS and FF for hold.
+
+``core_clk`` enters at x = 364.068 um on the south edge. A spine of BUFx16f buffers runs from the port up the
+middle vertical channel to the row channel and along an H to four column taps. Each tap drives the top's register
+group for its column and, through a separate buffer, the column's two slice clock pins. Arms from the outer taps
+reach the west and east strips. The register leaves are then delayed to one arrival, chosen so that the slice pins
+lead the top's registers by the slice's insertion delay (270.3 ps at SS in the slice-base-r12 views). The physical
+design guide describes the structure in its section "Clock tree". The balance is struck at SS only.
+
+The input and output delays count from the clock as it reaches the block's registers, not from the port. Each
+budget is referred to the register nearest the mean clock arrival (``at_mean_arrival`` in the constraints), and
+sign-off holds the port registers to a skew of 45.5 ps (5% of the period). Your registers that drive or capture
+the block's ports see the budgets as written only when they are clocked at that arrival. Your tree must therefore
+deliver ``core_clk`` to the block's pin earlier than to them by the block's insertion delay.
+
+====================================  ================================  ================================
+Run top-base-r15, global route        SS                                FF
+====================================  ================================  ================================
+top's registers, after the port       523.3 to 574.2 ps, mean 539.7 ps  322.8 to 362.9 ps, mean 335.4 ps
+slice clock pins, lead over the mean  266.7 to 273.7 ps                 163.7 to 168.8 ps
+====================================  ================================  ================================
+
+The figures are the flow's estimate at global routing. The routed and signed-off insertion delay of this tree is
+not yet measured. Run top-base-r14, the last one with a sign-off run, had the stock tree, with register arrivals
+from 540 to 903 ps at SS and a port skew of 90.1 ps.
+
+``fab_clk`` enters at x = 1.0 um on the south edge. Its 200 registers lie within 20 by 60 um at the west strip's
+south end and are served by the stock tree builder's tree, whose leaves were balanced to 132 to 152 ps at SS in a
+trial on run top-base-r14's placement.
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously into a synchronizer in its domain and released
+through it, so the release need not be synchronous to either clock. The domain's logic in the west strip is in
+reset from edge 3 after the port falls up to edge 4 after it rises, counted in its clock, and the slice
+columns follow one edge per column later. The resets may overlap in any way and be released in either order. The
+minimum lengths are those of the specification (Calicut-MUD plan, section "Minimum reset lengths").
+
+==============  ========================================  =======  =================================
+Reset           Minimum length at the port                Nominal  First action after the release
+==============  ========================================  =======  =================================
+``core_rst_n``  16 ``core_clk`` or 5 ``fab_clk`` cycles,  14.5 ns  feed sample taken at edge 5
+                whichever is longer
+``fab_rst_n``   4 ``fab_clk`` or 8 ``core_clk`` cycles,   10 ns    AHB address phase taken at edge 5
+                whichever is longer
+==============  ========================================  =======  =================================
+
+A core reset alone stops the LLR port (``llr_valid`` is low from edge 7 after the fall) and loses the slots and
+beats in flight. The fabric registers keep their values and are sent to the core again when it leaves reset. A
+fabric reset alone returns ``CTRL`` and ``SLOT_CFG`` to their reset values, which then reach the core, so dealing
+stops at the next slot start. Note that ``ahb_hreadyout`` is low while the fabric is in reset, where AHB-Lite asks
+for it high. A master that drives ``ahb_hready`` from ``ahb_hreadyout`` gets wait states, and its transfer
+completes at the first edge out of reset. ``test_mode`` high bypasses both synchronizers.
+
+Port budgets
+------------
+
+The constraints are ``constraints/calicut_mud.func.sdc`` and ``constraints/calicut_mud.scan_shift.sdc``, which
+read one body, ``constraints/calicut_mud.sdc``. Sign-off holds them to ``signoff/calicut_mud.limits.toml``. The
+inputs, the clock ports included, are driven by ``BUFx4_ASAP7_75t_L``, and each output loads 8 fF. The minimum
+input and output delays are 0 ps on all ports.
+
+===================================================  ======  =============  =====  ===========
+Ports                                                Clock   Delay outside  Share  Left inside
+===================================================  ======  =============  =====  ===========
+``feedN_sample``, ``feedN_valid``, ``feedN_slot``    core    400 ps         44%    509 ps
+``llr_ready``                                        core    450 ps         49.5%  459 ps
+``llr_valid``, ``llr_data``, ``llr_tag``             core    450 ps         49.5%  459 ps
+AHB-Lite inputs and outputs                          fabric  1,100 ps       44%    1,400 ps
+``scan_in``, ``scan_out`` (chain 17 on ``fab_clk``)  core    400 ps         44%    509 ps
+all ports in scan shift mode                         both    2 ns           20%    8 ns
+===================================================  ======  =============  =====  ===========
+
+Every output comes from a flop except ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, which are decoded from
+flops of the slave. ``llr_ready`` reaches only flop D pins. The constraints contain no multicycle path. These are
+the exceptions, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Paths
+     - Exception
+     - Reason
+   * - ``core_clk`` to ``fab_clk`` and back
+     - maximum delay of one core period (909 ps, 10 ns in scan shift) without clock latency, no hold check
+     - each crossing is a two-flop synchronizer or a handshake whose held data is loaded before its request
+       toggles
+   * - from ``core_rst_n`` and ``fab_rst_n``
+     - no input delay, maximum delay of one period of the reset's clock without clock latency, no hold check
+     - both are asserted asynchronously at their synchronizers
+   * - ``scan_en``, ``test_mode``
+     - held at 0 in functional mode and at 1 in scan shift, so sign-off times neither
+     - Both are constant in each mode. The flow alone bounds them at ten core periods (9.09 ns).
+   * - ``core_rst_n``, ``fab_rst_n`` in scan shift
+     - held at 1
+     - the tester holds both resets released while it shifts
+
+Power
+-----
+
+The block is supplied from above, through bumps on the M9 straps of its M8 and M9 mesh
+(``flow/calicut_mud/pdn.tcl``). On each layer a VSS and a VDD strap of 1.8 um run every 6 um, 1.2 um apart, VSS
+first, so the mesh covers 60% of both layers. The M9 straps are vertical. ``scripts/bump_model.py`` states their
+positions as pdngen lays them on the top's floorplan, with the offset counted from the core's corner:
+
+====  =============================================  =====================
+Rail  M9 strap centres (x from the die's west edge)  Span
+====  =============================================  =====================
+VSS   2.216 + 6k um                                  y = 1.64 to 363.44 um
+VDD   5.216 + 6k um                                  y = 4.64 to 366.44 um
+====  =============================================  =====================
+
+M8 carries the same pattern across the die, and the repository does not list its positions. Below the mesh, M7
+straps of 0.544 um at a 4.32 um pitch join the M1 and M2 rails and the slices' M6 supply straps. The V6
+connections have a cut pitch of 78 nm and the M8-to-M9 vias one of 114 nm.
+
+The sign-off configuration (``power.sources`` in ``signoff/calicut_mud.toml``, written by
+``scripts/bump_model.py``) models 72 bumps a rail with 16 um pads on a 60 um square lattice of 12 columns and 6
+rows. VDD bumps stand at x = 16.2 + 60i um and y = 19.5 + 60j um, and VSS bumps half a pitch away at
+x = 46.2 + 60i um and y = 49.5 + 60j um (i = 0 to 11, j = 0 to 5), so the pattern is centred on the die. Each bump
+feeds the M9 straps of its net under its pad at four points 4 um apart, 864 points a rail. The IR-drop budget is
+judged on this bump plan, so a different plan needs the check run again. At 407.4 mW a bump carries about 8.1 mA
+(physical design guide, section "Top power grid").
+
+The static IR-drop limit is 3% per rail from the bump feed points down, shared between the levels. Any drop in
+your package and bumps is outside it.
+
+========================  ======  =======================================================  ==============
+Level                     Budget  Latest figure                                            Run
+========================  ======  =======================================================  ==============
+slice, from its M6 pins   1%      0.57% (4.0 mV), an estimate, since the SRAM power is     slice-base-r12
+                                  assumed
+top, bumps to the slices  2%      not yet measured on this grid. The earlier mesh (1.6 um  top-base-r14
+                                  every 20 um, 55 VSS bumps) read 5.1% on VSS and 4.2% on
+                                  VDD. The physical design guide derives about 0.35%
+                                  (2.5 mV) for the present mesh, an estimate.
+total per rail            3%      open until the top is measured on this grid
+========================  ======  =======================================================  ==============
+
+The block draws 407.4 mW in run top-base-r14's sign-off, about 0.58 A a rail at 0.7 V. That figure takes each
+slice at 49.4 mW from run slice-base-r12's sign-off under the workload (395.2 mW for the eight), which includes
+2 mW for each of its six SRAMs, so the power figures are estimates. Run top-base-r14 also had the clock tree that
+has since been replaced.
+
+Scan
+----
+
+The block has 18 chains of ``SDFH`` flops, which have only ``QN``, so the data inverts at each flop. The reset
+synchronizers' flops are the only ones outside the chains. Each chain holds one clock domain and needs no lockup
+latch. Shift runs on ``core_clk`` and ``fab_clk`` at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high and
+both resets released. ``scan_en`` opens the clock gates, and ``test_mode`` bypasses the reset synchronizers. Hold
+both low in functional mode. The block is constrained in these two modes only, functional and scan shift, and has
+no capture mode of its own.
+
+=======  ============  ==================================================================  ====================
+Chains   Clock         Flops                                                               Length (run)
+=======  ============  ==================================================================  ====================
+0 to 15  ``core_clk``  chain 2s + c is chain c of slice s (chain 0 the northern and        4,636 each
+                       chain 1 the southern half of the slice's flops)                     (slice-base-r12)
+16       ``core_clk``  the top's core-domain flops, from the west strip to the east strip  3,763 (top-base-r14)
+17       ``fab_clk``   the top's fabric-domain flops, in the west strip                    116 (top-base-r14)
+=======  ============  ==================================================================  ====================
+
+The longest chain sets a load of 4,636 shift cycles, 46.4 us at 10 ns. The scan shift simulation, which checks
+each chain's length and polarity against its flops, passed on all 18 chains of the routed netlists of runs
+top-base-r14 and slice-base-r12, and reports chain 16 as inverting. The chains' port budgets are in the table of
+port budgets above. Inside a slice, the slice keeps 30% of the period at its scan ports and leaves 70% to the top.
+
+Each slice chain's ports lie on the south edge under its column, 1 um apart with the lowest chain outermost,
+computed from ``scripts/calicut_mud_floorplan.tcl``:
+
+======  ========  ============================  =============================
+Column  Chains    ``scan_in`` x (um), in order  ``scan_out`` x (um), in order
+======  ========  ============================  =============================
+0       0 to 3    26.192 to 29.192              184.84 to 181.84
+1       4 to 7    198.56 to 201.56              357.208 to 354.208
+2       8 to 11   370.928 to 373.928            529.576 to 526.576
+3       12 to 15  543.296 to 546.296            701.944 to 698.944
+======  ========  ============================  =============================
+
+SRAM model
+----------
+
+Each slice holds six ``fakeram_256x64`` macros (256 words of 64 bits) in two columns of three, flush with the
+slice's west and east core edges, the west column mirrored so that the pins of each SRAM face the centre. The
+model has a typical timing view only. Its arcs therefore carry a 10% derate instead of 5%, and its setup and hold
+times grow by 10% both ways. Sign-off takes 2 mW for each active SRAM.
+
+A real memory compiler would change these:
+
+* timing views at each corner, which replace the 10% derate,
+* the pin positions, which set each SRAM's place in the slice floorplan (raised so that its M4 pins lie on track),
+* the power, and with it the slice's 49.4 mW, the top's 407.4 mW and both IR-drop figures,
+* the hold at its pins. With this model the SRAM inputs need about 50 ps of hold each (run record "Slice clock
+  tree, base revision"), and the flow gives the SRAM clock pins 28 ps of hold uncertainty.
+
+Every figure that rests on the model (slice timing on the SRAM paths, power and IR drop) is an estimate.
+
+Revisions
+---------
+
+Two revisions are delivered in the same outline with the same pins at both levels. ``base`` serves today's burst
+format, and ``final`` adds a 16-vector pilot midamble with per-user phase tracking. The final revision is the
+frozen RTL with ``eco/0001-midamble.patch`` applied to a copy. The patch changes the slice (its shell, filter, QR
+sequencer, slot reader and control, and a new midamble correlator and square-root unit), and at the top only the
+``ID`` constant. The midamble is specified in the Calicut-MUD plan, section "Midamble phase tracking".
+
+=======================  ===============================  ==================================================
+Item                     ``base``                         ``final``
+=======================  ===============================  ==================================================
+``ID`` (offset 0x000)    0x4D55_4401                      0x4D55_4402
+Other registers          as in the Interfaces document    the same
+``SLOT_CFG.burst`` = 0   480 beats, vectors 32 to 511     the same beats as ``base``
+``SLOT_CFG.burst`` = 1   ignored, processed as format 0   midamble at vectors 264 to 279, 464 beats
+                                                          (vectors 32 to 263 and 280 to 511)
+Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
+                         (signoff bench, top, 36a8239)
+State                    routed, sign-off runs            synthesized and simulated, not yet placed (55.5%
+                         slice-base-r12 and top-base-r14  utilization estimated from its synthesis, b630c25)
+=======================  ===============================  ==================================================
+
+Views
+-----
+
+A ``make handoff`` target is planned to deliver, for each revision, the views below. The target does not exist
+yet.
+
+* GDS of the top with the slices merged in
+* gate-level netlists of the top and of the slice
+* SPEF of both levels at each corner (SS, TT, FF)
+* SDC for each mode, functional and scan shift
+* the slice's LEF and Liberty at SS, TT and FF
+
+Today the slice's LEF, GDS and Liberty are written by ``make abstract`` and the top's GDS by ``make final``. The
+constraints take ``at_mean_arrival`` from the sign-off command's SDC library, so how the delivered SDC names its
+reference register is open. The final revision has no layout views yet.
+
+Open items
+----------
+
+``signoff/pending`` lists each miss with its figure, summarized here. Run top-base-r15, the first with the
+present clock tree, power mesh and pin positions, has reached global routing only (run record "Top on early slice
+views, base revision", section "r15"), where the flow's estimate reads setup +30.8 ps and hold +2.4 ps.
+
+======================  ================================================================  ===================
+Item                    Figure                                                            Run
+======================  ================================================================  ===================
+slice hold              -5.2 ps at FF on 6 endpoints, -0.4 ps at TT                       slice-base-r12
+slice clock slew        60.1 ps at TT against 60 ps on 2 register clock pins              slice-base-r12
+top setup               -62.0 ps at SS, ``llr_ready`` into the output stage's clock       top-base-r14
+                        gates (the RTL now takes ``llr_ready`` to D pins only)
+top hold, port skew     hold -44.9 ps at FF on 341 endpoints, port skew 90.1 ps against   top-base-r14
+                        45.5 ps, both from the stock clock tree
+top slew                5 pins over 320 ps at SS, worst 438 ps on ``llr_ready``'s input   top-base-r14
+                        buffer
+top routing, LVS        21 detailed-routing violations (3 shorts and 18 M3 spacing        top-base-r14
+                        faults), and LVS finds 2 shorts among them
+top DRC                 97,359 V6 spacing markers in the grid's via stacks (the grid now  top-base-r14
+                        has a V6 cut pitch of 78 nm, not yet checked)
+top IR drop             5.1% on VSS and 4.2% on VDD against 2%, on the earlier mesh       top-base-r14
+flat timing             setup -80.7 ps at SS, hold -44.9 ps at FF, -15.6 ps into the      top-base-r14 with
+                        slices and -30.8 ps out of them                                   slice-base-r12
+levels                  the top cannot pass while the slice reads SIGNOFF FAIL            slice-base-r12
+final revision          not yet placed or signed off                                      b630c25 (synthesis)
+routed-database repair  none works yet, and the last hold, slew and routing misses of
+                        both levels wait for one
+CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
+                        settings (the flow's placement reads 52.6%)
+======================  ================================================================  ===================

@@ -94,5 +94,5 @@ flow's own databases are not touched. Other useful commands:
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/`, `Makefile` | ORFS settings and hooks, floorplan, pin, abstract, scan and check scripts |
 | `signoff/` | `signoff` configurations, the locked limits and the pending list |
-| `doc/` | specification, interfaces, design review, verification plan, model guide |
+| `doc/` | specification, interfaces, integration notes, design review, verification plan, model guide |
 | `runs/` | run table, run records and layout pictures |
