@@ -83,9 +83,10 @@ the base format, 464 in the midamble format). ``case.txt`` starts with the lines
      - 8
      - reset runs; slots 2 and 5 use the ``SLOT_CFG`` reset value, slot 6 has no active user
    * - ``base_corner``
-     - 4
+     - 5
      - inputs that reach the QR's clamps and ties: zero samples, one nonzero preamble sample, clipped full-scale
-       noise, two users on one channel column
+       noise, two users on one channel column, and a weak user beside three strong ones, which drives the first
+       cancellation layer past its 18-bit clamp at both signs
    * - ``base_unbiased``
      - 4
      - one 16QAM user at 10 dB, the unbiased normalization

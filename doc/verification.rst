@@ -56,8 +56,9 @@ Feeds
   beam to its own feed queue. Feed N emits a vector no earlier than its skew after the stream formed
   it. A common valid gap removes a vector from all four feeds, and a per-feed hold removes valid from
   one feed only. Strobes can be left off a feed, added on one feed inside a slot, or a slot can be cut
-  short, which gives double strobes (a slot of one vector) and early strobes. While a feed is not
-  valid, its sample and strobe carry random values.
+  short, which gives double strobes (a slot of one vector) and early strobes. A train puts a strobe on
+  every vector of all four feeds, so the dealer sees a slot of one vector in every cycle and each slice
+  is offered one every 8 cycles. While a feed is not valid, its sample and strobe carry random values.
 
 AHB-Lite
   One master task performs single transfers with ``ahb_hready`` driven from ``ahb_hreadyout``. The
@@ -92,7 +93,8 @@ Sequence numbers
   sees. Where it cannot know whether the dealer saw a start (around a reset, or while
   ``CTRL.enable`` changes), it starts a new chain of numbers, and it learns the chain's base from the
   first beat of a slot in it, by its data. The first slot after a quiet core reset must carry
-  sequence number 0.
+  sequence number 0. The number of a slot that has given all its beats is freed again, so that a run
+  can send more than the 4096 strobes after which the 12-bit number wraps.
 
 Port rules
   ``llr_valid`` must be low from edge 7 after ``core_rst_n`` falls until the reset ends, and a beat
@@ -105,6 +107,18 @@ Counters
   test and compared with the bench's own count: the dropped count must equal the number of slots
   missing at the port, and the framing and deskew counts must equal the number of early strobes and
   time-outs that the bench caused.
+
+Credits
+  ``backpressure`` seed 2 ends with three checks of the slot credits (slice section, Credits). Its long
+  hold has had every slice process a slot from each buffer. First, 16 slots are sent with ``llr_ready``
+  held low. All 16 must be dealt, two to each slice, and every strobe of a train of 16 right behind
+  them must be dropped. Then the port is released under a train that lasts until the second slot of
+  every slice has begun to leave the port. A credit that came back while that slot still waited for its
+  QR sequence would start a reception within 8 cycles, which clears the waiting slot's correlator
+  results, so the slot's beats would differ from the model. Each strobe of this train must raise
+  either ``SLOTS_DEALT`` or ``SLOTS_DROPPED``, and ``FRAMING_ERRORS`` once. Last, every slot of a train
+  of 16 slots of 32 vectors must be dealt, because each slice then has a free buffer and its credit.
+  The second slots are cut by a core reset once each has given 64 beats, instead of being drained.
 
 A failing check prints ``BENCH FAIL`` with the slot item, the case slot, the sequence number, the
 beat and vector index, and each differing LLR field. A run stops after five failures. A watchdog
@@ -131,7 +145,9 @@ Runs
        and counted.
      - R1, R5
    * - ``+test=backpressure +seed=2``
-     - ``llr_ready`` low for 10,000 cycles from a random point while the feeds go on, then bursts.
+     - ``llr_ready`` low for 10,000 cycles from a random point while the feeds go on, then bursts, then
+       the credit checks: two slots held in every slice, a release under a train while the second slots
+       wait for their QR sequence, and a credit in every slice that processes one slot.
      - R5
    * - ``+test=feeds +seed=1``
      - Skew 0 to 8 in random feed orders with valid gaps, skew 8 with each feed latest, the longest gap on one feed that the
@@ -168,7 +184,10 @@ Runs
        counters cleared by a core reset.
      - R6, R9
    * - ``+test=cases +case=base_unbiased,base_corner,base_short``
-     - Every slot of the model's unbiased-normalization, corner and short cases.
+     - Every slot of the model's unbiased-normalization, corner and short cases. Slot 4 of the corner
+       case has a weak user beside three strong ones, and its cancellation drives layer 0's decision
+       variable past the 18-bit clamp at both signs, in 32 real and 30 imaginary parts of its 480
+       vectors.
      - R3, R4
 
 Review findings
@@ -238,85 +257,202 @@ never asserted, and the check fails with unknown outputs, which shows that it ca
 Results
 -------
 
-.. list-table:: Runs on the RTL of the ``base`` revision, Verilator 5.046, one thread each
+.. list-table:: Runs on the RTL of the ``base`` revision, Verilator 5.046, one thread each, in CPU seconds
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 38 10 10 42
 
    * - Run
-     - Time
+     - Before
+     - After
      - Result
    * - ``+test=workload +case=base_workload``
-     - 1.6 s
-     - pass; ``accepted_permille`` 1000, ``slot_cycles`` 3080, 32 slots dealt
+     - 2.1 s
+     - 1.9 s
+     - pass; ``accepted_permille`` 1000, ``slot_cycles`` 3081, 32 slots dealt
    * - ``+test=backpressure +seed=1``
-     - 1.6 s
+     - 1.9 s
+     - 2.0 s
      - pass; 3 slots dropped, absent and counted
    * - ``+test=backpressure +seed=2``
      - 2.0 s
-     - pass; 8 slots dropped, absent and counted
+     - 3.3 s
+     - pass; 8 slots dropped, absent and counted. Credit checks: 16 held slots dealt and
+       16 strobes dropped, a release under a train of 4,316 strobes, 16 slots of 32 vectors dealt
    * - ``+test=feeds +seed=1``
-     - 1.6 s
+     - 1.9 s
+     - 1.9 s
      - pass; 5 framing and 4 deskew errors, as caused
    * - ``+test=feeds +seed=2``
-     - 1.6 s
+     - 1.8 s
+     - 1.8 s
      - pass; 16 deskew errors for 8 slots at skew 9 to 16
    * - ``+test=resets +seed=1``
-     - 2.8 s
+     - 3.1 s
+     - 3.6 s
      - pass
    * - ``+test=resets +seed=2``
      - 2.8 s
+     - 2.9 s
      - pass
    * - ``+test=resets +seed=3 ...``
+     - 3.4 s
      - 2.9 s
      - pass
    * - ``+test=config +seed=1``
-     - 1.2 s
+     - 1.3 s
+     - 1.8 s
      - pass
    * - ``+test=cases ...``
-     - 1.2 s
-     - pass
+     - 1.9 s
+     - 1.7 s
+     - pass; 5,760 beats, 480 of them from the corner case's new slot 4
 
-The ten runs took 19 s together with ``tests/run_bench.sh``. ``signoff run --only bench`` with the
-same ten runs passed, with 22 s of RTL simulation, and ``--only coverage`` gave 99.6% of lines and
-98.9% of branches. Among the few points not reached are the ``test_mode`` bypass of the reset
-synchronizer and some clamps of the QR noise estimate.
+Both columns were measured side by side on 25 December 2026, three times each on a machine shared with flow
+runs, and give the least of the three. Before is the committed bench (a667c65), after is the bench with the credit
+checks and the corner case's slot 4. Runs that did not change spread by up to 0.5 s. The simulated time does not
+spread, and ``backpressure`` seed 2 now ends at 31.2 us instead of 18.9 us (about 34,300 core cycles instead of
+20,800), and ``cases`` at 14.6 us instead of 14.2 us. The ten runs took 23.7 s together, against 22.2 s before.
+
+``signoff run --only bench,coverage`` passed the ten runs at both levels (``--out build/mutants/slice-bench`` and
+``build/mutants/top-bench``, 25 December 2026), with 28 s and 26 s of RTL simulation on the shared machine. It
+gave 99.8% of lines and 99.1% of branches in the slice, and 99.8% of lines and 99.3% of branches at the top.
+Among the few points not reached are the ``test_mode`` bypass of the reset synchronizer and some clamps of the QR
+noise estimate.
 
 The four-state check (``tests/xcheck/run_xcheck.sh``, Icarus 13) passes: no control output is
 unknown in 313 core cycles from edge 10 of the reset. With ``+no_reset`` it fails with 423 unknown
 samples, the first at 15 ns.
 
-``signoff``'s mutant check (run by CI; figures from the clean-clone CI run of e6ca67a) caught 27 of 30 mutants
-in the slice, 16 of 20 of them in control logic, and 28 of 30 at the top, 18 of 20 in control, against the
-specification's 26 of 30 and 14 of 20 (one more slice mutant was proved equivalent). The survivors are weaknesses of the bench and are not yet answered by
-better tests:
+Mutants
+~~~~~~~
 
-.. list-table::
+``signoff``'s mutant check was run once per level with ``-j 3`` on the RTL of commit 2d146d1, before and after
+the tests below were added (25 December 2026, ``--out build/mutants/slice-before``, ``build/mutants/top-before``,
+``build/mutants/slice-after`` and ``build/mutants/top-after``). All four runs make the same draw, and the two
+runs before the new tests left the same eleven survivors as the clean-clone CI run of e6ca67a. With the new
+tests the slice's check catches 29 of 30 mutants and 17 of 20 in control logic (27 and 16 before), and the
+top's 29 of 30 and 18 of 20 (28 and 18 before), against the specification's 26 of 30 and 14 of 20.
+One more slice mutant (``mud_llr.sv:53``) is proved equivalent by ``signoff`` itself in every run.
+
+.. list-table:: Survivors of the draw
    :header-rows: 1
+   :widths: 12 44 44
 
-   * - Level
-     - Survivor
-   * - slice
+   * - Mutant
+     - Change
+     - Answer
+   * - slice 12
      - ``mud_sic.sv:320``, the sign of ``resolved0_im`` inverted in the clamp of ``z_im_d``
-   * - slice
-     - ``mud_buffer_ctrl.sv:51``, ``own_process`` stuck at 0 in ``freed``
-   * - slice
-     - ``mud_pilot_corr.sv:87``, bit 25 of ``rows[r] & rows[r+2]`` inverted in ``p_sum``
-   * - slice
-     - ``mud_qr_store.sv:35``, ``~rst_n`` stuck at 0 in the ring gate's enable
-   * - slice
-     - ``mud_qr_seq.sv:149``, ``start`` inverted in ``active``
-   * - slice
-     - ``mud_buffer_ctrl.sv:88``, ``~hold`` stuck at 1 in ``send``
-   * - slice
-     - ``mud_qr_seq.sv:1095``, the case match of ``if (start)`` stuck at 1 in ``phase``
-   * - top
-     - ``mud_buffer_ctrl.sv:100``, ``owed_q[0]`` stuck at 0 in slice 3
-   * - top
-     - ``mud_desc_deserializer.sv:35``, ``bank_load[1]`` stuck at 1 in slice 4
-   * - top
-     - ``mud_qr_store.sv:35``, ``rst_n`` stuck at 1 in slice 2's ring gate enable
-   * - top
-     - ``mud_slot_buffer.sv:27``, the read-buffer compare stuck at 1 in slice 4
+     - caught by ``cases``: in slot 4 of ``base_corner``, added for it, beat 21 gives user 0 an LLR of -31
+       where the model gives 31
+   * - slice 13
+     - ``mud_buffer_ctrl.sv:51``, ``own_process`` of buffer 1 stuck at 0 in ``freed``, so buffer 1 is never
+       freed once its slot has been processed
+     - caught by ``backpressure`` seed 2, credit checks: 8 of the 16 held slots are dealt and 24 strobes
+       dropped, where 16 and 16 are expected
+   * - slice 24
+     - ``mud_pilot_corr.sv:87``, bit 25 of ``rows[r] & rows[r+2]`` inverted in the last pass of ``add_power``
+     - equivalent (below)
+   * - slice 95, top 97
+     - ``mud_qr_store.sv:35``, the reset term of the ring gate's enable stuck off (in every slice at the slice
+       level, in slice 2 at the top)
+     - equivalent (below)
+   * - slice 98
+     - ``mud_qr_seq.sv:149``, ``start`` inverted as the load condition of ``active``, ``qam`` and ``llr_scale``
+     - equivalent (below)
+   * - slice 101
+     - ``mud_buffer_ctrl.sv:88``, ``~hold`` stuck at 1 in ``send``, so a freed buffer's credit is never held
+     - caught by ``backpressure`` seed 2, credit checks: slot item 32, which waited for its QR sequence when
+       the port was released, differs from the model from its first beat
+   * - slice 108
+     - ``mud_qr_seq.sv:1095``, the ``if (start)`` of the ``IDLE`` step stuck at 1 for ``phase``
+     - equivalent (below)
+   * - top 9
+     - ``mud_buffer_ctrl.sv:100``, ``owed_q[0]`` stuck at 0 in the update of ``owed_q`` in slice 3, so a
+       credit that is held is lost and one that is not goes out twice
+     - caught by ``backpressure`` seed 2, credit checks: 14 of the 16 slots of 32 vectors are dealt
+   * - top 21
+     - ``mud_desc_deserializer.sv:35``, ``bank_load[1]`` stuck at 1 in the write of buffer 1's descriptor in
+       slice 4
+     - equivalent (below)
+   * - top 98
+     - ``mud_slot_buffer.sv:27``, the read-buffer compare stuck at 1 in slice 4, so every read also reaches the
+       other buffer's SRAMs
+     - equivalent (below)
+
+Each catch was first seen on a bench built by hand around the check's mutated netlist (the mutant switched on
+by its number) and then in the ``after`` runs, where ``mutants/runs/NUMBER.log`` holds the failing run. Without a
+mutant every run passes in both.
+
+The slice's mutant check took 706 s before the new tests and 614 s after, and the top's 1,263 s and 1,308 s,
+all with ``-j 3`` beside flow runs, so the change lies within the machine's spread. The four survivors that are
+now caught stop at their first failing run instead of passing all ten, while every mutant that reaches
+``backpressure`` seed 2 runs about 1.3 s longer there. The last CI run in the run record (``runs/README.rst``,
+1,077 s for the whole CI on a quiet machine) has not been repeated with the new bench.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Seven of the survivors, with six different changes, alter no output for any input sequence from reset.
+``signoff`` replaces such a mutant only when its own proof finishes in about a minute, which it does not on these
+designs, so they stay in its figures. Each argument below was worked through on the RTL. Only the first step of
+the preamble power's argument is proved by a tool, and the others rest on the reasoning given.
+
+Preamble power (slice 24)
+  The preamble power ``p_sum`` is a 31-bit sum that ``add_power`` updates once for each of the 32 preamble
+  vectors of a reception, the first time from zero. In the last pass of its 3:2 tree, bit 25 of ``rows[1]`` and
+  of ``rows[2]`` is a carry out of bit 24, where at most one of the three bits added can be 1 (the squares have
+  23 bits, and only the base reaches bit 24), so it is always 0. The original carry into bit 26 is therefore
+  always 0, and the mutant's always 1.
+  ``tests/formal/prove_power_tree.sh`` takes ``add_power`` from the RTL, adds the mutant to a copy, and proves
+  with Yosys's ``sat`` that for every base and every eight 23-bit squares the copy returns the original's value
+  plus 2^26, modulo 2^31 (0.3 s). With ``--break`` it moves the mutant to bit 20, where the claim is false, and
+  fails with a counterexample. After the 32 updates of a reception, ``p_sum`` is thus larger by
+  32 x 2^26 = 2^31, which is 0 modulo 2^31. The QR sequencer reads ``p_sum`` only when it captures the results of
+  a complete reception, which is after the 32nd update and, by the credit hold, before the next reception's
+  first. Updates during a reset are always followed by the clear at the next reception's first vector.
+
+Ring gate (slice 95, top 97)
+  The ring of the QR working matrix has no reset. The mutant keeps the ring's clock gate shut while the slice's
+  registered reset is low and the sequencer is idle, where the original lets the ring turn, so the two differ
+  only in contents that a reset left behind. None of them is ever read. A QR sequence begins with a capture that
+  writes rows 0 to 3 of every column (entries 3 to 6). The ``ENERGY`` step reads rows 0 to 3 only, since its
+  operations are enabled at counts 0 to 3 and 8 to 11. The ``LOAD`` step then writes all eight rows of every
+  column back, from rows 0 to 3 and the regularization root (rows 4 to 7 take the root or zero, never the ring's
+  head), before any later step reads the ring or the subtrahend ``old_re``.
+
+Descriptor in the QR sequencer (slice 98)
+  The mutant loads ``active``, ``qam`` and ``llr_scale`` in every cycle except the start, from the descriptor of
+  the buffer that ``buffer_q`` names, which from the start on is the buffer being processed. That buffer's
+  descriptor register is written only by a reception into it, which cannot begin before the filter has accepted
+  the slot's last vector, long after the sequence has ended. The registers therefore equal the original's from
+  the third cycle of the sequence (the first of ``ENERGY``) to its end, and ``modulation_qam``, which follows
+  ``llr_scale`` a cycle later, from the fourth. In the second cycle (``ALIGN``) they hold the value loaded in the
+  cycle before the start, and nothing reads them there. After ``DONE`` they are not read until the next
+  sequence's ``ENERGY`` step.
+
+Sequencer phase (slice 108)
+  In the ``IDLE`` step the mutant sets ``phase`` to 7 in every cycle, the original only at the start. ``phase``
+  counts only while ``busy`` is high, and ``busy`` is low in every ``IDLE`` cycle: it rises as the step leaves
+  ``IDLE`` and falls as it returns, and the default branch, which leaves it alone, is never reached because
+  ``step`` only takes the named codes. ``phase`` is read only in the ``LOAD`` and ``FINISH_WAIT`` steps. At the
+  start both set it to 7, so the two are equal from then on.
+
+Descriptor bank 1 (top 21)
+  The clock gate of buffer 1's descriptor register opens for a write into that register or while the slice's
+  registered reset is low, so the mutant writes a bit pair only in reset cycles, from the port register of
+  ``in_desc`` (0 after the first reset edge). Buffer 1's descriptor reaches the QR sequencer and the tag
+  registers only for a slot whose processing starts from buffer 1, and the complete reception of that slot has
+  written all 13 bit pairs after the reset. The tag registers, which also load during a reset, then take buffer
+  0's descriptor, because both buffers are free after the first reset edge.
+
+Read of the other buffer (top 98)
+  With the compare stuck, every read also reaches the SRAMs of the buffer that is not processed, at the read
+  address, or at the write address in a cycle in which a reception writes another SRAM of that buffer. Such a
+  read writes nothing, so both buffers hold what they hold in the original, and only the other buffer's read data
+  changes. The slot reader takes words only from the buffer that it processes, and after each start it takes its
+  first word only after its own first read, so the changed data never reaches an output. This is the case that
+  ``signoff`` sets aside as a read that no output uses, an analysis that did not finish on the top.
 
 Not covered
 -----------
@@ -338,7 +474,14 @@ Not covered
   tests/run_bench.sh`` (11 runs, the workload on ``final_workload``). No run there resets the core during a
   midamble or during the rotation, and ``final_rotation`` must run alone, because the bench keeps one data-vector
   count for all the cases of a run. The four-state check was run on the final RTL by hand, not by its script.
+  With the credit checks and the corner case's slot 4, the 11 runs passed on a copy of the final RTL made as
+  ``make`` makes it (26.5 s, 25 December 2026).
 - R2, R10 and R11 are outside the bench (model, floorplan and global route).
+- The credit checks run once, in ``backpressure`` seed 2, with every feed at skew 0. The second slots of the
+  release are compared for their first 64 beats and then cut by a core reset, not drained.
+- Of the six equivalent changes, only the per-update step of the preamble power's argument is proved by a tool
+  (``tests/formal/prove_power_tree.sh``). The rest of that argument and the other five rest on the reasoning
+  written above, which no tool has checked.
 - Each reset released in mid-traffic is run at one random skew (0 to 8 for the core reset of
   ``resets`` seed 1, 9 to 16 for that of ``feeds`` seed 2), not at every skew and feed order. A fabric
   reset does not touch the deskew.

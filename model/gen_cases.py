@@ -185,6 +185,9 @@ def corner_slots(rng):
     clipped = np.where(rng.random((512, 4, 2)) < 0.5, -2048, 2047).astype(np.int64)
     twins = channel.beam_channel(rng, 0.4, [300.0, 300.0, 200.0, 250.0])
     twins[:, 1] = twins[:, 0]
+
+    # Draw the weak user's channel from a generator of its own, so that the later cases keep their draws
+    weak = channel.beam_channel(np.random.default_rng(151), 0.8, [20.0, 600.0, 650.0, 600.0])
     return [
         Slot(0xF, 0x3, 0, 16, None, 0.0, samples=zero,
              note="all samples zero: every column ties at s^2, raw w_shift -1 with zero rows"),
@@ -195,6 +198,9 @@ def corner_slots(rng):
              note="full-scale clipped noise on every beam"),
         Slot(0xF, 0xA, 0, 4, twins, channel.noise_for_snr(twins, 2, 30.0),
              note="users 0 and 1 on the same channel column, 30 dB"),
+        Slot(0xF, 0x0, 0, 16, weak, channel.noise_for_snr(weak, 0, 12.0),
+             note="user 0 at 20 LSB beside three users of 600 to 650 LSB, 0.8 coupling, 12 dB for user 0: the "
+                  "cancellation drives layer 0 past the 18-bit clamp of both parts, at both signs"),
     ]
 
 
@@ -224,9 +230,11 @@ def main():
          "Reset case: 8 slots, base format. Slots 2 and 5 use the SLOT_CFG reset value 0000200F. Slot 6 has no "
          "active user."),
         ("base_corner", corner_slots(rng), 15,
-         "Corner inputs of the QR sequencer and the filter: zero samples, a single nonzero preamble sample, "
-         "clipped full-scale noise and two users on one channel column. Errors are counted only in slot 3, where "
-         "the two users on one column cannot be separated, so many of their decisions are wrong."),
+         "Corner inputs of the QR sequencer, the filter and the cancellation: zero samples, a single nonzero "
+         "preamble sample, clipped full-scale noise, two users on one channel column, and a weak user whose "
+         "cancellation terms overflow the 18-bit decision variable. Errors are counted in slots 3 and 4 only. In "
+         "slot 3 the two users on one column cannot be separated, and in slot 4 the weak user's decisions are "
+         "poor, so many of their decisions are wrong."),
         ("base_unbiased", unbiased_slots(rng, 4), 14,
          "Unbiased normalization: one 16QAM user (user 0) at 10 dB matched-filter SNR, the others inactive. "
          "Outer points must average 3.00 in 16QAM units."),

@@ -333,6 +333,7 @@ module calicut_mud_tb;
   int item_rx [MAX_ITEMS];
   bit item_cut [MAX_ITEMS];
   bit item_sent [MAX_ITEMS];
+  bit item_train [MAX_ITEMS];
   longint item_first_in [MAX_ITEMS];
   longint item_last_in [MAX_ITEMS];
   longint item_rx_first [MAX_ITEMS];
@@ -368,6 +369,7 @@ module calicut_mud_tb;
     item_rx[k] = 0;
     item_cut[k] = 1'b0;
     item_sent[k] = 1'b0;
+    item_train[k] = 1'b0;
     item_first_in[k] = 0;
     item_last_in[k] = 0;
     item_rx_first[k] = 0;
@@ -460,7 +462,7 @@ module calicut_mud_tb;
     item_chain[k] = current_chain;
     item_offset[k] = current_offset;
     current_offset++;
-    if (chain_base[current_chain] >= 0) begin
+    if (chain_base[current_chain] >= 0 && !item_train[k]) begin
       map_seq(k);
     end
   endfunction
@@ -555,6 +557,11 @@ module calicut_mud_tb;
     end
     item_rx_last[k] = core_cycle;
     item_rx[k] = beat + 1;
+
+    // Free a finished slot's number, so that the 12-bit numbers can wrap in a long run.
+    if (item_rx[k] == data_vectors && item_seen[k] == SEEN_YES) begin
+      seq_item[seq] = -1;
+    end
     if (tag[3:0] != item_mask[k]) begin
       bench_fail($sformatf("slot item %0d (case slot %0d, sequence number %0d) beat %0d: tag users %04b, expected %04b",
                            k, item_case[k], seq, beat, tag[3:0], item_mask[k]));
@@ -575,6 +582,7 @@ module calicut_mud_tb;
     logic [3:0]  extra_feeds;
     logic [15:0] gap_permille;
     logic [19:0] skew;
+    logic        train;
   } command_t;
 
   typedef struct packed {
@@ -611,6 +619,7 @@ module calicut_mud_tb;
     command.extra_feeds = extra_feeds;
     command.gap_permille = 16'(gap_permille);
     command.skew = {5'(skew3), 5'(skew2), 5'(skew1), 5'(skew0)};
+    command.train = item_train[k];
     command_queue.push_back(command);
   endfunction
 
@@ -681,7 +690,7 @@ module calicut_mud_tb;
     end else if (command_active) begin
       if (command_index == 0 || !random_permille(int'(active_command.gap_permille))) begin
         strobes = 4'b0;
-        if (command_index == 0) begin
+        if (command_index == 0 || active_command.train) begin
           strobes = active_command.strobe_feeds;
         end
         if (active_command.extra_index != 0 && command_index == int'(active_command.extra_index)) begin
@@ -693,6 +702,11 @@ module calicut_mud_tb;
         if (command_index == int'(active_command.length)) begin
           command_active = 1'b0;
           last_command_end = core_cycle;
+
+          // count the train's later strobes
+          if (active_command.train && item_seen[int'(active_command.item)] == SEEN_YES) begin
+            current_offset += int'(active_command.length) - 1;
+          end
         end
       end
     end
@@ -1448,6 +1462,12 @@ module calicut_mud_tb;
     if (int'(count_dealt) != seen_count(KIND_FULL, 0, item_count) - absent_slots) begin
       bench_fail($sformatf("backpressure: SLOTS_DEALT %0d, expected %0d", count_dealt, seen_count(KIND_FULL, 0, item_count) - absent_slots));
     end
+
+    // The long hold has had every slice process a slot from each buffer, so a buffer that is never freed again,
+    // or a credit lost or gained, shows in the credit checks.
+    if (seed % 2 == 0) begin
+      check_credits();
+    end
   endtask
 
   // skew, gaps, missing and extra strobes, short slots
@@ -2180,6 +2200,135 @@ module calicut_mud_tb;
       check_items();
       $display("%0d ns: cases: %s done, %0d beats so far", $time, names[n], beats_total);
     end
+  endtask
+
+  // train of one-vector slots
+  function automatic int queue_train(int case_slot, int length);
+    int k;
+    k = new_item(case_slot, KIND_SHORT, length, SEEN_YES, EXPECT_NEVER);
+    item_train[k] = 1'b1;
+    queue_slot(k, 4'hF, 0, 4'h0, 0, 0, 0, 0, 0);
+    return k;
+  endfunction
+
+  // end a train after its next vector
+  function automatic void stop_train(int k);
+    if (command_active && int'(active_command.item) == k && command_index + 1 < int'(active_command.length)) begin
+      active_command.length = 32'(command_index + 1);
+      item_length[k] = command_index + 1;
+    end
+  endfunction
+
+  // counters since the last read_counters
+  int dealt_mark = 0;
+  int dropped_mark = 0;
+  int framing_mark = 0;
+
+  task automatic check_counter_steps(input string what, input int dealt, input int dropped, input int dealt_or_dropped,
+                                     input int framing);
+    int dealt_step;
+    int dropped_step;
+    int framing_step;
+    read_counters();
+    dealt_step = int'(count_dealt) - dealt_mark;
+    dropped_step = int'(count_dropped) - dropped_mark;
+    framing_step = int'(count_framing) - framing_mark;
+    $display("%0d ns: credits: %s: %0d dealt, %0d dropped, %0d framing errors", $time, what, dealt_step, dropped_step, framing_step);
+    if ((dealt >= 0 && dealt_step != dealt) || (dropped >= 0 && dropped_step != dropped) ||
+        dealt_step + dropped_step != dealt_or_dropped || framing_step != framing || count_deskew != 0) begin
+      bench_fail($sformatf("credits: %s: %0d dealt, %0d dropped, %0d framing and %0d deskew errors; expected %0d, %0d, %0d together, %0d and 0",
+                           what, dealt_step, dropped_step, framing_step, count_deskew, dealt, dropped, dealt_or_dropped, framing));
+    end
+    dealt_mark = int'(count_dealt);
+    dropped_mark = int'(count_dropped);
+    framing_mark = int'(count_framing);
+  endtask
+
+  // slot credits after the long hold
+  task automatic check_credits();
+    int fill_item;
+    int train;
+    int train_length;
+    bit waiting;
+    set_ready_always();
+    read_counters();
+    dealt_mark = int'(count_dealt);
+    dropped_mark = int'(count_dropped);
+    framing_mark = int'(count_framing);
+
+    // Fill both buffers of every slice with the port held. Each slice must take exactly two slots, and no strobe
+    // of the train behind them may find a credit.
+    $display("%0d ns: credits: 16 slots with llr_ready held low", $time);
+    ready_hold_low_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    fill_item = item_count;
+    for (int i = 0; i < 16; i++) begin
+      send_case_slot(i % case_slot_count, SEEN_YES, EXPECT_MUST, 0);
+    end
+    wait_stream_room();
+    void'(queue_train(programmed_slot(), 16));
+    while (!stream_idle()) begin
+      @(negedge core_clk);
+    end
+    check_counter_steps("fill", 16, 16, 32, 15);
+
+    // Release the port under a strobe in every cycle, so that each slice is offered a one-vector slot every 8
+    // cycles. A credit returned while the slot in the other buffer still waits for its QR sequence would start a
+    // reception that clears the waiting slot's correlator results, and its beats would then differ from the model.
+    $display("%0d ns: credits: llr_ready released under a strobe every cycle", $time);
+    train = queue_train(programmed_slot(), 12000);
+    while (!(command_active && int'(active_command.item) == train) && !run_over) begin
+      @(negedge core_clk);
+    end
+    ready_hold_low_until = 0;
+
+    // end the train once the second slot of every slice has begun to leave the port
+    waiting = 1'b1;
+    while (waiting && command_active && int'(active_command.item) == train && !run_over) begin
+      @(negedge core_clk);
+      waiting = 1'b0;
+      for (int k = fill_item + 8; k < fill_item + 16; k++) begin
+        if (item_rx[k] == 0) begin
+          waiting = 1'b1;
+        end
+      end
+    end
+    if (waiting) begin
+      bench_fail("credits: the train ended before every slice's second slot reached the port");
+    end
+    stop_train(train);
+    while (!stream_idle()) begin
+      @(negedge core_clk);
+    end
+    train_length = item_length[train];
+    $display("%0d ns: credits: train of %0d strobes ended, every slice's second slot is on the port", $time, train_length);
+
+    // Every slice now has at least one free buffer and its credit, so each strobe of a train of 32-vector slots,
+    // which reaches a slice every 256 cycles, must be dealt.
+    check_counter_steps("release", -1, -1, train_length, train_length);
+    $display("%0d ns: credits: 16 slots of 32 vectors", $time);
+    for (int i = 0; i < 16; i++) begin
+      void'(queue_special(programmed_slot(), KIND_SHORT, 32, SEEN_YES, EXPECT_NEVER, 4'hF, 0, 4'h0, 0));
+    end
+    while (!stream_idle()) begin
+      @(negedge core_clk);
+    end
+    check_counter_steps("one free buffer", 16, 0, 16, 16);
+
+    // Cut the second slots with a core reset once each has given 64 beats, instead of draining them. A slot whose
+    // correlator results were cleared differs from the model from its first beat.
+    waiting = 1'b1;
+    while (waiting && !run_over) begin
+      @(negedge core_clk);
+      waiting = 1'b0;
+      for (int k = fill_item + 8; k < fill_item + 16; k++) begin
+        if (item_rx[k] < 64) begin
+          waiting = 1'b1;
+        end
+      end
+    end
+    assert_core_reset();
+    hold_reset(1'b1, 0);
+    release_core_reset();
   endtask
 
   task automatic run_test();

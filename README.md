@@ -44,7 +44,7 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Slice cells | about 80,000 base, 84,000 final (corrected plan); about 26,000 (architects' estimate) | 79,706 synthesized, 80,184 placed instances with taps and SRAMs (base) | slice-base-r12, de217f3 |
 | All cells | about 649,000 base, 681,000 final (corrected plan); about 217,000 (architects' estimate) | about 649,000 synthesized (8 x 79,706 and 11,626 at the top) | slice-base-r12; signoff, top-base-r14 |
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 27 of 30 and 16 of 20, top 28 of 30 and 18 of 20 | signoff mutants, 83e65a3 and 08cae2e |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20; the survivors proved or argued equivalent (doc/verification.rst) | signoff mutants (--only, 25 Dec), RTL of 2d146d1 |
 | Top detailed routing | 0 violations | 21 after iteration 6 (missed) | top-base-r14, b760d66 |
 | Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | 276.5 to 299.8 ps against 266.2 ps (r12: 270.3 ps) | make check-clock, top-base-r14 |
 | Top port skew (sign-off clocks) | at most 45.5 ps | 90.1 ps at SS (missed) | signoff, top-base-r14 |
