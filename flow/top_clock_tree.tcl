@@ -183,10 +183,13 @@ proc build_top_spine {slice_pins root} {
     puts "top_clock_tree: group $group holds $count sinks"
   }
 
-  # Give the spine a double-width, double-spacing rule
-  create_ndr -name clkspine -spacing {M2:M7 *2} -width {M2:M7 *2}
+  # Give the spine's long wires double spacing. A double width as well left 1,254 rect-only faults on M5 and most
+  # of 1,538 M3 shorts after two passes of detailed routing (run top-base-r15); the short nets at the taps, which
+  # end in the slices' pin band, go without, as global routing left them once it had to clear an overflow there.
+  create_ndr -name clkspine -spacing {M2:M7 *2}
+  set short [concat [dict values $::spine_group_roots] [dict values $::spine_slice_nets]]
   foreach name $::spine_nets {
-    if {[lsearch -exact [dict values $::spine_group_roots] $name] < 0} {
+    if {[lsearch -exact $short $name] < 0} {
       assign_ndr -ndr clkspine -net $name
     }
   }

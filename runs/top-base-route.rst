@@ -472,3 +472,24 @@ band (GRT-0273). It then ended with no overflow.
 
 ``make check-clock`` now also holds the top's registers to a spread of 60 ps at each corner, so that the port
 registers keep margin on sign-off's 45.5 ps of port skew; on r14's routed database it reads 221.3 ps at SS.
+
+Detailed routing of r15 (8 threads, no cap, 06:05 to 07:36) was stopped after its second pass, because it was
+not converging as r14's had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - r14
+     - r15
+   * - 0
+     - 9,286
+     - 13,059 (36 minutes)
+   * - 1
+     - 1,357
+     - 4,928 (50 minutes): 1,538 M3 shorts, 643 M3 spacing, 1,254 M5 rect-only, 198 M6 spacing
+
+The rect-only faults come from wires of two widths meeting on M5, which only the spine's double-width rule made,
+and the M3 shorts lie where those wide wires cross the narrow tracks. r16 reruns the tree on r15's placement
+with the rule at double spacing alone (the tree builder's own rule on ASAP7) and with the four short nets at the
+slice pins left without it.

@@ -374,8 +374,10 @@ west edge were reached last, through a branch that first ran east along the chan
   channel (y = 184.5 um), then along an H in the row channel to four column taps, one under each pair of facing
   slice pins. Every tap lies 258 um of channel from the H's centre. At the two outer taps an arm, behind a
   buffer of its own so that the outer taps carry no more load than the inner ones, runs on to the middle of the
-  west strip (x = 12.2 um) and of the east strip (x = 713.1 um). The spine nets get a rule of double width and
-  double spacing (``clkspine``), which halves their resistance once routed.
+  west strip (x = 12.2 um) and of the east strip (x = 713.1 um). The spine's long nets get a rule of double spacing (``clkspine``), which keeps
+  their coupling low. A double width as well (run top-base-r15) left 1,254 rect-only faults on M5 and most of
+  1,538 M3 shorts after two passes of detailed routing, and the short nets from the column buffers to the slice
+  pins, which end in the slices' pin band, go without any rule.
 * Each tap drives a root buffer for its group of registers: the column's bus stage and merge node, or, at the
   arms' ends, the west strip's deskew, dealer and configuration and the east strip's merge output. Before the
   tree is built, ``flow/cts_pre.tcl`` takes the slices' clock pins off the clock net, and every register and
@@ -396,8 +398,8 @@ about 20 ps, and doubling it adds 30 ps of wire for 20 ps saved. The optimum lie
 the earlier trunk, is kept. The spine
 is 442 um from the port to a tap, which puts the slice pins about 300 ps after the port at SS in the placement
 estimate. The registers must come the slices' insertion delay (270.3 ps at SS, slice r12's views) later, at
-about 580 ps. The routed spine is faster than the estimate, but the slices and the registers share it, so that
-the error moves both and leaves the lead alone.
+about 580 ps. Once routed, the spine's delay differs from the estimate, but the slices and the registers share it, so
+that the error moves both and leaves the lead alone.
 
 On run top-base-r14's placement (trial, before the pins were gathered), the spine reached the taps at 296 to
 298 ps at SS, the register arrivals spread over 30 ps (606 to 636 ps late), and the tree took about 220 delay

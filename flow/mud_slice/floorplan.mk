@@ -19,6 +19,13 @@ export PLACE_DENSITY = 0.55
 # Scan: two chains, split by height
 export SCAN_CHAINS = {scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] core_clk}
 
+# Clock tree and repair
+# Hold repair aims 11 ps past the target: the global-route estimate, which the last repair reads, met hold 5.1 ps
+# better than sign-off at the 95th percentile of slice r12's endpoints at FF, and flat timing loses another 4 to
+# 6 ps inside a block (runs/slice-base-margins.rst). The few endpoints with larger gaps get their own hold
+# uncertainty in flow/cts_post.tcl.
+export HOLD_SLACK_MARGIN = 11
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
