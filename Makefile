@@ -79,6 +79,16 @@ prove-skid: $(BUILD)/planned-$(REV)/mud_slice.lef
 	grep "port_cone: FAIL llr_ready reaches ICGx2_ASAP7_75t_L pin ENA" $(BUILD)/formal-skid-broken.log
 	echo "prove_skid rejects a broken skid buffer, as it must"
 
+# The preamble power tree's step, under which a surviving mutant is equivalent, and the mutant moved to a bit that
+# matters, which must fail
+prove-power-tree:
+	tests/formal/prove_power_tree.sh --out $(BUILD)/formal-power-tree
+	if tests/formal/prove_power_tree.sh --break --out $(BUILD)/formal-power-tree-broken \
+	    > $(BUILD)/formal-power-tree-broken.log 2>&1; then \
+	  echo "prove_power_tree passed a mutant that matters"; exit 1; \
+	fi
+	echo "prove_power_tree rejects the mutant at bit 20, as it must"
+
 # Flat timing of the top with its slices from signoff's netlists and parasitics, one sta session a mode and corner
 flat-timing:
 	FLAT_REV=$(REV) NUM_CORES=$(NUM_CORES) scripts/flat_timing.sh
@@ -86,7 +96,7 @@ flat-timing:
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE scan-shift scan-shift-rejected prove-skid flat-timing early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected \
+.PHONY: FORCE scan-shift scan-shift-rejected prove-skid prove-power-tree flat-timing early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected frozen-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -411,6 +421,39 @@ bad-top-layout-rejected:
 	fi
 	grep "check_clock_boundary: FAIL top register clock spread: .*earliest u_merge_out" $(TOP_DAMAGED)/register-clock.log
 	echo "check_clock_boundary rejects a register on the clock port's net, as it must"
+
+# The final revision's [frozen] check on copies of the base's routed databases, each judged by a copy of the
+# level's final configuration that points at it: a resized buffer must pass, and a pin moved along its edge, two
+# pins swapped or a die cut by one site must fail. signoff refuses a start that equals the final layout, so the
+# passing copy carries the resized buffer. [frozen] reads only the two layouts, so the slice's trial names the
+# base's design description, which every checkout holds, and the top's reads the base slice's views, whose
+# abstract has the same outline and pins.
+FROZEN_DIR = $(BUILD_PATH)/final-cfg
+FROZEN_SLICE_START ?= $(BUILD_PATH)/mud_slice-base/results/asap7/mud_slice/base/6_final.odb
+FROZEN_TOP_START ?= $(BUILD_PATH)/calicut_mud-base/results/asap7/calicut_mud/base/6_final.odb
+FROZEN_SLICE_VIEWS ?= $(BUILD_PATH)/mud_slice-base/views
+define frozen_trial
+	mkdir -p $(FROZEN_DIR)/$(1)
+	DAMAGE=$(3) openroad -no_init -exit -python scripts/damage_layout.py $(2) $(FROZEN_DIR)/$(1)/$(3).odb
+	sed -e 's|^odb = .*|odb = "$(FROZEN_DIR)/$(1)/$(3).odb"|' -e 's|^start = .*|start = "$(2)"|' \
+	  -e 's|^design = "designs/mud_slice_final.json"|design = "designs/mud_slice.json"|' \
+	  signoff/$(1)_final.toml > $(FROZEN_DIR)/$(1)/$(3).toml
+	signoff run $(FROZEN_DIR)/$(1)/$(3).toml $(5) --only frozen -j 2 -v --out $(FROZEN_DIR)/$(1)/run-$(3) \
+	  > $(FROZEN_DIR)/$(1)/$(3).log 2>&1 || true
+	grep -E "^(PASS|FAIL|ERROR) +frozen|^ +(pass|fail|error) |^SIGNOFF" $(FROZEN_DIR)/$(1)/$(3).log
+	grep -Eq "$(4)" $(FROZEN_DIR)/$(1)/$(3).log || { echo "frozen-rejected: $(1) $(3) lacks '$(4)'"; exit 1; }
+	echo "frozen-rejected: $(1) $(3) gives '$(4)', as it must"
+endef
+
+frozen-rejected:
+	$(call frozen_trial,mud_slice,$(FROZEN_SLICE_START),resize,^PASS +frozen +4 of 4 items)
+	$(call frozen_trial,mud_slice,$(FROZEN_SLICE_START),pin-shift,fail pins: 1 changes: out_valid)
+	$(call frozen_trial,mud_slice,$(FROZEN_SLICE_START),pin-swap,fail pin_order: [0-9]+ changes)
+	$(call frozen_trial,mud_slice,$(FROZEN_SLICE_START),outline,fail outline: 1 changes: die)
+	$(call frozen_trial,calicut_mud,$(FROZEN_TOP_START),resize,^PASS +frozen +4 of 4 items,-D slice_views=$(FROZEN_SLICE_VIEWS))
+	$(call frozen_trial,calicut_mud,$(FROZEN_TOP_START),pin-shift,fail pins: 1 changes: feed0_valid,-D slice_views=$(FROZEN_SLICE_VIEWS))
+	$(call frozen_trial,calicut_mud,$(FROZEN_TOP_START),pin-swap,fail pin_order: [0-9]+ changes,-D slice_views=$(FROZEN_SLICE_VIEWS))
+	$(call frozen_trial,calicut_mud,$(FROZEN_TOP_START),outline,fail outline: 1 changes: die,-D slice_views=$(FROZEN_SLICE_VIEWS))
 
 clean:
 	rm -rf $(WORK)

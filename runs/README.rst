@@ -224,6 +224,24 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - 21 routing violations
      - 8.3% of the top's own core outside the slices
+   * - top-base-r15
+     - a667c65 (spine, gathered pins, M8/M9 mesh), RTL of 2d146d1, slice r12's views
+     - global route judged; detailed route stopped after pass 1 (4,928 violations, the spine's double width)
+     - +30.8 after global route
+     - 0
+     - +2.4 after global route
+     - 0
+     - not routed
+     - 7.3% placed
+   * - top-base-r16
+     - 040eab0 (spine at double spacing), r15's placement
+     - see its record
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. include:: slice-base-place.rst
 
@@ -234,6 +252,10 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: slice-base-route.rst
 
 .. include:: top-base-route.rst
+
+.. include:: slice-base-margins.rst
+
+.. include:: final-config.rst
 
 CI on a clean clone
 -------------------

@@ -36,6 +36,60 @@ def slice_at(name):
     return inst
 
 
+def frozen_pin_name():
+    return "feed0_valid" if block.getName() == "calicut_mud" else "out_valid"
+
+
+def only_box(name):
+    term = block.findBTerm(name)
+    if term is None or len(term.getBPins()) != 1 or len(term.getBPins()[0].getBoxes()) != 1:
+        fail(f"{name} is not a pin with one shape")
+    return term.getBPins()[0].getBoxes()[0]
+
+
+def edge_of(box):
+    die = block.getDieArea()
+    if box.yMax() == die.yMax():
+        return "north"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    return "inside"
+
+
+def position_along(edge, box):
+    return box.xMin() if edge in ("north", "south") else box.yMin()
+
+
+def edge_neighbours(name, edge):
+    """Signal pins next to NAME along EDGE, from west to east or south to north"""
+    pins = []
+    for term in block.getBTerms():
+        if term.getSigType() != "SIGNAL":
+            continue
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                if edge_of(box) == edge:
+                    pins.append((position_along(edge, box), term.getName()))
+    names = [pin_name for _, pin_name in sorted(pins)]
+    index = names.index(name)
+    return (names[index - 1] if index > 0 else None), (names[index + 1] if index + 1 < len(names) else None)
+
+
+def move_box(name, x, y):
+    pin = block.findBTerm(name).getBPins()[0]
+    box = pin.getBoxes()[0]
+    layer, width, height = box.getTechLayer(), box.getDX(), box.getDY()
+    status = pin.getPlacementStatus()
+    pin.setPlacementStatus("PLACED")
+    odb.dbBox.destroy(box)
+    odb.dbBox.create(pin, layer, x, y, x + width, y + height)
+    pin.setPlacementStatus(status)
+
+
 # Turn the first SRAM of buffer 0 to R0
 if damage == "sram":
     for inst in block.getInsts():
@@ -170,6 +224,68 @@ elif damage == "icg":
             break
     else:
         fail("no clock gate found")
+
+# Move one pin by a track along its edge, staying between its neighbours, so that only its shape differs
+elif damage == "pin-shift":
+    name = frozen_pin_name()
+    box = only_box(name)
+    edge = edge_of(box)
+    pitch = box.getTechLayer().getPitch()
+    _, after = edge_neighbours(name, edge)
+    if after is None or position_along(edge, only_box(after)) - position_along(edge, box) < 3 * pitch:
+        fail(f"no room for {name} to move one track along the {edge} edge")
+    dx, dy = (pitch, 0) if edge in ("north", "south") else (0, pitch)
+    move_box(name, box.xMin() + dx, box.yMin() + dy)
+    print(f"damage_layout: {name} moved {pitch / units:.3f} um along the {edge} edge, towards {after}")
+
+# Swap one pin with its neighbour on the same edge, so that the edge's order differs
+elif damage == "pin-swap":
+    name = frozen_pin_name()
+    edge = edge_of(only_box(name))
+    _, after = edge_neighbours(name, edge)
+    if after is None:
+        fail(f"{name} has no neighbour along the {edge} edge")
+    first, second = only_box(name), only_box(after)
+    first_corner, second_corner = (first.xMin(), first.yMin()), (second.xMin(), second.yMin())
+    move_box(name, *second_corner)
+    move_box(after, *first_corner)
+    print(f"damage_layout: {name} and {after} swapped on the {edge} edge")
+
+# Shrink the die by one site on an edge that holds no signal pin
+elif damage == "outline":
+    die = block.getDieArea()
+    site = block.getRows()[0].getSite()
+    used = {edge_of(box) for term in block.getBTerms() if term.getSigType() == "SIGNAL"
+            for pin in term.getBPins() for box in pin.getBoxes()}
+    free = [edge for edge in ("east", "west", "north", "south") if edge not in used]
+    if not free:
+        fail("every edge holds a signal pin")
+    edge = free[0]
+    x_min, y_min, x_max, y_max = die.xMin(), die.yMin(), die.xMax(), die.yMax()
+    if edge == "east":
+        x_max -= site.getWidth()
+    elif edge == "west":
+        x_min += site.getWidth()
+    elif edge == "north":
+        y_max -= site.getHeight()
+    else:
+        y_min += site.getHeight()
+    block.setDieArea(odb.Rect(x_min, y_min, x_max, y_max))
+    print(f"damage_layout: die cut by one site ({site.getName()}) on the {edge} edge, now "
+          f"{(x_max - x_min) / units:.3f} x {(y_max - y_min) / units:.3f} um")
+
+# Swap one buffer for its SLVT twin: a change away from pins and outline, which [frozen] must let pass, since
+# signoff refuses a start that equals the final layout
+elif damage == "resize":
+    masters = {master.getName(): master for lib in design.getTech().getDB().getLibs() for master in lib.getMasters()}
+    for inst in standard_cells():
+        name = inst.getMaster().getName()
+        twin = masters.get(name.rsplit("_", 1)[0] + "_SL")
+        if name.startswith("BUF") and name.endswith("_ASAP7_75t_L") and twin is not None and inst.swapMaster(twin):
+            print(f"damage_layout: {inst.getName()} resized from {name} to {twin.getName()}")
+            break
+    else:
+        fail("no LVT buffer with an SLVT twin found")
 
 else:
     fail(f"unknown damage {damage}")
