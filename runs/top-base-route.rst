@@ -493,3 +493,34 @@ The rect-only faults come from wires of two widths meeting on M5, which only the
 and the M3 shorts lie where those wide wires cross the narrow tracks. r16 reruns the tree on r15's placement
 with the rule at double spacing alone (the tree builder's own rule on ASAP7) and with the four short nets at the
 slice pins left without it.
+
+r16
+~~~
+
+r16 reran the tree on r15's placement with the spine at double spacing alone (040eab0), which gives the same
+placement estimate, so that the balance came out as in r15 (168 delay buffers, 1,436 hold buffers). Global routing
+now took 38 seconds with no overflow and no net losing its rule. At global route (flow estimate): setup +19.5 ps,
+hold +1.6 ps, no slew or capacitance violator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make check-clock`` at global route
+     - r15 (double width)
+     - r16 (double spacing)
+   * - top registers at SS
+     - 523.3 to 574.2 ps, spread 50.9 ps, mean 539.7 ps
+     - 596.1 to 639.8 ps, spread 43.7 ps, mean 614.5 ps
+   * - slice pins and lead at SS
+     - pins 266.0 to 273.0 ps, lead 266.7 to 273.7 ps
+     - pins 330.1 to 335.2 ps, lead 279.3 to 284.4 ps (against 270.3 ps)
+   * - top registers at FF
+     - 322.8 to 362.9 ps, spread 40.1 ps
+     - 389.2 to 430.1 ps, spread 40.9 ps
+   * - slice pins and lead at FF
+     - pins 166.6 to 171.7 ps, lead 163.7 to 168.8 ps
+     - pins 226.7 to 230.4 ps, lead 175.3 to 179.0 ps (against 166.6 ps)
+
+The spine at single width reads about 60 ps slower to the slice pins at SS than at double width in the
+global-route estimate, and the slices' lead came out 9 to 14 ps long, since the balance was struck on the
+placement estimate, which knows no rule; the registers' spread stays under 45 ps at both corners.

@@ -18,8 +18,16 @@ on two small misses: hold by 5.2 ps at FF on six endpoints and clock slew by 0.1
 (runs/slice-base-route.rst). The top's r14, built on the slice's final views and merged with r12's GDS, reads
 SIGNOFF FAIL: the `llr_ready` enable path misses setup by 62 ps, hold misses by 44.9 ps at FF across the top's
 register tree spread, port skew is 90 ps against 45.5 ps, detailed routing left 21 violations, the grid's via
-stacks break a V6 spacing rule, and the static IR drop is 5.1% against 2% (runs/top-base-route.rst). The scan shift passes through all 18 chains of the routed netlists, and flat timing
-runs across the hierarchy. No repair of a routed database works yet, so the last small misses wait for one.
+stacks break a V6 spacing rule, and the static IR drop is 5.1% against 2% (runs/top-base-route.rst).
+
+Since r14, the top has its own clock structure (a spine up the middle channel and along the row channel, with
+the register groups grown below it and balanced leaf by leaf), `llr_ready` reaches only flop D pins, the feeds'
+and the LLR port's pins are gathered at the row channel, and the grid has a wide M8/M9 mesh with V6 cuts at the
+deck's pitch. The rebuild (r15, then r16 with the spine at double spacing) reads, at global route, the top's
+registers within 43.7 ps of each other at SS and the slices' leads within 14 ps of their insertion delay, with no
+overflow and no timing violator in the flow's estimate; its detailed routing is still running and it has no
+sign-off run yet. The scan shift passes through all 18 chains of r14's routed netlists, and flat timing runs
+across the hierarchy. A repair stage for routed databases (`make eco`) is being proved on the slice.
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 ![calicut_mud, base revision r14, with its eight slices as abstracts](runs/calicut_mud_base_route.png)
@@ -46,7 +54,8 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20; the survivors proved or argued equivalent (doc/verification.rst) | signoff mutants (--only, 25 Dec), RTL of 2d146d1 |
 | Top detailed routing | 0 violations | 21 after iteration 6 (missed) | top-base-r14, b760d66 |
-| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | 276.5 to 299.8 ps against 266.2 ps (r12: 270.3 ps) | make check-clock, top-base-r14 |
+| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | 279.3 to 284.4 ps against 270.3 ps at SS, 175.3 to 179.0 ps against 166.6 ps at FF (global-route estimate; r14 routed: 276.5 to 299.8 ps) | make check-clock, top-base-r16 at global route, 040eab0 |
+| Top registers' clock spread (check_clock_boundary) | at most 60 ps | 43.7 ps at SS (596.1 to 639.8 ps), 40.9 ps at FF (global-route estimate; r14 routed: 221.3 ps at SS) | make check-clock, top-base-r16 at global route, 040eab0 |
 | Top port skew (sign-off clocks) | at most 45.5 ps | 90.1 ps at SS (missed) | signoff, top-base-r14 |
 | Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17) | make scan-shift, top-base-r14 with slice-base-r12 |
 | Flat timing across the hierarchy, SS and FF | 0 | setup -80.7 ps at SS (llr_ready), hold -44.9 ps at FF; into the slices -15.6 ps, out of them -30.8 ps at FF (missed) | make flat-timing, top-base-r14 with slice-base-r12 |
@@ -67,7 +76,7 @@ KLayout and Python 3 with NumPy. Nothing is fetched from a registry.
 
 This is what CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 slice through detailed placement with the layout checks (a missed target passes only where `signoff/pending`
-lists it, now the base's utilization; the checks must also reject seven damaged copies) and early
+lists it, now the utilization of CI's own placement, which keeps the synthesis buffers; the checks must also reject seven damaged copies) and early
 sign-off, and the top's synthesis with early sign-off against the planned slice views. CI builds under
 `build/ci/` and places the slice without the timing- and routability-driven modes, to stay within its time; the
 flow's own databases are not touched. Other useful commands:
