@@ -294,9 +294,8 @@ same log with nothing listed). The clean-clone run of a596f89 passed (status 0) 
 top's sign-off run. The clean-clone run of f069d97 with an empty HOME, alone on the machine, passed (status 0) in
 1,077 s, within the 20-minute aim.
 
-``runs/signoff.csv`` is written by ``signoff run --record`` (the slice's full run of r8); it is not edited by hand.
-
-
 The clean-clone run of 595c5a4 with an empty HOME passed (status 0) in 3,553 s at nice 15, beside the top's
 8-thread detailed route and an 8-thread repair trial on the slice, with the new bench checks, the eleven
 survivors' tests and the skid buffer's RTL; its time says nothing of CI's on a quiet machine.
+
+``runs/signoff.csv`` is written by ``signoff run --record`` (the slice's full run of r8); it is not edited by hand.
