@@ -524,3 +524,10 @@ hold +1.6 ps, no slew or capacitance violator.
 The spine at single width reads about 60 ps slower to the slice pins at SS than at double width in the
 global-route estimate, and the slices' lead came out 9 to 14 ps long, since the balance was struck on the
 placement estimate, which knows no rule; the registers' spread stays under 45 ps at both corners.
+
+.. figure:: calicut_mud_base_r16_clock.png
+
+   r16 at global route, drawn by ``scripts/clock_picture.tcl``: the slices' outlines, the spine's buffers
+   (green, ``clkspine_*``) at the port, up the middle channel and along the row channel, and the balance's delay
+   stages (yellow, ``clkdelay_*``), most of them beside the west strip's deskew, whose leaves the tree reaches
+   first.
