@@ -257,6 +257,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 
 .. include:: final-config.rst
 
+.. include:: slice-final-place.rst
+
 CI on a clean clone
 -------------------
 

@@ -46,7 +46,7 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r12 |
 | Slice insertion delay and skew | reported | 270.3 ps SS / 166.6 ps FF, views and check agree; registers spread 89.6 ps SS, 61.0 ps FF | make check-clock, slice-base-r12 |
 | Channel use at global route (top) | no overflow, M4 and M6 under 85% | no overflow (r12 overflowed at 0.60 density) | top-base-r13, becd69c |
-| Slice utilization (cells, taps, SRAMs over core, after scan and placement repair) | base near 52% (50 to 54%), final at most 56% | base 52.6% placed, 54.1% routed (information); final 55.5% (estimate from its synthesis) | check-layout, slice-base-r12; b630c25 |
+| Slice utilization (cells, taps, SRAMs over core, after scan and placement repair) | base near 52% (50 to 54%), final at most 56% | base 52.6% placed, 54.1% routed (information); final 54.9% placed in the frozen outline | check-layout, slice-base-r12; slice-final-place, 0bc8425 |
 | Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | 2441524 |
 | SLVT share | at most 25% of cells | slice 1.0%, top 0.8% routed | check-layout, slice-base-r12, top-base-r14 |
 | Slice cells | about 80,000 base, 84,000 final (corrected plan); about 26,000 (architects' estimate) | 79,706 synthesized, 80,184 placed instances with taps and SRAMs (base) | slice-base-r12, de217f3 |
