@@ -531,3 +531,30 @@ placement estimate, which knows no rule; the registers' spread stays under 45 ps
    (green, ``clkspine_*``) at the port, up the middle channel and along the row channel, and the balance's delay
    stages (yellow, ``clkdelay_*``), most of them beside the west strip's deskew, whose leaves the tree reaches
    first.
+
+Detailed routing of r16 (8 threads, no cap, from 07:46) converged more slowly than r14's, and was still running
+when this record was written; it ended with the session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - r14
+     - r16
+   * - 0
+     - 9,286 (M3 shorts 416, M3 spacing 737)
+     - 11,888 (M3 shorts 1,969, M3 spacing 1,160), 35 minutes
+   * - 1
+     - 1,357 (135, 304)
+     - 3,148 (1,502, 624), 45 minutes
+   * - 2
+     - 970 (97, 266)
+     - 2,748 (1,367, 483), 36 minutes
+
+Every other class falls as it did in r14, but about 1,400 more M3 shorts stay from pass to pass. Their cause is
+not yet found, and the report of pass 5 would give their places. The spine's rule is ruled out, since r15 and r16
+show the same M3 counts. The grid's shapes on M3 to M6 neither overlap nor come within 36 nm of each other
+between VDD and VSS (checked on the floorplan's database). Compared with r14, the stacks' M2-to-M3 and M3-to-M4
+arrays now have 7 cuts at 78 nm where they had 15 at 36 nm and 10 at 58 nm, and the cell area within 5 um of the
+west edge, where the feed pins are now gathered, is twice r14's (112.6 against 53.3 um2 between y = 130 and
+240 um).
