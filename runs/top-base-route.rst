@@ -550,9 +550,13 @@ when this record was written; it ended with the session:
    * - 2
      - 970 (97, 266)
      - 2,748 (1,367, 483), 36 minutes
+   * - 3
+     - 125
+     - 280 (94, 111), 26 minutes
 
-Every other class falls as it did in r14, but about 1,400 more M3 shorts stay from pass to pass. Their cause is
-not yet found, and the report of pass 5 would give their places. The spine's rule is ruled out, since r15 and r16
+Every other class falls as it did in r14, but about 1,400 more M3 shorts stayed through passes 0 to 2, and pass 3,
+which changes the router's ripup mode, cleared most of them. Their cause is not yet found: the report of pass 5
+would give the places of those left. The spine's rule is ruled out, since r15 and r16
 show the same M3 counts. The grid's shapes on M3 to M6 neither overlap nor come within 36 nm of each other
 between VDD and VSS (checked on the floorplan's database). Compared with r14, the stacks' M2-to-M3 and M3-to-M4
 arrays now have 7 cuts at 78 nm where they had 15 at 36 nm and 10 at 58 nm, and the cell area within 5 um of the
