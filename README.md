@@ -25,9 +25,9 @@ the register groups grown below it and balanced leaf by leaf), `llr_ready` reach
 and the LLR port's pins are gathered at the row channel, and the grid has a wide M8/M9 mesh with V6 cuts at the
 deck's pitch. The rebuild (r15, then r16 with the spine at double spacing) reads, at global route, the top's
 registers within 43.7 ps of each other at SS and the slices' leads within 14 ps of their insertion delay, with no
-overflow and no timing violator in the flow's estimate; its detailed routing is still running and it has no
-sign-off run yet. The scan shift passes through all 18 chains of r14's routed netlists, and flat timing runs
-across the hierarchy. A repair stage for routed databases (`make eco`) is being proved on the slice.
+overflow and no timing violator in the flow's estimate; its detailed routing had 280 violations left after
+its fourth pass when it was ended, and it has no sign-off run yet. The scan shift passes through all 18 chains of r14's routed netlists, and flat timing runs
+across the hierarchy. A repair stage for routed databases (`make eco`) is written and not yet proved on the slice.
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 ![calicut_mud, base revision r14, with its eight slices as abstracts](runs/calicut_mud_base_route.png)
