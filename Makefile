@@ -96,7 +96,7 @@ flat-timing:
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE scan-shift scan-shift-rejected prove-skid prove-power-tree flat-timing early-views synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected frozen-rejected \
+.PHONY: FORCE scan-shift scan-shift-rejected prove-skid prove-power-tree flat-timing early-views eco synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected frozen-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -225,18 +225,20 @@ $(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# Engineering change on the routed database (flow/eco.tcl, settings in flow/eco.mk). It reads the level's
-# 6_final.odb with sign-off's parasitics of it, and writes the flow variant REV_eco, whose 6_1_fill.odb goes
-# through ORFS's final report and GDS. The database that it starts from is neither written nor rebuilt here, so
-# the flow's own stages keep their database; build and sign off the level first.
+# Engineering change on the routed database (flow/eco*.tcl, settings in flow/eco.mk). It reads the level's
+# 6_final.odb with sign-off's parasitics of it, and writes the flow variant REV_eco: the changes (6_0_eco.odb),
+# the detailed route of the changed nets (6_1_fill.odb), ORFS's final report and GDS, and the timing of the result
+# on its extracted wires. A route that leaves held nets in a violation lists them, and the next attempt, in a new
+# session, routes them too. The database that it starts from is neither written nor rebuilt here, so the flow's
+# own stages keep their database; build and sign off the level first.
 include flow/eco.mk
 ECO_VARIANT = $(REV)_eco
 ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 ECO_PARASITICS = $(addprefix $(ECO_SIGNOFF_DIR)/parasitics/,SS.spef TT.spef FF.spef)
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_ROUTE_CORES)
-eco: $(STAMPS)/eco
-$(STAMPS)/eco.sum: FORCE flow/eco.tcl flow/eco.mk constraints/$(LEVEL).func.sdc constraints/$(LEVEL).sdc \
-    $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PARASITICS)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_ROUTE_CORES) ECO_SDC=$(PROJECT)/constraints/$(LEVEL).func.sdc
+eco: $(STAMPS)/eco-timing
+$(STAMPS)/eco.sum: FORCE flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco.mk \
+    constraints/$(LEVEL).func.sdc constraints/$(LEVEL).sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PARASITICS)
 	$(sum_inputs)
 
 # The parasitics must be sign-off's of this very database, whose checksum its report lists
@@ -247,24 +249,43 @@ $(STAMPS)/eco: $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) CORNERS="slow typical fast" ECO_SOURCE_DB=$(RESULTS)/6_final.odb \
-	  ECO_SDC=$(PROJECT)/constraints/$(LEVEL).func.sdc \
 	  ECO_SPEF="slow $(word 1,$(ECO_PARASITICS)) typical $(word 2,$(ECO_PARASITICS)) fast $(word 3,$(ECO_PARASITICS))" \
 	  RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  listed=$$(cat $(ECO_RESULTS)/6_0_eco_release.tcl 2>/dev/null | sha256sum); \
+	  $(ECO_ORFS) RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt run && break; \
+	  [ "$$listed" != "$$(cat $(ECO_RESULTS)/6_0_eco_release.tcl 2>/dev/null | sha256sum)" ] || exit 1; \
+	  [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
+	done
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	touch $@
+
+# Timing of the change on its extracted wires, at the three corners
+$(STAMPS)/eco-timing.sum: FORCE flow/eco_timing.tcl flow/eco_common.tcl
+	$(sum_inputs)
+
+$(STAMPS)/eco-timing: $(STAMPS)/eco $(STAMPS)/eco-timing.sum
+	$(ECO_ORFS) CORNERS="slow typical fast" RUN_SCRIPT=$(PROJECT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_2_eco_timing run
 	touch $@
 
 # Slice views, one corner a session, without the port drivers
 $(STAMPS)/abstract.sum: FORCE flow/write_views.tcl flow/clock_arrival.tcl
 	$(sum_inputs)
 
-$(STAMPS)/abstract: $(STAMPS)/final $(STAMPS)/abstract.sum
+# The views come from the engineering change (VIEW_VARIANT = REV_eco), which repairs on the routed database what
+# the slice's sign-off found; VIEW_VARIANT=REV writes them from the flow's own route.
+VIEW_VARIANT ?= $(ECO_VARIANT)
+VIEW_STAMP = $(if $(filter $(ECO_VARIANT),$(VIEW_VARIANT)),eco-timing,final)
+$(STAMPS)/abstract: $(STAMPS)/$(VIEW_STAMP) $(STAMPS)/abstract.sum
+	rm -rf $(WORK)/views
 	mkdir -p $(WORK)/views
 	for corner in slow typical fast; do \
-	  $(ORFS) MUD_NO_DRIVER=1 CORNERS=$$corner VIEWS_DIR=$(WORK)/views RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl \
-	    RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) MUD_NO_DRIVER=1 CORNERS=$$corner VIEWS_DIR=$(WORK)/views \
+	    RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(WORK)/views/$(LEVEL).gds
+	cp $(WORK)/results/asap7/$(LEVEL)/$(VIEW_VARIANT)/6_final.gds $(WORK)/views/$(LEVEL).gds
+	echo $(VIEW_VARIANT) > $(WORK)/views/variant
 	touch $@
 
 # Early slice views from the global route, for a top that starts before the slice is routed; the GDS is copied
@@ -334,20 +355,25 @@ ci-top:
 	signoff run signoff/calicut_mud.toml --early $(TOP_SYNTH) -D slice_views=$(BUILD_PATH)/planned-base \
 	  --out build/signoff/ci-early-calicut_mud
 
-# Everything from a clean checkout: both revisions, slice first, then the top on the slice's own views. A build
-# stage that fails stops the run; a check that fails is reported at the end, and the run goes on.
+# Everything from a clean checkout: both revisions, slice first, then the top on the slice's own views. The slice
+# is signed off as routed, which gives its engineering change the parasitics to start from, and again after the
+# change, whose layout the views hold. A build stage that fails stops the run; a check that fails is reported at
+# the end, and the run goes on.
 signoff:
 	status=0; \
 	for rev in base final; do \
+	  configs=$$([ $$rev = base ] || echo _$$rev); \
+	  $(MAKE) final LEVEL=mud_slice REV=$$rev || exit 1; \
+	  signoff run signoff/mud_slice$$configs.toml -D variant=$$rev || status=1; \
 	  $(MAKE) abstract LEVEL=mud_slice REV=$$rev || exit 1; \
-	  $(MAKE) check-layout LEVEL=mud_slice REV=$$rev ODB=$(BUILD)/mud_slice-$$rev/results/asap7/mud_slice/$$rev/6_final.odb || status=1; \
-	  signoff run signoff/mud_slice.toml -D rev=$$rev || status=1; \
+	  $(MAKE) check-layout LEVEL=mud_slice REV=$$rev ODB=$(BUILD)/mud_slice-$$rev/results/asap7/mud_slice/$${rev}_eco/6_final.odb || status=1; \
+	  signoff run signoff/mud_slice$$configs.toml -D variant=$${rev}_eco || status=1; \
 	  $(MAKE) final LEVEL=calicut_mud REV=$$rev SLICE_VIEWS=built || exit 1; \
 	  $(MAKE) check-layout LEVEL=calicut_mud REV=$$rev ODB=$(BUILD)/calicut_mud-$$rev/results/asap7/calicut_mud/$$rev/6_final.odb || status=1; \
 	  $(MAKE) bad-top-layout-rejected REV=$$rev || status=1; \
 	  $(MAKE) scan-shift REV=$$rev || status=1; \
 	  $(MAKE) scan-shift-rejected REV=$$rev || status=1; \
-	  signoff run signoff/calicut_mud.toml -D rev=$$rev -D slice_views=build/mud_slice-$$rev/views || status=1; \
+	  signoff run signoff/calicut_mud$$configs.toml -D slice_signoff=mud_slice-$${rev}_eco || status=1; \
 	  $(MAKE) flat-timing REV=$$rev || status=1; \
 	done; \
 	echo "make signoff: status $$status"; \

@@ -21,8 +21,11 @@ export ECO_HOLD_CHAIN = 3
 export ECO_SETUP_FLOOR = 15
 
 # Routing
-# Nets whose wires come within ECO_RELEASE_MARGIN um of a new cell are routed again with the changed ones;
-# every other net keeps its wires.
+# Nets whose wires come within ECO_RELEASE_MARGIN um of a new cell are routed again with the changed ones, and
+# so are the nets in a violation that a route leaves, in up to ECO_ROUTE_ATTEMPTS routes. Every other net keeps
+# its wires. A route that leaves violations after ECO_ROUTE_ITERATIONS iterations needs those nets.
+export ECO_RELEASE_MARGIN = 1.0
 export ECO_ROUTE_ATTEMPTS = 3
-export ECO_RELEASE_MARGIN = 0.3
-ECO_ROUTE_CORES = 8
+export ECO_ROUTE_ITERATIONS = 12
+# Threads, pinned so that a run repeats exactly; 7 leave room for a top route at 8 on the 15 cores
+ECO_ROUTE_CORES = 7

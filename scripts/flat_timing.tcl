@@ -18,9 +18,10 @@ set rev [setting FLAT_REV base]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 # Sign-off names its corners SS and FF
 set corner_tag [dict get {slow SS fast FF} $corner]
-# Each level's sign-off output folder, with its layout/final.v and parasitics/CORNER.spef
+# Each level's sign-off output folder, with its layout/final.v and parasitics/CORNER.spef; the slice's is that of
+# its engineering change, whose layout the top's views hold
 set top_dir [setting FLAT_TOP_DIR build/signoff/calicut_mud-$rev]
-set slice_dir [setting FLAT_SLICE_DIR build/signoff/mud_slice-$rev]
+set slice_dir [setting FLAT_SLICE_DIR build/signoff/mud_slice-${rev}_eco]
 set top_netlist $top_dir/layout/final.v
 set slice_netlist $slice_dir/layout/final.v
 set top_spef $top_dir/parasitics/$corner_tag.spef

@@ -1,15 +1,17 @@
 include = "signoff/mud_slice.limits.toml"
 design = "designs/mud_slice.json"
-name = "mud_slice-$rev"
+name = "mud_slice-$variant"
 
-# Revision: base, or final with -D rev=final
+# Revision: base, or final with -D rev=final. Variant: the revision's own layout, or its engineering change
+# with -D variant=base_eco, which keeps the revision's synthesized netlist.
 [vars]
 rev = "base"
+variant = "$rev"
 
 [files]
 synth = "build/mud_slice-$rev/results/asap7/mud_slice/$rev/1_2_yosys.v"
-odb = "build/mud_slice-$rev/results/asap7/mud_slice/$rev/6_final.odb"
-gds = "build/mud_slice-$rev/results/asap7/mud_slice/$rev/6_final.gds"
+odb = "build/mud_slice-$rev/results/asap7/mud_slice/$variant/6_final.odb"
+gds = "build/mud_slice-$rev/results/asap7/mud_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

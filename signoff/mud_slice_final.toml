@@ -1,7 +1,7 @@
 # Detector slice, final revision
 include = "signoff/mud_slice.limits.toml"
 design = "designs/mud_slice_final.json"
-name = "mud_slice-final"
+name = "mud_slice-$variant"
 
 # This repeats signoff/mud_slice.toml with the final revision's paths and a [frozen] table. It cannot include
 # that file, because an included file's name and [vars] cannot be overridden, so the result would run as the base.

@@ -31,8 +31,11 @@ Every stage has a target, and ``LEVEL`` (``mud_slice`` or ``calicut_mud``) and `
      - global and detailed routing (``5_route.odb``)
    * - ``make final``
      - fill, parasitics, reports and GDS (``6_final.odb``, ``6_final.gds``)
+   * - ``make eco``
+     - engineering change on the routed, signed-off database: flow variant ``REV_eco`` (see below)
    * - ``make abstract``
-     - slice views in ``build/mud_slice-REV/views/``: LEF, GDS and one Liberty file a corner
+     - slice views in ``build/mud_slice-REV/views/``: LEF, GDS and one Liberty file a corner, from the
+       engineering change (``VIEW_VARIANT=REV`` for the flow's own route)
    * - ``make planned``
      - planned slice views in ``build/planned-REV/`` (see below)
    * - ``make check-layout``
@@ -576,3 +579,36 @@ it on the top placed against the planned views to see the channel's use before t
 
     ODB=build/calicut_mud-base/results/asap7/calicut_mud/base/3_place.odb OUT=build/calicut_mud-base/channel \
       openroad -exit -no_init scripts/channel_usage.tcl
+
+Engineering change
+------------------
+
+``make eco LEVEL=mud_slice REV=base`` repairs on the routed database what the level's sign-off run found, and
+leaves that database as it is. It reads ``6_final.odb`` with sign-off's parasitics of it
+(``build/signoff/LEVEL-REV/parasitics/``, one file a corner), checks that the run was made on that very database,
+and writes the flow variant ``REV_eco``. Its scripts are ``flow/eco.tcl`` (the changes), ``flow/eco_route.tcl``
+(the route of the changed nets) and ``flow/eco_timing.tcl`` (timing on the extracted result); the settings are in
+``flow/eco.mk``.
+
+* Hold. Each data endpoint under ``ECO_HOLD_FLOOR`` (5 ps) at any corner gets up to ``ECO_HOLD_CHAIN`` (3)
+  ``BUFx2`` in front of its pin, until the estimate on sign-off's parasitics reads ``ECO_HOLD_TARGET`` (15 ps).
+  The flow bars the kit's hold buffers, so the delay comes from its smallest buffer. A port under the floor, or
+  setup at a repaired endpoint falling under ``ECO_SETUP_FLOOR`` (15 ps), stops the stage.
+* Clock slew. Each clock leaf that drives a register clock pin over ``ECO_CLOCK_SLEW`` (55 ps at TT, against
+  sign-off's 60 ps) is split: a copy of its buffer, fed from the same net and placed at the centroid of the sinks
+  over 50 ps, takes those sinks over.
+* Placement. Only the new cells are legalized; every other cell is locked during ``detailed_placement``.
+* Route. Every net whose pins changed or moved loses its wires. The router rips up every regular net in its
+  first iteration, changed or not, so the route step holds every other net as special wiring, built from its
+  own shapes and its DEF patches, and gives each its wires and guides back after the route. Nets that pass
+  within ``ECO_RELEASE_MARGIN`` (1 um) of a new cell are routed again too, so that they cannot block its pins. A
+  route that leaves a held net in a violation names it, and the next attempt, in a new session, routes it too,
+  up to ``ECO_ROUTE_ATTEMPTS`` (3). Any violation or antenna fault left stops the stage.
+* Then ORFS's final report and GDS, and the timing step on the final extraction.
+
+The stage judges hold before it splits clock leaves, so an endpoint whose clock the split moves is not listed
+again: on slice r12 two endpoints on neighbouring leaves of the split clock lost 3.5 and 4.5 ps (run record
+"Engineering change on slice r12, base revision"). The variant is signed off with
+``signoff run signoff/mud_slice.toml -D variant=base_eco``, whose results go to
+``build/signoff/mud_slice-base_eco/``; the slice's views and the top's sign-off read that run.
+

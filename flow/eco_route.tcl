@@ -1,0 +1,198 @@
+# Engineering change: detailed route of the changed nets
+
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(RESULTS_DIR)/6_0_eco.odb
+source $::env(RESULTS_DIR)/6_0_eco.tcl
+set block [ord::get_db_block]
+
+# Nets that an earlier attempt left in a violation, which this one routes again too
+set release_file $::env(RESULTS_DIR)/6_0_eco_release.tcl
+set eco_release {}
+if {[file exists $release_file]} { source $release_file }
+
+# Hold every other signal net as special wiring for the router. Left regular, with its guide, each of them is
+# ripped up and routed again in the router's first iteration, which on the slice grew past 27 GB as the full
+# route had. Their own wires are detached meanwhile and attached again after the route. Their guides are kept
+# aside until then, since the router rejects a guide on a special net. The path iterator leaves out the patches
+# (RECT) that detailed routing added, so those come from a DEF of the same database.
+set def $::env(OBJECTS_DIR)/6_0_eco_held.def
+write_def $def
+set patches {}
+set channel [open $def]
+set net_name ""
+set pattern {(?:ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+)[^)]*\) }
+append pattern {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*- (\S+)} $line -> name]} { set net_name $name }
+  if {[regexp $pattern $line -> layer x y x1 y1 x2 y2]} {
+    dict lappend patches $net_name \
+      [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+}
+close $channel
+file delete $def
+foreach name [dict keys $patches] {
+  if {[$block findNet $name] eq "NULL"} { error "eco: net $name of the DEF's patches is not in the database" }
+}
+
+# Let the router also move the nets that pass over a new cell, within ECO_RELEASE_MARGIN, since they can keep
+# its pins from access. Each bin of a 1 um grid lists the new cells' boxes that reach into it.
+set margin [ord::microns_to_dbu $::env(ECO_RELEASE_MARGIN)]
+set bin [ord::microns_to_dbu 1]
+set near {}
+foreach name $eco_new_cells {
+  set box [[$block findInst $name] getBBox]
+  set reach [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+    [expr {[$box yMax] + $margin}]]
+  lassign $reach x1 y1 x2 y2
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} { dict lappend near $x,$y $reach }
+  }
+}
+
+proc crosses {x1 y1 x2 y2} {
+  global near bin
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {![dict exists $near $x,$y]} continue
+      foreach reach [dict get $near $x,$y] {
+        lassign $reach a1 b1 a2 b2
+        if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+proc hold_net {net patches} {
+  set tech [ord::get_db_tech]
+  set wire [$net getWire]
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[crosses [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} { return {} }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend boxes [list $via {*}[$shape getViaXY]]
+      } else {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach patch $patches {
+    lassign $patch layer x1 y1 x2 y2
+    if {[crosses $x1 $y1 $x2 $y2]} { return {} }
+    lappend boxes [list [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes { odb::dbSBox_create $special {*}$box NONE }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  return [list $wire $guides]
+}
+
+# Hold the nets, or route again those near the new cells and those listed by an earlier attempt
+set held {}
+set released 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $eco_rerouted} continue
+  set patch_list [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
+  set kept [expr {[$net getName] in $eco_release ? {} : [hold_net $net $patch_list]}]
+  if {$kept eq ""} {
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  } else {
+    dict set held $net $kept
+  }
+}
+puts "eco: [dict size $held] nets held as special wiring; $released more, near the new cells or left in a violation\
+  before, are routed again"
+
+# Drop the stored pin access points, which the router's writer reads for pins on special nets, and crashes on
+foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+
+# Route the changed nets
+set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set route_arguments [list -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+append_env_var route_arguments dbProcessNode -db_process_node 1
+append_env_var route_arguments OR_SEED -or_seed 1
+append_env_var route_arguments OR_K -or_k 1
+append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+
+# A held net in a violation that the router leaves, or on a pin that lost its access point (DRT-1231), is listed
+# for the next attempt, which the Makefile starts in a new session: the router's memory stays with its session.
+file delete $report
+set failed [catch {detailed_route {*}$route_arguments} message]
+set names {}
+if {$failed} {
+  if {![regexp {No access point for (\S+)/([^/\s]+)} $message -> cell pin]} { error $message }
+  lappend names [[[[$block findInst $cell] findITerm $pin] getNet] getName]
+  puts "eco: routing stopped: $message"
+} elseif {[file exists $report]} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)}
+  foreach {-> kind sources box} [regexp -all -inline $pattern $text] {
+    puts "eco: left in violation: $kind, $sources, $box"
+  }
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] { lappend names $name }
+}
+set back {}
+foreach name [lsort -unique $names] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict exists $held $net]} { lappend back $name }
+}
+if {[llength $back]} {
+  set channel [open $release_file w]
+  puts $channel [list set eco_release [concat $eco_release $back]]
+  close $channel
+  error "eco: [llength $back] held nets in a violation or without pin access ([join $back {, }]); the next attempt\
+    routes them again"
+}
+if {$failed} { error $message }
+
+# Give the held nets their wires and guides back
+dict for {net kept} $held {
+  lassign $kept wire guides
+  foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+  $net clearSpecial
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
+}
+if {![design_is_routed]} { error "eco: nets left unrouted" }
+
+# Count what the router left
+set violations 0
+if {[file exists $report]} {
+  set channel [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+puts "eco: $violations routing violations, $antennas antenna violations"
+
+# Fill the rows again and write the stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {$violations || $antennas} { error "eco: the route is not clean" }

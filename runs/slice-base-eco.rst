@@ -1,0 +1,168 @@
+Engineering change on slice r12, base revision
+----------------------------------------------
+
+Slice r12 routed with no violations, and its sign-off failed on two items only. Hold missed by 5.2 ps at FF and
+0.4 ps at TT, in both modes, on six endpoints: five from ``u_input/corr_data`` to ``u_corr/samples`` and one at
+``u_qr/gap_recip[3][13]`` (-0.08 ps). Clock slew reached 60.135 ps at TT against 60 ps on ``u_corr/samples[93]``
+and ``[94]``. This run repairs both on the routed database with ``make eco LEVEL=mud_slice REV=base`` and leaves
+the database of r12 as it is. The result is the flow variant ``base_eco``.
+
+Cause
+~~~~~
+
+The ``u_corr/samples`` flops are clocked through the correlator's input gate (``u_corr/u_input_gate``) and its
+own tree. At FF they are clocked 40 ps after the ``corr_data`` flops that feed them (197.3 against 157.2 ps for
+``samples[86]``), so each path needs a few buffers of delay. The flow repaired these paths on its global-route
+estimate to its 5 ps margin, and sign-off's extraction read them worse.
+
+The two slow clock pins hang on the leaf ``clknet_3_7_0_u_corr/input_clk``. Its BUFx8 stands at (56.2, 135.8) um
+in one corner of its 22 sinks, which reach to (67.4, 153.1) um. The nine far sinks are 20 to 28 um away and
+read 54.8 to 60.1 ps at TT, where the 13 near ones read 31 to 47 ps. The wire sets the slew: in the global
+route's estimate a BUFx12 in the same place took only 4 ps off the far sinks.
+
+Fix
+~~~
+
+The stage (flow/eco.tcl, flow/eco_route.tcl, flow/eco_timing.tcl, settings in flow/eco.mk) works on r12's
+6_final.odb with sign-off's parasitics of it, read one file a corner. In that session the six endpoints read
+exactly sign-off's slacks (-5.24 ps at FF for ``samples[86]``), so every edit is judged as sign-off judges it.
+
+* Hold. Each endpoint under 5 ps at any corner (35 endpoints, the six included) gets up to three BUFx2 in front
+  of its pin, until the estimate reads 15 ps: 79 buffers in all. The new nets have no parasitics in that
+  estimate.
+* Clock. The leaf is split. A copy of its BUFx8, fed from the same net and placed at the centroid of the nine
+  sinks over 50 ps, takes those sinks over.
+* Placement. Only the 80 new cells are legalized. Every other cell is locked.
+* Route. The router rips up every regular net in its first iteration, whether or not the net changed. The first
+  trial of this stage, with all nets regular and their guides kept, grew past 27 GB at a quarter of that
+  iteration and was stopped. The route step therefore holds every net that keeps its wires as special wiring,
+  built from its own shapes and its DEF patches, and gives the wires and guides back after the route. The 117
+  changed nets are routed, together with the nets whose wires pass within 1 um of a new cell. A route that
+  leaves a held net in a violation names it, and the next attempt, in a new session, routes it too.
+
+::
+
+   eco: 35 endpoints under 5 ps, 79 hold buffers
+   eco: leaf clknet_3_7_0_u_corr/input_clk split: eco_clkbuf_0 takes 9 of its 22 sinks at (63.82, 151.63) um
+   eco: 117 nets to route again
+   eco: 78486 nets held as special wiring; 1317 more, near the new cells or left in a violation before, are routed again
+   eco: left in violation: Short, net:u_corr/g_beam\[0\].g_user\[2\].next_im\[0\] net:u_corr/net12448, (37.5430, 85.1940) - (38.0030, 85.2120) on Layer M2
+   Error: eco_route.tcl, 163 eco: 3 held nets in a violation or without pin access (u_corr/_04988_,
+     u_corr/g_beam\[0\].g_user\[2\].next_im\[0\], u_filter/g_unit\[1\].g_shared.u_cmac/_00612_); the next attempt
+     routes them again
+   eco: 78483 nets held as special wiring; 1320 more, near the new cells or left in a violation before, are routed again
+   [INFO DRT-0199]   Number of violations = 2219.
+   [INFO DRT-0199]   Number of violations = 273.
+   [INFO DRT-0199]   Number of violations = 153.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 routing violations, 0 antenna violations
+
+The first route ended at 6 violations on M2 (a short, a spacing fault and end-of-line faults) between rerouted
+nets and three held ones, which the second route cleared. Of r12's 79,840 nets, 78,719 keep the same wiring in
+the DEF, 1,121 were routed again and 80 are new.
+
+Results
+~~~~~~~
+
+Hold slack in ps. The figures after the change come from the timing step (flow/eco_timing.tcl) on the final
+report's extraction, read one copy a corner, and equal those of sign-off's slack check to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - r12 sign-off, SS / TT / FF
+     - stage's estimate, worst corner
+     - after the change, SS / TT / FF
+   * - ``u_corr/samples[86]``
+     - 4.06 / -0.41 / -5.24
+     - 17.92 (3 buffers)
+     - 61.07 / 37.95 / 23.77
+   * - ``u_corr/samples[87]``
+     - 13.83 / 6.24 / -2.39
+     - 12.90 (3)
+     - 95.45 / 63.05 / 42.88
+   * - ``u_corr/samples[74]``
+     - 8.68 / 3.39 / -1.60
+     - 19.98 (3)
+     - 57.70 / 34.78 / 20.93
+   * - ``u_corr/samples[89]``
+     - 25.35 / 11.10 / -1.46
+     - 18.68 (2)
+     - 93.72 / 59.67 / 37.41
+   * - ``u_corr/samples[83]``
+     - 15.49 / 8.25 / -0.54
+     - 14.13 (3)
+     - 103.02 / 69.06 / 47.65
+   * - ``u_qr/gap_recip[3][13]``
+     - 16.03 / 8.90 / -0.08
+     - 18.68 (2)
+     - 55.47 / 32.98 / 19.84
+
+``samples[87]``, ``[83]`` and ``[89]`` are among the nine sinks of the leaf's copy, whose clock now arrives
+earlier, so they gained more than their buffers give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12
+     - after the change
+   * - worst setup, SS
+     - +7.59 ps (``u_filter/g_unit[1].g_shared.u_cmac/held_im[50]``)
+     - +6.77 ps, same endpoint
+   * - worst hold, SS / TT / FF
+     - +4.06 / -0.41 / -5.24 ps
+     - +10.83 / +6.50 / +0.87 ps (``u_corr/samples[33]`` at SS and TT, ``samples[81]`` at FF)
+   * - clock slew at TT, worst register clock pin
+     - 60.135 ps (``u_corr/samples[93]``)
+     - 45.7 ps (``u_filter/g_unit[0].g_shared.u_cmac/held_im[20]``)
+   * - clock slew at TT on the split leaf
+     - 60.135 ps, 22 sinks
+     - 24.2 ps on the 13 sinks that stay, 14.8 ps on the copy's 9
+   * - detailed-routing violations
+     - 0
+     - 0 after the second route
+   * - cells
+     - 
+     - 80 added (79 BUFx2, 1 BUFx8), no other cell moved, fill cells placed again
+   * - run time, ``make eco``
+     - 
+     - 1 h 34 min at 7 threads beside the top's 8-thread detailed route (changes 3 min, routes 44 and 38 min,
+       final report and GDS 6 min, timing step 3 min); the proving run at 8 threads took 1 h 35 min and
+       4.5 min
+   * - peak memory
+     - 27.4 GB (full route of r12)
+     - 21.7 GB in the route step, 7 GB in the change step
+
+The stage was built twice. The proving run, at 8 threads, was followed by changes to the scripts (below), so
+the stage as committed was built again from r12 at 7 threads (``ECO_ROUTE_CORES``), beside the top's detailed
+route. The second build made the same 80 cells, left the same 6 violations after its first route and none after
+its second, and its timing step reads the same slacks to the last digit: every figure above holds for both.
+
+Sign-off of the variant, ``signoff run signoff/mud_slice.toml -D variant=base_eco --only
+slack,clocks,routing,lvs,drc,electrical,parasitics -j 4 --out build/eco-slice/signoff-check``: lvs,
+electrical and parasitics passed. slack passed every item and failed only on its pending row, under which nothing
+fails now. The run was then killed by the kernel for memory, beside the top's detailed route, with the machine's 47 GB taken, so routing
+stopped with an error in one of its tiles and clocks and drc did not finish. The clock slews in the table are
+read from the slack check's timing at TT, over the 9,272 register clock pins that the clocks check counts, and
+not from the clocks check itself.
+
+What is open
+~~~~~~~~~~~~
+
+* ``u_corr/samples[81]`` lost 4.5 ps of hold at FF (5.37 to 0.87 ps) and ``samples[33]`` 3.5 ps (6.20 to
+  2.69 ps). They hang on two other leaves of the same gated clock (``clknet_3_4_0`` and ``clknet_3_6_0``),
+  whose parent net now reaches the copy, 23 um beyond the leaf's own buffer. The stage judges hold before the
+  clock edit, so it did not list them. They meet sign-off, but not the flow's 5 ps margin.
+* The route step peaked at 21.7 GB against a budget of about 20 GB. The router's first iteration takes about
+  16 GB however few nets it routes.
+* Not run on the variant in this record: sign-off's clocks, routing and drc (the check run stopped, see above);
+  the variant's full sign-off run is recorded in the README's table. The scan shift through both chains, ``make
+  check-layout`` on the variant, the slice's views and the top on them were not run.
+* Between the proving run and the committed build, the route step began to give the held nets their guides back
+  (the proving run's database had none on them), the change step stopped setting the flow's unusable cells,
+  which none of its commands consults, and the timing step became a stage of its own. The committed build above
+  is the one that these scripts make.
