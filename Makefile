@@ -96,7 +96,7 @@ flat-timing:
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE scan-shift scan-shift-rejected prove-skid prove-power-tree flat-timing early-views eco synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected frozen-rejected \
+.PHONY: FORCE scan-shift scan-shift-rejected prove-skid prove-power-tree flat-timing early-views eco eco-clean synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected frozen-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -211,9 +211,13 @@ $(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.sum
 $(STAMPS)/route.sum: FORCE flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/grt_pre.tcl)
 	$(sum_inputs)
 
-# The global route is its own target, so that detailed routing starts from the one that was judged
+# The global route is its own target, so that detailed routing starts from the one that was judged. The top's
+# detailed route ends after iteration 6: in run top-base-r16 it held 52 M3 faults at iterations 6 and 7 (3 minutes
+# each), and its stubborn-tile iterations from 8 on took 25 GB; the engineering change routes those faults instead.
+ROUTE_END_ITERATION = $(if $(filter calicut_mud,$(LEVEL)),7)
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(LOG_CHECK) 5_
 	touch $@
 
@@ -257,9 +261,35 @@ $(STAMPS)/eco: $(STAMPS)/eco.sum
 	  [ "$$listed" != "$$(cat $(ECO_RESULTS)/6_0_eco_release.tcl 2>/dev/null | sha256sum)" ] || exit 1; \
 	  [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
 	done
+	$(eco_clean)
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	touch $@
+
+# Cleaning passes on the routed change (flow/eco_route.tcl): each checks the layout with the router's checker and
+# routes the nets in its faults again, until a pass finds none. A pass that stops on a held net in a violation
+# lists it for the next one.
+define eco_clean
+	for pass in $$(seq $(ECO_CLEAN_PASSES)); do \
+	  rm -f $(ECO_RESULTS)/6_0_eco_clean.txt; \
+	  listed=$$(cat $(ECO_RESULTS)/6_0_eco_clean_release.tcl 2>/dev/null | sha256sum); \
+	  if ! $(ECO_ORFS) ECO_ROUTE_MODE=clean ECO_SOURCE_DB=$(RESULTS)/6_final.odb RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_clean_$$pass run; then \
+	    [ "$$listed" != "$$(cat $(ECO_RESULTS)/6_0_eco_clean_release.tcl 2>/dev/null | sha256sum)" ] || exit 1; \
+	  elif [ "$$(cat $(ECO_RESULTS)/6_0_eco_clean.txt)" = 0 ]; then \
+	    break; \
+	  fi; \
+	  [ $$pass -lt $(ECO_CLEAN_PASSES) ] || { echo "eco: faults left after $(ECO_CLEAN_PASSES) cleaning passes"; exit 1; }; \
+	done
+endef
+
+# The cleaning passes, final report, GDS and timing again on a change that is built, when only the cleaning
+# changed; the stamps still call for the whole stage on the next make eco
+eco-clean:
+	$(eco_clean)
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) CORNERS="slow typical fast" RUN_SCRIPT=$(PROJECT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_2_eco_timing run
 
 # Timing of the change on its extracted wires, at the three corners
 $(STAMPS)/eco-timing.sum: FORCE flow/eco_timing.tcl flow/eco_common.tcl

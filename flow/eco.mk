@@ -27,5 +27,8 @@ export ECO_SETUP_FLOOR = 15
 export ECO_RELEASE_MARGIN = 1.0
 export ECO_ROUTE_ATTEMPTS = 3
 export ECO_ROUTE_ITERATIONS = 12
+# Cleaning passes after the route (flow/eco_route.tcl), the last of which must find no fault
+ECO_CLEAN_PASSES = 5
+export ECO_CHECK_STRIPS = 8
 # Threads, pinned so that a run repeats exactly; 7 leave room for a top route at 8 on the 15 cores
 ECO_ROUTE_CORES = 7

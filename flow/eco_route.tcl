@@ -1,14 +1,124 @@
-# Engineering change: detailed route of the changed nets
+# Engineering change: detailed route of the changed nets (ECO_ROUTE_MODE=route), or a cleaning pass on the routed
+# change (ECO_ROUTE_MODE=clean)
+#
+# The router checks no corner spacing between the nets that it routes and the held ones, which it reads as special
+# wiring: on slice r12 the first route left 241 such faults, each between one routed and one held net, and reported
+# none. A cleaning pass therefore reads the routed change, checks the whole layout with the router's own checker,
+# and routes again every net in a fault, holding all the others, the change's new wires among them. It writes in
+# 6_0_eco_clean.txt how many faults it found before routing; a pass that finds none changes nothing.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/6_0_eco.odb
-source $::env(RESULTS_DIR)/6_0_eco.tcl
+set mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "route"}]
+if {$mode eq "route"} {
+  read_db $::env(RESULTS_DIR)/6_0_eco.odb
+  source $::env(RESULTS_DIR)/6_0_eco.tcl
+  set release_file $::env(RESULTS_DIR)/6_0_eco_release.tcl
+} elseif {$mode eq "clean"} {
+  read_db $::env(RESULTS_DIR)/6_1_fill.odb
+  set eco_new_cells {}
+  set eco_rerouted {}
+  set release_file $::env(RESULTS_DIR)/6_0_eco_clean_release.tcl
+} else {
+  error "eco: ECO_ROUTE_MODE is $mode, not route or clean"
+}
 set block [ord::get_db_block]
 
 # Nets that an earlier attempt left in a violation, which this one routes again too
-set release_file $::env(RESULTS_DIR)/6_0_eco_release.tcl
 set eco_release {}
 if {[file exists $release_file]} { source $release_file }
+
+# Signal nets named in a fault of the router or its checker
+proc fault_nets {sources} {
+  set names {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco: net $name of a fault report is not in the database" }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend names $name }
+  }
+  return [lsort -unique $names]
+}
+
+# Faults of a report, as lists of kind, sources and box
+proc faults_of {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)}
+  return [lmap {-> kind sources box} [regexp -all -inline $pattern $text] { list $kind $sources $box }]
+}
+
+# Cleaning: check the routed change, and route again the nets in its faults
+if {$mode eq "clean"} {
+  set count_file $::env(RESULTS_DIR)/6_0_eco_clean.txt
+  remove_fillers
+  # The nets that the change routed: new ones, and those whose wires differ from the source database's. Only a
+  # fault that touches one of them is the change's; the others lie in wires that the change kept as they were.
+  set source [odb::dbDatabase_create]
+  odb::read_db $source $::env(ECO_SOURCE_DB)
+  set source_block [[$source getChip] getBlock]
+  proc wire_key {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return none }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set key {}
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        lappend key [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+    return $key
+  }
+  # (the change gave the source's escaped slashes plain ones)
+  set source_keys {}
+  foreach net [$source_block getNets] { dict set source_keys [regsub -all {\\/} [$net getName] /] [wire_key $net] }
+  odb::dbDatabase_destroy $source
+  set routed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $source_keys $name] || [dict get $source_keys $name] ne [wire_key $net]} {
+      dict set routed $name 1
+    }
+  }
+  puts "eco: [dict size $routed] nets routed by the change"
+
+  # The checker takes the die in vertical strips: over the whole slice at once it grew past 32 GB
+  set die [$block getDieArea]
+  set strips $::env(ECO_CHECK_STRIPS)
+  set kinds {}
+  set kept 0
+  set found {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set x1 [expr {[$die xMin] + $strip * [$die dx] / $strips}]
+    set x2 [expr {[$die xMin] + ($strip + 1) * [$die dx] / $strips}]
+    set check $::env(REPORTS_DIR)/6_0_eco_check_$strip.rpt
+    drt::check_drc -box [list $x1 [$die yMin] $x2 [$die yMax]] -output_file $check -marker_name eco_check_$strip
+    foreach fault [faults_of $check] {
+      lassign $fault kind sources box
+      set names [fault_nets $sources]
+      if {![llength [lmap name $names { if {[dict exists $routed $name]} { set name } else continue }]]} {
+        incr kept
+        continue
+      }
+      dict incr kinds $kind
+      lappend found $fault
+      set eco_release [lsort -unique [concat $eco_release $names]]
+    }
+  }
+  set faults [llength $found]
+  puts "eco: the router's checker finds $faults faults on nets that the change routed: $kinds;\
+    $kept more lie in wires that it kept"
+  foreach fault [lrange $found 0 19] { puts "eco:   [join $fault {, }]" }
+  set channel [open $count_file w]
+  puts $channel $faults
+  close $channel
+  if {$faults == 0} { exit }
+  puts "eco: [llength $eco_release] nets in those faults are routed again"
+}
 
 # Hold every other signal net as special wiring for the router. Left regular, with its guide, each of them is
 # ripped up and routed again in the router's first iteration, which on the slice grew past 27 GB as the full
@@ -151,7 +261,7 @@ if {$failed} {
   foreach {-> kind sources box} [regexp -all -inline $pattern $text] {
     puts "eco: left in violation: $kind, $sources, $box"
   }
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] { lappend names $name }
+  set names [fault_nets $text]
 }
 set back {}
 foreach name [lsort -unique $names] {
@@ -194,5 +304,6 @@ puts "eco: $violations routing violations, $antennas antenna violations"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 if {$violations || $antennas} { error "eco: the route is not clean" }
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {$mode eq "clean"} { file delete $release_file }

@@ -35,3 +35,21 @@ mud_slice-base,setup_slack_ns,0.007585
 mud_slice-base,synth_cells,79706
 mud_slice-base,timed_endpoints,38258
 mud_slice-base,wire_length_um,432623
+mud_slice-base_eco,bench_accepted_permille,1000
+mud_slice-base_eco,bench_cycles,19749
+mud_slice-base_eco,bench_slot_cycles,3081
+mud_slice-base_eco,bench_slot_output_cycles,2563
+mud_slice-base_eco,bench_workload_end_ns,17940
+mud_slice-base_eco,bench_workload_start_ns,70
+mud_slice-base_eco,cell_area_um2,10938.4
+mud_slice-base_eco,core_area_um2,28162.3
+mud_slice-base_eco,die_area_um2,28325.1
+mud_slice-base_eco,excepted_endpoints,0
+mud_slice-base_eco,exceptions,4
+mud_slice-base_eco,hold_slack_ns,0.000866
+mud_slice-base_eco,period_ns,0.909
+mud_slice-base_eco,power_mw,49.4123
+mud_slice-base_eco,setup_slack_ns,0.006767
+mud_slice-base_eco,synth_cells,79706
+mud_slice-base_eco,timed_endpoints,38258
+mud_slice-base_eco,wire_length_um,432871

@@ -604,6 +604,14 @@ and writes the flow variant ``REV_eco``. Its scripts are ``flow/eco.tcl`` (the c
   within ``ECO_RELEASE_MARGIN`` (1 um) of a new cell are routed again too, so that they cannot block its pins. A
   route that leaves a held net in a violation names it, and the next attempt, in a new session, routes it too,
   up to ``ECO_ROUTE_ATTEMPTS`` (3). Any violation or antenna fault left stops the stage.
+* Cleaning. The router checks no corner spacing between the nets that it routes and the held ones: on slice r12
+  the route reported no violation and sign-off's routing check found 241 corner-spacing faults, each between
+  one routed and one held net. Each cleaning pass therefore checks the routed change with the router's own
+  checker (``drt::check_drc``, in ``ECO_CHECK_STRIPS`` vertical strips, since the whole slice at once took more
+  than 32 GB), keeps the faults that touch a net which the change routed (a new net, or one whose wires differ
+  from the source database's), and routes the nets of those faults again, holding every other net, the
+  change's earlier wires among them. A pass that finds none ends the cleaning; after ``ECO_CLEAN_PASSES`` (5)
+  the stage stops. ``make eco-clean`` runs the passes and what follows them again on a built change.
 * Then ORFS's final report and GDS, and the timing step on the final extraction.
 
 The stage judges hold before it splits clock leaves, so an endpoint whose clock the split moves is not listed
