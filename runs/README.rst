@@ -234,14 +234,23 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - not routed
      - 7.3% placed
    * - top-base-r16
-     - 040eab0 (spine at double spacing), r15's placement
-     - see its record
-     -
-     -
-     -
-     -
-     -
-     -
+     - 040eab0 (spine at double spacing), r15's placement; detailed route again with 00389a8's end at iteration 7
+     - detailed route: 52 M3 faults with the grid from iteration 6 on (see its record)
+     - +19.5 after global route
+     - 0
+     - +1.6 after global route
+     - 0
+     - 52 routing violations
+     - 7.3% placed
+   * - slice-base-eco
+     - e69be7b, on slice-base-r12's routed database
+     - engineering change, GDS, full sign-off (SIGNOFF FAIL: routing and drc, 241 corner-spacing faults)
+     - +6.8 (sign-off, SS)
+     - 0
+     - +0.87 at FF (sign-off)
+     - 0
+     - 241 corner-spacing faults (sign-off's routing check)
+     - 54.1% with SRAMs and taps
 
 .. include:: slice-base-place.rst
 
@@ -258,6 +267,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: final-config.rst
 
 .. include:: slice-final-place.rst
+
+.. include:: slice-base-eco.rst
 
 CI on a clean clone
 -------------------

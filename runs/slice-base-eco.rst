@@ -150,6 +150,46 @@ stopped with an error in one of its tiles and clocks and drc did not finish. The
 read from the slack check's timing at TT, over the 9,272 register clock pins that the clocks check counts, and
 not from the clocks check itself.
 
+Full sign-off and the corner-spacing faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed build was signed off in full, ``signoff run signoff/mud_slice.toml -D variant=base_eco --record -j
+5`` (60 minutes, 11.3 GB, results under ``build/signoff/mud_slice-base_eco/``): SIGNOFF FAIL, with 24 checks
+passed. slack and clocks met every limit and failed only on their pending rows, which are now removed. routing
+and drc failed on one fault:
+
+::
+
+   FAIL  routing      5 of 8 items passed, 2789 s
+           fail rules/Corner_Spacing/M2: 65 in .../routing/violations.txt: c_im[54] and u_corr/net12448 at 37.536 85.113 um, ...
+           fail rules/Corner_Spacing/M3: 175 in .../routing/violations.txt: ...
+           fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: u_corr/_09383_ and u_corr/net12404 at 41.099 121.620 um
+   FAIL  drc          3 of 5 items passed, 3370 s
+           fail rule/M2.S.6: 18 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 39 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+Each of the 241 faults lies between one net that the change routed and one that it held (checked against the
+1,121 nets whose wiring differs from r12's in the DEF): the router reads the held nets as special wiring and does
+not check corner spacing against it, so its report read none. Two trials on the flow's small ``gcd`` design
+showed that the router cannot be told to keep a regular net's wires instead: with the held nets marked dont-touch,
+or their wiring FIXED, it routed all 411 of them again, and a single-step run in the ripup mode for faults alone
+still routed all 431.
+
+The route step therefore gained cleaning passes (``ECO_ROUTE_MODE=clean``, ``make eco-clean``). Each checks the
+routed change with the router's checker, ``drt::check_drc``, in eight vertical strips (the whole slice at once grew
+past 32 GB and was killed for memory), keeps the faults that touch a net which the change routed (a new net, or
+one whose wires differ from r12's), and routes the nets of those faults again, holding every other net. On this
+build the first pass found 278 such faults (245 corner spacing, 24 end-of-line keep-out, 5 metal spacing, 3
+end-of-line spacing, 1 minimum width) among the 1,191 nets that the change routed; 762 more lay on wires that
+the change kept, in r12's routing, which sign-off's routing check of r12 had passed. It routed the 403 nets of
+the 278 faults again, and did not converge: after iterations 0 to 2 the router still had 3,070, 403 and 375
+faults (iterations of 29, 26 and 7 minutes at 7 threads, 29.8 GB), 310 of them metal spacing on M1 and M2, where
+the routed nets reach cell pins among the held wiring. The pass was stopped there, beside the top's detailed route,
+with 6 GB of memory left, so the variant's database is still the one that sign-off judged. The first route
+released every net within 1 um of a new cell, so that the new cells' pins stay reachable; a cleaning pass
+releases the faults' nets alone, and the next step is to release the nets around each fault's box in the same
+way.
+
 What is open
 ~~~~~~~~~~~~
 
@@ -157,7 +197,9 @@ What is open
   2.69 ps). They hang on two other leaves of the same gated clock (``clknet_3_4_0`` and ``clknet_3_6_0``),
   whose parent net now reaches the copy, 23 um beyond the leaf's own buffer. The stage judges hold before the
   clock edit, so it did not list them. They meet sign-off, but not the flow's 5 ps margin.
-* The route step peaked at 21.7 GB against a budget of about 20 GB. The router's first iteration takes about
+* The corner-spacing faults of the route (mud_slice:routing and mud_slice:drc in signoff/pending) are not yet
+  mended: the cleaning pass above did not converge.
+* The route step peaked at 21.7 GB against a budget of about 20 GB, and the cleaning pass at 29.8 GB. The router's first iteration takes about
   16 GB however few nets it routes.
 * Not run on the variant in this record: sign-off's clocks, routing and drc (the check run stopped, see above);
   the variant's full sign-off run is recorded in the README's table. The scan shift through both chains, ``make

@@ -532,8 +532,10 @@ placement estimate, which knows no rule; the registers' spread stays under 45 ps
    stages (yellow, ``clkdelay_*``), most of them beside the west strip's deskew, whose leaves the tree reaches
    first.
 
-Detailed routing of r16 (8 threads, no cap, from 07:46) converged more slowly than r14's, and was still running
-when this record was written; it ended with the session:
+Detailed routing of r16 (8 threads, no cap) converged more slowly than r14's. The first attempt, from 07:46,
+ended with the session after pass 3. The second, from the same global route at the same thread count, gave the
+same counts pass for pass, and was stopped during iteration 8, the router's first on stubborn tiles, which took
+25 GB where the others had taken 11.5 GB:
 
 .. list-table::
    :header-rows: 1
@@ -552,11 +554,29 @@ when this record was written; it ended with the session:
      - 2,748 (1,367, 483), 36 minutes
    * - 3
      - 125
-     - 280 (94, 111), 26 minutes
+     - 280 (94, 111), 21 minutes
+   * - 4
+     - 39
+     - 73 (M3 shorts 10, M3 spacing 54, end-of-line 4, M2 short 1, rechecks 4), 13 minutes
+   * - 5
+     - 30
+     - 54 (11, 42, 1), 4 minutes
+   * - 6
+     - 21
+     - 52 (11, 40, 1), 3 minutes
+   * - 7
+     - not run
+     - 52 (11, 40, 1), 3 minutes
 
 Every other class falls as it did in r14, but about 1,400 more M3 shorts stayed through passes 0 to 2, and pass 3,
-which changes the router's ripup mode, cleared most of them. Their cause is not yet found: the report of pass 5
-would give the places of those left. The spine's rule is ruled out, since r15 and r16
+which changes the router's ripup mode, cleared most of them. From pass 6 on, 52 faults stay, all on M3. The route
+therefore now ends after pass 6 (the Makefile's ``ROUTE_END_ITERATION`` for the top), which writes the
+database and the router's report with their places; the engineering change is to route them. That third
+attempt, from the same global route, was running when this record was written. The router's report after pass 5 (``-drc_report_iter_step 5``) gives the places of the 54 faults then left.
+Every one lies between a signal net and the grid on M3, that is, a landing pad of the M2-to-M7 via stacks (49
+with VSS, 5 with VDD): 34 in the west strip (x under 20 um), beside the deskew and the gathered feed pins, and 20
+in the row channel (y from 180 to 188 um), beside the gathered LLR pins, the merge and the spine. Both are the
+places that the pin gathering of 176098f made denser. Why VSS's stacks take nine faults in ten is not yet known. The spine's rule is ruled out, since r15 and r16
 show the same M3 counts. The grid's shapes on M3 to M6 neither overlap nor come within 36 nm of each other
 between VDD and VSS (checked on the floorplan's database). Compared with r14, the stacks' M2-to-M3 and M3-to-M4
 arrays now have 7 cuts at 78 nm where they had 15 at 36 nm and 10 at 58 nm, and the cell area within 5 um of the

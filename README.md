@@ -13,21 +13,26 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"):
 the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Both levels of the
-base revision have GDS and a full `signoff` run. The slice's r12 routes without violations and reads SIGNOFF FAIL
-on two small misses: hold by 5.2 ps at FF on six endpoints and clock slew by 0.1 ps on two pins
-(runs/slice-base-route.rst). The top's r14, built on the slice's final views and merged with r12's GDS, reads
-SIGNOFF FAIL: the `llr_ready` enable path misses setup by 62 ps, hold misses by 44.9 ps at FF across the top's
-register tree spread, port skew is 90 ps against 45.5 ps, detailed routing left 21 violations, the grid's via
-stacks break a V6 spacing rule, and the static IR drop is 5.1% against 2% (runs/top-base-route.rst).
+base revision have GDS and a full `signoff` run.
 
-Since r14, the top has its own clock structure (a spine up the middle channel and along the row channel, with
-the register groups grown below it and balanced leaf by leaf), `llr_ready` reaches only flop D pins, the feeds'
-and the LLR port's pins are gathered at the row channel, and the grid has a wide M8/M9 mesh with V6 cuts at the
-deck's pitch. The rebuild (r15, then r16 with the spine at double spacing) reads, at global route, the top's
-registers within 43.7 ps of each other at SS and the slices' leads within 14 ps of their insertion delay, with no
-overflow and no timing violator in the flow's estimate; its detailed routing had 280 violations left after
-its fourth pass when it was ended, and it has no sign-off run yet. The scan shift passes through all 18 chains of r14's routed netlists, and flat timing runs
-across the hierarchy. A repair stage for routed databases (`make eco`) is written and not yet proved on the slice.
+The slice's r12 routes without violations and read SIGNOFF FAIL on two small misses, hold by 5.2 ps at FF and clock
+slew by 0.1 ps (runs/slice-base-route.rst). The engineering change on its routed database (`make eco`, the variant
+`base_eco`) adds 79 hold buffers and splits the slow clock leaf, and leaves every other net's wires as they were
+(runs/slice-base-eco.rst). In its full sign-off run, slack and clocks meet every limit (hold +0.87 ps at FF, clock
+slew 45.7 ps at TT; they failed only on their pending rows, since removed), 24 other checks pass, and routing and
+drc fail on one fault: 241 corner-spacing faults between the nets that the change routed and those that it held,
+since the router does not check that rule against held wiring. The change now ends with cleaning passes that find those
+faults with the router's own checker and route their nets again; the first, on this build, did not converge (375
+faults after three iterations) and was stopped.
+
+The top's r14 read SIGNOFF FAIL (runs/top-base-route.rst). Since then the top has its own clock structure (a spine
+up the middle channel and along the row channel, with the register groups grown below it and balanced leaf by
+leaf), `llr_ready` reaches only flop D pins, the feeds' and the LLR port's pins are gathered at the row channel,
+and the grid has a wide M8/M9 mesh with V6 cuts at the deck's pitch. The rebuild r16 reads, at global route, the
+top's registers within 43.7 ps of each other at SS, with no overflow and no timing violator in the flow's
+estimate. Its detailed routing holds 52 faults from iteration 6 on, all between signal nets and the grid's M3
+via-stack pads in the west strip and the row channel, where the pins were gathered; r16 has no sign-off run yet.
+The scan shift passes through all 18 chains of r14's routed netlists, and flat timing runs across the hierarchy.
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 ![calicut_mud, base revision r14, with its eight slices as abstracts](runs/calicut_mud_base_route.png)
@@ -38,11 +43,11 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
-| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +7.6 ps at SS; hold -5.2 ps at FF (6 endpoints) and -0.4 ps at TT, u_input to u_corr (missed) | signoff, slice-base-r12, d9b61b5 |
+| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | after the engineering change: setup +6.8 ps at SS, hold +0.87 ps at FF, +6.5 ps at TT, +10.8 ps at SS (met); r12 before it: hold -5.2 ps at FF | signoff, slice-base-eco (variant base_eco of r12), 00389a8 |
 | Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup -62.0 ps at SS (llr_ready into the merge output's clock gates); hold -44.9 ps at FF, 341 endpoints (missed) | signoff, top-base-r14, b760d66 |
-| Slice detailed routing | 0 violations | 0, and sign-off's routing check passes | slice-base-r12, d9b61b5 |
-| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc (62 of 306 windows, as the command samples) and lvs pass; IR drop 0.57%; 49.4 mW | signoff, slice-base-r12 |
-| Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 60.1 ps at TT on 2 pins (missed) | signoff, slice-base-r12 |
+| Slice detailed routing | 0 violations | r12: 0, and sign-off's routing check passes; after the engineering change: 241 corner-spacing faults between the nets that it routed and those that it held (missed) | slice-base-r12, d9b61b5; signoff, slice-base-eco, 00389a8 |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | after the engineering change: lvs passes; drc (62 of 306 windows, as the command samples) finds 57 corner-to-corner markers, the routing faults above (missed); IR drop 0.57%; 49.4 mW | signoff, slice-base-eco, 00389a8 |
+| Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 45.7 ps at TT after the engineering change split the slow leaf (r12: 60.1 ps) | signoff, slice-base-eco, 00389a8 |
 | Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r12 |
 | Slice insertion delay and skew | reported | 270.3 ps SS / 166.6 ps FF, views and check agree; registers spread 89.6 ps SS, 61.0 ps FF | make check-clock, slice-base-r12 |
 | Channel use at global route (top) | no overflow, M4 and M6 under 85% | no overflow (r12 overflowed at 0.60 density) | top-base-r13, becd69c |
@@ -53,7 +58,7 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | All cells | about 649,000 base, 681,000 final (corrected plan); about 217,000 (architects' estimate) | about 649,000 synthesized (8 x 79,706 and 11,626 at the top) | slice-base-r12; signoff, top-base-r14 |
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20; the survivors proved or argued equivalent (doc/verification.rst) | signoff mutants (--only, 25 Dec), RTL of 2d146d1 |
-| Top detailed routing | 0 violations | 21 after iteration 6 (missed) | top-base-r14, b760d66 |
+| Top detailed routing | 0 violations | r14: 21 after iteration 6; r16: 52 after iterations 6 and 7, all between signal nets and the grid's M3 via-stack pads in the west strip and the row channel (missed) | top-base-r14, b760d66; top-base-r16, 00389a8 |
 | Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | 279.3 to 284.4 ps against 270.3 ps at SS, 175.3 to 179.0 ps against 166.6 ps at FF (global-route estimate; r14 routed: 276.5 to 299.8 ps) | make check-clock, top-base-r16 at global route, 040eab0 |
 | Top registers' clock spread (check_clock_boundary) | at most 60 ps | 43.7 ps at SS (596.1 to 639.8 ps), 40.9 ps at FF (global-route estimate; r14 routed: 221.3 ps at SS) | make check-clock, top-base-r16 at global route, 040eab0 |
 | Top port skew (sign-off clocks) | at most 45.5 ps | 90.1 ps at SS (missed) | signoff, top-base-r14 |
