@@ -186,9 +186,12 @@ the 278 faults again, and did not converge: after iterations 0 to 2 the router s
 faults (iterations of 29, 26 and 7 minutes at 7 threads, 29.8 GB), 310 of them metal spacing on M1 and M2, where
 the routed nets reach cell pins among the held wiring. The pass was stopped there, beside the top's detailed route,
 with 6 GB of memory left, so the variant's database is still the one that sign-off judged. The first route
-released every net within 1 um of a new cell, so that the new cells' pins stay reachable; a cleaning pass
-releases the faults' nets alone, and the next step is to release the nets around each fault's box in the same
-way.
+released every net within 1 um of a new cell, so that the new cells' pins stay reachable, where a cleaning pass
+releases the faults' nets alone. Releasing the nets around each fault's box as well would give those pins room,
+but the route of the first build suggests that it cannot converge: it made 241 corner-spacing faults across the
+boundary of 1,437 routed nets, about one for every six, and each pass would route more nets than the last. The
+alternative is a full detailed route of the changed database from its guides, which the router checks whole, at
+the cost of every net's wires (about 1.5 h and 27 GB on the slice, from r12's route) and a few ps of slack.
 
 What is open
 ~~~~~~~~~~~~
