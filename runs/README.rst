@@ -235,10 +235,11 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 7.3% placed
    * - top-base-r16
      - 040eab0 (spine at double spacing), r15's placement; detailed route again with 00389a8's end at iteration 7
-     - detailed route: 52 M3 faults with the grid from iteration 6 on (see its record)
-     - +19.5 after global route
+     - GDS; sign-off's timing, clock, grid, power and ir checks alone (--only); detailed route with 52 M3 faults
+       against the grid from iteration 6 on (see its record)
+     - +50.2 (sign-off, SS)
      - 0
-     - +1.6 after global route
+     - -9.7 at FF on 1 endpoint (sign-off)
      - 0
      - 52 routing violations
      - 7.3% placed

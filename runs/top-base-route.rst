@@ -572,13 +572,74 @@ Every other class falls as it did in r14, but about 1,400 more M3 shorts stayed 
 which changes the router's ripup mode, cleared most of them. From pass 6 on, 52 faults stay, all on M3. The route
 therefore now ends after pass 6 (the Makefile's ``ROUTE_END_ITERATION`` for the top), which writes the
 database and the router's report with their places; the engineering change is to route them. That third
-attempt, from the same global route, was running when this record was written. The router's report after pass 5 (``-drc_report_iter_step 5``) gives the places of the 54 faults then left.
+attempt, from the same global route at 8 threads, gave the same counts again and ended after iteration 7 with
+52 faults (2 h 46 min, 12.4 GB peak): 40 metal spacing, 11 shorts and 1 end-of-line keep-out, all between a
+signal net and the grid (47 with VSS, 5 with VDD), 33 in the west strip and 19 in the row channel. The router's report after pass 5 (``-drc_report_iter_step 5``) gives the places of the 54 faults then left.
 Every one lies between a signal net and the grid on M3, that is, a landing pad of the M2-to-M7 via stacks (49
 with VSS, 5 with VDD): 34 in the west strip (x under 20 um), beside the deskew and the gathered feed pins, and 20
 in the row channel (y from 180 to 188 um), beside the gathered LLR pins, the merge and the spine. Both are the
-places that the pin gathering of 176098f made denser. Why VSS's stacks take nine faults in ten is not yet known. The spine's rule is ruled out, since r15 and r16
+places that the pin gathering of 176098f made denser. The stacks' M3 pads (read from the global route's database) are bars of 496 x 34 nm across the vertical M3
+tracks, one at every crossing of a rail with an M7 strap of its net: under each strap, a column about 0.5 um wide
+in which no M3 track runs through, at 4.32 um pitch for each supply. The 34 west-strip faults sit at the VSS
+columns (x near 5.5, 9.9, 14.2 and 18.5 um). Why VSS's columns take nine faults in ten is not yet known. The
+cut arrays, 1 x 7 cuts at 78 nm, are what make the pads wide; a rail crossing carries little current, so fewer
+cuts (pdngen's -max_columns on the M2-to-M7 connection) would free most of those tracks. That changes the grid,
+and with it the top's floorplan and every later stage. The spine's rule is ruled out, since r15 and r16
 show the same M3 counts. The grid's shapes on M3 to M6 neither overlap nor come within 36 nm of each other
 between VDD and VSS (checked on the floorplan's database). Compared with r14, the stacks' M2-to-M3 and M3-to-M4
 arrays now have 7 cuts at 78 nm where they had 15 at 36 nm and 10 at 58 nm, and the cell area within 5 um of the
 west edge, where the feed pins are now gathered, is twice r14's (112.6 against 53.3 um2 between y = 130 and
 240 um).
+
+r16 routed: clock and sign-off timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final`` wrote r16's fill, extraction and GDS from the route with its 52 faults (10 minutes). The picture
+``calicut_mud_base_r16_route.png`` is drawn from its DEF by ``scripts/layout_picture.py`` with every layer; the
+M8/M9 mesh covers most of the top's own area.
+``make check-clock`` on ``6_final.odb`` with ``6_final.spef`` met every target:
+
+::
+
+   check_clock_boundary: pass top register clock spread: 3765 registers from 508.1 to 563.2 ps at slow, spread 55.1 ps (at most 60.0 ps), extracted (6_final.spef)
+   check_clock_boundary: pass slice clock lead: pins lead the top's registers (mean 534.6 ps) by 254.7 to 260.8 ps, slice insertion 270.3 ps (6_final.odb), within 45.5 ps
+   check_clock_boundary: pass top register clock spread: 3765 registers from 338.1 to 373.9 ps at fast, spread 35.8 ps (at most 60.0 ps), extracted (6_final.spef)
+   check_clock_boundary: pass slice clock lead: pins lead the top's registers (mean 350.8 ps) by 159.5 to 164.5 ps, slice insertion 166.6 ps (6_final.odb), within 45.5 ps
+
+Sign-off's timing checks ran on their own, ``signoff run signoff/calicut_mud.toml --only
+parasitics,slack,clocks,electrical,corners,grid -j 4 --out build/signoff/top-r16-timing`` (6 minutes), with the
+slices timed by slice r12's views as the top was built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r14
+     - r16
+   * - setup, SS
+     - -62.0 ps (llr_ready into the merge output's gates)
+     - +50.2 ps
+   * - hold, FF
+     - -44.9 ps on 341 endpoints
+     - -9.7 ps on 1 of 8,670 (``u_reset/u_core_sync/stage2`` to ``u_reset/core_stage_n``), functional mode;
+       +2.1 ps in scan shift
+   * - port skew, SS
+     - 90.1 ps (68 of 219 port registers over 45.5 ps)
+     - 26.5 ps, none over
+   * - clock slew, TT
+     - 46.3 ps
+     - 78.2 ps on 7 of 3,883 register clock pins, worst ``u_merge_col1/u_out/spare_valid``
+   * - data slew, SS
+     - 5 pins, worst 438 ps
+     - 4 pins, worst 344.6 ps (``u_merge_col3/_109_/B1``)
+   * - grid
+     - pass
+     - pass
+
+``--only power,ir -j 3 --out build/signoff/top-r16-power`` (19 minutes) passed power at 407.4 mW, and ir met its
+limit on the new mesh with 72 bumps a rail: 1.16% on VDD (8.1 mV, at u_slice3) and 1.09% on VSS (7.64 mV, at
+u_slice6) against 2%, where r14 read 5.1% and 4.2%. The physical design guide's estimate for the mesh alone was
+0.35%; the rest is the slices' own drop and the M7-to-M2 path. ir failed only on its pending row, which is now
+removed. Not run on r16: routing (its 52 faults are known from the
+router), lvs (11 of them are shorts to the supplies), drc, flat timing and the scan shift.
+

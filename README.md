@@ -31,11 +31,15 @@ leaf), `llr_ready` reaches only flop D pins, the feeds' and the LLR port's pins 
 and the grid has a wide M8/M9 mesh with V6 cuts at the deck's pitch. The rebuild r16 reads, at global route, the
 top's registers within 43.7 ps of each other at SS, with no overflow and no timing violator in the flow's
 estimate. Its detailed routing holds 52 faults from iteration 6 on, all between signal nets and the grid's M3
-via-stack pads in the west strip and the row channel, where the pins were gathered; r16 has no sign-off run yet.
+via-stack pads in the west strip and the row channel, where the pins were gathered. Routed and extracted, r16
+meets the clock targets of its own checks (registers within 55.1 ps at SS, the slices' leads within 16 ps of
+their insertion delay), and sign-off's timing checks (`--only`, on slice r12's views) read setup +50.2 ps, port
+skew 26.5 ps, and three small misses: hold -9.7 ps at FF on one endpoint, clock slew 78.2 ps on 7 pins and data
+slew 344.6 ps on 4 pins. Its drc, lvs and routing checks have not been run.
 The scan shift passes through all 18 chains of r14's routed netlists, and flat timing runs across the hierarchy.
 Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
-![calicut_mud, base revision r14, with its eight slices as abstracts](runs/calicut_mud_base_route.png)
+![calicut_mud, base revision r16, routed, with its eight slices as abstracts; the M8/M9 mesh covers most of the top's own area](runs/calicut_mud_base_r16_route.png)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,7 +48,7 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
 | Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | after the engineering change: setup +6.8 ps at SS, hold +0.87 ps at FF, +6.5 ps at TT, +10.8 ps at SS (met); r12 before it: hold -5.2 ps at FF | signoff, slice-base-eco (variant base_eco of r12), 00389a8 |
-| Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup -62.0 ps at SS (llr_ready into the merge output's clock gates); hold -44.9 ps at FF, 341 endpoints (missed) | signoff, top-base-r14, b760d66 |
+| Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup +50.2 ps at SS; hold -9.7 ps at FF on 1 of 8,670 endpoints (u_reset's core synchronizer to core_stage_n), +6.7 ps at TT (missed); r14: setup -62.0 ps, hold -44.9 ps on 341 | signoff --only, top-base-r16 on slice r12's views, 7680ab8 |
 | Slice detailed routing | 0 violations | r12: 0, and sign-off's routing check passes; after the engineering change: 241 corner-spacing faults between the nets that it routed and those that it held (missed) | slice-base-r12, d9b61b5; signoff, slice-base-eco, 00389a8 |
 | Slice DRC, LVS, IR drop, power | see doc/plan.rst | after the engineering change: lvs passes; drc (62 of 306 windows, as the command samples) finds 57 corner-to-corner markers, the routing faults above (missed); IR drop 0.57%; 49.4 mW | signoff, slice-base-eco, 00389a8 |
 | Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 45.7 ps at TT after the engineering change split the slow leaf (r12: 60.1 ps) | signoff, slice-base-eco, 00389a8 |
@@ -59,12 +63,13 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20; the survivors proved or argued equivalent (doc/verification.rst) | signoff mutants (--only, 25 Dec), RTL of 2d146d1 |
 | Top detailed routing | 0 violations | r14: 21 after iteration 6; r16: 52 after iterations 6 and 7, all between signal nets and the grid's M3 via-stack pads in the west strip and the row channel (missed) | top-base-r14, b760d66; top-base-r16, 00389a8 |
-| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | 279.3 to 284.4 ps against 270.3 ps at SS, 175.3 to 179.0 ps against 166.6 ps at FF (global-route estimate; r14 routed: 276.5 to 299.8 ps) | make check-clock, top-base-r16 at global route, 040eab0 |
-| Top registers' clock spread (check_clock_boundary) | at most 60 ps | 43.7 ps at SS (596.1 to 639.8 ps), 40.9 ps at FF (global-route estimate; r14 routed: 221.3 ps at SS) | make check-clock, top-base-r16 at global route, 040eab0 |
-| Top port skew (sign-off clocks) | at most 45.5 ps | 90.1 ps at SS (missed) | signoff, top-base-r14 |
+| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | pins lead the registers by 254.7 to 260.8 ps against 270.3 ps at SS, 159.5 to 164.5 ps against 166.6 ps at FF (routed, extracted) | make check-clock, top-base-r16, 7680ab8 |
+| Top registers' clock spread (check_clock_boundary) | at most 60 ps | 55.1 ps at SS (508.1 to 563.2 ps), 35.8 ps at FF (routed, extracted); r14: 221.3 ps at SS | make check-clock, top-base-r16, 7680ab8 |
+| Top port skew (sign-off clocks) | at most 45.5 ps | 26.5 ps at SS (r14: 90.1 ps) | signoff --only, top-base-r16, 7680ab8 |
+| Top clock and data slew (sign-off clocks, electrical) | clock 60 ps, data 320 ps | clock 78.2 ps at TT on 7 of 3,883 register clock pins (u_merge_col1's output stage); data 344.6 ps at SS on 4 pins in the merge (missed) | signoff --only, top-base-r16, 7680ab8 |
 | Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17) | make scan-shift, top-base-r14 with slice-base-r12 |
 | Flat timing across the hierarchy, SS and FF | 0 | setup -80.7 ps at SS (llr_ready), hold -44.9 ps at FF; into the slices -15.6 ps, out of them -30.8 ps at FF (missed) | make flat-timing, top-base-r14 with slice-base-r12 |
-| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | drc: 97,359 V6 spacing markers in the grid's via stacks (missed); lvs: the 2 shorts left by routing (missed); IR drop 5.1% VSS, 4.2% VDD against 2% (missed); 407.4 mW | signoff, top-base-r14 |
+| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | IR drop 1.16% VDD, 1.09% VSS against 2% at 407.4 mW (r14: 5.1% VSS, 4.2% VDD); drc and lvs not run on r16 (r14: 97,359 V6 spacing markers, 2 shorts) | signoff --only power,ir, top-base-r16, 7680ab8 |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
