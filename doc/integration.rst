@@ -302,8 +302,9 @@ Other registers          as in the Interfaces document    the same
                                                           (vectors 32 to 263 and 280 to 511)
 Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
                          (signoff bench, top, 36a8239)
-State                    routed, sign-off runs            synthesized and simulated, not yet placed (55.5%
-                         slice-base-r12 and top-base-r14  utilization estimated from its synthesis, b630c25)
+State                    routed, sign-off runs            slice placed in the frozen outline, 54.9%
+                         slice-base-r12, slice-base-eco,  utilization (slice-final-place); top not yet built
+                         top-base-r14 and top-base-r16
 =======================  ===============================  ==================================================
 
 Views
@@ -325,32 +326,30 @@ reference register is open. The final revision has no layout views yet.
 Open items
 ----------
 
-``signoff/pending`` lists each miss with its figure, summarized here. Run top-base-r15, the first with the
-present clock tree, power mesh and pin positions, has reached global routing only (run record "Top on early slice
-views, base revision", section "r15"), where the flow's estimate reads setup +30.8 ps and hold +2.4 ps.
+``signoff/pending`` lists each miss with its figure, summarized here. Run top-base-r16, the first with the
+present clock tree, power mesh and pin positions, is routed and has sign-off's timing, clock, grid, power and ir
+checks run alone (run record "Top on early slice views, base revision", section "r16 routed"); its drc, lvs and
+routing checks are not run yet.
 
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-slice hold              -5.2 ps at FF on 6 endpoints, -0.4 ps at TT                       slice-base-r12
-slice clock slew        60.1 ps at TT against 60 ps on 2 register clock pins              slice-base-r12
-top setup               -62.0 ps at SS, ``llr_ready`` into the output stage's clock       top-base-r14
-                        gates (the RTL now takes ``llr_ready`` to D pins only)
-top hold, port skew     hold -44.9 ps at FF on 341 endpoints, port skew 90.1 ps against   top-base-r14
-                        45.5 ps, both from the stock clock tree
-top slew                5 pins over 320 ps at SS, worst 438 ps on ``llr_ready``'s input   top-base-r14
-                        buffer
-top routing, LVS        21 detailed-routing violations (3 shorts and 18 M3 spacing        top-base-r14
-                        faults), and LVS finds 2 shorts among them
-top DRC                 97,359 V6 spacing markers in the grid's via stacks (the grid now  top-base-r14
-                        has a V6 cut pitch of 78 nm, not yet checked)
-top IR drop             5.1% on VSS and 4.2% on VDD against 2%, on the earlier mesh       top-base-r14
-flat timing             setup -80.7 ps at SS, hold -44.9 ps at FF, -15.6 ps into the      top-base-r14 with
-                        slices and -30.8 ps out of them                                   slice-base-r12
-levels                  the top cannot pass while the slice reads SIGNOFF FAIL            slice-base-r12
-final revision          not yet placed or signed off                                      b630c25 (synthesis)
-routed-database repair  none works yet, and the last hold, slew and routing misses of
-                        both levels wait for one
+slice routing, DRC      241 corner-spacing faults left by the engineering change between  slice-base-eco
+                        the nets that it routed and those that it held (slack and clocks
+                        now meet their limits)
+top hold                -9.7 ps at FF on 1 endpoint, in the reset controller              top-base-r16
+top slew                clock 78.2 ps at TT on 7 pins, data 344.6 ps at SS on 4 pins,     top-base-r16
+                        all in the merge
+top routing, LVS        52 detailed-routing faults, all between signal nets and the       top-base-r16
+                        grid's M3 via-stack pads (11 are shorts)
+top DRC                 not run on r16; r14 had 97,359 V6 spacing markers at the old cut  top-base-r14
+                        pitch
+flat timing             hold -9.7 ps at FF (the reset endpoint above) and -5.0 ps inside   top-base-r16 with
+                        slice r12, which its change mends; setup met                      slice-base-r12
+levels                  the top cannot pass while no slice run reads SIGNOFF PASS         slice-base-eco
+final revision          slice placed in the frozen outline; not routed or signed off      slice-final-place
+routed-database repair  works on the slice, but its route leaves corner-spacing faults
+                        against the wiring that it holds
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

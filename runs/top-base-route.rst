@@ -640,6 +640,23 @@ slices timed by slice r12's views as the top was built:
 limit on the new mesh with 72 bumps a rail: 1.16% on VDD (8.1 mV, at u_slice3) and 1.09% on VSS (7.64 mV, at
 u_slice6) against 2%, where r14 read 5.1% and 4.2%. The physical design guide's estimate for the mesh alone was
 0.35%; the rest is the slices' own drop and the M7-to-M2 path. ir failed only on its pending row, which is now
-removed. Not run on r16: routing (its 52 faults are known from the
-router), lvs (11 of them are shorts to the supplies), drc, flat timing and the scan shift.
+removed. ``make scan-shift REV=base`` passed every chain of r16's and slice r12's routed netlists (18 of 18).
+``scripts/flat_timing.sh`` with the top's and slice r12's sign-off netlists and parasitics, in the functional
+mode:
+
+::
+
+   flat_timing: func slow setup            7.6 ps  ok
+   flat_timing: func slow hold             5.1 ps  ok
+   flat_timing: func fast setup          176.9 ps  ok
+   flat_timing: func fast hold            -9.7 ps  FAIL
+   flat_timing: func fast hold_into       39.5 ps  ok
+   flat_timing: func fast hold_out        16.9 ps  ok
+   flat_timing: func fast setup TNS 0.0 ps, hold TNS -89.1 ps
+
+The hold misses are the top's reset endpoint that sign-off also reports, and slice r12's own corr_data-to-samples
+paths (-5.0 ps in every slice), which the slice's engineering change mends. The paths into and out of the slices,
+-15.6 and -30.8 ps in r14, now meet hold. The scan-shift mode had not finished when this record was committed.
+Not run on r16: routing (its 52 faults are known from the router), lvs (11 of them are shorts to the supplies)
+and drc.
 

@@ -67,8 +67,8 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | Top registers' clock spread (check_clock_boundary) | at most 60 ps | 55.1 ps at SS (508.1 to 563.2 ps), 35.8 ps at FF (routed, extracted); r14: 221.3 ps at SS | make check-clock, top-base-r16, 7680ab8 |
 | Top port skew (sign-off clocks) | at most 45.5 ps | 26.5 ps at SS (r14: 90.1 ps) | signoff --only, top-base-r16, 7680ab8 |
 | Top clock and data slew (sign-off clocks, electrical) | clock 60 ps, data 320 ps | clock 78.2 ps at TT on 7 of 3,883 register clock pins (u_merge_col1's output stage); data 344.6 ps at SS on 4 pins in the merge (missed) | signoff --only, top-base-r16, 7680ab8 |
-| Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17) | make scan-shift, top-base-r14 with slice-base-r12 |
-| Flat timing across the hierarchy, SS and FF | 0 | setup -80.7 ps at SS (llr_ready), hold -44.9 ps at FF; into the slices -15.6 ps, out of them -30.8 ps at FF (missed) | make flat-timing, top-base-r14 with slice-base-r12 |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17) | make scan-shift, top-base-r16 with slice-base-r12, becdcb2 |
+| Flat timing across the hierarchy, SS and FF | 0 | functional mode: setup met at SS (+7.6 ps) and FF; hold +5.1 ps at SS and -9.7 ps at FF (the top's reset endpoint, and -5.0 ps on slice r12's own corr_data-to-samples paths, which the slice's change mends); into the slices +39.5 ps, out of them +16.9 ps at FF (r14: -15.6 and -30.8); scan-shift mode not finished (missed) | make flat-timing, top-base-r16 with slice-base-r12, becdcb2 |
 | Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | IR drop 1.16% VDD, 1.09% VSS against 2% at 407.4 mW (r14: 5.1% VSS, 4.2% VDD); drc and lvs not run on r16 (r14: 97,359 V6 spacing markers, 2 shorts) | signoff --only power,ir, top-base-r16, 7680ab8 |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
