@@ -212,8 +212,8 @@ $(STAMPS)/route.sum: FORCE flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/grt_
 	$(sum_inputs)
 
 # The global route is its own target, so that detailed routing starts from the one that was judged. The top's
-# detailed route ends after iteration 6: in run top-base-r16 it held 52 M3 faults at iterations 6 and 7 (3 minutes
-# each), and its stubborn-tile iterations from 8 on took 25 GB; the engineering change routes those faults instead.
+# detailed route ends after iteration 7 (-droute_end_iter 7 runs iterations 0 to 7): in run top-base-r16 it held 52
+# M3 faults at iterations 6 and 7 (3 minutes each), and its stubborn-tile iterations from 8 on took 25 GB.
 ROUTE_END_ITERATION = $(if $(filter calicut_mud,$(LEVEL)),7)
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb
 	$(ORFS) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \

@@ -570,7 +570,7 @@ same counts pass for pass, and was stopped during iteration 8, the router's firs
 
 Every other class falls as it did in r14, but about 1,400 more M3 shorts stayed through passes 0 to 2, and pass 3,
 which changes the router's ripup mode, cleared most of them. From pass 6 on, 52 faults stay, all on M3. The route
-therefore now ends after pass 6 (the Makefile's ``ROUTE_END_ITERATION`` for the top), which writes the
+therefore now ends after pass 7 (the Makefile's ``ROUTE_END_ITERATION`` for the top), which writes the
 database and the router's report with their places; the engineering change is to route them. That third
 attempt, from the same global route at 8 threads, gave the same counts again and ended after iteration 7 with
 52 faults (2 h 46 min, 12.4 GB peak): 40 metal spacing, 11 shorts and 1 end-of-line keep-out, all between a
