@@ -43,7 +43,10 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)"
 
 # The top reads the slice as a black box, from its views
-RTL_FILES = $(wildcard $(RTL_ROOT)/common/*.sv $(RTL_ROOT)/$(if $(filter mud_slice,$(LEVEL)),slice,top)/*.sv)
+# (the final revision's copy is made by make itself, so its stamp sums the sources and the patches that make it)
+RTL_FILES = $(wildcard $(if $(filter base,$(REV)),$(RTL_ROOT),rtl)/common/*.sv \
+  $(if $(filter base,$(REV)),$(RTL_ROOT),rtl)/$(if $(filter mud_slice,$(LEVEL)),slice,top)/*.sv) \
+  $(if $(filter base,$(REV)),,$(wildcard eco/*.patch))
 FLOW_FILES = flow/common.mk flow/set_rc.tcl flow/$(LEVEL)/config.mk
 LOG_CHECK = $(PYTHON) scripts/check_flow_log.py $(WORK)/logs/asap7/$(LEVEL)/$(REV)
 
@@ -261,7 +264,7 @@ $(STAMPS)/eco: $(STAMPS)/eco.sum
 	  [ "$$listed" != "$$(cat $(ECO_RESULTS)/6_0_eco_release.tcl 2>/dev/null | sha256sum)" ] || exit 1; \
 	  [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
 	done
-	$(eco_clean)
+	$(if $(filter full,$(ECO_ROUTE_MODE)),,$(eco_clean))
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	touch $@

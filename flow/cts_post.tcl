@@ -66,6 +66,68 @@ if {[llength $srams]} {
   set_clock_uncertainty -hold 28 [get_pins -of_objects $srams -filter "name == clk"]
 }
 
+# Give two flop groups of the slice more hold margin than the flow's. Their paths launch on the free register tree
+# and capture on a gated branch, which the global-route estimate puts less late, so that it read them up to
+# 23.1 ps (u_corr/samples) and 8.4 ps (u_qr's third gap reciprocal) better than sign-off in slice r12
+# (runs/slice-base-margins.rst). The figures are the clock's 8 ps with those gaps and 4 to 6 ps over.
+foreach {pattern uncertainty} {u_corr/samples* 27 u_qr/gap_recip\[3\]* 13 u_qr/gap_exponent\[3\]* 13} {
+  set flops [get_cells -quiet -hierarchical -filter "is_sequential && full_name =~ $pattern"]
+  if {[llength $flops]} {
+    set_clock_uncertainty -hold $uncertainty [get_pins -of_objects $flops -filter "name == CLK"]
+    puts "cts_post: hold uncertainty $uncertainty ps on [llength $flops] flops of $pattern"
+  }
+}
+
+# Split every register leaf whose slew at the slow corner exceeds 50 ps in the placement estimate: a copy of its
+# driver on the same input takes the sinks that lie farther from it than their median. In slice r12 one BUFx8
+# drove 22 flops over 56 um of wire, and the wire set a slew of 60.1 ps at TT at two pins against the 60 ps limit.
+estimate_parasitics -placement
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set worst 0.0
+  foreach iterm $sinks {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  if {$worst <= 50.0} continue
+  lassign [[$driver getInst] getLocation] x0 y0
+  set ranked [lsort -real -index 0 [lmap iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set source [[$driver getInst] findITerm A]
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] "[[$driver getInst] getName]_split"]
+  set xs [lmap entry $far {lindex [[[lindex $entry 1] getInst] getLocation] 0}]
+  set ys [lmap entry $far {lindex [[[lindex $entry 1] getInst] getLocation] 1}]
+  $copy setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [$source getNet]
+  set output [odb::dbNet_create $block "[$net getName]_split"]
+  $output setSigType CLOCK
+  [$copy findITerm Y] connect $output
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts [format "cts_post: split %s, %d of %d sinks moved, worst slew %.1f ps at SS" [$net getName] [llength $far] \
+    [llength $sinks] $worst]
+  incr split
+}
+puts "cts_post: $split clock leaves split"
+estimate_parasitics -placement
+
 # At the top, balance the register leaves and the slices on the spine
 if {[info exists ::spine_group_roots]} {
   balance_top_clock

@@ -21,14 +21,20 @@ export ECO_HOLD_CHAIN = 3
 export ECO_SETUP_FLOOR = 15
 
 # Routing
-# Nets whose wires come within ECO_RELEASE_MARGIN um of a new cell are routed again with the changed ones, and
-# so are the nets in a violation that a route leaves, in up to ECO_ROUTE_ATTEMPTS routes. Every other net keeps
-# its wires. A route that leaves violations after ECO_ROUTE_ITERATIONS iterations needs those nets.
+# ECO_ROUTE_MODE=full routes every signal net again from the guides that the change's incremental global route
+# left, as the flow's own route stage does (DETAILED_ROUTE_END_ITERATION, antenna repair). ECO_ROUTE_MODE=route
+# routes only the changed nets and the nets whose wires come within ECO_RELEASE_MARGIN um of a new cell, with the
+# nets in a violation that a route leaves, in up to ECO_ROUTE_ATTEMPTS routes; every other net keeps its wires,
+# and a route that leaves violations after ECO_ROUTE_ITERATIONS iterations needs those nets. Its cleaning passes
+# follow (flow/eco_route.tcl), the last of which must find no fault. On slice r12 that mode left corner-spacing
+# faults against the held wires and its cleaning did not converge (runs/slice-base-eco.rst), so the slice routes
+# in full.
+export ECO_ROUTE_MODE = full
 export ECO_RELEASE_MARGIN = 1.0
 export ECO_ROUTE_ATTEMPTS = 3
 export ECO_ROUTE_ITERATIONS = 12
-# Cleaning passes after the route (flow/eco_route.tcl), the last of which must find no fault
 ECO_CLEAN_PASSES = 5
 export ECO_CHECK_STRIPS = 8
-# Threads, pinned so that a run repeats exactly; 7 leave room for a top route at 8 on the 15 cores
-ECO_ROUTE_CORES = 7
+# Threads, pinned so that a run repeats exactly. The full route runs alone on the 15 cores, with 3 left for
+# lighter work; its memory is the flow's route's (27 GB on slice r12 at 8 threads).
+ECO_ROUTE_CORES = 12

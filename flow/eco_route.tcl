@@ -1,11 +1,14 @@
-# Engineering change: detailed route of the changed nets (ECO_ROUTE_MODE=route), or a cleaning pass on the routed
-# change (ECO_ROUTE_MODE=clean)
+# Engineering change: detailed route of the changed database. ECO_ROUTE_MODE=full routes every signal net again
+# from its global route; ECO_ROUTE_MODE=route routes only the changed nets and those near the new cells, holding
+# the others; ECO_ROUTE_MODE=clean is a cleaning pass on a routed change of the second kind.
 #
 # The router checks no corner spacing between the nets that it routes and the held ones, which it reads as special
 # wiring: on slice r12 the first route left 241 such faults, each between one routed and one held net, and reported
 # none. A cleaning pass therefore reads the routed change, checks the whole layout with the router's own checker,
 # and routes again every net in a fault, holding all the others, the change's new wires among them. It writes in
-# 6_0_eco_clean.txt how many faults it found before routing; a pass that finds none changes nothing.
+# 6_0_eco_clean.txt how many faults it found before routing; a pass that finds none changes nothing. On slice r12
+# the cleaning did not converge (runs/slice-base-eco.rst), so the slice's change is routed in full, as the flow's
+# own route stage does, on the guides of the incremental global route that the change left.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "route"}]
@@ -13,15 +16,80 @@ if {$mode eq "route"} {
   read_db $::env(RESULTS_DIR)/6_0_eco.odb
   source $::env(RESULTS_DIR)/6_0_eco.tcl
   set release_file $::env(RESULTS_DIR)/6_0_eco_release.tcl
+} elseif {$mode eq "full"} {
+  read_db $::env(RESULTS_DIR)/6_0_eco.odb
 } elseif {$mode eq "clean"} {
   read_db $::env(RESULTS_DIR)/6_1_fill.odb
   set eco_new_cells {}
   set eco_rerouted {}
   set release_file $::env(RESULTS_DIR)/6_0_eco_clean_release.tcl
 } else {
-  error "eco: ECO_ROUTE_MODE is $mode, not route or clean"
+  error "eco: ECO_ROUTE_MODE is $mode, not full, route or clean"
 }
 set block [ord::get_db_block]
+
+# Full route: every signal net's wires go, its guides stay, and the router routes the whole layout as the flow's
+# route stage does, antenna repair included
+proc count_violations {report} {
+  if {![file exists $report]} { return 0 }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+proc route_arguments {report} {
+  set arguments [list -output_drc $report -verbose 1 -drc_report_iter_step 5]
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  return $arguments
+}
+if {$mode eq "full"} {
+  set destroyed 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] connected nets have no global route ([join [lrange $unguided 0 9] {, }])"
+  }
+  puts "eco: the wires of $destroyed nets removed; every signal net is routed again from its guides"
+  foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+  set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  file delete $report
+  set arguments [route_arguments $report]
+  detailed_route {*}$arguments
+  set repairs 0
+  if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    while {[check_antennas] && $repairs < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+      repair_antennas
+      detailed_route {*}$arguments
+      incr repairs
+    }
+  }
+  if {![design_is_routed]} { error "eco: nets left unrouted" }
+  set violations [count_violations $report]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+  puts "eco: $violations routing violations, $antennas antenna violations after $repairs antenna repairs"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  if {$violations || $antennas} { error "eco: the route is not clean" }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
 
 # Nets that an earlier attempt left in a violation, which this one routes again too
 set eco_release {}

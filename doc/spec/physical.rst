@@ -105,9 +105,26 @@ design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything 
      - with the clock's 8 ps, 16 paths into the SRAMs' write data read +5 ps in the flow and -12.0 ps at FF in
        sign-off's extracted timing (run slice-base-r8)
    * - clock tree
-     - ``HOLD_SLACK_MARGIN = 5`` ps
+     - ``cts_post.tcl``: hold uncertainty of 27 ps on ``u_corr/samples`` and 13 ps on ``u_qr``'s third gap
+       reciprocal and exponent (slice)
+     - the flow's global-route estimate read those flops up to 23.1 and 8.4 ps better than sign-off in slice r12
+       (runs/slice-base-margins.rst); the figures are the clock's 8 ps with those gaps and 4 to 6 ps over
+   * - clock tree
+     - ``cts_post.tcl``: every register leaf driven by a buffer whose slew passes 50 ps at SS in the placement
+       estimate is split; a copy of the buffer on the same input takes the sinks farther than their median
+     - one BUFx8 of slice r12 drove 22 flops over 56 um and sign-off read 60.1 ps at TT against 60 ps; one BUFx12
+       of top r16 drove 8 flops over 82 um (u_merge_col1's output stage), read 91 ps at SS after global route
+       and 78.2 ps at TT in sign-off
+   * - global route (top)
+     - ``grt_pre.tcl``: hold repaired on the global route's wires with the top's 15 ps margin, after setup
+     - top r16's global route read the reset synchronizer's last hop at +1.6 ps at FF and sign-off at -9.7 ps
+   * - clock tree
+     - ``HOLD_SLACK_MARGIN``: 5 ps by default, 11 ps in the slice, 15 ps at the top
      - hold inside a slice reads a few ps worse in flat timing than alone; 20 ps made nearly every scan hop at FF
-       a repair target, and the repair stalled (run record slice-base-cts)
+       a repair target, and the repair stalled (run record slice-base-cts). The slice's 11 ps is the gap between
+       the global-route estimate and sign-off at the 95th percentile of slice r12's endpoints at FF, plus 4 to
+       6 ps (runs/slice-base-margins.rst); the top's 15 ps follows flat timing of top r14, which missed hold by
+       15.6 and 30.8 ps at the slice boundary where the top's own repair had met it
    * - every repair
      - ``SETUP_SLACK_MARGIN = 15`` ps, ``SLEW_MARGIN = 15`` (%)
      - slice r11 read +0.1 ps of setup after global route and -8.7 ps in sign-off; the flow repairs slew at the
@@ -276,6 +293,14 @@ on each layer a VSS and a VDD strap of 1.8 um every 6 um, 1.2 um apart, so that 
 layers. The grid is in ``flow/calicut_mud/pdn.tcl``. Every connection through V6 (the M2-to-M7 stacks and the
 slices' M6-to-M7 vias) has a cut pitch of 78 nm, since pdngen's default arrays put V6 cuts 34 nm apart against
 the deck's 45 nm (97,359 markers in run top-base-r14's sign-off), and the M8-to-M9 vias have a pitch of 114 nm.
+The M2-to-M7 stacks have two cuts a layer (``-max_columns 2``). With the strap's full width (7 cuts), the pads
+of their V2 and V3 vias on M3 were 496 nm bars, across 13 of M3's vertical tracks, under every M7 strap at every
+rail, and all 52 faults that run top-base-r16's detailed route left lay against them, in the west strip and the
+row channel where the pins are gathered. Two cuts make the pads 106 nm wide. The cost is in the stacks'
+resistance: five cut layers at 17.2 ohm a cut (the platform's RC table) are 43 ohm with two cuts against 12.3 ohm
+with seven. Even if the whole 0.58 A of a rail went through its 14,790 stacks, which it does not, since the
+slices take theirs from the M7 straps through their own vias, a stack would carry 39 uA and drop 1.7 mV, 0.24% of
+0.7 V, 1.2 mV more than with seven cuts.
 
 The widths follow from the current per bump and a drop budget per layer. The top draws 407.4 mW (run
 top-base-r14's sign-off), 0.58 A per rail at 0.7 V, and each rail has 72 bumps, so that a bump carries 8.1 mA and
@@ -587,7 +612,7 @@ Engineering change
 leaves that database as it is. It reads ``6_final.odb`` with sign-off's parasitics of it
 (``build/signoff/LEVEL-REV/parasitics/``, one file a corner), checks that the run was made on that very database,
 and writes the flow variant ``REV_eco``. Its scripts are ``flow/eco.tcl`` (the changes), ``flow/eco_route.tcl``
-(the route of the changed nets) and ``flow/eco_timing.tcl`` (timing on the extracted result); the settings are in
+(the route) and ``flow/eco_timing.tcl`` (timing on the extracted result); the settings are in
 ``flow/eco.mk``.
 
 * Hold. Each data endpoint under ``ECO_HOLD_FLOOR`` (5 ps) at any corner gets up to ``ECO_HOLD_CHAIN`` (3)
@@ -598,20 +623,29 @@ and writes the flow variant ``REV_eco``. Its scripts are ``flow/eco.tcl`` (the c
   sign-off's 60 ps) is split: a copy of its buffer, fed from the same net and placed at the centroid of the sinks
   over 50 ps, takes those sinks over.
 * Placement. Only the new cells are legalized; every other cell is locked during ``detailed_placement``.
-* Route. Every net whose pins changed or moved loses its wires. The router rips up every regular net in its
-  first iteration, changed or not, so the route step holds every other net as special wiring, built from its
-  own shapes and its DEF patches, and gives each its wires and guides back after the route. Nets that pass
-  within ``ECO_RELEASE_MARGIN`` (1 um) of a new cell are routed again too, so that they cannot block its pins. A
-  route that leaves a held net in a violation names it, and the next attempt, in a new session, routes it too,
-  up to ``ECO_ROUTE_ATTEMPTS`` (3). Any violation or antenna fault left stops the stage.
-* Cleaning. The router checks no corner spacing between the nets that it routes and the held ones: on slice r12
-  the route reported no violation and sign-off's routing check found 241 corner-spacing faults, each between
-  one routed and one held net. Each cleaning pass therefore checks the routed change with the router's own
-  checker (``drt::check_drc``, in ``ECO_CHECK_STRIPS`` vertical strips, since the whole slice at once took more
-  than 32 GB), keeps the faults that touch a net which the change routed (a new net, or one whose wires differ
-  from the source database's), and routes the nets of those faults again, holding every other net, the
-  change's earlier wires among them. A pass that finds none ends the cleaning; after ``ECO_CLEAN_PASSES`` (5)
-  the stage stops. ``make eco-clean`` runs the passes and what follows them again on a built change.
+* Route (``ECO_ROUTE_MODE``, ``full`` for the slice). The change's incremental global route leaves a guide for
+  every net, new or changed. In ``full`` mode every signal net loses its wires and the router routes the whole
+  layout again from those guides, as the flow's own route stage does (to ``DETAILED_ROUTE_END_ITERATION``, with
+  the flow's antenna repair). It costs a full detailed route (1 h 37 min and 27 GB at 8 threads for slice r12's
+  flow route) and keeps nothing of the old wires, so the timing step and sign-off judge the whole route again.
+  Any violation, antenna fault or unrouted net left stops the stage.
+* Partial route (``ECO_ROUTE_MODE=route``), kept for a change too small to pay for a full route. Every net whose
+  pins changed or moved loses its wires. The router rips up every regular net in its first iteration, changed or
+  not, so the route step holds every other net as special wiring, built from its own shapes and its DEF
+  patches, and gives each its wires and guides back after the route. Nets that pass within
+  ``ECO_RELEASE_MARGIN`` (1 um) of a new cell are routed again too, so that they cannot block its pins. A route
+  that leaves a held net in a violation names it, and the next attempt, in a new session, routes it too, up to
+  ``ECO_ROUTE_ATTEMPTS`` (3).
+* Cleaning, after a partial route only. The router checks no corner spacing between the nets that it routes and
+  the held ones: on slice r12 the partial route reported no violation and sign-off's routing check found 241
+  corner-spacing faults, each between one routed and one held net. Each cleaning pass therefore checks the
+  routed change with the router's own checker (``drt::check_drc``, in ``ECO_CHECK_STRIPS`` vertical strips,
+  since the whole slice at once took more than 32 GB), keeps the faults that touch a net which the change routed
+  (a new net, or one whose wires differ from the source database's), and routes the nets of those faults again,
+  holding every other net, the change's earlier wires among them. A pass that finds none ends the cleaning;
+  after ``ECO_CLEAN_PASSES`` (5) the stage stops. ``make eco-clean`` runs the passes and what follows them again
+  on a built change. On slice r12 the first pass did not converge (3,070, 403 and 375 faults after its first
+  three iterations), which is why the slice now routes in full.
 * Then ORFS's final report and GDS, and the timing step on the final extraction.
 
 The stage judges hold before it splits clock leaves, so an endpoint whose clock the split moves is not listed

@@ -41,6 +41,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # and 30.8 ps out of them at FF, where the top's own repair, against the slices' timing views, had met them.
 export HOLD_SLACK_MARGIN = 15
 
+# Slew repair aims 30% under the limit (the slices keep 15%). The top's long channel nets read more slew in
+# sign-off than in the global route's estimate: in run top-base-r16, merge_data[212] (an INVx1 driving 77 um)
+# 267.9 ps against 344.6 ps at SS, stage_valid[20] (an INVx1 over 97 um) 266.2 against 325.5 ps, and the wire
+# from scan_in[13] to its buffer 261.5 against 325.0 ps, 22 to 29% more, where the 320 ps limit less 15% let
+# them pass.
+export SLEW_MARGIN = 30
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

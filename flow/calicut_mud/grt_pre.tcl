@@ -21,11 +21,17 @@ if {[info commands global_route_stock] eq ""} {
 # gone (EST-0005), so the stage wrote nothing. Run top-base-r13 then skipped the repair here, and its sign-off found
 # 86 pins over the slew limit at SS, up to 600 ps on the scan feedthroughs from the south edge to the slices, whose
 # 190 um wires the placement's estimate had passed, and setup -66.5 ps on the same wires. The stage now repairs
-# slew, capacitance and setup on the global route's wires, and leaves hold to the tree's repair and sign-off.
+# slew, capacitance and setup on the global route's wires.
+# Hold is repaired here too since run top-base-r16, whose designed tree leaves no detour: the tree's repair had
+# met hold, its global route read the reset synchronizer's last hop (u_reset/core_stage_n, launched from column
+# 1's register group and captured on column 0's) at +1.6 ps at FF, and sign-off read it at -9.7 ps. With the
+# 15 ps margin of the tree's repair, 77 endpoints of r16's global route are targets (9 under 10 ps).
 # Antenna repair stays out: the kit has no antenna rules that sign-off checks, and the slice routed with none
 # found by the flow's check.
 set ::env(SKIP_INCREMENTAL_REPAIR) 0
 set ::env(SKIP_ANTENNA_REPAIR) 1
 proc repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  log_cmd repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -verbose
 }

@@ -17,8 +17,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.
 add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 # Space the V6 cuts of the stacks at 78 nm: pdngen's default arrays break the 45 nm V6 spacing (97,359 markers in
-# run top-base-r14's sign-off)
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# run top-base-r14's sign-off). Two cuts a layer: with the strap's full width, the stacks' M3 pads were 496 nm
+# bars across 13 vertical tracks under every strap at every rail, and all 52 faults that run top-base-r16's
+# detailed route left lay against them; two cuts make them 106 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
