@@ -214,10 +214,11 @@ $(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.sum
 $(STAMPS)/route.sum: FORCE flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/grt_pre.tcl)
 	$(sum_inputs)
 
-# The global route is its own target, so that detailed routing starts from the one that was judged. The top's
-# detailed route ends after iteration 7 (-droute_end_iter 7 runs iterations 0 to 7): in run top-base-r16 it held 52
-# M3 faults at iterations 6 and 7 (3 minutes each), and its stubborn-tile iterations from 8 on took 25 GB.
-ROUTE_END_ITERATION = $(if $(filter calicut_mud,$(LEVEL)),7)
+# The global route is its own target, so that detailed routing starts from the one that was judged. Detailed
+# routing runs to the router's own end at both levels, alone on the machine. (Run top-base-r16's route was capped
+# after iteration 7: it held 52 M3 faults against the grid's via pads at iterations 6 and 7, and its first
+# stubborn-tile iteration took 25 GB; the pads are now 106 nm, not 496 nm.)
+ROUTE_END_ITERATION ?=
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb
 	$(ORFS) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -70,11 +70,15 @@ if {[llength $srams]} {
 # and capture on a gated branch, which the global-route estimate puts less late, so that it read them up to
 # 23.1 ps (u_corr/samples) and 8.4 ps (u_qr's third gap reciprocal) better than sign-off in slice r12
 # (runs/slice-base-margins.rst). The figures are the clock's 8 ps with those gaps and 4 to 6 ps over.
-foreach {pattern uncertainty} {u_corr/samples* 27 u_qr/gap_recip\[3\]* 13 u_qr/gap_exponent\[3\]* 13} {
-  set flops [get_cells -quiet -hierarchical -filter "is_sequential && full_name =~ $pattern"]
+# The flops are found by the prefix of their names.
+set registers [all_registers -cells]
+foreach {prefix uncertainty} [list u_corr/samples 27 {u_qr/gap_recip[3]} 13 {u_qr/gap_exponent[3]} 13] {
+  set flops [lmap cell $registers {
+    if {[string equal -length [string length $prefix] $prefix [get_full_name $cell]]} { set cell } else continue
+  }]
   if {[llength $flops]} {
     set_clock_uncertainty -hold $uncertainty [get_pins -of_objects $flops -filter "name == CLK"]
-    puts "cts_post: hold uncertainty $uncertainty ps on [llength $flops] flops of $pattern"
+    puts "cts_post: hold uncertainty $uncertainty ps on [llength $flops] flops of $prefix"
   }
 }
 

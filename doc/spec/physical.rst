@@ -135,15 +135,15 @@ design, its sources and views, and ``flow/LEVEL/floorplan.mk`` holds everything 
      - sign-off picks the port budgets' reference register again on the final tree, and the first flop of a slice
        chain was clocked 46 ps after it (hold -36.1 ps at SS from ``scan_in[1]``, run slice-base-r11)
    * - global route
-     - top: slew, capacitance and setup repaired on the route's wires, hold left to the tree's repair
-       (``grt_pre.tcl``)
+     - top: slew, capacitance, setup and then hold repaired on the route's wires (``grt_pre.tcl``)
      - without it the top's sign-off found 86 pins over the slew limit, up to 600 ps on the 190 um scan
-       feedthroughs from the south edge to the slices (run top-base-r13); with hold as well, the repair had
-       stalled for 57 minutes (run top-base-r12)
+       feedthroughs from the south edge to the slices (run top-base-r13); hold there had stalled for 57 minutes
+       with the stock tree's detours (run top-base-r12) and is repaired again since the designed tree (r17)
    * - routing
-     - ``DETAILED_ROUTE_END_ITERATION = 6`` at the top
-     - the top's first stubborn-tile iteration grew past 29 GB and ran out of memory beside the slice's routing
-       (run top-base-r13); the violations left after iteration 6 are sign-off's routing item
+     - the router's own end (64 iterations) at both levels, alone on the machine
+     - runs top-base-r13 to r16 were capped after iteration 6 or 7, when the top's first stubborn-tile
+       iteration grew to 25 to 29 GB; r16's 52 faults at the cap all lay against the grid's via pads, which are
+       now 106 nm (``pdn.tcl``)
 
 Each stage's log is also searched for OpenSTA's warnings about names that match nothing, and the stage fails if
 one is found (``scripts/check_flow_log.py``).
