@@ -517,3 +517,6 @@ frozen-rejected:
 
 clean:
 	rm -rf $(WORK)
+
+# Hand-off views (flow/handoff.mk)
+include flow/handoff.mk

@@ -310,18 +310,118 @@ State                    routed, sign-off runs            slice placed in the fr
 Views
 -----
 
-A ``make handoff`` target is planned to deliver, for each revision, the views below. The target does not exist
-yet.
+``make handoff REV=base`` (or ``REV=final``) gathers the views of one revision into ``build/handoff-<rev>/``, one
+folder for each level, reads every view back and writes ``readback.txt`` and ``MANIFEST.txt`` beside them. The
+target builds nothing and copies only what earlier runs made. The tool logs of the read-back go to
+``build/handoff-<rev>-logs/``. Nothing under ``build/`` is kept in git.
 
-* GDS of the top with the slices merged in
-* gate-level netlists of the top and of the slice
-* SPEF of both levels at each corner (SS, TT, FF)
-* SDC for each mode, functional and scan shift
-* the slice's LEF and Liberty at SS, TT and FF
+The slice's layout views come from the flow variant named in ``build/mud_slice-<rev>/views/variant``, the one from
+which ``make abstract`` wrote its LEF and Liberty. For the base revision this is the engineering change
+``base_eco``. The engineering change works on the routed database and does not synthesize again, so the
+synthesized netlist is the revision's own. The top comes from its own variant. Parasitics and constraints come
+from each level's sign-off run, by default ``build/signoff/mud_slice-<variant>/`` and
+``build/signoff/calicut_mud-<rev>/``.
 
-Today the slice's LEF, GDS and Liberty are written by ``make abstract`` and the top's GDS by ``make final``. The
-constraints take ``at_mean_arrival`` from the sign-off command's SDC library, so how the delivered SDC names its
-reference register is open. The final revision has no layout views yet.
+=====================================  ========================================  ============================================
+File                                   Source                                    Read back with
+=====================================  ========================================  ============================================
+``<level>.gds``                        ``6_final.gds`` of the variant            KLayout: cell count, one top cell named after
+                                                                                 the level, its size, and at the top the eight
+                                                                                 slice instances
+``<level>.synth.v``                    ``1_2_yosys.v`` of the revision           Yosys ``read_verilog`` and ``hierarchy -check``
+                                                                                 over the kit's cells: modules, cells, port bits
+``<level>.v``                          ``6_final.v`` of the variant              as above
+``<level>_SS.spef``, ``_TT``, ``_FF``  ``parasitics/{SS,TT,FF}.spef`` of the     line count, ``*D_NET`` count, which must equal
+                                       sign-off run                              the ``*END`` count, and the design name
+``<level>.func.sdc``,                  ``timing/<mode>/SS/effective.sdc`` of     OpenSTA ``read_sdc`` on ``<level>.v`` at SS,
+``<level>.scan_shift.sdc``             the sign-off run                          with no warning allowed
+``mud_slice.lef``                      ``views/mud_slice.lef``                   OpenROAD, over the kit's
+                                                                                 ``asap7_tech_1x_201209.lef``: macro, size,
+                                                                                 pins, obstruction layers
+``mud_slice_slow.lib``,                ``views/``                                OpenSTA ``read_liberty``: cells, pins, buses,
+``_typical.lib``, ``_fast.lib``                                                  arc sets and arcs, nominal voltage and
+                                                                                 temperature
+=====================================  ========================================  ============================================
+
+The Yosys reads take the SRAMs (``fakeram_256x64``) and, at the top, the slices as black boxes from their Liberty,
+so a pin name that differs between the top netlist and ``mud_slice_slow.lib`` stops the read. Each slice netlist
+must contain exactly six SRAMs and each top netlist exactly eight slices.
+
+Every delivered SDC is the sign-off run's own ``effective.sdc``, which is self-contained and needs no project
+library. It is taken from the SS corner. The copies of the other corners differ only in the register to which the
+port delays are referred, the one nearest the mean clock arrival at that corner, and ``readback.txt`` names those
+registers. If you time at TT or FF with the corner's own reference, take that corner's copy from the sign-off run.
+
+The slice's Liberty models were written without a driving cell on the slice's inputs, so the input slews come
+from your own drivers. All three libraries are named ``mud_slice``. Read them under separate corners
+(``define_corners``), because OpenSTA warns when one session reads a second library of the same name.
+
+Besides each view, the read-back checks that the views belong together, and the step fails on any miss:
+
+* the signal pins of the LEF and of each Liberty model are the same 224 names,
+* each Liberty model states its kit corner (0.63 V and 100 C slow, 0.70 V and 25 C typical, 0.77 V and 0 C fast),
+* the slice inside the top GDS has the same number of shapes and child cells as the delivered slice GDS (counts
+  only, not a layout comparison),
+* ``views/mud_slice.gds`` equals the delivered slice GDS, so the LEF and Liberty come from that layout,
+* each sign-off run's ``report.json`` lists the level's ``6_final.odb`` with its present checksum, and every
+  delivered file that the run read (the synthesized netlist, the GDS, and at the top the slice's views) has the
+  checksum that the run recorded.
+
+The last check stops a hand-off whose parasitics or constraints belong to another database. You can point the
+step at a partial sign-off run with ``HANDOFF_TOP_SIGNOFF`` or ``HANDOFF_SLICE_SIGNOFF``, and at another slice
+variant with ``HANDOFF_SLICE_VARIANT``, which must agree with ``views/variant`` where that file exists.
+
+``MANIFEST.txt`` lists every file with its size in bytes, its SHA-256 and its source, and the commit of the
+checkout that ran the step, marked dirty where the work tree had changes. The databases themselves were built by
+earlier runs, which each sign-off run's report identifies by checksum. The manifest's header gives each level's
+sign-off verdict and its worst setup and hold slack, power and IR drop, and marks as estimates every figure that
+rests on the SRAM's typical-only model or on the slice abstract: the slice Liberty models, every top timing figure
+read through them, and the slice's timing, power and IR drop.
+
+Hand-off trial, base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engineering change ``base_eco`` was being rebuilt at the time, and ``views/variant`` did not yet exist, so the
+trial delivered slice r12 (variant ``base``), whose views were then in ``views/``, with the top r16 and its partial
+sign-off run:
+
+.. code-block:: none
+
+   make handoff REV=base HANDOFF_SLICE_VARIANT=base HANDOFF_TOP_SIGNOFF=build/signoff/top-r16-timing \
+     HANDOFF_DIR=build/handoff-trial
+
+It read back every view and passed (READBACK PASS, 1.9 minutes, 0.76 GB at most, one thread).
+
+==========================  ==================================================================================
+View                        Read back
+==========================  ==================================================================================
+``mud_slice.lef``           1 macro, 162.648 x 174.15 um, 226 pins (224 signal, VDD, VSS), obstructions on M1
+                            to M6 and the threshold-voltage layers
+``mud_slice_*.lib``         1 cell, 226 pins and 6 buses, 330 arc sets, 660 arcs at each corner
+``mud_slice.synth.v``       71 modules, 79,712 cells, 6 SRAMs
+``mud_slice.v``             1 module, 80,163 cells, 6 SRAMs, 224 port bits
+``calicut_mud.synth.v``     110 modules, 11,894 cells, 8 slices
+``calicut_mud.v``           1 module, 15,798 cells, 8 slices, 346 port bits
+``mud_slice.gds``           172 cells, top cell ``mud_slice``, 162.648 x 174.15 um
+``calicut_mud.gds``         189 cells, top cell ``calicut_mud``, 722.412 x 369.09 um, 8 slice instances, the
+                            slice cell with the same 790,001 shapes as ``mud_slice.gds``
+``mud_slice_*.spef``        4,484,874 lines, 79,840 nets, the three corners identical
+``calicut_mud_*.spef``      1,152,805 lines, 16,651 nets, the three corners identical
+SDC, both levels and modes  read on the final netlists at SS without a warning
+==========================  ==================================================================================
+
+The sign-off runs in this trial are slice-base (SIGNOFF FAIL, hold -5.2 ps at FF) and top-r16-timing (SIGNOFF
+PARTIAL), so the trial shows the step working, not a signed-off hand-off. With the default top sign-off folder,
+``build/signoff/calicut_mud-base``, the step fails as it must, because that run signed off r14's database.
+
+Damaged copies were read back to show that the step fails on them: a LEF and a top GDS cut short, a Liberty model
+and a synthesized netlist cut short, a SPEF cut in the middle of a net (38,903 ``*D_NET`` against 38,902 ``*END``),
+an SDC whose reference register does not exist and one whose load names a port that does not exist. Each was
+reported as FAIL, and the damaged Liberty and netlist also failed the comparison with the sign-off run's checksums.
+
+The read-back does not compare layouts (no XOR of the slice in the top), does not read the SPEF with a parasitic
+reader, and does not check the netlists against each other. The final revision has no layout yet, so
+``REV=final`` has not been run.
 
 Open items
 ----------

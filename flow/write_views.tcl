@@ -16,6 +16,15 @@ source $::env(LAYER_PARASITICS_FILE)
 # Parasitics first, so that the constraints' port references are picked with the wires in place
 if {$stage ne "6_final"} {
   estimate_parasitics -global_routing
+} elseif {[file exists $::env(RESULTS_DIR)/6_0_eco.odb]} {
+  # The engineering change gave the clock names plain slashes, which the extraction's '/' divider splits, so that
+  # the reader missed more than 1,000 clock-buffer pins of variant base_eco; a copy that declares '|' keeps the names whole
+  set spef $::env(OBJECTS_DIR)/6_final_views.spef
+  exec sed {0,/^\*DIVIDER/s/^\*DIVIDER .*/*DIVIDER |/} $::env(RESULTS_DIR)/6_final.spef > $spef
+  sta::set_path_divider |
+  read_spef $spef
+  sta::set_path_divider /
+  file delete $spef
 } elseif {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {

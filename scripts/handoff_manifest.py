@@ -35,7 +35,7 @@ def figures(level, folder):
     values = report.get("figures", {})
     lines = [f"  {level}: run {report.get('name')} in {folder}, SIGNOFF {report.get('verdict')}"]
     if level == "mud_slice":
-        timing_reason = "estimate: its SRAM paths use the SRAM's typical-only model"
+        timing_reason = "estimate: the slice's paths include the SRAMs, on their typical-only model"
     else:
         timing_reason = "estimate: the slices are read through mud_slice_*.lib, an abstract"
     rows = [
@@ -104,7 +104,7 @@ def main():
         f"  mud_slice: flow variant {arguments.variant} ({arguments.variant_source}), sign-off run {arguments.slice_signoff}",
         f"  calicut_mud: flow variant {arguments.rev}, sign-off run {arguments.top_signoff}",
         f"  SDC: each mode's self-contained effective.sdc of the {arguments.sdc_corner} corner",
-        "  SPEF: one extraction a corner from the sign-off run; the kit has one RC corner, so the three can be identical",
+        "  SPEF: the sign-off run's extraction for each corner (readback.txt notes the copies that are identical)",
         "",
         "Estimates",
         "  The SRAM (fakeram_256x64) has a typical timing view only, used at every corner with a 10% derate, and the",
@@ -122,6 +122,7 @@ def main():
         "",
         "Files (name, bytes, sha256, source)",
     ]
+    header = [line.replace(arguments.project.rstrip("/") + "/", "") for line in header]
     (handoff / "MANIFEST.txt").write_text("\n".join(header + rows) + "\n")
     print(f"handoff_manifest: {len(rows)} files in {handoff / 'MANIFEST.txt'}")
 

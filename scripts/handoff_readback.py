@@ -15,7 +15,6 @@ LEVELS = ("mud_slice", "calicut_mud")
 SPEF_CORNERS = ("SS", "TT", "FF")
 LIBERTY_CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "scan_shift")
-KIT_CORNER = {"SS": "SS", "TT": "TT", "FF": "FF", "slow": "SS", "typical": "TT", "fast": "FF"}
 SLICE_LIBERTY_CORNER = {"SS": "slow", "TT": "typical", "FF": "fast"}
 SRAM = "fakeram_256x64"
 SRAMS_PER_SLICE = 6
@@ -127,7 +126,8 @@ class Readback:
             return
         text, warnings = outcome
         self.record("mud_slice/mud_slice.lef", True,
-                    f"OpenROAD, over {pathlib.Path(self.arguments.tech_lef).name}: {text}; {len(warnings)} warnings")
+                    f"OpenROAD, over {pathlib.Path(self.arguments.tech_lef).name}: {text};"
+                    f" {len(warnings)} warning{'' if len(warnings) == 1 else 's'}")
 
     def read_liberty(self):
         for corner in LIBERTY_CORNERS:
@@ -210,13 +210,13 @@ class Readback:
                     self.record(f"{level}/{name}", False, f"Yosys statistics not readable: {error}")
                     continue
                 self.record(f"{level}/{name}", boxes_found == count and cells > 0,
-                            f"Yosys: {modules} modules under {level}, {cells} cells, {boxes_found} {box}"
+                            f"Yosys: {modules} module{'s' if modules != 1 else ''} under {level}, {cells} cells, {boxes_found} {box}"
                             f" (black box, expected {count}), {top_ports} port bits")
 
     def read_sdc(self):
         corner = self.arguments.sdc_corner
         try:
-            kit, sram = self.kit_liberty(KIT_CORNER[corner])
+            kit, sram = self.kit_liberty(corner)
         except FileNotFoundError as error:
             for level in LEVELS:
                 for mode in MODES:
@@ -237,15 +237,19 @@ class Readback:
                 text, warnings = outcome
                 # A name that matches nothing is only a warning in OpenSTA, so every warning fails here
                 self.record(f"{level}/{name}", not warnings,
-                            f"OpenSTA, on {level}.v at {corner}: {text}; {len(warnings)} warnings"
+                            f"OpenSTA, on {level}.v at {corner}: {text}; {len(warnings)} warning{'' if len(warnings) == 1 else 's'}"
                             + (f", first: {warnings[0]}" if warnings else ""))
                 self.compare_corners(level, mode)
 
     # Report how the other corners' constraints differ from the delivered one
     def compare_corners(self, level, mode):
         signoff = pathlib.Path(self.arguments.signoff[level])
-        delivered = (signoff / "timing" / mode / self.arguments.sdc_corner / "effective.sdc")
+        delivered = self.path(level, f"{level}.{mode}.sdc")
         reference = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
+        if delivered.is_file():
+            pins = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", delivered.read_text())))
+            self.note(f"{level}.{mode}.sdc: the delivered {self.arguments.sdc_corner} copy refers the port delays to"
+                      f" {', '.join(pins) or 'no register'}")
         for corner in SPEF_CORNERS:
             if corner == self.arguments.sdc_corner:
                 continue
@@ -369,7 +373,7 @@ class Readback:
                         differ.append(f"{listed} (missing)")
                     elif self.digest(database) != sha:
                         differ.append(f"{listed} (rewritten since)")
-                    compared.append(listed)
+                    compared.append(pathlib.Path(listed).name)
                     continue
                 name = sources.get(resolved)
                 # The top's run names the slice views by their own path, which an override may move
@@ -379,12 +383,12 @@ class Readback:
                     name = "mud_slice/mud_slice.gds"
                 if name is None:
                     continue
-                compared.append(listed)
+                compared.append(pathlib.Path(listed).name)
                 if self.digest(self.handoff / name) != sha:
                     differ.append(f"{name} (not {listed} as signed off)")
             passed = database_listed and not differ
-            text = (f"{report.get('name')}, SIGNOFF {report.get('verdict')}; {len(compared)} delivered inputs"
-                    f" and databases against its report")
+            text = (f"{report.get('name')}, SIGNOFF {report.get('verdict')}; compared with the checksums in its report:"
+                    f" {', '.join(compared) or 'nothing'}")
             if not database_listed:
                 text += f"; the run does not list {database}, so its parasitics and constraints are not tied to it"
             if differ:
@@ -439,7 +443,10 @@ class Readback:
             f"Tool logs: {self.logs}",
             "",
         ]
-        (self.handoff / "readback.txt").write_text("\n".join(header + self.lines + ["", verdict]) + "\n")
+        # Show paths inside the repository from its root
+        text = "\n".join(header + self.lines + ["", verdict]) + "\n"
+        text = text.replace(self.arguments.project.rstrip("/") + "/", "")
+        (self.handoff / "readback.txt").write_text(text)
         print(verdict)
         return 0 if self.failures == 0 else 1
 

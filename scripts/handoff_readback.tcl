@@ -120,9 +120,10 @@ switch $view {
     read_sdc $file
 
     set clocks {}
-    foreach clock [sort_by_name [all_clocks]] {
+    foreach clock [all_clocks] {
       lappend clocks "[get_name $clock] [format %.3f [get_property $clock period]] ns"
     }
+    set clocks [lsort $clocks]
     if {[llength $clocks] == 0} { fail "no clock defined by $file" }
     puts "handoff_readback: RESULT clocks [join $clocks {, }] on [llength [get_cells *]] instances of\
       [file tail [setting HANDOFF_NETLIST]]"

@@ -101,6 +101,7 @@ flow's own databases are not touched. Other useful commands:
     make check-clock LEVEL=calicut_mud REV=base ODB=...  # insertion delay, skew and the slice clock lead
     make scan-shift REV=base                # shift a pattern through every chain of the routed netlists
     make flat-timing REV=base               # the top and its slices in one sta session, each mode and corner
+    make handoff REV=base                   # GDS, netlists, SPEF, SDC, slice LEF and Liberty, read back, under build/handoff-base/
     make signoff                            # both revisions at both levels from a clean checkout, hours
 
 ## Layout of the repository
