@@ -166,10 +166,11 @@ $(STAMPS)/place: $(STAMPS)/globalplace
 # Floorplan, scan and routing targets on a placed or routed database (ODB defaults to the detailed placement).
 # STAGE=place asks for the placement targets alone; otherwise the clock at the slice boundary is checked too,
 # and a database without a clock tree or routing fails. Utilization is held on PLACED_ODB: ODB itself at
-# STAGE=place, else the detailed placement in ODB's folder.
+# STAGE=place, else the detailed placement in ODB's folder, or for an engineering change (REV_eco) in its
+# revision's folder, since the change starts from the routed database and has no placement stage of its own.
 ODB ?= $(RESULTS)/3_place.odb
 STAGE ?= route
-PLACED_ODB ?= $(if $(filter place,$(STAGE)),$(ODB),$(dir $(ODB))3_place.odb)
+PLACED_ODB ?= $(if $(filter place,$(STAGE)),$(ODB),$(patsubst %_eco/,%/,$(dir $(ODB)))3_place.odb)
 check-layout:
 	status=0; \
 	LEVEL=$(LEVEL) REV=$(REV) STAGE=$(STAGE) ODB=$(ODB) PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/$(LEVEL)/floorplan.mk \
@@ -179,7 +180,7 @@ check-layout:
 
 # Clock at the slice boundary, one corner a session: the slice's insertion delay from its own database, then
 # at the top the eight slice clock pins against the top's registers
-SLICE_ODB ?= $(BUILD)/mud_slice-$(REV)/results/asap7/mud_slice/$(REV)/6_final.odb
+SLICE_ODB ?= $(BUILD)/mud_slice-$(REV)/results/asap7/mud_slice/$(VIEW_VARIANT)/6_final.odb
 INSERTION_DIR = $(BUILD)/clock-$(REV)
 check-clock: $(FLOW_SDC)
 ifeq ($(LEVEL),calicut_mud)

@@ -252,6 +252,15 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - 241 corner-spacing faults (sign-off's routing check)
      - 54.1% with SRAMs and taps
+   * - slice-base-eco-full
+     - 286c5c2 (full route of the change), on slice-base-r12's routed database
+     - engineering change routed in full, GDS, views, full sign-off: SIGNOFF PASS (28 checks)
+     - +8.5 (sign-off, SS)
+     - 0
+     - +0.98 at FF (sign-off)
+     - 0
+     - 0 violations (router and sign-off)
+     - 54.1% with SRAMs and taps
 
 .. include:: slice-base-place.rst
 

@@ -46,10 +46,10 @@ mud_slice-base_eco,core_area_um2,28162.3
 mud_slice-base_eco,die_area_um2,28325.1
 mud_slice-base_eco,excepted_endpoints,0
 mud_slice-base_eco,exceptions,4
-mud_slice-base_eco,hold_slack_ns,0.000866
+mud_slice-base_eco,hold_slack_ns,0.000983
 mud_slice-base_eco,period_ns,0.909
-mud_slice-base_eco,power_mw,49.4123
-mud_slice-base_eco,setup_slack_ns,0.006767
+mud_slice-base_eco,power_mw,49.4126
+mud_slice-base_eco,setup_slack_ns,0.008461
 mud_slice-base_eco,synth_cells,79706
 mud_slice-base_eco,timed_endpoints,38258
-mud_slice-base_eco,wire_length_um,432871
+mud_slice-base_eco,wire_length_um,432552

@@ -193,21 +193,62 @@ boundary of 1,437 routed nets, about one for every six, and each pass would rout
 alternative is a full detailed route of the changed database from its guides, which the router checks whole, at
 the cost of every net's wires (about 1.5 h and 27 GB on the slice, from r12's route) and a few ps of slack.
 
+Full route (run slice-base-eco-full)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage now routes the changed database in full (``ECO_ROUTE_MODE=full``, commit 286c5c2). It reads
+``6_0_eco.odb``, removes the wires of all 79,803 signal nets and keeps their guides, which the change's
+incremental global route had left on every net, new ones included. The router then runs as the flow's own route
+stage does, to its own end and with its antenna check. ``make eco LEVEL=mud_slice REV=base`` ran the whole stage
+again from r12's ``6_final.odb``, alone among the detailed routes on the machine, at 12 threads:
+
+========================  ==========================================================================
+Step                      Result
+========================  ==========================================================================
+change (``6_0_eco``)      the same 79 hold buffers and the same clock split as before, 80 new cells, 6 min
+route                     24,562, 3,128, 2,244, 91, 4, 4 and 0 violations after iterations 0 to 6;
+                          0 antenna faults; 1 h 11 min, 27.6 GB at its peak (r12's flow route: 1 h 37 min
+                          at 8 threads, 26.7 GB)
+timing on the extraction  setup +8.46 ps at SS, hold +10.10 ps at SS, +6.00 ps at TT, +0.98 ps at FF
+========================  ==========================================================================
+
+The full sign-off run, ``signoff run signoff/mud_slice.toml -D variant=base_eco --record -j 5`` (57 minutes),
+reads SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record do not apply to the
+slice's base)::
+
+    PASS  slack        36 of 36 items passed, 653 s
+    PASS  lvs          7 of 7 items passed, 368 s
+    PASS  routing      6 of 6 items passed, 2338 s
+    PASS  drc          3 of 3 items passed, 3204 s
+    SIGNOFF PASS mud_slice-base_eco: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  ====================  ======================
+Figure                            partial route         full route
+================================  ====================  ======================
+setup, SS                         +6.77 ps              +8.46 ps
+hold, FF (``u_corr/samples[81]``)  +0.87 ps              +0.98 ps
+hold, TT                          not listed            +6.01 ps
+clock slew, TT                    45.7 ps               42.65 ps
+port skew, SS                     not listed            18.5 ps (limit 45.5)
+routing faults (sign-off)         241 corner spacing    0
+drc                               57 markers            0 violations
+IR drop                           0.57%                 0.57% (4.0 mV)
+power                             49.41 mW              49.41 mW
+wire length                       432,871 um            432,552 um
+================================  ====================  ======================
+
+The views were then written from this variant (``make abstract``). Their first build read the final extraction
+with its '/' divider, which split the change's plain clock names, and missed more than 1,000 clock-buffer pins;
+``flow/write_views.tcl`` now reads a copy that declares '|', as the timing step does. The insertion delay reads
+270.1 ps at SS, 204.1 ps at TT and 166.4 ps at FF (r12's views: 270.3 and 166.6 ps).
+
 What is open
 ~~~~~~~~~~~~
 
-* ``u_corr/samples[81]`` lost 4.5 ps of hold at FF (5.37 to 0.87 ps) and ``samples[33]`` 3.5 ps (6.20 to
-  2.69 ps). They hang on two other leaves of the same gated clock (``clknet_3_4_0`` and ``clknet_3_6_0``),
-  whose parent net now reaches the copy, 23 um beyond the leaf's own buffer. The stage judges hold before the
-  clock edit, so it did not list them. They meet sign-off, but not the flow's 5 ps margin.
-* The corner-spacing faults of the route (mud_slice:routing and mud_slice:drc in signoff/pending) are not yet
-  mended: the cleaning pass above did not converge.
-* The route step peaked at 21.7 GB against a budget of about 20 GB, and the cleaning pass at 29.8 GB. The router's first iteration takes about
-  16 GB however few nets it routes.
-* Not run on the variant in this record: sign-off's clocks, routing and drc (the check run stopped, see above);
-  the variant's full sign-off run is recorded in the README's table. The scan shift through both chains, ``make
-  check-layout`` on the variant, the slice's views and the top on them were not run.
-* Between the proving run and the committed build, the route step began to give the held nets their guides back
-  (the proving run's database had none on them), the change step stopped setting the flow's unusable cells,
-  which none of its commands consults, and the timing step became a stage of its own. The committed build above
-  is the one that these scripts make.
+* Hold at FF is met by 0.98 ps at ``u_corr/samples[81]``, within the 4 to 6 ps that a block loses in flat timing
+  (runs/slice-base-margins.rst), so flat timing of the top with this slice may read it negative. The flow's
+  hold uncertainty on those flops (flow/cts_post.tcl) comes too late for this database and serves rebuilt ones.
+* The partial route and its cleaning passes (``ECO_ROUTE_MODE=route`` and ``clean``) stay in the stage for
+  changes too small to pay for a full route; on this slice they left corner-spacing faults (see above).
+* ``make check-layout`` on the variant, the scan shift through its chains and flat timing with the top built on its
+  views have not been run on this variant in this record.

@@ -78,7 +78,17 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # Take the parasitics from the layout: extracted if there is a SPEF beside the database, else estimated
 set spef [file rootname $::env(CHECK_ODB)].spef
-if {[file exists $spef]} {
+if {[file exists $spef] && [file exists [file dirname $::env(CHECK_ODB)]/6_0_eco.odb]} {
+  # Read the engineering change's extraction through a copy that declares '|' as its divider, because the change
+  # gave the clock names plain slashes and the '/' divider splits them (flow/write_views.tcl does the same)
+  set copy [file join $::env(OBJECTS_DIR) check_clock_flat.spef]
+  exec sed {0,/^\*DIVIDER/s/^\*DIVIDER .*/*DIVIDER |/} $spef > $copy
+  sta::set_path_divider |
+  read_spef $copy
+  sta::set_path_divider /
+  file delete $copy
+  set parasitics "extracted ([file tail $spef], flat names)"
+} elseif {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
 } elseif {[grt::have_routes]} {

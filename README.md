@@ -11,19 +11,16 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![mud_slice, base revision, routed in its frozen outline (run slice-base-r12)](runs/mud_slice_base_route.png)
 
-The design is **not signed off**. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"):
-the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Both levels of the
-base revision have GDS and a full `signoff` run.
+The design is **not yet signed off as a whole**: the base revision's slice is, its top is not. The RTL and both
+outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2) and the top
+722.412 x 369.09 um (266,635 um2).
 
-The slice's r12 routes without violations and read SIGNOFF FAIL on two small misses, hold by 5.2 ps at FF and clock
-slew by 0.1 ps (runs/slice-base-route.rst). The engineering change on its routed database (`make eco`, the variant
-`base_eco`) adds 79 hold buffers and splits the slow clock leaf, and leaves every other net's wires as they were
-(runs/slice-base-eco.rst). In its full sign-off run, slack and clocks meet every limit (hold +0.87 ps at FF, clock
-slew 45.7 ps at TT; they failed only on their pending rows, since removed), 24 other checks pass, and routing and
-drc fail on one fault: 241 corner-spacing faults between the nets that the change routed and those that it held,
-since the router does not check that rule against held wiring. The change now ends with cleaning passes that find those
-faults with the router's own checker and route their nets again; the first, on this build, did not converge (375
-faults after three iterations) and was stopped.
+The base revision's slice reads **SIGNOFF PASS** (run slice-base-eco-full, 28 checks, runs/slice-base-eco.rst).
+Its r12 routed without violations and missed hold by 5.2 ps at FF and clock slew by 0.1 ps. The engineering change
+on that routed database (`make eco`, variant `base_eco`) adds 79 hold buffers, splits the slow clock leaf and
+routes the whole slice again from its guides: setup +8.5 ps at SS, hold +0.98 ps at FF, clock slew 42.7 ps at TT,
+0 routing violations, 0 drc violations, lvs clean, IR drop 0.57%, 49.4 mW. The slice's views for the top are
+written from that variant.
 
 The top's r14 read SIGNOFF FAIL (runs/top-base-route.rst). Since then the top has its own clock structure (a spine
 up the middle channel and along the row channel, with the register groups grown below it and balanced leaf by
@@ -43,15 +40,16 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
+| Sign-off verdict, base revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: not yet (r14 full run: SIGNOFF FAIL; r17 in detailed routing) | signoff, slice-base-eco-full, 286c5c2 |
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | signoff bench, top, 36a8239 |
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
-| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | after the engineering change: setup +6.8 ps at SS, hold +0.87 ps at FF, +6.5 ps at TT, +10.8 ps at SS (met); r12 before it: hold -5.2 ps at FF | signoff, slice-base-eco (variant base_eco of r12), 00389a8 |
+| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps at SS; hold +0.98 ps at FF, +6.0 ps at TT, +10.1 ps at SS (met); r12 before the change: hold -5.2 ps at FF | signoff, slice-base-eco-full (variant base_eco of r12), 286c5c2 |
 | Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup +50.2 ps at SS; hold -9.7 ps at FF on 1 of 8,670 endpoints (u_reset's core synchronizer to core_stage_n), +6.7 ps at TT (missed); r14: setup -62.0 ps, hold -44.9 ps on 341 | signoff --only, top-base-r16 on slice r12's views, 7680ab8 |
-| Slice detailed routing | 0 violations | r12: 0, and sign-off's routing check passes; after the engineering change: 241 corner-spacing faults between the nets that it routed and those that it held (missed) | slice-base-r12, d9b61b5; signoff, slice-base-eco, 00389a8 |
-| Slice DRC, LVS, IR drop, power | see doc/plan.rst | after the engineering change: lvs passes; drc (62 of 306 windows, as the command samples) finds 57 corner-to-corner markers, the routing faults above (missed); IR drop 0.57%; 49.4 mW | signoff, slice-base-eco, 00389a8 |
-| Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 45.7 ps at TT after the engineering change split the slow leaf (r12: 60.1 ps) | signoff, slice-base-eco, 00389a8 |
+| Slice detailed routing | 0 violations | 0 (router and sign-off's routing check); r12: 0 | signoff, slice-base-eco-full, 286c5c2 |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 violations; lvs clean (0 shorts, 0 of 79,923 nets open); IR drop 0.57% (4.0 mV); 49.4 mW | signoff, slice-base-eco-full, 286c5c2 |
+| Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 42.7 ps at TT (r12: 60.1 ps) | signoff, slice-base-eco-full, 286c5c2 |
 | Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r12 |
 | Slice insertion delay and skew | reported | 270.3 ps SS / 166.6 ps FF, views and check agree; registers spread 89.6 ps SS, 61.0 ps FF | make check-clock, slice-base-r12 |
 | Channel use at global route (top) | no overflow, M4 and M6 under 85% | no overflow (r12 overflowed at 0.60 density) | top-base-r13, becd69c |
