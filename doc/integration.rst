@@ -7,8 +7,9 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-The block is not signed off. Both levels of the base revision are routed and have full sign-off runs (slice run
-slice-base-r12, top run top-base-r14), and both read SIGNOFF FAIL. The open items are listed at the end. The ports,
+The block is not yet signed off as a whole. The base revision's slice reads SIGNOFF PASS (run
+slice-base-eco-full), and the top's r17, built on that slice's views, is routed with most of its full sign-off run
+passed; drc and levels were still running when this was written. The open items are listed at the end. The ports,
 the register map and the behaviour at the ports are specified in the Interfaces document, and the design behind
 them in the Calicut-MUD plan.
 
@@ -302,9 +303,9 @@ Other registers          as in the Interfaces document    the same
                                                           (vectors 32 to 263 and 280 to 511)
 Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
                          (signoff bench, top, 36a8239)
-State                    routed, sign-off runs            slice placed in the frozen outline, 54.9%
-                         slice-base-r12, slice-base-eco,  utilization (slice-final-place); top not yet built
-                         top-base-r14 and top-base-r16
+State                    routed; slice signed off         slice placed in the frozen outline, 54.9%
+                         (slice-base-eco-full), top r17   utilization (slice-final-place), with its clock
+                         in sign-off (top-base-r17)       tree and global route; top not yet built
 =======================  ===============================  ==================================================
 
 Views
@@ -426,30 +427,21 @@ reader, and does not check the netlists against each other. The final revision h
 Open items
 ----------
 
-``signoff/pending`` lists each miss with its figure, summarized here. Run top-base-r16, the first with the
-present clock tree, power mesh and pin positions, is routed and has sign-off's timing, clock, grid, power and ir
-checks run alone (run record "Top on early slice views, base revision", section "r16 routed"); its drc, lvs and
-routing checks are not run yet.
+``signoff/pending`` lists each open item with its figure, summarized here.
 
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-slice routing, DRC      241 corner-spacing faults left by the engineering change between  slice-base-eco
-                        the nets that it routed and those that it held (slack and clocks
-                        now meet their limits)
-top hold                -9.7 ps at FF on 1 endpoint, in the reset controller              top-base-r16
-top slew                clock 78.2 ps at TT on 7 pins, data 344.6 ps at SS on 4 pins,     top-base-r16
-                        all in the merge
-top routing, LVS        52 detailed-routing faults, all between signal nets and the       top-base-r16
-                        grid's M3 via-stack pads (11 are shorts)
-top DRC                 not run on r16; r14 had 97,359 V6 spacing markers at the old cut  top-base-r14
-                        pitch
-flat timing             hold -9.7 ps at FF (the reset endpoint above) and -5.0 ps inside   top-base-r16 with
-                        slice r12, which its change mends; setup met                      slice-base-r12
-levels                  the top cannot pass while no slice run reads SIGNOFF PASS         slice-base-eco
-final revision          slice placed in the frozen outline; not routed or signed off      slice-final-place
-routed-database repair  works on the slice, but its route leaves corner-spacing faults
-                        against the wiring that it holds
+top sign-off            full run in progress: 27 checks passed (slack, clocks,             top-base-r17
+                        electrical, routing, lvs, ir, power among them); drc and
+                        levels not yet judged
+top hold margin         +5.2 ps at FF in sign-off, the slice's own +0.98 ps at FF          top-base-r17,
+                        (``u_corr/samples[81]``) is below the 4 to 6 ps that flat timing   slice-base-eco-full
+                        can lose
+flat timing             functional mode met at SS and FF (hold +1.0 ps at FF, inside the     top-base-r17
+                        slices); scan-shift mode still running
+final revision          slice routed to global route; not detail-routed or signed off;     slice-final-place
+                        no top
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

@@ -252,6 +252,17 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - 241 corner-spacing faults (sign-off's routing check)
      - 54.1% with SRAMs and taps
+   * - top-base-r17
+     - 286c5c2 and 4f74e83 (two-cut grid stacks, leaf split, hold repair on the global route, 30% slew margin),
+       views of slice-base-eco-full
+     - routed, GDS, check-layout, check-clock, scan shift; full sign-off in progress (27 checks passed; drc
+       and levels open)
+     - +54.7 (sign-off, SS)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0 violations (router and sign-off)
+     - 7.3% placed
    * - slice-base-eco-full
      - 286c5c2 (full route of the change), on slice-base-r12's routed database
      - engineering change routed in full, GDS, views, full sign-off: SIGNOFF PASS (28 checks)

@@ -222,20 +222,20 @@ slice's base)::
     PASS  drc          3 of 3 items passed, 3204 s
     SIGNOFF PASS mud_slice-base_eco: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-================================  ====================  ======================
-Figure                            partial route         full route
-================================  ====================  ======================
-setup, SS                         +6.77 ps              +8.46 ps
-hold, FF (``u_corr/samples[81]``)  +0.87 ps              +0.98 ps
-hold, TT                          not listed            +6.01 ps
-clock slew, TT                    45.7 ps               42.65 ps
-port skew, SS                     not listed            18.5 ps (limit 45.5)
-routing faults (sign-off)         241 corner spacing    0
-drc                               57 markers            0 violations
-IR drop                           0.57%                 0.57% (4.0 mV)
-power                             49.41 mW              49.41 mW
-wire length                       432,871 um            432,552 um
-================================  ====================  ======================
+==================================  ====================  ======================
+Figure                              partial route         full route
+==================================  ====================  ======================
+setup, SS                           +6.77 ps              +8.46 ps
+hold, FF (``u_corr/samples[81]``)   +0.87 ps              +0.98 ps
+hold, TT                            not listed            +6.01 ps
+clock slew, TT                      45.7 ps               42.65 ps
+port skew, SS                       not listed            18.5 ps (limit 45.5)
+routing faults (sign-off)           241 corner spacing    0
+drc                                 57 markers            0 violations
+IR drop                             0.57%                 0.57% (4.0 mV)
+power                               49.41 mW              49.41 mW
+wire length                         432,871 um            432,552 um
+==================================  ====================  ======================
 
 The views were then written from this variant (``make abstract``). Their first build read the final extraction
 with its '/' divider, which split the change's plain clock names, and missed more than 1,000 clock-buffer pins;

@@ -595,7 +595,7 @@ r16 routed: clock and sign-off timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make final`` wrote r16's fill, extraction and GDS from the route with its 52 faults (10 minutes). The picture
-``calicut_mud_base_r16_route.png`` is drawn from its DEF by ``scripts/layout_picture.py`` with every layer; the
+r16's layout picture (since replaced by r17's) was drawn from its DEF by ``scripts/layout_picture.py`` with every layer; the
 M8/M9 mesh covers most of the top's own area.
 ``make check-clock`` on ``6_final.odb`` with ``6_final.spef`` met every target:
 
@@ -660,3 +660,104 @@ paths (-5.0 ps in every slice), which the slice's engineering change mends. The 
 Not run on r16: routing (its 52 faults are known from the router), lvs (11 of them are shorts to the supplies)
 and drc.
 
+
+r17
+~~~
+
+r17 is built from synthesis on the views of the slice's engineering change (variant ``base_eco``, insertion delay
+270.1 ps at SS and 166.4 ps at FF), with a fix for each miss that r16's sign-off and route left (commits 286c5c2
+and 4f74e83):
+
+.. list-table::
+   :header-rows: 1
+
+   * - r16 miss
+     - Cause
+     - Fix in r17
+   * - 52 routing faults, all against the grid's M3 via pads
+     - the M2-to-M7 stacks had 7 cuts across the M7 strap, so their V2 and V3 pads on M3 were 496 nm bars across
+       13 vertical tracks under every strap at every rail
+     - ``-max_columns 2`` on the M2-to-M7 connection: pads of 106 nm
+   * - hold -9.7 ps at FF, ``u_reset/core_stage_n``
+     - launched from column 1's register group and captured on column 0's, 77 ps later at FF; the tree's repair had
+       met it on the placement estimate, the global route read +1.6 ps and the top's global-route stage repaired
+       setup only
+     - hold repaired on the global route's wires too, with the top's 15 ps margin
+   * - clock slew 78.2 ps at TT on 7 pins
+     - one BUFx12 leaf (``clknet_4_14__leaf_clkspine_reg_col1_clk_regs``) drove 8 flops over 82 um; the global
+       route read 91.3 ps at SS
+     - every register leaf over 50 ps at SS in the placement estimate is split after the tree
+       (``flow/cts_post.tcl``)
+   * - data slew up to 344.6 ps at SS on 4 pins
+     - INVx1 drivers of 77 and 97 um channel nets and a port wire, which the global route read at 261 to 268 ps,
+       22 to 29% below sign-off, within the 15% slew margin
+     - slew margin of 30% at the top
+
+A trial of the same scripts on slice r12's views (``build/top-r17-trial``, to global route) gave the same figures
+as the build below to the tenth of a ps, and it found the clock step's first fault: the sequential filter that
+the slice's hold uncertainties used does not exist in this OpenSTA, which stopped the final slice's tree too.
+
+``make .../5_1_grt.odb LEVEL=calicut_mud REV=base SLICE_VIEWS=built NUM_CORES=8`` ran from synthesis to global
+route in 25 minutes. The tree step split four leaves (60.3 to 70.3 ps at SS in the placement estimate, columns 1
+and 2), and its repair added 1,568 hold buffers on 853 endpoints. The global-route stage buffered 32 nets for slew
+(65 buffers) and repaired hold on 87 endpoints (87 buffers) to the 15 ps margin. Global routing ended without
+overflow (6.70% of the tracks). ``make timing TIMING_STAGE=5_1_grt``:
+
+::
+
+   worst slack max 17.1
+   worst slack min 15.0
+   timing: setup violators 0 hold violators 0
+   timing: slew violators 0 capacitance violators 0
+
+The reset endpoint reads +16.8 ps at FF (r16: +1.6 ps). The slowest register clock pins in the same estimate are
+the five of ``u_merge_col0``'s output stage at 61.0 to 62.9 ps at SS, a leaf that the placement estimate had kept
+under 50 ps, so it was not split. r16's worst leaf read 91.3 ps at SS after global route and 78.2 ps at TT in
+sign-off, which puts this one near 54 ps at TT against 60 ps.
+
+Detailed routing ran alone among the routes on the machine, to the router's own end, at 10 threads (``make route
+... NUM_CORES=10``), beside the slice's sign-off run: 8,138, 1,154, 616, 13, 1, 1 and 0 violations after
+iterations 0 to 6, in 1 h 45 min, with a peak of 12.1 GB (r16: 52 faults held from iteration 6 on). ``make
+final`` then wrote the fill, extraction and GDS. ``make check-layout`` on ``6_final.odb`` met every target
+(utilization 7.3% placed, 8.1% routed; 17,164 routed nets up to M7, supplies up to M9).
+``calicut_mud_base_r17_route.png`` is drawn from r17's DEF by ``scripts/layout_picture.py`` with every layer.
+``make check-clock`` (run by check-layout, extracted wires) met every target:
+
+::
+
+   pass top register clock spread: 3765 registers from 511.5 to 566.5 ps at slow, spread 55.0 ps (at most 60.0 ps)
+   pass slice clock lead: pins lead the top's registers (mean 535.5 ps) by 252.2 to 259.5 ps, slice insertion 270.1 ps
+   pass top register clock spread: 3765 registers from 338.4 to 368.7 ps at fast, spread 30.3 ps (at most 60.0 ps)
+   pass slice clock lead: pins lead the top's registers (mean 352.0 ps) by 158.1 to 162.9 ps, slice insertion 166.4 ps
+
+Sign-off of r17, ``signoff run signoff/calicut_mud.toml -D slice_signoff=mud_slice-base_eco --record -j 5``
+(started at 01:07 with the pending rows of the checks that it judges taken out), has passed these checks so far,
+from its log:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 968 s
+   PASS  slack        33 of 33 items passed, 974 s
+   PASS  power        4 of 4 items passed, 1155 s
+   PASS  clocks       16 of 16 items passed, 1229 s
+   PASS  routing      6 of 6 items passed, 1613 s
+   PASS  ir           2 of 2 items passed, 1852 s
+   PASS  lvs          7 of 7 items passed, 1879 s
+
+and lock, placement, size, structure, design, equiv, grid, rtl, bench, parasitics, crossings, corners, macros,
+coverage, constrained, exceptions, sdc and gatesim. From its timing reports (``timing/<mode>/<corner>/``):
+
+=======  ==============  ==============
+Corner   worst setup     worst hold
+=======  ==============  ==============
+SS       +54.7 ps        +16.7 ps
+TT       +131.3 ps       +9.0 ps
+FF       +169.7 ps       +5.2 ps
+=======  ==============  ==============
+
+The worst hold at FF runs from ``u_deskew/vector_data[63]`` to ``u_bus_col0/data_out[63]``. The worst data slew
+is 291.2 ps at SS (``u_merge_col1/_224_/B1``, against 320 ps). drc, mutants and levels had not finished when this
+record was committed.
+
+``make scan-shift REV=base`` on r17's and the slice variant ``base_eco``'s routed netlists (the script now takes
+the slice from the variant that its views came from) passed all 18 chains with 0 bits wrong.

@@ -44,8 +44,11 @@ case "$level" in
   mud_slice|calicut_mud) levels=$level ;;
   *) usage; echo "run_scan_shift: FAIL unknown level $level"; exit 2 ;;
 esac
+# Take the slice from the variant that its views were written from (the engineering change, where there is one)
 if [ -z "$slice_netlist$slice_odb" ]; then
-  slice_netlist=$build/mud_slice-$rev/results/asap7/mud_slice/$rev/6_final.v
+  variant=$rev
+  [ -f "$build/mud_slice-$rev/views/variant" ] && variant=$(cat "$build/mud_slice-$rev/views/variant")
+  slice_netlist=$build/mud_slice-$rev/results/asap7/mud_slice/$variant/6_final.v
 fi
 if [ -z "$top_netlist$top_odb" ]; then
   top_netlist=$build/calicut_mud-$rev/results/asap7/calicut_mud/$rev/6_final.v

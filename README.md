@@ -22,31 +22,28 @@ routes the whole slice again from its guides: setup +8.5 ps at SS, hold +0.98 ps
 0 routing violations, 0 drc violations, lvs clean, IR drop 0.57%, 49.4 mW. The slice's views for the top are
 written from that variant.
 
-The top's r14 read SIGNOFF FAIL (runs/top-base-route.rst). Since then the top has its own clock structure (a spine
-up the middle channel and along the row channel, with the register groups grown below it and balanced leaf by
-leaf), `llr_ready` reaches only flop D pins, the feeds' and the LLR port's pins are gathered at the row channel,
-and the grid has a wide M8/M9 mesh with V6 cuts at the deck's pitch. The rebuild r16 reads, at global route, the
-top's registers within 43.7 ps of each other at SS, with no overflow and no timing violator in the flow's
-estimate. Its detailed routing holds 52 faults from iteration 6 on, all between signal nets and the grid's M3
-via-stack pads in the west strip and the row channel, where the pins were gathered. Routed and extracted, r16
-meets the clock targets of its own checks (registers within 55.1 ps at SS, the slices' leads within 16 ps of
-their insertion delay), and sign-off's timing checks (`--only`, on slice r12's views) read setup +50.2 ps, port
-skew 26.5 ps, and three small misses: hold -9.7 ps at FF on one endpoint, clock slew 78.2 ps on 7 pins and data
-slew 344.6 ps on 4 pins. Its drc, lvs and routing checks have not been run.
-The scan shift passes through all 18 chains of r14's routed netlists, and flat timing runs across the hierarchy.
-Every miss is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
+The top's r17 is routed and most of its full sign-off run has passed; the run is still going on drc and
+levels (runs/top-base-route.rst, section "r17"). r17 is built from synthesis on the views of the slice's
+engineering change, with its own clock structure (a spine up the middle channel and along the row channel, the
+register groups grown below it and balanced leaf by leaf), the pins gathered at the row channel, an M8/M9 mesh, and
+the fixes for r16's misses: two-cut M2-to-M7 via stacks, whose 106 nm pads no longer block M3, clock leaves split
+where their slew passes 50 ps, hold repair on the global route's wires, and a 30% slew margin. Its detailed route
+ends with 0 violations (r16: 52), its registers' clock arrivals lie within 55.0 ps at SS, and in sign-off setup
+reads +54.7 ps at SS and hold +5.2 ps at FF; slack, electrical, clocks, routing, lvs, ir, power and 16 other checks
+pass. The top's earlier full run (r14) read SIGNOFF FAIL. Every open item is listed in
+[signoff/pending](signoff/pending). The table gives what has been measured so far.
 
-![calicut_mud, base revision r16, routed, with its eight slices as abstracts; the M8/M9 mesh covers most of the top's own area](runs/calicut_mud_base_r16_route.png)
+![calicut_mud, base revision r17, routed, with its eight slices as abstracts; the M8/M9 mesh covers most of the top's own area](runs/calicut_mud_base_r17_route.png)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict, base revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: not yet (r14 full run: SIGNOFF FAIL; r17 in detailed routing) | signoff, slice-base-eco-full, 286c5c2 |
+| Sign-off verdict, base revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top r17: full run in progress, 27 checks passed so far, drc and levels not yet judged (r14: SIGNOFF FAIL) | signoff, slice-base-eco-full, 286c5c2; signoff, top-base-r17, c91c92d |
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | signoff bench, top, 36a8239 |
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
 | Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps at SS; hold +0.98 ps at FF, +6.0 ps at TT, +10.1 ps at SS (met); r12 before the change: hold -5.2 ps at FF | signoff, slice-base-eco-full (variant base_eco of r12), 286c5c2 |
-| Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup +50.2 ps at SS; hold -9.7 ps at FF on 1 of 8,670 endpoints (u_reset's core synchronizer to core_stage_n), +6.7 ps at TT (missed); r14: setup -62.0 ps, hold -44.9 ps on 341 | signoff --only, top-base-r16 on slice r12's views, 7680ab8 |
+| Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup +54.7 ps at SS; hold +5.2 ps at FF, +9.0 ps at TT, +16.7 ps at SS (met); r16: hold -9.7 ps at FF; r14: setup -62.0 ps, hold -44.9 ps on 341 | signoff (full run, slack check), top-base-r17 on the views of slice-base-eco-full, c91c92d |
 | Slice detailed routing | 0 violations | 0 (router and sign-off's routing check); r12: 0 | signoff, slice-base-eco-full, 286c5c2 |
 | Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 violations; lvs clean (0 shorts, 0 of 79,923 nets open); IR drop 0.57% (4.0 mV); 49.4 mW | signoff, slice-base-eco-full, 286c5c2 |
 | Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 42.7 ps at TT (r12: 60.1 ps) | signoff, slice-base-eco-full, 286c5c2 |
@@ -60,14 +57,14 @@ Every miss is listed in [signoff/pending](signoff/pending). The table gives what
 | All cells | about 649,000 base, 681,000 final (corrected plan); about 217,000 (architects' estimate) | about 649,000 synthesized (8 x 79,706 and 11,626 at the top) | slice-base-r12; signoff, top-base-r14 |
 | RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20; the survivors proved or argued equivalent (doc/verification.rst) | signoff mutants (--only, 25 Dec), RTL of 2d146d1 |
-| Top detailed routing | 0 violations | r14: 21 after iteration 6; r16: 52 after iterations 6 and 7, all between signal nets and the grid's M3 via-stack pads in the west strip and the row channel (missed) | top-base-r14, b760d66; top-base-r16, 00389a8 |
-| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | pins lead the registers by 254.7 to 260.8 ps against 270.3 ps at SS, 159.5 to 164.5 ps against 166.6 ps at FF (routed, extracted) | make check-clock, top-base-r16, 7680ab8 |
-| Top registers' clock spread (check_clock_boundary) | at most 60 ps | 55.1 ps at SS (508.1 to 563.2 ps), 35.8 ps at FF (routed, extracted); r14: 221.3 ps at SS | make check-clock, top-base-r16, 7680ab8 |
-| Top port skew (sign-off clocks) | at most 45.5 ps | 26.5 ps at SS (r14: 90.1 ps) | signoff --only, top-base-r16, 7680ab8 |
-| Top clock and data slew (sign-off clocks, electrical) | clock 60 ps, data 320 ps | clock 78.2 ps at TT on 7 of 3,883 register clock pins (u_merge_col1's output stage); data 344.6 ps at SS on 4 pins in the merge (missed) | signoff --only, top-base-r16, 7680ab8 |
-| Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17) | make scan-shift, top-base-r16 with slice-base-r12, becdcb2 |
-| Flat timing across the hierarchy, SS and FF | 0 | functional mode: setup met at SS (+7.6 ps) and FF; hold +5.1 ps at SS and -9.7 ps at FF (the top's reset endpoint, and -5.0 ps on slice r12's own corr_data-to-samples paths, which the slice's change mends); into the slices +39.5 ps, out of them +16.9 ps at FF (r14: -15.6 and -30.8); scan-shift mode not finished (missed) | make flat-timing, top-base-r16 with slice-base-r12, becdcb2 |
-| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | IR drop 1.16% VDD, 1.09% VSS against 2% at 407.4 mW (r14: 5.1% VSS, 4.2% VDD); drc and lvs not run on r16 (r14: 97,359 V6 spacing markers, 2 shorts) | signoff --only power,ir, top-base-r16, 7680ab8 |
+| Top detailed routing | 0 violations | 0 after iteration 6 (router), and sign-off's routing check passes; lvs passes; r16: 52 faults against the grid's M3 via pads | top-base-r17, c91c92d |
+| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | pins lead the registers by 252.2 to 259.5 ps against 270.1 ps at SS, 158.1 to 162.9 ps against 166.4 ps at FF (routed, extracted) | make check-clock, top-base-r17, c91c92d |
+| Top registers' clock spread (check_clock_boundary) | at most 60 ps | 55.0 ps at SS (511.5 to 566.5 ps), 30.3 ps at FF (routed, extracted); r14: 221.3 ps at SS | make check-clock, top-base-r17, c91c92d |
+| Top port skew (sign-off clocks) | at most 45.5 ps | clocks check passes (16 of 16 items); r16: 26.5 ps at SS, r14: 90.1 ps | signoff (full run), top-base-r17, c91c92d |
+| Top clock and data slew (sign-off clocks, electrical) | clock 60 ps, data 320 ps | clocks and electrical checks pass; worst data slew 291.2 ps at SS (u_merge_col1/_224_/B1); r16: clock 78.2 ps at TT on 7 pins, data 344.6 ps at SS on 4 pins | signoff (full run), top-base-r17, c91c92d |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17), 0 bits wrong | make scan-shift, top-base-r17 with slice-base-eco-full (variant base_eco), c91c92d |
+| Flat timing across the hierarchy, SS and FF | 0 | functional mode met: setup +8.5 ps and hold +11.1 ps at SS, hold +1.0 ps at FF (inside the slices, u_corr/samples), into the slices +43.7 ps and out of them +19.5 ps at FF; scan-shift mode still running; r16 with slice r12: hold -9.7 ps at FF | make flat-timing, top-base-r17 with slice-base-eco-full, c91c92d |
+| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | lvs and ir pass; drc not yet judged (r14: 97,359 V6 spacing markers); r16: IR drop 1.16% VDD, 1.09% VSS at 407.4 mW | signoff (full run), top-base-r17, c91c92d; signoff --only power,ir, top-base-r16, 7680ab8 |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
