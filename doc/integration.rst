@@ -438,8 +438,6 @@ top sign-off            full run in progress: 27 checks passed (slack, clocks,  
 top hold margin         +5.2 ps at FF in sign-off, the slice's own +0.98 ps at FF          top-base-r17,
                         (``u_corr/samples[81]``) is below the 4 to 6 ps that flat timing   slice-base-eco-full
                         can lose
-flat timing             functional mode met at SS and FF (hold +1.0 ps at FF, inside the     top-base-r17
-                        slices); scan-shift mode still running
 final revision          slice routed to global route; not detail-routed or signed off;     slice-final-place
                         no top
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97

@@ -255,7 +255,7 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
    * - top-base-r17
      - 286c5c2 and 4f74e83 (two-cut grid stacks, leaf split, hold repair on the global route, 30% slew margin),
        views of slice-base-eco-full
-     - routed, GDS, check-layout, check-clock, scan shift; full sign-off in progress (27 checks passed; drc
+     - routed, GDS, check-layout, check-clock, scan shift, flat timing (PASS); full sign-off in progress (27 checks passed; drc
        and levels open)
      - +54.7 (sign-off, SS)
      - 0

@@ -761,3 +761,25 @@ record was committed.
 
 ``make scan-shift REV=base`` on r17's and the slice variant ``base_eco``'s routed netlists (the script now takes
 the slice from the variant that its views came from) passed all 18 chains with 0 bits wrong.
+
+``make flat-timing REV=base`` (``scripts/flat_timing.sh``, the top's and the slice variant ``base_eco``'s sign-off
+netlists and parasitics, each mode and corner in an sta session of its own) reads FLAT TIMING PASS:
+
+::
+
+   flat_timing: func slow setup            8.5 ps  ok
+   flat_timing: func slow hold            11.1 ps  ok
+   flat_timing: func fast hold             1.0 ps  ok
+   flat_timing: func fast hold_into       43.7 ps  ok
+   flat_timing: func fast hold_out        19.5 ps  ok
+   flat_timing: scan_shift slow hold      16.7 ps  ok
+   flat_timing: scan_shift fast hold       4.6 ps  ok
+   FLAT TIMING PASS
+
+The worst hold at FF, +1.0 ps, is the slice's own ``u_corr/samples`` endpoint, which reads +0.98 ps in the
+slice's sign-off. The 4 to 6 ps that a block can lose in flat timing did not show here, but the margin is thin,
+and the flow's hold uncertainty on those flops (flow/cts_post.tcl) serves only rebuilt slices.
+
+The sign-off run's mutants check passed too (2 of 2 items, 3,608 s). At 03:10 its drc check had run 316 of its 541
+windows, at about 2.6 windows a minute beside the final slice's detailed route, and levels waits on it, so the run's
+verdict is not in this record.

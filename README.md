@@ -29,8 +29,9 @@ register groups grown below it and balanced leaf by leaf), the pins gathered at 
 the fixes for r16's misses: two-cut M2-to-M7 via stacks, whose 106 nm pads no longer block M3, clock leaves split
 where their slew passes 50 ps, hold repair on the global route's wires, and a 30% slew margin. Its detailed route
 ends with 0 violations (r16: 52), its registers' clock arrivals lie within 55.0 ps at SS, and in sign-off setup
-reads +54.7 ps at SS and hold +5.2 ps at FF; slack, electrical, clocks, routing, lvs, ir, power and 16 other checks
-pass. The top's earlier full run (r14) read SIGNOFF FAIL. Every open item is listed in
+reads +54.7 ps at SS and hold +5.2 ps at FF; slack, electrical, clocks, routing, lvs, ir, power and 20 other checks
+pass, 27 in all, with drc and levels still running when this was written. Flat timing passes in both modes and
+corners, and the scan shift passes all 18 chains. The top's last finished full run (r14) read SIGNOFF FAIL. Every open item is listed in
 [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 ![calicut_mud, base revision r17, routed, with its eight slices as abstracts; the M8/M9 mesh covers most of the top's own area](runs/calicut_mud_base_r17_route.png)
@@ -63,7 +64,7 @@ pass. The top's earlier full run (r14) read SIGNOFF FAIL. Every open item is lis
 | Top port skew (sign-off clocks) | at most 45.5 ps | clocks check passes (16 of 16 items); r16: 26.5 ps at SS, r14: 90.1 ps | signoff (full run), top-base-r17, c91c92d |
 | Top clock and data slew (sign-off clocks, electrical) | clock 60 ps, data 320 ps | clocks and electrical checks pass; worst data slew 291.2 ps at SS (u_merge_col1/_224_/B1); r16: clock 78.2 ps at TT on 7 pins, data 344.6 ps at SS on 4 pins | signoff (full run), top-base-r17, c91c92d |
 | Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17), 0 bits wrong | make scan-shift, top-base-r17 with slice-base-eco-full (variant base_eco), c91c92d |
-| Flat timing across the hierarchy, SS and FF | 0 | functional mode met: setup +8.5 ps and hold +11.1 ps at SS, hold +1.0 ps at FF (inside the slices, u_corr/samples), into the slices +43.7 ps and out of them +19.5 ps at FF; scan-shift mode still running; r16 with slice r12: hold -9.7 ps at FF | make flat-timing, top-base-r17 with slice-base-eco-full, c91c92d |
+| Flat timing across the hierarchy, SS and FF | 0 | FLAT TIMING PASS, both modes and corners: functional setup +8.5 ps at SS, hold +1.0 ps at FF (inside the slices, u_corr/samples), into the slices +43.7 ps and out of them +19.5 ps at FF; scan shift hold +4.6 ps at FF; r16 with slice r12: hold -9.7 ps at FF | make flat-timing, top-base-r17 with slice-base-eco-full, 93018d5 |
 | Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | lvs and ir pass; drc not yet judged (r14: 97,359 V6 spacing markers); r16: IR drop 1.16% VDD, 1.09% VSS at 407.4 mW | signoff (full run), top-base-r17, c91c92d; signoff --only power,ir, top-base-r16, 7680ab8 |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
