@@ -473,8 +473,9 @@ Not covered
 - The ``final`` revision runs the same bench on the patched RTL with ``DESIGN=designs/calicut_mud_final.json
   tests/run_bench.sh`` (11 runs, the workload on ``final_workload``). No run there resets the core during a
   midamble or during the rotation, and ``final_rotation`` must run alone, because the bench keeps one data-vector
-  count for all the cases of a run. The four-state check was run on the final RTL by hand, not by its script.
-  With the credit checks and the corner case's slot 4, the 11 runs passed on a copy of the final RTL made as
+  count for all the cases of a run. The four-state check takes the final RTL with
+  ``DESIGN=designs/calicut_mud_final.json tests/xcheck/run_xcheck.sh``; on the final RTL of 95bcaf6 it passed
+  (313 core cycles from edge 10 of the reset, 0 unknown samples, 26 December 2026). With the credit checks and the corner case's slot 4, the 11 runs passed on a copy of the final RTL made as
   ``make`` makes it (26.5 s, 25 December 2026).
 - R2, R10 and R11 are outside the bench (model, floorplan and global route).
 - The credit checks run once, in ``backpressure`` seed 2, with every feed at skew 0. The second slots of the

@@ -3,13 +3,16 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/bench/xcheck
+# DESIGN names the design file: designs/calicut_mud.json (base) or designs/calicut_mud_final.json (final,
+# after make build/rtl-final/.done)
+design=${DESIGN:-designs/calicut_mud.json}
+build=build/bench/xcheck-$(basename "$design" .json)
 mkdir -p "$build"
 
 # take the RTL file list from the design file
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/calicut_mud.json"))["files"]))')
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 if [ ${#files[@]} -eq 0 ]; then
-  echo "xcheck: no RTL files in designs/calicut_mud.json"
+  echo "xcheck: no RTL files in $design"
   exit 1
 fi
 
