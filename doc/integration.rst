@@ -7,9 +7,9 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-The block is not yet signed off as a whole. The base revision's slice reads SIGNOFF PASS (run
-slice-base-eco-full), and the top's r17, built on that slice's views, is routed with most of its full sign-off run
-passed; drc and levels were still running when this was written. The open items are listed at the end. The ports,
+The base revision is signed off at both levels: its slice reads SIGNOFF PASS (run slice-base-eco-full), and the
+top's r17, built on that slice's views, reads SIGNOFF PASS too (run top-base-r17). The final revision is not yet
+signed off. The open items are listed at the end. The ports,
 the register map and the behaviour at the ports are specified in the Interfaces document, and the design behind
 them in the Calicut-MUD plan.
 
@@ -216,19 +216,21 @@ your package and bumps is outside it.
 ========================  ======  =======================================================  ==============
 Level                     Budget  Latest figure                                            Run
 ========================  ======  =======================================================  ==============
-slice, from its M6 pins   1%      0.57% (4.0 mV), an estimate, since the SRAM power is     slice-base-r12
+slice, from its M6 pins   1%      0.57% (4.0 mV), an estimate, since the SRAM power is     slice-base-eco-full
                                   assumed
-top, bumps to the slices  2%      not yet measured on this grid. The earlier mesh (1.6 um  top-base-r14
-                                  every 20 um, 55 VSS bumps) read 5.1% on VSS and 4.2% on
-                                  VDD. The physical design guide derives about 0.35%
-                                  (2.5 mV) for the present mesh, an estimate.
-total per rail            3%      open until the top is measured on this grid
+top, bumps to the slices  2%      1.16% (8.1 mV) on VDD and 1.09% (7.6 mV) on VSS, worst   top-base-r17
+                                  at points inside ``u_slice3`` and ``u_slice6``; an
+                                  estimate, since the SRAM power is assumed. The earlier
+                                  mesh (1.6 um every 20 um, 55 VSS bumps) read 5.1% on
+                                  VSS and 4.2% on VDD (top-base-r14)
+total per rail            3%      1.73% on VDD as the sum of the two levels' worst drops,
+                                  which do not lie at one point, so the sum bounds the
+                                  drop from above; 1.27% of the budget is unused
 ========================  ======  =======================================================  ==============
 
-The block draws 407.4 mW in run top-base-r14's sign-off, about 0.58 A a rail at 0.7 V. That figure takes each
-slice at 49.4 mW from run slice-base-r12's sign-off under the workload (395.2 mW for the eight), which includes
-2 mW for each of its six SRAMs, so the power figures are estimates. Run top-base-r14 also had the clock tree that
-has since been replaced.
+The block draws 407.6 mW in run top-base-r17's sign-off, about 0.58 A a rail at 0.7 V. That figure takes each
+slice at 49.4 mW from its sign-off under the workload (395.2 mW for the eight), which includes 2 mW for each of
+its six SRAMs, so the power figures are estimates.
 
 Scan
 ----
@@ -378,6 +380,38 @@ earlier runs, which each sign-off run's report identifies by checksum. The manif
 sign-off verdict and its worst setup and hold slack, power and IR drop, and marks as estimates every figure that
 rests on the SRAM's typical-only model or on the slice abstract: the slice Liberty models, every top timing figure
 read through them, and the slice's timing, power and IR drop.
+
+Hand-off, base revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff REV=base`` with the default folders delivered the signed-off slice variant ``base_eco`` and the top
+r17 with their sign-off runs (both SIGNOFF PASS) on 26 December, from a work tree of 5af65b8 whose records were
+being edited (the manifest marks it dirty). It read back all 21 files and passed (READBACK PASS, 1 min 52 s, one
+thread):
+
+==========================  ==================================================================================
+View                        Read back
+==========================  ==================================================================================
+``mud_slice.lef``           1 macro, 162.648 x 174.15 um, 226 pins (224 signal, VDD, VSS)
+``mud_slice_*.lib``         1 cell, 226 pins and 6 buses, 330 arc sets, 660 arcs at each corner
+``mud_slice.synth.v``       71 modules, 79,712 cells, 6 SRAMs
+``mud_slice.v``             1 module, 80,243 cells, 6 SRAMs, 224 port bits
+``calicut_mud.synth.v``     110 modules, 11,894 cells, 8 slices
+``calicut_mud.v``           1 module, 16,311 cells, 8 slices, 346 port bits
+``mud_slice.gds``           172 cells, top cell ``mud_slice``, 162.648 x 174.15 um
+``calicut_mud.gds``         190 cells, 722.412 x 369.09 um, 8 slice instances, the slice cell with the same
+                            790,038 shapes and 171 child cells as ``mud_slice.gds``
+``mud_slice_*.spef``        4,485,586 lines, 79,920 nets, the three corners identical
+``calicut_mud_*.spef``      1,163,838 lines, 17,164 nets, the three corners identical
+SDC, both levels and modes  read on the final netlists at SS without a warning
+sign-off runs               both SIGNOFF PASS; every delivered file that they read has their recorded checksum
+==========================  ==================================================================================
+
+Timing through the slice's Liberty models is optimistic at the boundary. On these databases the top's sign-off,
+which reads the models, gives hold at FF of +53.3 ps into the slices and +35.0 ps out of them, where flat timing
+(``make flat-timing``, both netlists and their parasitics) gives +43.7 ps and +19.5 ps. The cause of the
+difference has not been traced. Allow 10 to 16 ps at FF for it, or time the boundary flat (runs/top-base-route.rst,
+section "Sign-off of r17").
 
 Hand-off trial, base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

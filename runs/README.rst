@@ -255,8 +255,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
    * - top-base-r17
      - 286c5c2 and 4f74e83 (two-cut grid stacks, leaf split, hold repair on the global route, 30% slew margin),
        views of slice-base-eco-full
-     - routed, GDS, check-layout, check-clock, scan shift, flat timing (PASS); full sign-off in progress (27 checks passed; drc
-       and levels open)
+     - routed, GDS, check-layout, check-clock, scan shift, flat timing (PASS); full sign-off: SIGNOFF PASS (29 checks,
+       run top-base-r17 of 26 December)
      - +54.7 (sign-off, SS)
      - 0
      - +5.2 at FF (sign-off)

@@ -5,18 +5,19 @@ calicut_mud-base,bench_slot_cycles,3081
 calicut_mud-base,bench_slot_output_cycles,2563
 calicut_mud-base,bench_workload_end_ns,17940
 calicut_mud-base,bench_workload_start_ns,70
-calicut_mud-base,cell_area_um2,2848.47
+calicut_mud-base,cell_area_um2,2766.96
 calicut_mud-base,core_area_um2,265696
 calicut_mud-base,die_area_um2,266635
 calicut_mud-base,excepted_endpoints,352
 calicut_mud-base,exceptions,14
-calicut_mud-base,hold_slack_ns,-0.044901
+calicut_mud-base,hold_slack_ns,0.005205
 calicut_mud-base,max_delays_ns,13.409
 calicut_mud-base,period_ns,0.909
-calicut_mud-base,setup_slack_ns,-0.061977
-calicut_mud-base,synth_cells,11626
-calicut_mud-base,timed_endpoints,17672
-calicut_mud-base,wire_length_um,250744
+calicut_mud-base,power_mw,407.553
+calicut_mud-base,setup_slack_ns,0.054655
+calicut_mud-base,synth_cells,11886
+calicut_mud-base,timed_endpoints,17670
+calicut_mud-base,wire_length_um,236124
 mud_slice-base,bench_accepted_permille,1000
 mud_slice-base,bench_cycles,19749
 mud_slice-base,bench_slot_cycles,3081

@@ -730,34 +730,72 @@ final`` then wrote the fill, extraction and GDS. ``make check-layout`` on ``6_fi
    pass top register clock spread: 3765 registers from 338.4 to 368.7 ps at fast, spread 30.3 ps (at most 60.0 ps)
    pass slice clock lead: pins lead the top's registers (mean 352.0 ps) by 158.1 to 162.9 ps, slice insertion 166.4 ps
 
-Sign-off of r17, ``signoff run signoff/calicut_mud.toml -D slice_signoff=mud_slice-base_eco --record -j 5``
-(started at 01:07 with the pending rows of the checks that it judges taken out), has passed these checks so far,
-from its log:
+Sign-off of r17
+~~~~~~~~~~~~~~~
+
+The first full run (started at 01:07 on 26 December) had passed 27 checks when the session stopped it in drc. The
+run was repeated from the start on the same database (``6_final.odb`` with SHA-256 7d7dae21...), with the pending
+rows of the checks that it judges taken out of the work tree:
 
 ::
 
-   PASS  electrical   13 of 13 items passed, 968 s
-   PASS  slack        33 of 33 items passed, 974 s
-   PASS  power        4 of 4 items passed, 1155 s
-   PASS  clocks       16 of 16 items passed, 1229 s
-   PASS  routing      6 of 6 items passed, 1613 s
-   PASS  ir           2 of 2 items passed, 1852 s
-   PASS  lvs          7 of 7 items passed, 1879 s
+   signoff run signoff/calicut_mud.toml -D slice_signoff=mud_slice-base_eco --record -j 6
 
-and lock, placement, size, structure, design, equiv, grid, rtl, bench, parasitics, crossings, corners, macros,
-coverage, constrained, exceptions, sdc and gatesim. From its timing reports (``timing/<mode>/<corner>/``):
+It read **SIGNOFF PASS** after 3 h 15 min (04:35 to 07:50, beside the final slice's detailed route), from its log:
 
-=======  ==============  ==============
-Corner   worst setup     worst hold
-=======  ==============  ==============
-SS       +54.7 ps        +16.7 ps
-TT       +131.3 ps       +9.0 ps
-FF       +169.7 ps       +5.2 ps
-=======  ==============  ==============
+::
 
-The worst hold at FF runs from ``u_deskew/vector_data[63]`` to ``u_bus_col0/data_out[63]``. The worst data slew
-is 291.2 ps at SS (``u_merge_col1/_224_/B1``, against 320 ps). drc, mutants and levels had not finished when this
-record was committed.
+   PASS  slack        33 of 33 items passed, 1161 s
+   PASS  clocks       16 of 16 items passed, 1331 s
+   PASS  routing      6 of 6 items passed, 1810 s
+   PASS  ir           2 of 2 items passed, 2205 s
+   PASS  lvs          7 of 7 items passed, 2279 s
+   PASS  mutants      2 of 2 items passed, 2488 s
+   PASS  drc          3 of 3 items passed, 11453 s
+           note: the deck ran on 541 of the die's 2701 windows; --seed draws others
+           note: 943161 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS calicut_mud-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other 20 checks (lock, size, placement, structure, design, equiv, grid, bench, parasitics, electrical,
+corners, crossings, macros, power, rtl, constrained, exceptions, gatesim, sdc, coverage) passed too. levels reads
+the slice's report (``build/signoff/mud_slice-base_eco/report.json``: PASS). Figures from its ``report.json``:
+
+=====================================  ==============================================================
+Figure                                 r17
+=====================================  ==============================================================
+setup, worst (SS)                      +54.7 ps
+hold, worst (FF; TT; SS)               +5.2 ps; +9.0 ps; +16.7 ps
+clock slew, worst (TT)                 41.4 ps, ``u_merge_col0/u_out/spare_valid`` (at most 60 ps)
+port skew (func, SS)                   25.1 ps, ``u_merge_out/out_data[97]`` (at most 45.5 ps)
+data slew, worst (SS)                  291.2 ps, ``u_merge_col1/_224_/B1`` (at most 320 ps)
+power                                  407.6 mW
+IR drop                                1.16% (8.1 mV)
+drc                                    0 violations in 541 sampled windows
+routing                                0 violations
+=====================================  ==============================================================
+
+The worst hold at FF runs from ``u_deskew/vector_data[63]`` to ``u_bus_col0/data_out[63]``. drc samples 541 of
+the die's 2,701 windows, so a fault in a window that it did not draw would not be seen. r14's run read 97,359 V6
+markers in its windows; r17's read none in any judged rule.
+
+The slice's Liberty models against flat timing, on the same databases: the worst hold in sign-off's
+``timing/func/FF/sta.tsv`` with the endpoint (into) or the startpoint (out) on a slice pin, against the worst hold
+through the slices' input and output pins in ``make flat-timing``:
+
+=============================  ====================  ====================  ===========
+Hold at FF, functional mode    top with the models   flat                  difference
+=============================  ====================  ====================  ===========
+into the slices                +53.3 ps              +43.7 ps              9.6 ps
+out of the slices              +35.0 ps              +19.5 ps              15.5 ps
+=============================  ====================  ====================  ===========
+
+The models read hold 10 to 16 ps better than flat timing. The cause has not been traced. Candidates are the 5%
+on-chip-variation derate (early 0.95, late 1.05), which the sign-off SDC puts on cell and net delays but not on a
+model's check arcs, and the slopes and loads at which the model's arcs were written. 5% of the slice's 166 ps
+insertion delay at FF is 8.3 ps. The top's sign-off through the models is therefore not enough on its own at the
+boundary, and flat timing, which passes, is the check that decides it.
 
 ``make scan-shift REV=base`` on r17's and the slice variant ``base_eco``'s routed netlists (the script now takes
 the slice from the variant that its views came from) passed all 18 chains with 0 bits wrong.
@@ -779,7 +817,3 @@ netlists and parasitics, each mode and corner in an sta session of its own) read
 The worst hold at FF, +1.0 ps, is the slice's own ``u_corr/samples`` endpoint, which reads +0.98 ps in the
 slice's sign-off. The 4 to 6 ps that a block can lose in flat timing did not show here, but the margin is thin,
 and the flow's hold uncertainty on those flops (flow/cts_post.tcl) serves only rebuilt slices.
-
-The sign-off run's mutants check passed too (2 of 2 items, 3,608 s). At 03:10 its drc check had run 316 of its 541
-windows, at about 2.6 windows a minute beside the final slice's detailed route, and levels waits on it, so the run's
-verdict is not in this record.

@@ -11,7 +11,8 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![mud_slice, base revision, routed in its frozen outline (run slice-base-r12)](runs/mud_slice_base_route.png)
 
-The design is **not yet signed off as a whole**: the base revision's slice is, its top is not. The RTL and both
+The **base revision is signed off at both levels**: its slice and its top each read SIGNOFF PASS in one full
+`signoff run --record`. The final revision is not yet signed off. The RTL and both
 outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2) and the top
 722.412 x 369.09 um (266,635 um2).
 
@@ -22,29 +23,29 @@ routes the whole slice again from its guides: setup +8.5 ps at SS, hold +0.98 ps
 0 routing violations, 0 drc violations, lvs clean, IR drop 0.57%, 49.4 mW. The slice's views for the top are
 written from that variant.
 
-The top's r17 is routed and most of its full sign-off run has passed; the run is still going on drc and
-levels (runs/top-base-route.rst, section "r17"). r17 is built from synthesis on the views of the slice's
-engineering change, with its own clock structure (a spine up the middle channel and along the row channel, the
-register groups grown below it and balanced leaf by leaf), the pins gathered at the row channel, an M8/M9 mesh, and
-the fixes for r16's misses: two-cut M2-to-M7 via stacks, whose 106 nm pads no longer block M3, clock leaves split
-where their slew passes 50 ps, hold repair on the global route's wires, and a 30% slew margin. Its detailed route
-ends with 0 violations (r16: 52), its registers' clock arrivals lie within 55.0 ps at SS, and in sign-off setup
-reads +54.7 ps at SS and hold +5.2 ps at FF; slack, electrical, clocks, routing, lvs, ir, power and 20 other checks
-pass, 27 in all, with drc and levels still running when this was written. Flat timing passes in both modes and
-corners, and the scan shift passes all 18 chains. The top's last finished full run (r14) read SIGNOFF FAIL. Every open item is listed in
-[signoff/pending](signoff/pending). The table gives what has been measured so far.
+The top's r17 reads **SIGNOFF PASS** (run top-base-r17, 29 checks, runs/top-base-route.rst, section "Sign-off of
+r17"). r17 is built from synthesis on the views of the slice's engineering change, with its own clock structure
+(a spine up the middle channel and along the row channel, the register groups grown below it and balanced leaf by
+leaf), the pins gathered at the row channel, an M8/M9 mesh, two-cut M2-to-M7 via stacks, clock leaves split where
+their slew passes 50 ps, hold repair on the global route's wires and a 30% slew margin. Its detailed route ends with
+0 violations, and in sign-off setup reads +54.7 ps at SS, hold +5.2 ps at FF, port skew 25.1 ps, clock slew
+41.4 ps, IR drop 1.16% and drc 0 in its 541 sampled windows. Flat timing passes in both modes and corners, the scan
+shift passes all 18 chains, and `make handoff REV=base` delivers and reads back every view (READBACK PASS).
+
+The final revision's slice is routed with 0 violations in the frozen outline; its sign-off and its top are open.
+Every open item is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 ![calicut_mud, base revision r17, routed, with its eight slices as abstracts; the M8/M9 mesh covers most of the top's own area](runs/calicut_mud_base_r17_route.png)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict, base revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top r17: full run in progress, 27 checks passed so far, drc and levels not yet judged (r14: SIGNOFF FAIL) | signoff, slice-base-eco-full, 286c5c2; signoff, top-base-r17, c91c92d |
+| Sign-off verdict, base revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks; r14: SIGNOFF FAIL) | signoff, slice-base-eco-full, 286c5c2; signoff, top-base-r17 (database of c91c92d, run on 5af65b8) |
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | signoff bench, top, 36a8239 |
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
 | Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
 | Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
 | Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps at SS; hold +0.98 ps at FF, +6.0 ps at TT, +10.1 ps at SS (met); r12 before the change: hold -5.2 ps at FF | signoff, slice-base-eco-full (variant base_eco of r12), 286c5c2 |
-| Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup +54.7 ps at SS; hold +5.2 ps at FF, +9.0 ps at TT, +16.7 ps at SS (met); r16: hold -9.7 ps at FF; r14: setup -62.0 ps, hold -44.9 ps on 341 | signoff (full run, slack check), top-base-r17 on the views of slice-base-eco-full, c91c92d |
+| Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup +54.7 ps at SS; hold +5.2 ps at FF, +9.0 ps at TT, +16.7 ps at SS (met); r16: hold -9.7 ps at FF; r14: setup -62.0 ps, hold -44.9 ps on 341 | signoff, top-base-r17 on the views of slice-base-eco-full, 5af65b8 |
 | Slice detailed routing | 0 violations | 0 (router and sign-off's routing check); r12: 0 | signoff, slice-base-eco-full, 286c5c2 |
 | Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 violations; lvs clean (0 shorts, 0 of 79,923 nets open); IR drop 0.57% (4.0 mV); 49.4 mW | signoff, slice-base-eco-full, 286c5c2 |
 | Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 42.7 ps at TT (r12: 60.1 ps) | signoff, slice-base-eco-full, 286c5c2 |
@@ -61,11 +62,12 @@ corners, and the scan shift passes all 18 chains. The top's last finished full r
 | Top detailed routing | 0 violations | 0 after iteration 6 (router), and sign-off's routing check passes; lvs passes; r16: 52 faults against the grid's M3 via pads | top-base-r17, c91c92d |
 | Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | pins lead the registers by 252.2 to 259.5 ps against 270.1 ps at SS, 158.1 to 162.9 ps against 166.4 ps at FF (routed, extracted) | make check-clock, top-base-r17, c91c92d |
 | Top registers' clock spread (check_clock_boundary) | at most 60 ps | 55.0 ps at SS (511.5 to 566.5 ps), 30.3 ps at FF (routed, extracted); r14: 221.3 ps at SS | make check-clock, top-base-r17, c91c92d |
-| Top port skew (sign-off clocks) | at most 45.5 ps | clocks check passes (16 of 16 items); r16: 26.5 ps at SS, r14: 90.1 ps | signoff (full run), top-base-r17, c91c92d |
-| Top clock and data slew (sign-off clocks, electrical) | clock 60 ps, data 320 ps | clocks and electrical checks pass; worst data slew 291.2 ps at SS (u_merge_col1/_224_/B1); r16: clock 78.2 ps at TT on 7 pins, data 344.6 ps at SS on 4 pins | signoff (full run), top-base-r17, c91c92d |
+| Top port skew (sign-off clocks) | at most 45.5 ps | 25.1 ps at SS (16 of 16 clock items pass); r16: 26.5 ps, r14: 90.1 ps | signoff, top-base-r17, 5af65b8 |
+| Top clock and data slew (sign-off clocks, electrical) | clock 60 ps, data 320 ps | clock 41.4 ps at TT (u_merge_col0/u_out/spare_valid); data 291.2 ps at SS (u_merge_col1/_224_/B1); r16: clock 78.2 ps at TT on 7 pins, data 344.6 ps at SS on 4 pins | signoff, top-base-r17, 5af65b8 |
 | Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17), 0 bits wrong | make scan-shift, top-base-r17 with slice-base-eco-full (variant base_eco), c91c92d |
 | Flat timing across the hierarchy, SS and FF | 0 | FLAT TIMING PASS, both modes and corners: functional setup +8.5 ps at SS, hold +1.0 ps at FF (inside the slices, u_corr/samples), into the slices +43.7 ps and out of them +19.5 ps at FF; scan shift hold +4.6 ps at FF; r16 with slice r12: hold -9.7 ps at FF | make flat-timing, top-base-r17 with slice-base-eco-full, 93018d5 |
-| Top DRC, LVS, IR drop at sign-off | see doc/plan.rst | lvs and ir pass; drc not yet judged (r14: 97,359 V6 spacing markers); r16: IR drop 1.16% VDD, 1.09% VSS at 407.4 mW | signoff (full run), top-base-r17, c91c92d; signoff --only power,ir, top-base-r16, 7680ab8 |
+| Top DRC, LVS, IR drop, power at sign-off | see doc/plan.rst | drc 0 violations in 541 of 2,701 windows (sampled by the check; r14: 97,359 V6 spacing markers); lvs passes; IR drop 1.16% VDD, 1.09% VSS; 407.6 mW | signoff, top-base-r17, 5af65b8 |
+| Hand-off views, base revision | every view written and read back | READBACK PASS, 21 files (GDS, netlists, SPEF, SDC, slice LEF and Liberty); the slice's Liberty reads hold at FF 9.6 ps (into) and 15.5 ps (out) better than flat timing | make handoff REV=base, 5af65b8 |
 
 "Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
 the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
