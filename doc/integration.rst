@@ -305,9 +305,9 @@ Other registers          as in the Interfaces document    the same
                                                           (vectors 32 to 263 and 280 to 511)
 Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
                          (signoff bench, top, 36a8239)
-State                    routed; slice signed off         slice placed in the frozen outline, 54.9%
-                         (slice-base-eco-full), top r17   utilization (slice-final-place), with its clock
-                         in sign-off (top-base-r17)       tree and global route; top not yet built
+State                    signed off at both levels        slice signed off in the frozen outline and pins
+                         (slice-base-eco-full,            (slice-final-r1, 54.9% utilization placed); top
+                         top-base-r17)                    not yet built on its views
 =======================  ===============================  ==================================================
 
 Views
@@ -455,7 +455,7 @@ an SDC whose reference register does not exist and one whose load names a port t
 reported as FAIL, and the damaged Liberty and netlist also failed the comparison with the sign-off run's checksums.
 
 The read-back does not compare layouts (no XOR of the slice in the top), does not read the SPEF with a parasitic
-reader, and does not check the netlists against each other. The final revision has no layout yet, so
+reader, and does not check the netlists against each other. The final revision's top has no layout yet, so
 ``REV=final`` has not been run.
 
 Open items
@@ -466,14 +466,14 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-top sign-off            full run in progress: 27 checks passed (slack, clocks,             top-base-r17
-                        electrical, routing, lvs, ir, power among them); drc and
-                        levels not yet judged
-top hold margin         +5.2 ps at FF in sign-off, the slice's own +0.98 ps at FF          top-base-r17,
-                        (``u_corr/samples[81]``) is below the 4 to 6 ps that flat timing   slice-base-eco-full
-                        can lose
-final revision          slice routed to global route; not detail-routed or signed off;     slice-final-place
-                        no top
+final revision's top    not yet built on the final slice's views, so it has no layout,     slice-final-r1
+                        sign-off, flat timing or scan shift, and ``make handoff
+                        REV=final`` has not run
+top hold margin         +5.2 ps at FF in sign-off, and the base slice's own +0.98 ps at    top-base-r17,
+                        FF (``u_corr/samples[81]``) is below the 4 to 6 ps that flat       slice-base-eco-full
+                        timing can lose; flat timing passes with +1.0 ps there
+slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out) better    top-base-r17
+                        than flat timing
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

@@ -272,6 +272,15 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - 0 violations (router and sign-off)
      - 54.1% with SRAMs and taps
+   * - slice-final-r1
+     - clock tree on 4f74e83's scripts, routed and signed off on 5af65b8
+     - routed, GDS, check-layout, views, full sign-off: SIGNOFF PASS (29 checks)
+     - +8.5 (sign-off, SS)
+     - 0
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0 violations (router and sign-off)
+     - 54.9% placed, 56.7% routed
 
 .. include:: slice-base-place.rst
 
@@ -288,6 +297,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: final-config.rst
 
 .. include:: slice-final-place.rst
+
+.. include:: slice-final-route.rst
 
 .. include:: slice-base-eco.rst
 

@@ -54,3 +54,21 @@ mud_slice-base_eco,setup_slack_ns,0.008461
 mud_slice-base_eco,synth_cells,79706
 mud_slice-base_eco,timed_endpoints,38258
 mud_slice-base_eco,wire_length_um,432552
+mud_slice-final,bench_accepted_permille,1000
+mud_slice-final,bench_cycles,15876
+mud_slice-final,bench_slot_cycles,3549
+mud_slice-final,bench_slot_output_cycles,3031
+mud_slice-final,bench_workload_end_ns,14420
+mud_slice-final,bench_workload_start_ns,70
+mud_slice-final,cell_area_um2,11672.2
+mud_slice-final,core_area_um2,28162.3
+mud_slice-final,die_area_um2,28325.1
+mud_slice-final,excepted_endpoints,0
+mud_slice-final,exceptions,4
+mud_slice-final,hold_slack_ns,0.006618
+mud_slice-final,period_ns,0.909
+mud_slice-final,power_mw,52.8926
+mud_slice-final,setup_slack_ns,0.008484
+mud_slice-final,synth_cells,84562
+mud_slice-final,timed_endpoints,40626
+mud_slice-final,wire_length_um,469218

@@ -242,6 +242,22 @@ with its '/' divider, which split the change's plain clock names, and missed mor
 ``flow/write_views.tcl`` now reads a copy that declares '|', as the timing step does. The insertion delay reads
 270.1 ps at SS, 204.1 ps at TT and 166.4 ps at FF (r12's views: 270.3 and 166.6 ps).
 
+``make check-layout LEVEL=mud_slice REV=base ODB=.../base_eco/6_final.odb`` (26 December) met every target:
+
+::
+
+   check_layout: pass utilization: 52.6% of 28162 um2 for base in 3_place.odb (50% to 54%); 54.1% in 6_final.odb, not held
+   check_layout: pass SLVT share: 1.0% (777 of 80237 cells, at most 25%)
+   check_layout: pass scan chains: chain 0 4636 of core_clk, chain 1 4636 of core_clk
+   check_layout: pass routed layers: 79920 routed nets, signal wires up to M6 (at most M6), supply up to M6 (at most M6)
+   check_layout: all targets met
+   check_clock_boundary: registers' clock arrivals at slow from 231.0 to 320.1 ps, mean 270.1 ps, skew 89.1 ps
+   check_clock_boundary: registers' clock arrivals at fast from 138.8 to 196.7 ps, mean 166.4 ps, skew 57.9 ps
+
+.. figure:: mud_slice_base_eco_route.png
+
+   The variant ``base_eco`` as signed off, drawn by ``scripts/layout_picture.py`` from its 6_final.def.
+
 What is open
 ~~~~~~~~~~~~
 
@@ -250,5 +266,6 @@ What is open
   hold uncertainty on those flops (flow/cts_post.tcl) comes too late for this database and serves rebuilt ones.
 * The partial route and its cleaning passes (``ECO_ROUTE_MODE=route`` and ``clean``) stay in the stage for
   changes too small to pay for a full route; on this slice they left corner-spacing faults (see above).
-* ``make check-layout`` on the variant, the scan shift through its chains and flat timing with the top built on its
-  views have not been run on this variant in this record.
+* The scan shift through the variant's chains and flat timing with the top built on its views are recorded with the
+  top's r17 (runs/top-base-route.rst): 18 of 18 chains, FLAT TIMING PASS with hold +1.0 ps at FF on this slice's
+  ``u_corr/samples`` endpoint.

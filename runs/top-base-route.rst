@@ -797,6 +797,13 @@ model's check arcs, and the slopes and loads at which the model's arcs were writ
 insertion delay at FF is 8.3 ps. The top's sign-off through the models is therefore not enough on its own at the
 boundary, and flat timing, which passes, is the check that decides it.
 
+.. figure:: calicut_mud_base_r17_clock.png
+
+   r17 routed, drawn by ``scripts/clock_picture.tcl`` (which now shows the clock nets' wires on every layer): the
+   spine from the ``core_clk`` pin on the south edge up the middle channel and along the row channel, its ends in
+   the west strip (deskew, dealer, configuration) and the east strip (merge output), and the taps to each
+   column's bus stage, merge node and slices.
+
 ``make scan-shift REV=base`` on r17's and the slice variant ``base_eco``'s routed netlists (the script now takes
 the slice from the variant that its views came from) passed all 18 chains with 0 bits wrong.
 

@@ -5,11 +5,14 @@
 proc draw_clock_picture {} {
   gui::fit
 
-  # show the macros, the registers and the clock cells, and pick out the spine and its delay stages
+  # show the macros, the registers, the clock cells and the clock nets' wires on every layer, and pick out the
+  # spine and its delay stages
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Instances/StdCells/Sequential" visible true
   gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

@@ -9,10 +9,10 @@ every data vector by filtering and one-cycle-per-user successive cancellation. T
 slave on the 400 MHz fabric clock. The specification is [doc/plan.rst](doc/plan.rst); the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![mud_slice, base revision, routed in its frozen outline (run slice-base-r12)](runs/mud_slice_base_route.png)
+![mud_slice, base revision as signed off: the engineering change on r12, routed in its frozen outline (run slice-base-eco-full)](runs/mud_slice_base_eco_route.png)
 
 The **base revision is signed off at both levels**: its slice and its top each read SIGNOFF PASS in one full
-`signoff run --record`. The final revision is not yet signed off. The RTL and both
+`signoff run --record`. The final revision's slice reads SIGNOFF PASS too; its top is not yet signed off. The RTL and both
 outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2) and the top
 722.412 x 369.09 um (266,635 um2).
 
@@ -32,13 +32,17 @@ their slew passes 50 ps, hold repair on the global route's wires and a 30% slew 
 41.4 ps, IR drop 1.16% and drc 0 in its 541 sampled windows. Flat timing passes in both modes and corners, the scan
 shift passes all 18 chains, and `make handoff REV=base` delivers and reads back every view (READBACK PASS).
 
-The final revision's slice is routed with 0 violations in the frozen outline; its sign-off and its top are open.
+The final revision's slice (the base RTL with `eco/0001-midamble.patch`) is routed in the frozen outline with the
+base's pins and reads **SIGNOFF PASS** without an engineering change (run slice-final-r1, 29 checks: setup +8.5 ps,
+hold +6.6 ps at FF, clock slew 55.6 ps, IR drop 0.48%, runs/slice-final-route.rst). Its top is being built on those
+views and has no sign-off run yet.
 Every open item is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 ![calicut_mud, base revision r17, routed, with its eight slices as abstracts; the M8/M9 mesh covers most of the top's own area](runs/calicut_mud_base_r17_route.png)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
+| Sign-off verdict, final revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks, frozen outline and pins held); top: not yet built on the final slice's views | signoff, slice-final-r1, run on 5af65b8 |
 | Sign-off verdict, base revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks; r14: SIGNOFF FAIL) | signoff, slice-base-eco-full, 286c5c2; signoff, top-base-r17 (database of c91c92d, run on 5af65b8) |
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | signoff bench, top, 36a8239 |
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
@@ -52,7 +56,7 @@ Every open item is listed in [signoff/pending](signoff/pending). The table gives
 | Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r12 |
 | Slice insertion delay and skew | reported | 270.3 ps SS / 166.6 ps FF, views and check agree; registers spread 89.6 ps SS, 61.0 ps FF | make check-clock, slice-base-r12 |
 | Channel use at global route (top) | no overflow, M4 and M6 under 85% | no overflow (r12 overflowed at 0.60 density) | top-base-r13, becd69c |
-| Slice utilization (cells, taps, SRAMs over core, after scan and placement repair) | base near 52% (50 to 54%), final at most 56% | base 52.6% placed, 54.1% routed (information); final 54.9% placed in the frozen outline | check-layout, slice-base-r12; slice-final-place, 0bc8425 |
+| Slice utilization (cells, taps, SRAMs over core, after scan and placement repair) | base near 52% (50 to 54%), final at most 56% | base 52.6% placed, 54.1% routed (information); final 54.9% placed, 56.7% routed (information) | check-layout, slice-base-eco-full and slice-final-r1 |
 | Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | 2441524 |
 | SLVT share | at most 25% of cells | slice 1.0%, top 0.8% routed | check-layout, slice-base-r12, top-base-r14 |
 | Slice cells | about 80,000 base, 84,000 final (corrected plan); about 26,000 (architects' estimate) | 79,706 synthesized, 80,184 placed instances with taps and SRAMs (base) | slice-base-r12, de217f3 |
