@@ -379,6 +379,24 @@ One more slice mutant (``mud_llr.sv:53``) is proved equivalent by ``signoff`` it
      - ``mud_slot_buffer.sv:27``, the read-buffer compare stuck at 1 in slice 4, so every read also reaches the
        other buffer's SRAMs
      - equivalent (below)
+   * - final slice 29
+     - ``mud_qr_seq.sv:1146`` of the final revision, bit 15 of ``difference_re`` (the real part of a coefficient
+       pair's phase difference) stuck at 1
+     - caught by ``cases`` with ``final_rotation``: in slot 2, added for it, the users are turned by +120, -30,
+       +75 and -150 degrees, and beat 232 (vector 280) differs from the model
+
+The final slice's sign-off run (slice-final-r1, 26 December) drew its own 30 mutants from the patched RTL and
+caught 28 of them and 18 of the 20 in control logic. Three of its four survivors are the base's equivalent changes
+at the final revision's line numbers (``mud_pilot_corr.sv:87``, ``mud_qr_store.sv:35`` and ``mud_qr_seq.sv:166``,
+which is the base's line 149). The fourth, final slice 29, was a gap in the bench. The phase difference is held
+in Q.16, so its real part lies between -65536 and 65536, and bit 15 is already set whenever a pair turns by less
+than 60 degrees. The phase steps of ``final_workload`` (up to 15 degrees) and of the first two slots of
+``final_rotation`` (10 degrees) never turned a pair with a nonzero coefficient any further, so the bit could not be
+seen. Slot 2 of ``final_rotation`` turns pairs (0,1) and (2,3) by 150 and 135 degrees. With the mutant applied to a
+copy of the final RTL by hand, ``final_rotation`` fails at slot 2, beat 232, and without it all 11 final runs
+pass. The sign-off mutant check has not been run again with the new slot. The final bench is now close to the
+bench script's 40 s budget, which is measured in wall-clock time: beside the flow's runs it took 45.6 s once
+(and so failed) and 39.6 s once.
 
 Each catch was first seen on a bench built by hand around the check's mutated netlist (the mutant switched on
 by its number) and then in the ``after`` runs, where ``mutants/runs/NUMBER.log`` holds the failing run. Without a

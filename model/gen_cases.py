@@ -176,6 +176,13 @@ def rotation_slots(count):
     return slots
 
 
+def wide_rotation_slot():
+    """Four users far apart in phase, so that coefficient pairs turn by more than 60 degrees at either sign."""
+    matrix = channel.fixed_channel(0.6, 200.0)
+    return Slot(0xF, 0xF, 1, 8, matrix, 0.0, phases_deg=[120, -30, 75, -150],
+                note="all users 16QAM, 0.6 adjacent-beam coupling, users at +120, -30, +75 and -150 degrees")
+
+
 def corner_slots(rng):
     """Inputs that reach the clamps and ties of the QR."""
     zero = np.zeros((512, 4, 2), dtype=np.int64)
@@ -241,10 +248,12 @@ def main():
         ("final_workload", workload_slots(rng, 1, 12), 21,
          "Final revision workload, midamble format: 12 slots with mixed users and modulations and a random "
          "phase step of up to 15 degrees per user after the midamble."),
-        ("final_rotation", rotation_slots(2), 22,
+        ("final_rotation", rotation_slots(2) + [wide_rotation_slot()], 22,
          "Final revision, coefficient rotation: all four users 16QAM on a tridiagonal channel with 0.6 "
-         "adjacent-beam coupling, users 1 and 2 turned by +10 and -10 degrees from the midamble on, no added "
-         "noise. Every decision must be right."),
+         "adjacent-beam coupling, no added noise. In slots 0 and 1 users 1 and 2 are turned by +10 and -10 "
+         "degrees from the midamble on. In slot 2 the four users are turned by +120, -30, +75 and -150 degrees, "
+         "so that the phase differences of the coefficient pairs fall below a cosine of 0.5 and have either "
+         "sign. Every decision must be right."),
     ]
     for name, slots, seed, description in cases:
         if arguments.only and name not in arguments.only:
