@@ -180,7 +180,9 @@ check-layout:
 
 # Clock at the slice boundary, one corner a session: the slice's insertion delay from its own database, then
 # at the top the eight slice clock pins against the top's registers
-SLICE_ODB ?= $(BUILD)/mud_slice-$(REV)/results/asap7/mud_slice/$(VIEW_VARIANT)/6_final.odb
+# The slice whose views the top was built on, as make abstract names it, else the engineering change
+BUILT_VIEW_VARIANT = $(or $(shell cat $(BUILD)/mud_slice-$(REV)/views/variant 2>/dev/null),$(VIEW_VARIANT))
+SLICE_ODB ?= $(BUILD)/mud_slice-$(REV)/results/asap7/mud_slice/$(BUILT_VIEW_VARIANT)/6_final.odb
 INSERTION_DIR = $(BUILD)/clock-$(REV)
 check-clock: $(FLOW_SDC)
 ifeq ($(LEVEL),calicut_mud)
@@ -391,24 +393,28 @@ ci-top:
 	  --out build/signoff/ci-early-calicut_mud
 
 # Everything from a clean checkout: both revisions, slice first, then the top on the slice's own views. The slice
-# is signed off as routed, which gives its engineering change the parasitics to start from, and again after the
-# change, whose layout the views hold. A build stage that fails stops the run; a check that fails is reported at
-# the end, and the run goes on.
+# is signed off as routed. Where that fails, its engineering change starts from the run's parasitics and is signed
+# off in turn, and the views come from the change; where it passes, they come from the routed slice. A build stage
+# that fails stops the run; a check that fails is reported at the end, and the run goes on.
 signoff:
 	status=0; \
 	for rev in base final; do \
 	  configs=$$([ $$rev = base ] || echo _$$rev); \
 	  $(MAKE) final LEVEL=mud_slice REV=$$rev || exit 1; \
-	  signoff run signoff/mud_slice$$configs.toml -D variant=$$rev || status=1; \
-	  $(MAKE) abstract LEVEL=mud_slice REV=$$rev || exit 1; \
-	  $(MAKE) check-layout LEVEL=mud_slice REV=$$rev ODB=$(BUILD)/mud_slice-$$rev/results/asap7/mud_slice/$${rev}_eco/6_final.odb || status=1; \
-	  signoff run signoff/mud_slice$$configs.toml -D variant=$${rev}_eco || status=1; \
+	  variant=$$rev; \
+	  if ! signoff run signoff/mud_slice$$configs.toml -D variant=$$rev; then \
+	    variant=$${rev}_eco; \
+	    $(MAKE) eco LEVEL=mud_slice REV=$$rev || exit 1; \
+	    signoff run signoff/mud_slice$$configs.toml -D variant=$$variant || status=1; \
+	  fi; \
+	  $(MAKE) abstract LEVEL=mud_slice REV=$$rev VIEW_VARIANT=$$variant || exit 1; \
+	  $(MAKE) check-layout LEVEL=mud_slice REV=$$rev ODB=$(BUILD)/mud_slice-$$rev/results/asap7/mud_slice/$$variant/6_final.odb || status=1; \
 	  $(MAKE) final LEVEL=calicut_mud REV=$$rev SLICE_VIEWS=built || exit 1; \
 	  $(MAKE) check-layout LEVEL=calicut_mud REV=$$rev ODB=$(BUILD)/calicut_mud-$$rev/results/asap7/calicut_mud/$$rev/6_final.odb || status=1; \
 	  $(MAKE) bad-top-layout-rejected REV=$$rev || status=1; \
 	  $(MAKE) scan-shift REV=$$rev || status=1; \
 	  $(MAKE) scan-shift-rejected REV=$$rev || status=1; \
-	  signoff run signoff/calicut_mud$$configs.toml -D slice_signoff=mud_slice-$${rev}_eco || status=1; \
+	  signoff run signoff/calicut_mud$$configs.toml -D slice_signoff=mud_slice-$$variant || status=1; \
 	  $(MAKE) flat-timing REV=$$rev || status=1; \
 	done; \
 	echo "make signoff: status $$status"; \

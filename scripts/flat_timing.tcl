@@ -18,10 +18,19 @@ set rev [setting FLAT_REV base]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 # Sign-off names its corners SS and FF
 set corner_tag [dict get {slow SS fast FF} $corner]
-# Each level's sign-off output folder, with its layout/final.v and parasitics/CORNER.spef; the slice's is that of
-# its engineering change, whose layout the top's views hold
+# Each level's sign-off output folder, with its layout/final.v and parasitics/CORNER.spef. The slice's is that of
+# the flow variant whose layout the top's views hold, as make abstract names it in views/variant.
 set top_dir [setting FLAT_TOP_DIR build/signoff/calicut_mud-$rev]
-set slice_dir [setting FLAT_SLICE_DIR build/signoff/mud_slice-${rev}_eco]
+set variant_file build/mud_slice-$rev/views/variant
+if {[info exists ::env(FLAT_SLICE_DIR)] && $::env(FLAT_SLICE_DIR) ne ""} {
+  set slice_dir $::env(FLAT_SLICE_DIR)
+} elseif {[file exists $variant_file]} {
+  set channel [open $variant_file]
+  set slice_dir build/signoff/mud_slice-[string trim [read $channel]]
+  close $channel
+} else {
+  fail "no slice views variant in $variant_file, and FLAT_SLICE_DIR is not set"
+}
 set top_netlist $top_dir/layout/final.v
 set slice_netlist $slice_dir/layout/final.v
 set top_spef $top_dir/parasitics/$corner_tag.spef
