@@ -307,7 +307,7 @@ Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4
                          (signoff bench, top, 36a8239)
 State                    signed off at both levels        slice signed off in the frozen outline and pins
                          (slice-base-eco-full,            (slice-final-r1, 54.9% utilization placed); top
-                         top-base-r17)                    not yet built on its views
+                         top-base-r17)                    built on its views to global route, no sign-off
 =======================  ===============================  ==================================================
 
 Views
@@ -466,9 +466,9 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-final revision's top    not yet built on the final slice's views, so it has no layout,     slice-final-r1
-                        sign-off, flat timing or scan shift, and ``make handoff
-                        REV=final`` has not run
+final revision's top    built on the final slice's views to global route only, so it       top-final-r1
+                        has no routed layout, sign-off, flat timing or scan shift, and
+                        ``make handoff REV=final`` has not run
 top hold margin         +5.2 ps at FF in sign-off, and the base slice's own +0.98 ps at    top-base-r17,
                         FF (``u_corr/samples[81]``) is below the 4 to 6 ps that flat       slice-base-eco-full
                         timing can lose; flat timing passes with +1.0 ps there

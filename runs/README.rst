@@ -281,6 +281,15 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - 0 violations (router and sign-off)
      - 54.9% placed, 56.7% routed
+   * - top-final-r1
+     - 83004e9, views of slice-final-r1
+     - global route; detailed route not finished (see its record)
+     - +19.4 (global route, SS)
+     - 0
+     - +13.2 (global route)
+     - 0
+     - not run
+     - as r17
 
 .. include:: slice-base-place.rst
 
@@ -299,6 +308,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: slice-final-place.rst
 
 .. include:: slice-final-route.rst
+
+.. include:: top-final-route.rst
 
 .. include:: slice-base-eco.rst
 

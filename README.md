@@ -35,14 +35,15 @@ shift passes all 18 chains, and `make handoff REV=base` delivers and reads back 
 The final revision's slice (the base RTL with `eco/0001-midamble.patch`) is routed in the frozen outline with the
 base's pins and reads **SIGNOFF PASS** without an engineering change (run slice-final-r1, 29 checks: setup +8.5 ps,
 hold +6.6 ps at FF, clock slew 55.6 ps, IR drop 0.48%, runs/slice-final-route.rst). Its top is being built on those
-views and has no sign-off run yet.
+views (run top-final-r1, runs/top-final-route.rst): its global route has no overflow, setup +19.4 ps and hold
++13.2 ps, and its detailed route had not finished when this was written, so it has no sign-off run yet.
 Every open item is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
 
 ![calicut_mud, base revision r17, routed, with its eight slices as abstracts; the M8/M9 mesh covers most of the top's own area](runs/calicut_mud_base_r17_route.png)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict, final revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks, frozen outline and pins held); top: not yet built on the final slice's views | signoff, slice-final-r1, run on 5af65b8 |
+| Sign-off verdict, final revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks, frozen outline and pins held); top: global route on the final slice's views (no overflow, setup +19.4 ps, hold +13.2 ps), detailed route not finished, no sign-off run | signoff, slice-final-r1, run on 5af65b8 |
 | Sign-off verdict, base revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks; r14: SIGNOFF FAIL) | signoff, slice-base-eco-full, 286c5c2; signoff, top-base-r17 (database of c91c92d, run on 5af65b8) |
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | signoff bench, top, 36a8239 |
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
