@@ -99,7 +99,7 @@ flat-timing:
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree
 
-.PHONY: FORCE scan-shift scan-shift-rejected prove-skid prove-power-tree flat-timing early-views eco eco-clean synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected frozen-rejected \
+.PHONY: FORCE grt scan-shift scan-shift-rejected prove-skid prove-power-tree flat-timing early-views eco eco-clean synth floorplan globalplace place cts route final abstract planned check-layout check-clock timing signoff ci ci-bench-slice ci-bench-top ci-slice ci-slice-placed ci-slice-layout ci-slice-early ci-top bad-layout-rejected bad-top-layout-rejected frozen-rejected \
   $(addprefix rejected-,$(REJECTED)) clean
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -222,6 +222,7 @@ $(STAMPS)/route.sum: FORCE flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/grt_
 # after iteration 7: it held 52 M3 faults against the grid's via pads at iterations 6 and 7, and its first
 # stubborn-tile iteration took 25 GB; the pads are now 106 nm, not 496 nm.)
 ROUTE_END_ITERATION ?=
+grt: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb
 	$(ORFS) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -369,9 +370,9 @@ ci-slice-placed:
 	$(MAKE) place $(CI_SLICE) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 # A target that the placed slice misses fails CI unless signoff/pending lists it, under the key given here. CI's
-# placement skips remove_buffers with the timing-driven mode and reads 54.1% utilization against the base's band
-# of 50 to 54% (clean-clone run of f069d97), where the flow's placement of slice r12 reads 52.6%. The same log
-# with no miss listed must fail.
+# placement reads 54.1% utilization against the base's band of 50 to 54%, where the flow's placement of slice r12
+# reads 52.6%. Its resize step leaves more and larger buffers (4,788 of 784 um2 against 3,554 of 323 um2 in a trial
+# that had removed the synthesis buffers first). The same log with no miss listed must fail.
 LISTED_LAYOUT_MISSES = utilization=ci_slice_utilization
 ci-slice-layout: ci-slice-placed
 	$(MAKE) check-layout $(CI_SLICE) STAGE=place ODB=$(SLICE_PLACED) > $(SLICE_WORK)/check-layout.log 2>&1; \
@@ -392,33 +393,27 @@ ci-top:
 	signoff run signoff/calicut_mud.toml --early $(TOP_SYNTH) -D slice_views=$(BUILD_PATH)/planned-base \
 	  --out build/signoff/ci-early-calicut_mud
 
-# Everything from a clean checkout: both revisions, slice first, then the top on the slice's own views. The slice
-# is signed off as routed. Where that fails, its engineering change starts from the run's parasitics and is signed
-# off in turn, and the views come from the change; where it passes, they come from the routed slice. A build stage
-# that fails stops the run; a check that fails is reported at the end, and the run goes on.
+# Everything from a clean checkout (scripts/release.sh): both revisions side by side, each with its slice first and
+# then the top on the slice's own views, and a summary at the end (scripts/release_summary.py, also in
+# build/release/summary.txt). A build stage that fails ends its revision; a check that fails is reported and the
+# run goes on. Detailed routes take turns. Every flow step runs on RELEASE_CORES threads and each sign-off run on
+# SIGNOFF_CORES, so that a run repeats exactly. A run stopped with its session is started again the same way, and
+# keeps the finished stages and the checks whose inputs are unchanged.
+RELEASE_REVS ?= base final
+RELEASE_CORES ?= 7
+SIGNOFF_CORES ?= 6
 signoff:
+	mkdir -p $(BUILD)/release
 	status=0; \
-	for rev in base final; do \
-	  configs=$$([ $$rev = base ] || echo _$$rev); \
-	  $(MAKE) final LEVEL=mud_slice REV=$$rev || exit 1; \
-	  variant=$$rev; \
-	  if ! signoff run signoff/mud_slice$$configs.toml -D variant=$$rev; then \
-	    variant=$${rev}_eco; \
-	    $(MAKE) eco LEVEL=mud_slice REV=$$rev || exit 1; \
-	    signoff run signoff/mud_slice$$configs.toml -D variant=$$variant || status=1; \
-	  fi; \
-	  $(MAKE) abstract LEVEL=mud_slice REV=$$rev VIEW_VARIANT=$$variant || exit 1; \
-	  $(MAKE) check-layout LEVEL=mud_slice REV=$$rev ODB=$(BUILD)/mud_slice-$$rev/results/asap7/mud_slice/$$variant/6_final.odb || status=1; \
-	  $(MAKE) final LEVEL=calicut_mud REV=$$rev SLICE_VIEWS=built || exit 1; \
-	  $(MAKE) check-layout LEVEL=calicut_mud REV=$$rev ODB=$(BUILD)/calicut_mud-$$rev/results/asap7/calicut_mud/$$rev/6_final.odb || status=1; \
-	  $(MAKE) bad-top-layout-rejected REV=$$rev || status=1; \
-	  $(MAKE) scan-shift REV=$$rev || status=1; \
-	  $(MAKE) scan-shift-rejected REV=$$rev || status=1; \
-	  signoff run signoff/calicut_mud$$configs.toml -D slice_signoff=mud_slice-$$variant || status=1; \
-	  $(MAKE) flat-timing REV=$$rev || status=1; \
-	done; \
+	$(MAKE) -k -j2 $(addprefix release-,$(RELEASE_REVS)) NUM_CORES=$(RELEASE_CORES) ECO_ROUTE_CORES=$(RELEASE_CORES) \
+	  || status=1; \
+	$(PYTHON) scripts/release_summary.py $(BUILD) $(RELEASE_REVS) > $(BUILD)/release/summary.txt || status=1; \
+	cat $(BUILD)/release/summary.txt; \
 	echo "make signoff: status $$status"; \
 	exit $$status
+
+release-%:
+	BUILD=$(BUILD) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/release.sh $*
 
 # A damaged copy (DAMAGE, source, folder, level, revision) must fail check-layout on the named target
 define reject

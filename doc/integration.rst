@@ -409,9 +409,11 @@ sign-off runs               both SIGNOFF PASS; every delivered file that they re
 
 Timing through the slice's Liberty models is optimistic at the boundary. On these databases the top's sign-off,
 which reads the models, gives hold at FF of +53.3 ps into the slices and +35.0 ps out of them, where flat timing
-(``make flat-timing``, both netlists and their parasitics) gives +43.7 ps and +19.5 ps. The cause of the
-difference has not been traced. Allow 10 to 16 ps at FF for it, or time the boundary flat (runs/top-base-route.rst,
-section "Sign-off of r17").
+(``make flat-timing``, both netlists and their parasitics) gives +43.7 ps and +19.5 ps. Most of the difference
+is the 5% on-chip-variation derate, which flat timing applies inside the slices and the models do not carry. With
+the derate taken off the slices' own cells and nets, flat timing reads +54.9 ps into and +30.0 ps out of them, so
+5.0 ps of the outbound difference is left unexplained. Allow 10 to 16 ps at FF for it, or time the boundary flat
+(runs/top-base-route.rst, section "Sign-off of r17").
 
 Hand-off trial, base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

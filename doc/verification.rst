@@ -394,7 +394,9 @@ than 60 degrees. The phase steps of ``final_workload`` (up to 15 degrees) and of
 ``final_rotation`` (10 degrees) never turned a pair with a nonzero coefficient any further, so the bit could not be
 seen. Slot 2 of ``final_rotation`` turns pairs (0,1) and (2,3) by 150 and 135 degrees. With the mutant applied to a
 copy of the final RTL by hand, ``final_rotation`` fails at slot 2, beat 232, and without it all 11 final runs
-pass. The sign-off mutant check has not been run again with the new slot. The final bench is now close to the
+pass. The sign-off mutant check on its own (``signoff run signoff/mud_slice_final.toml --only mutants -j 2``,
+785 s, 26 December) then caught 29 of 30 and 18 of 20 in control, with the three equivalent survivors left. The
+final bench is now close to the
 bench script's 40 s budget, which is measured in wall-clock time: beside the flow's runs it took 45.6 s once
 (and so failed) and 39.6 s once.
 

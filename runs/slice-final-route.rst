@@ -121,7 +121,9 @@ the outline are unchanged. The worst clock slew, 55.6 ps at TT, is 4.4 ps under 
 The mutant check left four survivors. Three are the base's equivalent changes at the final revision's line
 numbers (``mud_pilot_corr.sv:87``, ``mud_qr_store.sv:35`` and ``mud_qr_seq.sv:166``, doc/verification.rst). The
 fourth, ``mud_qr_seq.sv:1146`` (``difference_re[15]`` stuck at 1, in the midamble's phase turn), is new to the
-final revision and is listed in doc/verification.rst.
+final revision and is listed in doc/verification.rst. A third slot of ``final_rotation`` (commit 037ec41) catches
+it: the mutant check alone, ``signoff run signoff/mud_slice_final.toml --only mutants -j 2``, caught 29 of 30 and
+18 of 20 in control on the RTL and bench of f91784c.
 
 What is open
 ~~~~~~~~~~~~

@@ -782,20 +782,25 @@ markers in its windows; r17's read none in any judged rule.
 
 The slice's Liberty models against flat timing, on the same databases: the worst hold in sign-off's
 ``timing/func/FF/sta.tsv`` with the endpoint (into) or the startpoint (out) on a slice pin, against the worst hold
-through the slices' input and output pins in ``make flat-timing``:
+through the slices' input and output pins in ``make flat-timing``. A second flat run at FF (26 December, 22 minutes on 3 threads) read ``constraints/calicut_mud.func.sdc`` and then
+set the derate to 1.0 on every slice cell but the SRAMs and on every slice net, in a constraints file written for
+the trial and not kept in the repository:
 
-=============================  ====================  ====================  ===========
-Hold at FF, functional mode    top with the models   flat                  difference
-=============================  ====================  ====================  ===========
-into the slices                +53.3 ps              +43.7 ps              9.6 ps
-out of the slices              +35.0 ps              +19.5 ps              15.5 ps
-=============================  ====================  ====================  ===========
+=============================  ===================  ===================  =====================
+Hold at FF, functional mode    top with the models  flat                 flat, the slices
+                                                                         without the derate
+=============================  ===================  ===================  =====================
+into the slices                +53.3 ps             +43.7 ps             +54.9 ps
+out of the slices              +35.0 ps             +19.5 ps             +30.0 ps
+=============================  ===================  ===================  =====================
 
-The models read hold 10 to 16 ps better than flat timing. The cause has not been traced. Candidates are the 5%
-on-chip-variation derate (early 0.95, late 1.05), which the sign-off SDC puts on cell and net delays but not on a
-model's check arcs, and the slopes and loads at which the model's arcs were written. 5% of the slice's 166 ps
-insertion delay at FF is 8.3 ps. The top's sign-off through the models is therefore not enough on its own at the
-boundary, and flat timing, which passes, is the check that decides it.
+The models read hold 10 to 16 ps better than flat timing, and the 5% on-chip-variation derate (early 0.95, late
+1.05) is the main cause. The sign-off SDC puts it on every cell and net delay, and flat timing applies it inside the
+slices too, where a model's arcs carry the slice's delays without it. Taking it off the slices moves flat timing
+by 11.2 ps into the slices, past the models' figure, and by 10.5 ps out of them, which leaves 5.0 ps of the
+outbound difference unexplained. The loads and slopes at which the model's output arcs were written are the
+remaining candidate, and they were not examined. The top's sign-off through the models is therefore not enough on
+its own at the boundary, and flat timing, which passes, is the check that decides it.
 
 .. figure:: calicut_mud_base_r17_clock.png
 

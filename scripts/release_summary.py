@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Summary of a release run (make signoff), from the step files that scripts/release.sh writes.
+
+Usage: release_summary.py BUILD REV...
+
+For each revision it lists the build stages and the checks in the order that scripts/release.sh runs them, with
+their status, start, end and run time, and whether a check kept the status of an earlier attempt with the same
+inputs. For each sign-off run it prints the verdict and the main figures from that run's report.json. The exit
+status is 0 only if every stage and check of every revision finished with status 0, a revision whose slice
+sign-off failed counting as passed where its engineering change signed off. A stage or check that has not run is
+a failure.
+"""
+
+import datetime
+import json
+import os
+import sys
+
+BUILD_STAGES = ["slice-grt", "slice-route", "slice-final", "slice-eco", "slice-abstract", "top-grt", "top-route",
+                "top-final"]
+CHECKS = ["slice-signoff", "slice-eco-signoff", "slice-check-layout", "top-check-layout", "top-bad-layout-rejected",
+          "scan-shift", "scan-shift-rejected", "top-signoff", "flat-timing", "handoff"]
+ORDER = ["slice-grt", "slice-route", "slice-final", "slice-signoff", "slice-eco", "slice-eco-signoff",
+         "slice-abstract", "slice-check-layout", "top-grt", "top-route", "top-final", "top-check-layout",
+         "top-bad-layout-rejected", "scan-shift", "scan-shift-rejected", "top-signoff", "flat-timing", "handoff"]
+FIGURES = [("setup_slack_ns", "setup {:+.1f} ps", 1000), ("hold_slack_ns", "hold {:+.1f} ps", 1000),
+           ("clock_slew_ps", "clock slew {:.1f} ps", 1), ("port_skew_ns", "port skew {:.1f} ps", 1000),
+           ("ir_drop_pct", "IR drop {:.2f}%", 1), ("power_mw", "{:.1f} mW", 1),
+           ("router_violations", "routing {:.0f}", 1), ("drc_violations", "drc {:.0f}", 1)]
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read().strip()
+    except OSError:
+        return None
+
+
+def parse_time(text):
+    return datetime.datetime.strptime(text, "%Y-%m-%dT%H:%M:%SZ")
+
+
+def duration(start, end):
+    if not start or not end:
+        return "-"
+    seconds = int((parse_time(end) - parse_time(start)).total_seconds())
+    return f"{seconds // 3600}h{seconds % 3600 // 60:02d}"
+
+
+def stage_row(folder, name):
+    """A build stage: its .build file holds start, then done or fail, with times."""
+    lines = (read(os.path.join(folder, name + ".build")) or "").splitlines()
+    if not lines:
+        return None
+    start = lines[0].split()[0]
+    last = lines[-1].split()
+    state = {"done": "done", "fail": "FAILED"}.get(last[1], "not finished")
+    end = last[0] if state != "not finished" else None
+    return state, start, end or "-", duration(start, end), ""
+
+
+def check_row(folder, name):
+    status = read(os.path.join(folder, name + ".status"))
+    start = read(os.path.join(folder, name + ".start"))
+    if status is None:
+        if start is None:
+            return None
+        return "not finished", start, "-", "-", ""
+    end = read(os.path.join(folder, name + ".end"))
+    kept = read(os.path.join(folder, name + ".kept"))
+    note = f"kept on {kept} (inputs unchanged)" if kept else ""
+    return ("pass" if status == "0" else f"FAILED ({status})"), start or "-", end or "-", duration(start, end), note
+
+
+def signoff_line(build, name):
+    report = os.path.join(build, "signoff", name, "report.json")
+    try:
+        with open(report) as handle:
+            data = json.load(handle)
+    except (OSError, ValueError) as error:
+        return f"{name}: no report ({error})"
+    figures = data.get("figures", {})
+    parts = []
+    for key, text, scale in FIGURES:
+        value = figures.get(key)
+        if isinstance(value, (int, float)):
+            parts.append(text.format(value * scale))
+    checks = data.get("checks", {})
+    failed = [key for key, check in checks.items() if check.get("status") not in ("pass", "n/a")]
+    release = "release bars" if data.get("release") else "not under the release bars"
+    line = f"{name}: SIGNOFF {data.get('verdict')}, {len(checks)} checks, {release}; " + ", ".join(parts)
+    if failed:
+        line += "; not passed: " + ", ".join(failed)
+    if data.get("not_run"):
+        line += "; not run: " + ", ".join(map(str, data["not_run"]))
+    return line
+
+
+def summarize(build, rev):
+    folder = os.path.join(build, "release", rev)
+    variant = read(os.path.join(folder, "variant"))
+    ok = True
+    print(f"Revision {rev}" + (f", slice views from variant {variant}" if variant else ""))
+    print(f"  {'step':26} {'status':14} {'start':21} {'end':21} {'took':6} note")
+    slice_failed = False
+    for name in ORDER:
+        row = (stage_row if name in BUILD_STAGES else check_row)(folder, name)
+        optional = name in ("slice-eco", "slice-eco-signoff") and not slice_failed
+        if row is None:
+            if not optional:
+                print(f"  {name:26} not run")
+                ok = False
+            continue
+        state, start, end, took, note = row
+        if name == "slice-signoff" and state != "pass":
+            slice_failed = True
+            if state.startswith("FAILED"):
+                note = (note + "; " if note else "") + "the engineering change follows"
+        elif state not in ("pass", "done"):
+            ok = False
+        print(f"  {name:26} {state:14} {start:21} {end:21} {took:6} {note}")
+    if slice_failed and check_row(folder, "slice-eco-signoff") is None:
+        ok = False
+    for name in [f"mud_slice-{rev}"] + ([f"mud_slice-{rev}_eco"] if slice_failed else []) + [f"calicut_mud-{rev}"]:
+        print("  " + signoff_line(build, name))
+    print(f"  revision {rev}: {'PASS' if ok else 'FAIL'}")
+    return ok
+
+
+def main():
+    if len(sys.argv) < 3:
+        print(__doc__)
+        return 2
+    build, revs = sys.argv[1], sys.argv[2:]
+    results = [summarize(build, rev) for rev in revs]
+    verdict = "PASS" if all(results) else "FAIL"
+    each = ", ".join(f"{rev} {'PASS' if result else 'FAIL'}" for rev, result in zip(revs, results))
+    print(f"release summary: {verdict} ({each})")
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
