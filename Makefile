@@ -58,12 +58,17 @@ define sum_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL)-$(REV): inputs of $(basename $(@F)) changed"; fi
 endef
 
+# The top's layout for the checks below: the revision's own, or its engineering change with TOP_VARIANT=REV_eco
+TOP_VARIANT ?= $(REV)
+TOP_NETLIST = $(BUILD)/calicut_mud-$(REV)/results/asap7/calicut_mud/$(TOP_VARIANT)/6_final.v
+
 # Scan shift through every chain of the routed netlists, and a netlist with chain 16 cut, which must fail
 scan-shift:
-	tests/scan/run_scan_shift.sh --rev $(REV)
+	tests/scan/run_scan_shift.sh --rev $(REV) --top-netlist $(TOP_NETLIST)
 
 scan-shift-rejected:
-	if tests/scan/run_scan_shift.sh --rev $(REV) --level calicut_mud --break 16 > $(BUILD)/scan-break.log 2>&1; then \
+	if tests/scan/run_scan_shift.sh --rev $(REV) --top-netlist $(TOP_NETLIST) --level calicut_mud --break 16 \
+	    > $(BUILD)/scan-break.log 2>&1; then \
 	  echo "run_scan_shift passed a cut chain"; exit 1; \
 	fi
 	grep "SCAN SHIFT FAIL: 1 chains" $(BUILD)/scan-break.log
@@ -94,7 +99,7 @@ prove-power-tree:
 
 # Flat timing of the top with its slices from signoff's netlists and parasitics, one sta session a mode and corner
 flat-timing:
-	FLAT_REV=$(REV) NUM_CORES=$(NUM_CORES) scripts/flat_timing.sh
+	FLAT_REV=$(REV) FLAT_TOP_DIR=build/signoff/calicut_mud-$(TOP_VARIANT) NUM_CORES=$(NUM_CORES) scripts/flat_timing.sh
 
 # Damaged copies that the layout checks must reject
 REJECTED = sram utilization slvt pin wire icg no-tree

@@ -8,9 +8,10 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 the 400 MHz fabric clock.
 
 The base revision is signed off at both levels: its slice reads SIGNOFF PASS (run slice-base-eco-full), and the
-top's r17, built on that slice's views, reads SIGNOFF PASS too (run top-base-r17). The final revision is not yet
-signed off. The open items are listed at the end. The ports,
-the register map and the behaviour at the ports are specified in the Interfaces document, and the design behind
+top's r17, built on that slice's views, reads SIGNOFF PASS too (run top-base-r17). In the final revision the
+slice reads SIGNOFF PASS (run slice-final-r1). Its top is routed on that slice's views (run top-final-r1), missed
+hold by 5.9 ps at FF on one endpoint in sign-off, and has an engineering change that is not yet signed off. The
+open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the Interfaces document, and the design behind
 them in the Calicut-MUD plan.
 
 Outline and layers
@@ -242,18 +243,19 @@ both resets released. ``scan_en`` opens the clock gates, and ``test_mode`` bypas
 both low in functional mode. The block is constrained in these two modes only, functional and scan shift, and has
 no capture mode of its own.
 
-=======  ============  ==================================================================  ====================
-Chains   Clock         Flops                                                               Length (run)
-=======  ============  ==================================================================  ====================
-0 to 15  ``core_clk``  chain 2s + c is chain c of slice s (chain 0 the northern and        4,636 each
-                       chain 1 the southern half of the slice's flops)                     (slice-base-r12)
-16       ``core_clk``  the top's core-domain flops, from the west strip to the east strip  3,763 (top-base-r14)
-17       ``fab_clk``   the top's fabric-domain flops, in the west strip                    116 (top-base-r14)
-=======  ============  ==================================================================  ====================
+=======  ============  ========================================================  =============  =============
+Chains   Clock         Flops                                                     ``base``       ``final``
+=======  ============  ========================================================  =============  =============
+0 to 15  ``core_clk``  chain 2s + c is chain c of slice s (chain 0 the northern  4,636 each     4,930 (even),
+                       and chain 1 the southern half of the slice's flops)                      4,929 (odd)
+16       ``core_clk``  the top's core-domain flops, west strip to east strip     3,763          3,763
+17       ``fab_clk``   the top's fabric-domain flops, in the west strip          116            116
+=======  ============  ========================================================  =============  =============
 
-The longest chain sets a load of 4,636 shift cycles, 46.4 us at 10 ns. The scan shift simulation, which checks
-each chain's length and polarity against its flops, passed on all 18 chains of the routed netlists of runs
-top-base-r14 and slice-base-r12, and reports chain 16 as inverting. The chains' port budgets are in the table of
+The longest chain sets a load of 4,636 shift cycles in ``base`` and 4,930 in ``final``, 46.4 and 49.3 us at
+10 ns. The scan shift simulation, which checks each chain's length and polarity against its flops, passed on all
+18 chains of the routed netlists of both revisions (top-base-r17 with the slice variant ``base_eco``, top-final-r1
+with slice-final-r1), 0 bits wrong, and reports chain 16 as inverting. The chains' port budgets are in the table of
 port budgets above. Inside a slice, the slice keeps 30% of the period at its scan ports and leaves 70% to the top.
 
 Each slice chain's ports lie on the south edge under its column, 1 um apart with the lowest chain outermost,
@@ -307,7 +309,8 @@ Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4
                          (signoff bench, top, 36a8239)
 State                    signed off at both levels        slice signed off in the frozen outline and pins
                          (slice-base-eco-full,            (slice-final-r1, 54.9% utilization placed); top
-                         top-base-r17)                    built on its views to global route, no sign-off
+                         top-base-r17)                    routed on its views (top-final-r1), hold -5.9 ps at
+                                                          FF in sign-off, engineering change not signed off
 =======================  ===============================  ==================================================
 
 Views
@@ -321,9 +324,9 @@ target builds nothing and copies only what earlier runs made. The tool logs of t
 The slice's layout views come from the flow variant named in ``build/mud_slice-<rev>/views/variant``, the one from
 which ``make abstract`` wrote its LEF and Liberty. For the base revision this is the engineering change
 ``base_eco``. The engineering change works on the routed database and does not synthesize again, so the
-synthesized netlist is the revision's own. The top comes from its own variant. Parasitics and constraints come
-from each level's sign-off run, by default ``build/signoff/mud_slice-<variant>/`` and
-``build/signoff/calicut_mud-<rev>/``.
+synthesized netlist is the revision's own. The top comes from its own layout, or from its engineering change
+with ``TOP_VARIANT=<rev>_eco``. Parasitics and constraints come from each level's sign-off run, by default
+``build/signoff/mud_slice-<variant>/`` and ``build/signoff/calicut_mud-<top variant>/``.
 
 =====================================  ========================================  ============================================
 File                                   Source                                    Read back with

@@ -27,8 +27,9 @@ export ECO_SETUP_FLOOR = 15
 # nets in a violation that a route leaves, in up to ECO_ROUTE_ATTEMPTS routes; every other net keeps its wires,
 # and a route that leaves violations after ECO_ROUTE_ITERATIONS iterations needs those nets. Its cleaning passes
 # follow (flow/eco_route.tcl), the last of which must find no fault. On slice r12 that mode left corner-spacing
-# faults against the held wires and its cleaning did not converge (runs/slice-base-eco.rst), so the slice routes
-# in full.
+# faults against the held wires and its cleaning did not converge (runs/slice-base-eco.rst). On the final top the
+# router's checker found 7 faults on the changed nets and 224 in the held wires, and the first cleaning pass grew
+# to 173 violations at 30% of its first iteration (runs/top-final-route.rst). Both levels therefore route in full.
 export ECO_ROUTE_MODE = full
 export ECO_RELEASE_MARGIN = 1.0
 export ECO_ROUTE_ATTEMPTS = 3

@@ -22,18 +22,23 @@ proc read_mode_constraints {sdc} {
 }
 
 # Slack and slew, in ps
+# Take the worst of the paths, since find_timing_paths gives one for each path group and the top has several
+proc worst_of {paths} {
+  set worst inf
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 proc slack_at {pin min_max {corner ""}} {
   set arguments [list -to $pin -path_delay $min_max]
   if {$corner ne ""} { lappend arguments -corner $corner }
-  set path [find_timing_paths {*}$arguments]
-  if {$path eq ""} { return inf }
-  return [get_property $path slack]
+  return [worst_of [find_timing_paths {*}$arguments]]
 }
 
 proc worst_slack {min_max corner} {
-  set path [find_timing_paths -path_delay $min_max -corner $corner]
-  if {$path eq ""} { return inf }
-  return [get_property $path slack]
+  return [worst_of [find_timing_paths -path_delay $min_max -corner $corner]]
 }
 
 proc late_slew {pin corner} {

@@ -12,9 +12,10 @@ HANDOFF_SLICE_RESULTS = $(BUILD)/mud_slice-$(REV)/results/asap7/mud_slice
 HANDOFF_SLICE_DB ?= $(HANDOFF_SLICE_RESULTS)/$(HANDOFF_SLICE_VARIANT)
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/mud_slice-$(HANDOFF_SLICE_VARIANT)
 
-# Top: the revision's own variant and its sign-off run
-HANDOFF_TOP_DB ?= $(BUILD)/calicut_mud-$(REV)/results/asap7/calicut_mud/$(REV)
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/calicut_mud-$(REV)
+# Top: the revision's own layout, or its engineering change with TOP_VARIANT=REV_eco, and its sign-off run
+HANDOFF_TOP_RESULTS = $(BUILD)/calicut_mud-$(REV)/results/asap7/calicut_mud
+HANDOFF_TOP_DB ?= $(HANDOFF_TOP_RESULTS)/$(TOP_VARIANT)
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/calicut_mud-$(TOP_VARIANT)
 
 # Constraints: the sign-off run writes one effective.sdc a mode and corner, and the hand-off takes this corner's
 HANDOFF_SDC_CORNER ?= SS
@@ -35,7 +36,7 @@ HANDOFF_SLICE_FILES = \
   $(foreach corner,slow typical fast,mud_slice_$(corner).lib=$(HANDOFF_SLICE_VIEWS)/mud_slice_$(corner).lib)
 HANDOFF_TOP_FILES = \
   calicut_mud.gds=$(HANDOFF_TOP_DB)/6_final.gds \
-  calicut_mud.synth.v=$(HANDOFF_TOP_DB)/1_2_yosys.v \
+  calicut_mud.synth.v=$(HANDOFF_TOP_RESULTS)/$(REV)/1_2_yosys.v \
   calicut_mud.v=$(HANDOFF_TOP_DB)/6_final.v \
   $(foreach corner,SS TT FF,calicut_mud_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef) \
   $(foreach mode,func scan_shift,calicut_mud.$(mode).sdc=$(HANDOFF_TOP_SIGNOFF)/timing/$(mode)/$(HANDOFF_SDC_CORNER)/effective.sdc)

@@ -282,14 +282,15 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0 violations (router and sign-off)
      - 54.9% placed, 56.7% routed
    * - top-final-r1
-     - 83004e9, views of slice-final-r1
-     - global route; detailed route not finished (see its record)
-     - +19.4 (global route, SS)
+     - 83004e9, views of slice-final-r1; routed and checked on 5d2cdc7
+     - routed, GDS, check-layout, check-clock, scan shift, flat timing; sign-off stopped in drc with slack
+       failed (26 checks passed); engineering change being routed
+     - +18.1 (sign-off, SS)
      - 0
-     - +13.2 (global route)
+     - -5.9 at FF on 1 endpoint (sign-off)
      - 0
-     - not run
-     - as r17
+     - 0 violations (router and sign-off)
+     - 7.3% placed
 
 .. include:: slice-base-place.rst
 

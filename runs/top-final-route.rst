@@ -43,11 +43,118 @@ not a sign-off limit (sign-off's port skew reads the port registers only), and t
 Detailed route
 ~~~~~~~~~~~~~~
 
-``make route LEVEL=calicut_mud REV=final SLICE_VIEWS=built NUM_CORES=12`` from 08:53, alone among the detailed
-routes on the machine.
+The first attempt (from 08:53 on 26 December) was stopped with its session in iteration 2. ``make route
+LEVEL=calicut_mud REV=final SLICE_VIEWS=built NUM_CORES=12`` then ran again from the saved ``5_1_grt.odb``, alone
+among the detailed routes on the machine, in 1 h 41 min (10:38 to 12:20) with a peak of 16.5 GB. Iterations 0
+and 1 gave the same counts as in the first attempt, as a run at a fixed thread count must. The counts at the
+end of each iteration, against r17's route log:
 
-At 10:15, when this record was committed, the router was in iteration 2 (80% done, 630 violations), after 6,422
-and 841 violations at the end of iterations 0 and 1 (r17: 6,125 and 799), with at most about 12 GB. It ran beside
-the CI's clean-clone runs, which slowed it against r17. The run ends with the session, so the next session
-routes again from the saved ``5_1_grt.odb``; ``make final``, check-layout, check-clock, the scan shift, flat timing
-and the full sign-off of the final top follow from there.
+=========  ========  ========  ========  ========  ========  ========  ========
+Iteration  0         1         2         3         4         5         6
+=========  ========  ========  ========  ========  ========  ========  ========
+final-r1   6,422     841       508       24        8         8         0
+r17        6,125     799       463       13        1         1         0
+=========  ========  ========  ========  ========  ========  ========  ========
+
+``make final`` wrote fill, extraction, reports and GDS in 10 minutes.
+
+Layout and clock checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-layout LEVEL=calicut_mud REV=final SLICE_VIEWS=built ODB=.../final/6_final.odb`` met every layout
+target (utilization 7.3% placed, SLVT 0.5%, channels 9.99 and 9.72 um, aspect ratio 1.957, 346 pins on their
+edges, chains 16 and 17 traced with all 32 slice scan ports, 76 clock gates with their test enable on ``scan_en``,
+signal wires up to M7). Its clock check, on the routed and extracted database, now meets the registers' spread
+that the global route's estimate had missed by 0.2 and 0.6 ps:
+
+::
+
+   check_clock_boundary: pass top register clock spread: 3765 registers from 519.4 to 575.8 ps at slow, spread 56.3 ps (at most 60.0 ps), extracted (6_final.spef)
+   check_clock_boundary: pass slice clock pins: 282.2 to 305.5 ps at slow, spread 23.3 ps (at most 45.5 ps, 5% of the period), extracted (6_final.spef)
+   check_clock_boundary: pass slice clock lead: pins lead the top's registers (mean 540.8 ps) by 235.3 to 258.6 ps, slice insertion 265.8 ps (6_final.odb), within 45.5 ps
+   check_clock_boundary: pass top register clock spread: 3765 registers from 344.9 to 392.7 ps at fast, spread 47.8 ps (at most 60.0 ps), extracted (6_final.spef)
+   check_clock_boundary: pass slice clock pins: 192.1 to 209.5 ps at fast, spread 17.3 ps (at most 45.5 ps, 5% of the period), extracted (6_final.spef)
+   check_clock_boundary: pass slice clock lead: pins lead the top's registers (mean 355.8 ps) by 146.3 to 163.7 ps, slice insertion 164.2 ps (6_final.odb), within 45.5 ps
+
+=============================  ====================  ====================
+Routed, extracted              final-r1              r17
+=============================  ====================  ====================
+registers' spread, SS          56.3 ps               55.0 ps
+registers' spread, FF          47.8 ps               30.3 ps
+slice clock lead, SS           235.3 to 258.6 ps     252.2 to 259.5 ps
+=============================  ====================  ====================
+
+A first call without ``SLICE_VIEWS=built`` looked for the planned views' Liberty, which this checkout has not
+built, and stopped. The release run (``scripts/release.sh``) now passes the setting to the top's check-layout and
+to its damaged copies.
+
+.. figure:: calicut_mud_final_r1_route.png
+
+   top-final-r1 routed, drawn by ``scripts/layout_picture.py`` from 6_final.def with the final slice's abstract.
+
+Scan shift, damaged copies and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift REV=final`` on the routed netlists of top-final-r1 and slice-final-r1 passed all 18 chains
+with 0 bits wrong. The slice chains hold 4,930 (even) and 4,929 (odd) flops, against 4,636 in the base; chains 16
+and 17 hold 3,763 and 116, as in the base. ``make scan-shift-rejected REV=final`` failed the copy with chain 16
+cut, as it must, and ``make bad-top-layout-rejected REV=final SLICE_VIEWS=built`` rejected each damaged copy (a
+12 um channel, a feed pin on the east edge, a slice clock pin and a register on the clock port's net).
+
+``make flat-timing REV=final NUM_CORES=4`` (the top's and slice-final-r1's sign-off netlists and parasitics) failed
+hold at FF in both modes on one endpoint of the top, the same one as sign-off below, and met the rest:
+
+::
+
+   flat_timing: func slow setup           15.2 ps  ok
+   flat_timing: func slow hold            16.3 ps  ok
+   flat_timing: func fast hold            -5.9 ps  FAIL
+   flat_timing: func fast hold_into       38.4 ps  ok
+   flat_timing: func fast hold_out        25.9 ps  ok
+   flat_timing: scan_shift fast hold      -5.7 ps  FAIL
+
+Sign-off of r1
+~~~~~~~~~~~~~~
+
+``signoff run signoff/calicut_mud_final.toml --record -j 8`` was started at 12:33. Its slack check failed after
+128 s, so the run was stopped at 13:35 in drc, since the layout had to change. Before the stop 26 checks had
+passed: lock, size, structure, parasitics, electrical, placement, corners, equiv, crossings, design, frozen, rtl,
+clocks, constrained, exceptions, sdc, grid, power, bench, macros, gatesim, coverage, routing, ir, mutants and lvs.
+drc, levels, goals, faults and record had not run. ``--only parasitics,slack`` on the same database
+(``build/signoff/calicut_mud-final-timing``) gives the figures:
+
+::
+
+   fail hold/func/FF: -0.005872 ns (at least 0), u_reset/core_stage_n$_DFF_P_/QN to u_reset/core_reset_n$_DFF_P_/D; 1 of 8670 endpoints miss, by 0.005872 ns in all
+   fail hold/scan_shift/FF: -0.00574 ns (at least 0), u_reset/core_stage_n$_DFF_P_/QN to u_reset/core_reset_n$_DFF_P_/D; 1 of 8668 endpoints miss, by 0.00574 ns in all
+   figures: period_ns=0.909 setup_slack_ns=0.018132 hold_slack_ns=-0.005872
+
+The miss is inside the core reset synchronizer. Its two flops hang on different register leaves: the first on
+column 1's (clock at 328.8 ps at FF), the second on column 0's (418.1 ps), whose branch crosses a 93.5 ps wire
+buffer. The 89 ps of skew is more than the 73 ps of the path, and the global route's estimate had read hold
++13.2 ps over all endpoints. The mutant check left four survivors. Three are the base top's equivalent changes at
+the same lines (doc/verification.rst). The fourth, 99 (``mud_midamble_corr.sv:90``, slice 4's layer-0 load of the
+midamble correlator stuck off), is new to the final revision and is treated in doc/verification.rst.
+
+Engineering change on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco LEVEL=calicut_mud REV=final SLICE_VIEWS=built ECO_SIGNOFF_DIR=.../calicut_mud-final-timing`` reads
+those parasitics. Its first attempt stopped before any change, because the top has several path groups and the
+change's slack helper took one path alone; ``flow/eco_common.tcl`` now takes the worst of them. The change then
+delayed the two endpoints under its 5 ps floor with five BUFx2 (``u_reset/core_reset_n``: -5.87 to +8.09 ps with
+three, ``u_bus_col0/data_out[65]``: +4.64 to +22.51 ps with two, both in the estimate before routing), and split
+no clock leaf (none over 55 ps at TT):
+
+::
+
+   eco: before, fast: worst setup 138.99 ps, worst hold -5.87 ps
+   eco: hold u_reset/core_reset_n$_DFF_P_/D: -5.87 ps to 8.09 ps with 3 buffers, setup 648.44 ps
+   eco: hold u_bus_col0/data_out[65]$_DFF_P_/D: 4.64 ps to 22.51 ps with 2 buffers, setup 691.79 ps
+   eco: after the changes, before routing, fast: worst setup 138.99 ps, worst hold 5.94 ps
+
+A partial route (``ECO_ROUTE_MODE=route``, the changed nets and 98 nets near the new cells, every other net held)
+ended with 0 router violations in four iterations. The router's checker then found 7 faults on the routed nets
+(corner spacing, minimum width, an end-of-line keep-out on M2 and M3) and 224 in the held wires, and the first
+cleaning pass grew to 173 violations at 30% of its first iteration with 20 GB. This is what the slice's change
+had shown, so the pass was stopped, and the top's change is routed in full from its guides, as the slice's is.

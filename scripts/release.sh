@@ -1,15 +1,5 @@
 #!/usr/bin/env bash
-# One revision of the release run (make signoff): the slice to GDS and its sign-off, the engineering change only
-# where that sign-off fails, the slice's views, then the top on those views to GDS, its layout checks, scan shift,
-# sign-off, flat timing and hand-off.
-#
-# Usage: scripts/release.sh REV
-#
-# A build stage that fails ends the revision. A check that fails is recorded and the run goes on. Each check is a
-# step with a key: the commit's tree and the checksums of the databases that it reads. A step whose key equals
-# that of an earlier, finished attempt keeps that attempt's status and is not run again, so that a run stopped
-# with its session goes on from where it stopped; the summary (scripts/release_summary.py) names such steps.
-# Detailed routes, which take up to 28 GB, run one at a time across both revisions (flock on ROUTE_LOCK).
+# Release run of one revision
 set -u
 cd "$(dirname "$0")/.."
 
@@ -17,18 +7,19 @@ rev=${1:?usage: scripts/release.sh REV}
 build=${BUILD:-build}
 signoff_cores=${SIGNOFF_CORES:-6}
 dir=$build/release/$rev
+# Detailed routes take up to 28 GB, so they run one at a time across both revisions
 lock=${ROUTE_LOCK:-$build/release/route.lock}
 mkdir -p "$dir"
 configs=$([ "$rev" = base ] || echo "_$rev")
 slice_results=$build/mud_slice-$rev/results/asap7/mud_slice
-top_results=$build/calicut_mud-$rev/results/asap7/calicut_mud/$rev
+top_results=$build/calicut_mud-$rev/results/asap7/calicut_mud
 status=0
 
 log() {
   echo "release $rev: $*"
 }
 
-# A build stage: its failure ends the revision
+# Run a build stage, whose failure ends the revision
 build_stage() {
   local name=$1
   shift
@@ -42,7 +33,9 @@ build_stage() {
   echo "$(date -u +%FT%TZ) done" >> "$dir/$name.build"
 }
 
-# The key of a check: the commit's tree (a work tree with changes never matches) and its inputs' checksums
+# Key a check by the commit's tree and its inputs' checksums. A check whose key equals that of an earlier,
+# finished attempt keeps that attempt's status, so that a run stopped with its session goes on from where it
+# stopped. A work tree with changes never matches.
 step_key() {
   local tree
   tree=$(git rev-parse 'HEAD^{tree}')
@@ -52,7 +45,7 @@ step_key() {
   { echo "$tree"; sha256sum "$@"; } | sha256sum | cut -c1-64
 }
 
-# A check: STEP NAME INPUT... -- COMMAND...; its status is kept in NAME.status, with the key in NAME.key
+# Run a check (step NAME INPUT... -- COMMAND...), whose failure is recorded in NAME.status and the run goes on
 step() {
   local name=$1
   shift
@@ -93,42 +86,63 @@ step() {
 build_stage slice-grt make grt LEVEL=mud_slice REV="$rev"
 build_stage slice-route flock "$lock" make route LEVEL=mud_slice REV="$rev"
 build_stage slice-final make final LEVEL=mud_slice REV="$rev"
-variant=$rev
-slice_db() {
-  echo "$slice_results/$1/6_final.odb $slice_results/$1/6_final.gds"
+layout() {
+  echo "$1/$2/6_final.odb $1/$2/6_final.gds"
 }
+
+# Slice engineering change where its sign-off fails, whose own sign-off then decides
+variant=$rev
+before=$status
 # shellcheck disable=SC2046
-if ! step slice-signoff $(slice_db "$rev") -- \
+if ! step slice-signoff $(layout "$slice_results" "$rev") -- \
     signoff run "signoff/mud_slice$configs.toml" -D variant="$rev" -j "$signoff_cores"; then
+  status=$before
   variant=${rev}_eco
-  status=0
   build_stage slice-eco flock "$lock" make eco LEVEL=mud_slice REV="$rev"
   # shellcheck disable=SC2046
-  step slice-eco-signoff $(slice_db "$variant") -- \
+  step slice-eco-signoff $(layout "$slice_results" "$variant") -- \
     signoff run "signoff/mud_slice$configs.toml" -D variant="$variant" -j "$signoff_cores"
 fi
 echo "$variant" > "$dir/variant"
 build_stage slice-abstract make abstract LEVEL=mud_slice REV="$rev" VIEW_VARIANT="$variant"
 # shellcheck disable=SC2046
-step slice-check-layout $(slice_db "$variant") -- \
+step slice-check-layout $(layout "$slice_results" "$variant") -- \
   make check-layout LEVEL=mud_slice REV="$rev" ODB="$slice_results/$variant/6_final.odb"
 
-# Top on the slice's views
+# Top on the slice's views, signed off as routed
 views=$build/mud_slice-$rev/views
+slice_inputs=("$slice_results/$variant/6_final.odb" "$views"/mud_slice.lef "$views"/mud_slice_*.lib "$views"/mud_slice.gds)
 build_stage top-grt make grt LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
 build_stage top-route flock "$lock" make route LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
 build_stage top-final make final LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
-top_inputs=("$top_results/6_final.odb" "$top_results/6_final.gds" "$slice_results/$variant/6_final.odb"
-  "$views"/mud_slice.lef "$views"/mud_slice_*.lib "$views"/mud_slice.gds)
+
+# Top engineering change where its sign-off fails
+top_variant=$rev
+before=$status
+# shellcheck disable=SC2046
+if ! step top-signoff $(layout "$top_results" "$rev") "${slice_inputs[@]}" -- \
+    signoff run "signoff/calicut_mud$configs.toml" -D slice_signoff="mud_slice-$variant" -j "$signoff_cores"; then
+  status=$before
+  top_variant=${rev}_eco
+  build_stage top-eco flock "$lock" make eco LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
+  # shellcheck disable=SC2046
+  step top-eco-signoff $(layout "$top_results" "$top_variant") "${slice_inputs[@]}" -- \
+    signoff run "signoff/calicut_mud$configs.toml" -D variant="$top_variant" -D slice_signoff="mud_slice-$variant" \
+    -j "$signoff_cores"
+fi
+echo "$top_variant" > "$dir/top_variant"
+
+# Top checks on the signed-off layout
+# shellcheck disable=SC2207
+top_inputs=($(layout "$top_results" "$top_variant") "${slice_inputs[@]}")
+top=(REV="$rev" TOP_VARIANT="$top_variant")
 step top-check-layout "${top_inputs[@]}" -- \
-  make check-layout LEVEL=calicut_mud REV="$rev" ODB="$top_results/6_final.odb"
-step top-bad-layout-rejected "${top_inputs[@]}" -- make bad-top-layout-rejected REV="$rev"
-step scan-shift "${top_inputs[@]}" -- make scan-shift REV="$rev"
-step scan-shift-rejected "${top_inputs[@]}" -- make scan-shift-rejected REV="$rev"
-step top-signoff "${top_inputs[@]}" -- \
-  signoff run "signoff/calicut_mud$configs.toml" -D slice_signoff="mud_slice-$variant" -j "$signoff_cores"
-step flat-timing "${top_inputs[@]}" -- make flat-timing REV="$rev"
-step handoff "${top_inputs[@]}" -- make handoff REV="$rev"
+  make check-layout LEVEL=calicut_mud "${top[@]}" SLICE_VIEWS=built ODB="$top_results/$top_variant/6_final.odb"
+step top-bad-layout-rejected "${top_inputs[@]}" -- make bad-top-layout-rejected "${top[@]}" SLICE_VIEWS=built
+step scan-shift "${top_inputs[@]}" -- make scan-shift "${top[@]}"
+step scan-shift-rejected "${top_inputs[@]}" -- make scan-shift-rejected "${top[@]}"
+step flat-timing "${top_inputs[@]}" -- make flat-timing "${top[@]}"
+step handoff "${top_inputs[@]}" -- make handoff "${top[@]}"
 
 log "status $status"
 exit $status

@@ -1,14 +1,7 @@
 #!/usr/bin/env python3
-"""Summary of a release run (make signoff), from the step files that scripts/release.sh writes.
+"""Summary of a release run (make signoff).
 
 Usage: release_summary.py BUILD REV...
-
-For each revision it lists the build stages and the checks in the order that scripts/release.sh runs them, with
-their status, start, end and run time, and whether a check kept the status of an earlier attempt with the same
-inputs. For each sign-off run it prints the verdict and the main figures from that run's report.json. The exit
-status is 0 only if every stage and check of every revision finished with status 0, a revision whose slice
-sign-off failed counting as passed where its engineering change signed off. A stage or check that has not run is
-a failure.
 """
 
 import datetime
@@ -17,12 +10,13 @@ import os
 import sys
 
 BUILD_STAGES = ["slice-grt", "slice-route", "slice-final", "slice-eco", "slice-abstract", "top-grt", "top-route",
-                "top-final"]
-CHECKS = ["slice-signoff", "slice-eco-signoff", "slice-check-layout", "top-check-layout", "top-bad-layout-rejected",
-          "scan-shift", "scan-shift-rejected", "top-signoff", "flat-timing", "handoff"]
+                "top-final", "top-eco"]
 ORDER = ["slice-grt", "slice-route", "slice-final", "slice-signoff", "slice-eco", "slice-eco-signoff",
-         "slice-abstract", "slice-check-layout", "top-grt", "top-route", "top-final", "top-check-layout",
-         "top-bad-layout-rejected", "scan-shift", "scan-shift-rejected", "top-signoff", "flat-timing", "handoff"]
+         "slice-abstract", "slice-check-layout", "top-grt", "top-route", "top-final", "top-signoff", "top-eco",
+         "top-eco-signoff", "top-check-layout", "top-bad-layout-rejected", "scan-shift", "scan-shift-rejected",
+         "flat-timing", "handoff"]
+# A level's engineering change and its sign-off follow only where the level's own sign-off fails
+CHANGES = {"slice-signoff": ("slice-eco", "slice-eco-signoff"), "top-signoff": ("top-eco", "top-eco-signoff")}
 FIGURES = [("setup_slack_ns", "setup {:+.1f} ps", 1000), ("hold_slack_ns", "hold {:+.1f} ps", 1000),
            ("clock_slew_ps", "clock slew {:.1f} ps", 1), ("port_skew_ns", "port skew {:.1f} ps", 1000),
            ("ir_drop_pct", "IR drop {:.2f}%", 1), ("power_mw", "{:.1f} mW", 1),
@@ -100,34 +94,41 @@ def signoff_line(build, name):
 def summarize(build, rev):
     folder = os.path.join(build, "release", rev)
     variant = read(os.path.join(folder, "variant"))
+    top_variant = read(os.path.join(folder, "top_variant"))
     ok = True
-    print(f"Revision {rev}" + (f", slice views from variant {variant}" if variant else ""))
+    print(f"Revision {rev}" + (f", slice variant {variant}" if variant else "")
+          + (f", top variant {top_variant}" if top_variant else ""))
     print(f"  {'step':26} {'status':14} {'start':21} {'end':21} {'took':6} note")
-    slice_failed = False
+    failed_signoffs = set()
     for name in ORDER:
         row = (stage_row if name in BUILD_STAGES else check_row)(folder, name)
-        optional = name in ("slice-eco", "slice-eco-signoff") and not slice_failed
+        optional = any(name in change and signoff not in failed_signoffs for signoff, change in CHANGES.items())
         if row is None:
             if not optional:
                 print(f"  {name:26} not run")
                 ok = False
             continue
         state, start, end, took, note = row
-        if name == "slice-signoff" and state != "pass":
-            slice_failed = True
+        if name in CHANGES and state != "pass":
+            failed_signoffs.add(name)
             if state.startswith("FAILED"):
                 note = (note + "; " if note else "") + "the engineering change follows"
         elif state not in ("pass", "done"):
             ok = False
         print(f"  {name:26} {state:14} {start:21} {end:21} {took:6} {note}")
-    if slice_failed and check_row(folder, "slice-eco-signoff") is None:
-        ok = False
-    for name in [f"mud_slice-{rev}"] + ([f"mud_slice-{rev}_eco"] if slice_failed else []) + [f"calicut_mud-{rev}"]:
+    for signoff, (_, eco_signoff) in CHANGES.items():
+        if signoff in failed_signoffs and check_row(folder, eco_signoff) is None:
+            ok = False
+    names = [f"mud_slice-{rev}"] + ([f"mud_slice-{rev}_eco"] if "slice-signoff" in failed_signoffs else [])
+    names += [f"calicut_mud-{rev}"] + ([f"calicut_mud-{rev}_eco"] if "top-signoff" in failed_signoffs else [])
+    for name in names:
         print("  " + signoff_line(build, name))
     print(f"  revision {rev}: {'PASS' if ok else 'FAIL'}")
     return ok
 
 
+# The exit status is 0 only if every stage and check of every revision passed, a level whose own sign-off failed
+# counting as passed where its engineering change signed off; a stage or check that has not run is a failure
 def main():
     if len(sys.argv) < 3:
         print(__doc__)

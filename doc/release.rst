@@ -1,0 +1,136 @@
+Release 1.0
+===========
+
+Release 1.0 of ``calicut_mud`` holds both revisions, ``base`` and ``final``, in the outlines and with the pins
+fixed at RTL freeze. The release is one run of ``make signoff`` on a clean checkout of the release commit with an
+empty ``build/``. That run builds both revisions at both levels to GDS, signs each level off (with an engineering
+change where a level's own sign-off fails), and runs the layout and clock checks, the scan shift, flat timing and
+the hand-off. The commit becomes release 1.0 when that run reads SIGNOFF PASS at every level and its own checks
+pass. No commit has been through that run yet, so release 1.0 has no commit so far.
+
+Contents
+--------
+
+=========================  ==================================================================================
+Item                       Where
+=========================  ==================================================================================
+RTL, both revisions        ``rtl/`` (base), ``eco/0001-midamble.patch`` (final, applied by make to a copy)
+Testbench and model        ``tb/``, ``tests/``, ``model/``
+Constraints                ``constraints/``, one body a level and a file a mode (functional, scan shift)
+Flow                       ``Makefile``, ``flow/``, ``scripts/``: synthesis, scan, floorplan, grid,
+                           placement, clock tree, routing, the engineering change, views and hand-off
+Sign-off configurations    ``signoff/``, a level and revision each, with the locked limits
+Documents                  ``doc/``: the plan (specification), interfaces, integration notes, design review,
+                           verification and model guides
+Records                    ``runs/``: run table, run records, layout pictures, ``signoff.csv``
+Views                      built by ``make handoff REV=base`` and ``REV=final`` under ``build/``, never in git
+=========================  ==================================================================================
+
+Release run
+-----------
+
+``make signoff`` (``scripts/release.sh`` for each revision, ``scripts/release_summary.py`` for the summary in
+``build/release/summary.txt``) runs the two revisions side by side. The detailed routes, which take up to 28 GB,
+run one at a time. Every flow step runs on 7 threads (``RELEASE_CORES``) and each sign-off run on 6
+(``SIGNOFF_CORES``), so that the run repeats exactly. A build stage that fails ends its revision, and a check that
+fails is reported while the run goes on. Each level is signed off as routed first, and the engineering change
+(``make eco``) is made only where that sign-off fails, followed by the change's own sign-off. The layout checks,
+scan shift, flat timing and hand-off then run on the layout that was signed off.
+
+The run takes longer than a working session. From the single runs so far it is expected to take about 17 hours
+for the base revision, whose slice needs its engineering change, and 13 for the final revision, side by side.
+Start it again the same way after a stop. Stages whose inputs are unchanged are kept by their content stamps, and
+so is each check whose key (the commit's tree and the checksums of the databases that it reads) equals that of an
+earlier, finished attempt. The summary marks the checks kept from an earlier attempt.
+
+The recipe has been run only with stand-in commands for make, signoff and flock that print their arguments and
+exit. That trial followed both paths, with and without each engineering change, and its restart kept the finished
+checks.
+
+Changes since RTL freeze
+------------------------
+
+RTL freeze is commit 2441524 (Calicut-MUD plan, section "RTL freeze"), and the outlines have not changed since.
+Three RTL changes followed, each called for by a failing run or check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 9558171
+     - the deskew registers each feed at its port before the FIFOs
+     - run top-base-r8: 84 feed ports missed setup into the FIFO entries' clock-gate enables
+   * - de217f3
+     - the QR sequencer's pair entries are reset
+     - sign-off's rtl check on run slice-base-r8: synthesis replaced an unreset flop that is always written as 1 by
+       a constant, and 37 registers differed from the RTL
+   * - 2d146d1
+     - ``llr_ready`` reaches only flop D pins: the LLR output stage's main register holds by a multiplexer, and
+       its spare register loads on every push (``make prove-skid`` proves the stage equal to the gated one, cycle
+       for cycle)
+     - run top-base-r14's sign-off: setup -62 ps from ``llr_ready`` through the output stage's clock-gate enables
+
+The physical design changed in these steps, each for the run named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commits
+     - Change
+     - Reason
+   * - 19cf349, a2a2c9b, ce8aba7
+     - the slice grid's M5 strap pairs moved off the SRAMs' pin edges, the SRAMs put on the M4 track grid and
+       0.5 um apart in a column, buffers on the scan chain ports
+     - slices r5 to r8: SRAM pins off track or blocked, and stalled detailed routes
+   * - 63545cd, 176098f, 040eab0
+     - the top's clock structure: a BUFx16f spine up the middle channel and along the row channel, register groups
+       grown below it and balanced leaf by leaf, the slice clock pins on the same taps, double spacing on the spine
+     - tops r9 to r14: the stock tree put the registers' clock arrivals between 540 and 903 ps at SS, and port
+       skew at 90.1 ps
+   * - c8d31bc, f1ec0d0, b760d66
+     - the top's placement density at 0.35, a smaller routing reserve above M3, and slew, capacitance and setup
+       repair on the global route's wires
+     - tops r12 and r13: overflow at a density of 0.60, and 86 slew misses up to 600 ps in r13's sign-off
+   * - d9b61b5, ec6c8c9, 286c5c2
+     - flow margins: setup repair 15 ps past its target, slew repair 15% under the limit, 20 ps more hold margin
+       into the SRAMs, clock leaves over 50 ps split after the tree, and measured hold margins on two slice flop
+       groups
+     - the sign-off runs of slices r11 and r12: hold -5.2 ps at FF and clock slew 60.1 ps
+   * - e69be7b, 286c5c2
+     - an engineering change on the routed slice (``make eco``): hold buffers from sign-off's parasitics, the slow
+       clock leaf split, and the slice routed again in full from its guides
+     - slice r12's sign-off: hold -5.2 ps at FF and clock slew 0.1 ps over its limit; a partial route of the
+       change had left 241 corner-spacing faults
+   * - 50308ed, 9c99a8d
+     - the bump model placed on the routed M9 straps, and each slice taken at its own sign-off power
+     - top r14's ir check: every source point had missed its strap
+   * - 286c5c2
+     - the top's M2-to-M7 via stacks with two cuts and M3 pads of 106 nm in place of 496 nm, hold repair on the
+       global route, and a 30% slew margin
+     - top r16: 52 M3 routing faults against the pads, hold -9.7 ps at FF and clock slew 78.2 ps in its sign-off
+   * - 7e72834, 5d2cdc7
+     - the release run signs off each level as routed first and makes the engineering change only where that
+       fails, runs both revisions side by side, and goes on after a stop from the stages and checks already done
+     - the final slice passes as routed, the final top needs a change, and the run takes longer than a working
+       session
+
+Open items
+----------
+
+``signoff/pending`` lists each open item with its figure. The main ones:
+
+=============================  ==========================================================  ======================
+Item                           Best figure                                                 Run
+=============================  ==========================================================  ======================
+final top sign-off             hold -5.9 ps at FF on ``u_reset/core_reset_n`` (1 of 8,670  top-final-r1
+                               endpoints), setup +18.1 ps; the engineering change
+                               ``final_eco`` is being routed and has no sign-off run
+release run                    not yet made                                                none
+slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17
+                               flat timing, 11.2 and 10.5 ps of it from the derate
+CI's slice placement           54.1% utilization against 50 to 54% (the flow's placement   CI run of f069d97
+                               reads 52.6%)
+base slice hold margin         +0.98 ps at FF in sign-off, +1.0 ps in flat timing          slice-base-eco-full
+=============================  ==========================================================  ======================

@@ -11,71 +11,57 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![mud_slice, base revision as signed off: the engineering change on r12, routed in its frozen outline (run slice-base-eco-full)](runs/mud_slice_base_eco_route.png)
 
-The **base revision is signed off at both levels**: its slice and its top each read SIGNOFF PASS in one full
-`signoff run --record`. The final revision's slice reads SIGNOFF PASS too; its top is not yet signed off. The RTL and both
-outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2) and the top
-722.412 x 369.09 um (266,635 um2).
+The **base revision is signed off at both levels**: its slice (run slice-base-eco-full, 28 checks) and its top
+(run top-base-r17, 29 checks) each read SIGNOFF PASS in one full `signoff run --record`. In the **final
+revision** the slice reads SIGNOFF PASS (run slice-final-r1, 29 checks) in the frozen outline with the base's
+pins. Its top (run top-final-r1) is routed with 0 violations on that slice's views and passes its layout, clock
+and scan checks, but **is not signed off**: sign-off missed hold by 5.9 ps at FF on one endpoint, inside the core
+reset synchronizer, and the engineering change that repairs it is being routed. Neither revision has yet been
+through the release run (`make signoff` from a clean checkout), which is what signs the design off; see
+[Release](#release). The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is
+162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Every open item is listed in
+[signoff/pending](signoff/pending).
 
-The base revision's slice reads **SIGNOFF PASS** (run slice-base-eco-full, 28 checks, runs/slice-base-eco.rst).
-Its r12 routed without violations and missed hold by 5.2 ps at FF and clock slew by 0.1 ps. The engineering change
-on that routed database (`make eco`, variant `base_eco`) adds 79 hold buffers, splits the slow clock leaf and
-routes the whole slice again from its guides: setup +8.5 ps at SS, hold +0.98 ps at FF, clock slew 42.7 ps at TT,
-0 routing violations, 0 drc violations, lvs clean, IR drop 0.57%, 49.4 mW. The slice's views for the top are
-written from that variant.
+Each figure names the run that measured it, and the run records in [runs/](runs/README.rst) name their commits.
+No figure below comes from a release run yet.
 
-The top's r17 reads **SIGNOFF PASS** (run top-base-r17, 29 checks, runs/top-base-route.rst, section "Sign-off of
-r17"). r17 is built from synthesis on the views of the slice's engineering change, with its own clock structure
-(a spine up the middle channel and along the row channel, the register groups grown below it and balanced leaf by
-leaf), the pins gathered at the row channel, an M8/M9 mesh, two-cut M2-to-M7 via stacks, clock leaves split where
-their slew passes 50 ps, hold repair on the global route's wires and a 30% slew margin. Its detailed route ends with
-0 violations, and in sign-off setup reads +54.7 ps at SS, hold +5.2 ps at FF, port skew 25.1 ps, clock slew
-41.4 ps, IR drop 1.16% and drc 0 in its 541 sampled windows. Flat timing passes in both modes and corners, the scan
-shift passes all 18 chains, and `make handoff REV=base` delivers and reads back every view (READBACK PASS).
+| Target | Specification | base | final | Runs |
+|---|---|---|---|---|
+| Sign-off verdict, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, frozen outline and pins held | slice-base-eco-full (286c5c2); slice-final-r1 (5af65b8) |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off: slack failed (hold -5.9 ps at FF), 26 checks passed before the run was stopped in drc | top-base-r17 (5af65b8); top-final-r1 (5d2cdc7) |
+| Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | 1000 | signoff bench: top-base-r17; slice-final-r1 |
+| Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | 3,549 | signoff bench: top-base-r17; slice-final-r1 |
+| Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps (SS), hold +0.98 ps (FF) | setup +8.5 ps (SS), hold +6.6 ps (FF) | slice-base-eco-full; slice-final-r1 |
+| Top setup and hold, same conditions | 0 | setup +54.7 ps, hold +5.2 ps | setup +18.1 ps, hold -5.9 ps on 1 of 8,670 endpoints (`u_reset/core_reset_n`) | top-base-r17; top-final-r1 (`--only parasitics,slack`) |
+| Slice and top detailed routing | 0 violations | 0 and 0 | 0 and 0 | router and sign-off routing check: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-r1 |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0, lvs clean, 0.57%, 49.4 mW | drc 0 (62 windows), lvs clean, 0.48%, 52.9 mW | slice-base-eco-full; slice-final-r1 |
+| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, 1.16% VDD, 407.6 mW | lvs, ir and power pass (the stopped run wrote no figures), drc not run | top-base-r17; top-final-r1 |
+| Slice clock slew (TT) and data slew | 60 ps, 320 ps | 42.7 ps, met | 55.6 ps, met | slice-base-eco-full; slice-final-r1 |
+| Top clock and data slew, port skew | 60 ps, 320 ps, 45.5 ps | 41.4 ps, 291.2 ps, 25.1 ps | clocks and electrical pass (no figures, as above) | top-base-r17; top-final-r1 |
+| Slice insertion delay (SS, FF) | reported | 270.1 ps, 166.4 ps | 265.8 ps, 164.2 ps | make check-clock: slice-base-eco-full; slice-final-r1 |
+| Top registers' clock spread (SS, FF) | at most 60 ps | 55.0 ps, 30.3 ps | 56.3 ps, 47.8 ps | make check-clock, routed and extracted: top-base-r17; top-final-r1 |
+| Slice clock lead over the top's registers (SS) | slice insertion, within 45.5 ps | 252.2 to 259.5 ps against 270.1 ps | 235.3 to 258.6 ps against 265.8 ps | make check-clock: top-base-r17; top-final-r1 |
+| Slice utilization after scan and placement repair | base 50 to 54%, final at most 56% | 52.6% | 54.9% | make check-layout: slice-base-r12; slice-final-r1 |
+| Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | the same | make check-layout: top-base-r17; top-final-r1 |
+| SLVT share | at most 25% of cells | slice 1.0%, top 0.8% | slice 1.0%, top 0.5% | make check-layout: slice-base-r12, top-base-r14; slice-final-r1, top-final-r1 |
+| Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,237 | 86,001 | slice-base-eco-full; slice-final-r1 |
+| RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top passes (no figure) | signoff coverage: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-r1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 17 of 20 | signoff mutants (doc/verification.rst); final slice `--only mutants` on f91784c; final top in top-final-r1's stopped run |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong | make scan-shift: top-base-r17; top-final-r1 |
+| Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +8.5 ps, hold +1.0 ps (FF) | FAIL: hold -5.9 ps at FF on the sign-off miss, the rest met | make flat-timing: top-base-r17; top-final-r1 |
+| Hand-off views | every view written and read back | READBACK PASS, 21 files | not run (the top is not signed off) | make handoff REV=base (5af65b8) |
 
-The final revision's slice (the base RTL with `eco/0001-midamble.patch`) is routed in the frozen outline with the
-base's pins and reads **SIGNOFF PASS** without an engineering change (run slice-final-r1, 29 checks: setup +8.5 ps,
-hold +6.6 ps at FF, clock slew 55.6 ps, IR drop 0.48%, runs/slice-final-route.rst). Its top is being built on those
-views (run top-final-r1, runs/top-final-route.rst): its global route has no overflow, setup +19.4 ps and hold
-+13.2 ps, and its detailed route had not finished when this was written, so it has no sign-off run yet.
-Every open item is listed in [signoff/pending](signoff/pending). The table gives what has been measured so far.
+The slices' Liberty models read hold at the slice boundary 10 to 16 ps better than flat timing, mostly because
+flat timing applies the 5% on-chip-variation derate inside the slices (runs/top-base-route.rst). Flat timing is
+therefore the check that decides the boundary.
 
-![calicut_mud, base revision r17, routed, with its eight slices as abstracts; the M8/M9 mesh covers most of the top's own area](runs/calicut_mud_base_r17_route.png)
+## Release
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Sign-off verdict, final revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks, frozen outline and pins held); top: global route on the final slice's views (no overflow, setup +19.4 ps, hold +13.2 ps), detailed route not finished, no sign-off run | signoff, slice-final-r1, run on 5af65b8 |
-| Sign-off verdict, base revision | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks; r14: SIGNOFF FAIL) | signoff, slice-base-eco-full, 286c5c2; signoff, top-base-r17 (database of c91c92d, run on 5af65b8) |
-| Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | signoff bench, top, 36a8239 |
-| Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 (base), 3,549 (final) | signoff bench, top, 36a8239; final bench, b630c25 |
-| Slice setup slack at placement, SS, 909 ps | no worse than -45 ps (placement goal) | -44.9 ps, 112 endpoints (u_corr squarers); met after the clock tree | slice-base-place-r6, eaf40f2 |
-| Top setup slack at placement, SS, functional mode | no worse than -45 ps (placement goal) | +55.8 ps, no violator (planned slice views) | top-base-place-r7, 2441524 |
-| Slice setup and hold at sign-off, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps at SS; hold +0.98 ps at FF, +6.0 ps at TT, +10.1 ps at SS (met); r12 before the change: hold -5.2 ps at FF | signoff, slice-base-eco-full (variant base_eco of r12), 286c5c2 |
-| Top setup and hold at sign-off, extracted, both modes, SS/TT/FF | 0 | setup +54.7 ps at SS; hold +5.2 ps at FF, +9.0 ps at TT, +16.7 ps at SS (met); r16: hold -9.7 ps at FF; r14: setup -62.0 ps, hold -44.9 ps on 341 | signoff, top-base-r17 on the views of slice-base-eco-full, 5af65b8 |
-| Slice detailed routing | 0 violations | 0 (router and sign-off's routing check); r12: 0 | signoff, slice-base-eco-full, 286c5c2 |
-| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 violations; lvs clean (0 shorts, 0 of 79,923 nets open); IR drop 0.57% (4.0 mV); 49.4 mW | signoff, slice-base-eco-full, 286c5c2 |
-| Slice slew (data 320 ps, clock 60 ps) | 320 ps, 60 ps | data slew met; clock slew 42.7 ps at TT (r12: 60.1 ps) | signoff, slice-base-eco-full, 286c5c2 |
-| Slice netlist against RTL | every register equal | equal; 8 of 28,474 points rest on random cycles | signoff rtl, slice-base-r12 |
-| Slice insertion delay and skew | reported | 270.3 ps SS / 166.6 ps FF, views and check agree; registers spread 89.6 ps SS, 61.0 ps FF | make check-clock, slice-base-r12 |
-| Channel use at global route (top) | no overflow, M4 and M6 under 85% | no overflow (r12 overflowed at 0.60 density) | top-base-r13, becd69c |
-| Slice utilization (cells, taps, SRAMs over core, after scan and placement repair) | base near 52% (50 to 54%), final at most 56% | base 52.6% placed, 54.1% routed (information); final 54.9% placed, 56.7% routed (information) | check-layout, slice-base-eco-full and slice-final-r1 |
-| Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | 2441524 |
-| SLVT share | at most 25% of cells | slice 1.0%, top 0.8% routed | check-layout, slice-base-r12, top-base-r14 |
-| Slice cells | about 80,000 base, 84,000 final (corrected plan); about 26,000 (architects' estimate) | 79,706 synthesized, 80,184 placed instances with taps and SRAMs (base) | slice-base-r12, de217f3 |
-| All cells | about 649,000 base, 681,000 final (corrected plan); about 217,000 (architects' estimate) | about 649,000 synthesized (8 x 79,706 and 11,626 at the top) | slice-base-r12; signoff, top-base-r14 |
-| RTL line and branch coverage | 90% | slice 99.8% and 99.1%, top 99.8% and 99.3% | signoff coverage, 2441524 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20; the survivors proved or argued equivalent (doc/verification.rst) | signoff mutants (--only, 25 Dec), RTL of 2d146d1 |
-| Top detailed routing | 0 violations | 0 after iteration 6 (router), and sign-off's routing check passes; lvs passes; r16: 52 faults against the grid's M3 via pads | top-base-r17, c91c92d |
-| Top slice clock lead (check_clock_boundary) | slice insertion, within 45.5 ps | pins lead the registers by 252.2 to 259.5 ps against 270.1 ps at SS, 158.1 to 162.9 ps against 166.4 ps at FF (routed, extracted) | make check-clock, top-base-r17, c91c92d |
-| Top registers' clock spread (check_clock_boundary) | at most 60 ps | 55.0 ps at SS (511.5 to 566.5 ps), 30.3 ps at FF (routed, extracted); r14: 221.3 ps at SS | make check-clock, top-base-r17, c91c92d |
-| Top port skew (sign-off clocks) | at most 45.5 ps | 25.1 ps at SS (16 of 16 clock items pass); r16: 26.5 ps, r14: 90.1 ps | signoff, top-base-r17, 5af65b8 |
-| Top clock and data slew (sign-off clocks, electrical) | clock 60 ps, data 320 ps | clock 41.4 ps at TT (u_merge_col0/u_out/spare_valid); data 291.2 ps at SS (u_merge_col1/_224_/B1); r16: clock 78.2 ps at TT on 7 pins, data 344.6 ps at SS on 4 pins | signoff, top-base-r17, 5af65b8 |
-| Scan shift through every chain of the routed netlists | every chain | 18 of 18 pass (slices' 16, the top's 16 and 17), 0 bits wrong | make scan-shift, top-base-r17 with slice-base-eco-full (variant base_eco), c91c92d |
-| Flat timing across the hierarchy, SS and FF | 0 | FLAT TIMING PASS, both modes and corners: functional setup +8.5 ps at SS, hold +1.0 ps at FF (inside the slices, u_corr/samples), into the slices +43.7 ps and out of them +19.5 ps at FF; scan shift hold +4.6 ps at FF; r16 with slice r12: hold -9.7 ps at FF | make flat-timing, top-base-r17 with slice-base-eco-full, 93018d5 |
-| Top DRC, LVS, IR drop, power at sign-off | see doc/plan.rst | drc 0 violations in 541 of 2,701 windows (sampled by the check; r14: 97,359 V6 spacing markers); lvs passes; IR drop 1.16% VDD, 1.09% VSS; 407.6 mW | signoff, top-base-r17, 5af65b8 |
-| Hand-off views, base revision | every view written and read back | READBACK PASS, 21 files (GDS, netlists, SPEF, SDC, slice LEF and Liberty); the slice's Liberty reads hold at FF 9.6 ps (into) and 15.5 ps (out) better than flat timing | make handoff REV=base, 5af65b8 |
-
-"Placed instances" counts cells, tap cells and the six SRAMs of one slice; the total is eight slices and
-the top. The run records are in [runs/](runs/README.rst), the open items in [signoff/pending](signoff/pending).
+Release 1.0 is described in [doc/release.rst](doc/release.rst): its contents, the changes since RTL freeze with
+the reason for each, and the open items. Its candidate commit is not yet chosen, because the final revision's top
+is not signed off. `make signoff` runs both revisions side by side from a clean checkout and can be started again
+after a stop, keeping the stages and checks whose inputs are unchanged. It has been tried only on stand-in tools
+that print and exit, not yet as a real run.
 
 ## Tools
 
