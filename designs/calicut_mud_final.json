@@ -85,7 +85,7 @@
       "+test=resets +seed=2",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=config +seed=1 +case=final_workload",
-      "+test=cases +case=final_rotation",
+      "+test=cases +case=final_rotation,final_phases",
       "+test=cases +case=base_unbiased,base_corner,base_short"
     ],
     "timescale": "1ns/1ps"

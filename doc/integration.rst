@@ -460,7 +460,7 @@ an SDC whose reference register does not exist and one whose load names a port t
 reported as FAIL, and the damaged Liberty and netlist also failed the comparison with the sign-off run's checksums.
 
 The read-back does not compare layouts (no XOR of the slice in the top), does not read the SPEF with a parasitic
-reader, and does not check the netlists against each other. The final revision's top has no layout yet, so
+reader, and does not check the netlists against each other. The final revision's top is not signed off yet, so
 ``REV=final`` has not been run.
 
 Open items
@@ -471,14 +471,16 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-final revision's top    built on the final slice's views to global route only, so it       top-final-r1
-                        has no routed layout, sign-off, flat timing or scan shift, and
+final revision's top    routed, every layout, clock and scan check met; sign-off missed    top-final-r1
+                        hold by 5.9 ps at FF on ``u_reset/core_reset_n``, and its
+                        engineering change ``final_eco`` has no sign-off run, so
                         ``make handoff REV=final`` has not run
+release run             ``make signoff`` from a clean checkout has not been run            none
 top hold margin         +5.2 ps at FF in sign-off, and the base slice's own +0.98 ps at    top-base-r17,
                         FF (``u_corr/samples[81]``) is below the 4 to 6 ps that flat       slice-base-eco-full
                         timing can lose; flat timing passes with +1.0 ps there
 slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out) better    top-base-r17
-                        than flat timing
+                        than flat timing, 11.2 and 10.5 ps of it from the 5% derate
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

@@ -97,6 +97,10 @@ the base format, 464 in the midamble format). ``case.txt`` starts with the lines
      - 3
      - midamble format without added noise, users 1 and 2 at +10 and -10 degrees in slots 0 and 1, and all four
        users at +120, -30, +75 and -150 degrees in slot 2; every decision is right
+   * - ``final_phases``
+     - 5
+     - midamble format on the channel of ``final_rotation`` without added noise, all four users 16QAM and turned
+       by that case's slot 2 phases in other orders or negated, 30 degrees or more each; every decision is right
 
 In every case both the first data vector of each slot and its first LLR word differ from those of every other slot
 of the case, so a testbench can recognize a slot by either. The model's own decision error counts are listed in

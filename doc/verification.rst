@@ -384,6 +384,11 @@ One more slice mutant (``mud_llr.sv:53``) is proved equivalent by ``signoff`` it
        pair's phase difference) stuck at 1
      - caught by ``cases`` with ``final_rotation``: in slot 2, added for it, the users are turned by +120, -30,
        +75 and -150 degrees, and beat 232 (vector 280) differs from the model
+   * - final top 99
+     - ``mud_midamble_corr.sv:90`` of the final revision, the layer compare of ``g_layer[0].load`` stuck at 0 in
+       slice 4, so that slice's midamble correlator never loads layer 0's sum
+     - caught by ``cases`` with ``final_rotation,final_phases``: slot 1 of ``final_phases``, added for it, is dealt
+       to slice 4 with user 0 (layer 0) turned by +75 degrees, and beat 232 (vector 280) differs from the model
 
 The final slice's sign-off run (slice-final-r1, 26 December) drew its own 30 mutants from the patched RTL and
 caught 28 of them and 18 of the 20 in control logic. Three of its four survivors are the base's equivalent changes
@@ -399,6 +404,18 @@ pass. The sign-off mutant check on its own (``signoff run signoff/mud_slice_fina
 final bench is now close to the
 bench script's 40 s budget, which is measured in wall-clock time: beside the flow's runs it took 45.6 s once
 (and so failed) and 39.6 s once.
+
+The final top's sign-off run (top-final-r1, 26 December) caught 29 of its 30 mutants and 17 of the 20 in control
+logic. Its survivors 22, 102 and 104 make the base top's changes 21, 97 and 98 at the same lines and in the same
+slices, and survivor 99 was a gap in the bench. The sorted QR takes inactive users first, so layer 0's midamble sum
+is read only in a slot with four active users, and no final run dealt such a slot to slice 4. ``final_phases``,
+which the ``cases`` run now takes after ``final_rotation``, deals one to each of slices 3 to 7. With mutant 99
+switched on in the sign-off run's mutant bench, that run fails at slot 1 of ``final_phases``, beat 232, and the
+other ten pass. Without it ``DESIGN=designs/calicut_mud_final.json tests/run_bench.sh`` passed all 11 runs three
+times, in 38.3, 32.0 and 26.0 s on the loaded machine, where the bench before the change took 34.9 and 38.0 s, and
+``signoff run signoff/calicut_mud_final.toml --only design,bench`` passed. Measured alone, the ``cases`` run grows
+from 0.8 s to 1.8 s. The sign-off mutant check has not been run again. Slices 0 and 1 still get no four-user
+midamble slot in which layer 0's user is turned, so a mutant of this kind in those two slices would survive.
 
 Each catch was first seen on a bench built by hand around the check's mutated netlist (the mutant switched on
 by its number) and then in the ``after`` runs, where ``mutants/runs/NUMBER.log`` holds the failing run. Without a
@@ -492,8 +509,8 @@ Not covered
   ``make scan-shift-rejected`` requires. The routed netlists do not exist yet.
 - The ``final`` revision runs the same bench on the patched RTL with ``DESIGN=designs/calicut_mud_final.json
   tests/run_bench.sh`` (11 runs, the workload on ``final_workload``). No run there resets the core during a
-  midamble or during the rotation, and ``final_rotation`` must run alone, because the bench keeps one data-vector
-  count for all the cases of a run. The four-state check takes the final RTL with
+  midamble or during the rotation, and ``final_rotation`` and ``final_phases`` run without the base cases, because
+  the bench keeps one data-vector count for all the cases of a run. The four-state check takes the final RTL with
   ``DESIGN=designs/calicut_mud_final.json tests/xcheck/run_xcheck.sh``; on the final RTL of 95bcaf6 it passed
   (313 core cycles from edge 10 of the reset, 0 unknown samples, 26 December 2026). With the credit checks and the corner case's slot 4, the 11 runs passed on a copy of the final RTL made as
   ``make`` makes it (26.5 s, 25 December 2026).

@@ -183,6 +183,18 @@ def wide_rotation_slot():
                 note="all users 16QAM, 0.6 adjacent-beam coupling, users at +120, -30, +75 and -150 degrees")
 
 
+def phase_slots():
+    """The four phases of the wide rotation slot moved among the users, then negated."""
+    phases = [120, -30, 75, -150]
+    sets = [phases[shift:] + phases[:shift] for shift in (1, 2, 3)]
+    sets += [[-phase for phase in phases], [-phase for phase in phases[1:] + phases[:1]]]
+    matrix = channel.fixed_channel(0.6, 200.0)
+    return [Slot(0xF, 0xF, 1, 8, matrix, 0.0, phases_deg=list(turn),
+                 note="all users 16QAM, 0.6 adjacent-beam coupling, users at "
+                      f"{', '.join(f'{phase:+d}' for phase in turn)} degrees")
+            for turn in sets]
+
+
 def corner_slots(rng):
     """Inputs that reach the clamps and ties of the QR."""
     zero = np.zeros((512, 4, 2), dtype=np.int64)
@@ -254,6 +266,12 @@ def main():
          "degrees from the midamble on. In slot 2 the four users are turned by +120, -30, +75 and -150 degrees, "
          "so that the phase differences of the coefficient pairs fall below a cosine of 0.5 and have either "
          "sign. Every decision must be right."),
+        ("final_phases", phase_slots(), 23,
+         "Final revision, phase tracking with four active users: five slots on the channel of final_rotation, no "
+         "added noise, all four users 16QAM. The users are turned from the midamble on by the phases of slot 2 of "
+         "final_rotation (+120, -30, +75 and -150 degrees) in other orders or negated, so that in every slot each "
+         "user, and so each layer, is turned by 30 degrees or more. The bench runs this case after "
+         "final_rotation, which puts one of its slots in each of slices 3 to 7. Every decision must be right."),
     ]
     for name, slots, seed, description in cases:
         if arguments.only and name not in arguments.only:

@@ -242,7 +242,7 @@ def main():
     test_inactive_layers()
     test_widths(arguments.stress)
     test_committed_cases(["base_workload", "base_short", "base_reset", "base_corner", "base_unbiased", "final_workload",
-                          "final_rotation"])
+                          "final_rotation", "final_phases"])
     if failures:
         print(f"MODEL TEST FAIL ({len(failures)} checks)")
         sys.exit(1)

@@ -46,7 +46,7 @@ No figure below comes from a release run yet.
 | SLVT share | at most 25% of cells | slice 1.0%, top 0.8% | slice 1.0%, top 0.5% | make check-layout: slice-base-r12, top-base-r14; slice-final-r1, top-final-r1 |
 | Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,237 | 86,001 | slice-base-eco-full; slice-final-r1 |
 | RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top passes (no figure) | signoff coverage: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-r1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 17 of 20 | signoff mutants (doc/verification.rst); final slice `--only mutants` on f91784c; final top in top-final-r1's stopped run |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 17 of 20, whose new survivor a later case catches by hand | signoff mutants (doc/verification.rst); final slice `--only mutants` on f91784c; final top in top-final-r1's stopped run |
 | Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong | make scan-shift: top-base-r17; top-final-r1 |
 | Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +8.5 ps, hold +1.0 ps (FF) | FAIL: hold -5.9 ps at FF on the sign-off miss, the rest met | make flat-timing: top-base-r17; top-final-r1 |
 | Hand-off views | every view written and read back | READBACK PASS, 21 files | not run (the top is not signed off) | make handoff REV=base (5af65b8) |
