@@ -34,8 +34,9 @@ Release run
 run one at a time. Every flow step runs on 7 threads (``RELEASE_CORES``) and each sign-off run on 6
 (``SIGNOFF_CORES``), so that the run repeats exactly. A build stage that fails ends its revision, and a check that
 fails is reported while the run goes on. Each level is signed off as routed first, and the engineering change
-(``make eco``) is made only where that sign-off fails, followed by the change's own sign-off. The layout checks,
-scan shift, flat timing and hand-off then run on the layout that was signed off.
+(``make eco``) is made only where that sign-off fails, followed by the change's own sign-off. A sign-off run whose
+name has figures in ``runs/signoff.csv`` is held to them by sign-off's record check, and one without records its
+own. The layout checks, scan shift, flat timing and hand-off then run on the layout that was signed off.
 
 The run takes longer than a working session. From the single runs so far it is expected to take about 17 hours
 for the base revision, whose slice needs its engineering change, and 13 for the final revision, side by side.

@@ -35,11 +35,11 @@ build_stage() {
 
 # Key a check by the commit's tree and its inputs' checksums. A check whose key equals that of an earlier,
 # finished attempt keeps that attempt's status, so that a run stopped with its session goes on from where it
-# stopped. A work tree with changes never matches.
+# stopped. A work tree with changes never matches, apart from the figures that sign-off records.
 step_key() {
   local tree
   tree=$(git rev-parse 'HEAD^{tree}')
-  if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+  if [ -n "$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" ]; then
     tree="$tree with changes, $(date +%s%N)"
   fi
   { echo "$tree"; sha256sum "$@"; } | sha256sum | cut -c1-64
@@ -82,6 +82,15 @@ step() {
   return "$code"
 }
 
+# Sign off a level: held to its recorded figures, or recording them where runs/signoff.csv has none for its name
+signoff_run() {
+  local config=$1 name=$2
+  shift 2
+  local record=()
+  grep -q "^$name," runs/signoff.csv || record=(--record)
+  signoff run "$config" "$@" -j "$signoff_cores" "${record[@]}"
+}
+
 # Slice: the flow to global route, detailed route (alone), the rest of the flow, sign-off as routed
 build_stage slice-grt make grt LEVEL=mud_slice REV="$rev"
 build_stage slice-route flock "$lock" make route LEVEL=mud_slice REV="$rev"
@@ -95,13 +104,13 @@ variant=$rev
 before=$status
 # shellcheck disable=SC2046
 if ! step slice-signoff $(layout "$slice_results" "$rev") -- \
-    signoff run "signoff/mud_slice$configs.toml" -D variant="$rev" -j "$signoff_cores"; then
+    signoff_run "signoff/mud_slice$configs.toml" "mud_slice-$rev" -D variant="$rev"; then
   status=$before
   variant=${rev}_eco
   build_stage slice-eco flock "$lock" make eco LEVEL=mud_slice REV="$rev"
   # shellcheck disable=SC2046
   step slice-eco-signoff $(layout "$slice_results" "$variant") -- \
-    signoff run "signoff/mud_slice$configs.toml" -D variant="$variant" -j "$signoff_cores"
+    signoff_run "signoff/mud_slice$configs.toml" "mud_slice-$variant" -D variant="$variant"
 fi
 echo "$variant" > "$dir/variant"
 build_stage slice-abstract make abstract LEVEL=mud_slice REV="$rev" VIEW_VARIANT="$variant"
@@ -121,14 +130,14 @@ top_variant=$rev
 before=$status
 # shellcheck disable=SC2046
 if ! step top-signoff $(layout "$top_results" "$rev") "${slice_inputs[@]}" -- \
-    signoff run "signoff/calicut_mud$configs.toml" -D slice_signoff="mud_slice-$variant" -j "$signoff_cores"; then
+    signoff_run "signoff/calicut_mud$configs.toml" "calicut_mud-$rev" -D slice_signoff="mud_slice-$variant"; then
   status=$before
   top_variant=${rev}_eco
   build_stage top-eco flock "$lock" make eco LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
   # shellcheck disable=SC2046
   step top-eco-signoff $(layout "$top_results" "$top_variant") "${slice_inputs[@]}" -- \
-    signoff run "signoff/calicut_mud$configs.toml" -D variant="$top_variant" -D slice_signoff="mud_slice-$variant" \
-    -j "$signoff_cores"
+    signoff_run "signoff/calicut_mud$configs.toml" "calicut_mud-$top_variant" -D variant="$top_variant" \
+    -D slice_signoff="mud_slice-$variant"
 fi
 echo "$top_variant" > "$dir/top_variant"
 
