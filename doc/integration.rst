@@ -7,12 +7,13 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-The base revision is signed off at both levels: its slice reads SIGNOFF PASS (run slice-base-eco-full), and the
-top's r17, built on that slice's views, reads SIGNOFF PASS too (run top-base-r17). In the final revision the
+In single sign-off runs the base revision passes at both levels: its slice reads SIGNOFF PASS (run
+slice-base-eco-full), and the top's r17, built on that slice's views, reads SIGNOFF PASS too (run top-base-r17).
+The release run, which signs the design off from a clean checkout, has not been made. In the final revision the
 slice reads SIGNOFF PASS (run slice-final-r1). Its top is routed on that slice's views (run top-final-r1), missed
 hold by 5.9 ps at FF on one endpoint in sign-off, and has an engineering change that is not yet signed off. The
-open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the Interfaces document, and the design behind
-them in the Calicut-MUD plan.
+open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the
+Interfaces document, and the design behind them in the Calicut-MUD plan.
 
 Outline and layers
 ------------------

@@ -11,14 +11,14 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![mud_slice, base revision as signed off: the engineering change on r12, routed in its frozen outline (run slice-base-eco-full)](runs/mud_slice_base_eco_route.png)
 
-The **base revision is signed off at both levels**: its slice (run slice-base-eco-full, 28 checks) and its top
-(run top-base-r17, 29 checks) each read SIGNOFF PASS in one full `signoff run --record`. In the **final
-revision** the slice reads SIGNOFF PASS (run slice-final-r1, 29 checks) in the frozen outline with the base's
-pins. Its top (run top-final-r1) is routed with 0 violations on that slice's views and passes its layout, clock
-and scan checks, but **is not signed off**: sign-off missed hold by 5.9 ps at FF on one endpoint, inside the core
-reset synchronizer, and the engineering change that repairs it is being routed. Neither revision has yet been
-through the release run (`make signoff` from a clean checkout), which is what signs the design off; see
-[Release](#release). The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is
+**The design is not yet signed off.** That takes one release run (`make signoff` from a clean checkout) with
+SIGNOFF PASS at every level, and none has been made yet (see [Release](#release)). In single runs, the **base
+revision reads SIGNOFF PASS at both levels**: its slice (run slice-base-eco-full, 28 checks) and its top (run
+top-base-r17, 29 checks), each in one full `signoff run --record`. In the **final revision** the slice reads
+SIGNOFF PASS (run slice-final-r1, 29 checks) in the frozen outline with the base's pins. Its top (run
+top-final-r1) is routed with 0 violations on that slice's views and passes its layout, clock and scan checks, but
+its sign-off missed hold by 5.9 ps at FF on one endpoint, inside the core reset synchronizer. The engineering
+change that repairs it is being routed. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is
 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Every open item is listed in
 [signoff/pending](signoff/pending).
 
