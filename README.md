@@ -31,11 +31,11 @@ No figure below comes from a release run yet.
 | Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off: slack failed (hold -5.9 ps at FF), 26 checks passed before the run was stopped in drc | top-base-r17 (5af65b8); top-final-r1 (5d2cdc7) |
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | 1000 | signoff bench: top-base-r17; slice-final-r1 |
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | 3,549 | signoff bench: top-base-r17; slice-final-r1 |
-| Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps (SS), hold +0.98 ps (FF) | setup +8.5 ps (SS), hold +6.6 ps (FF) | slice-base-eco-full; slice-final-r1 |
-| Top setup and hold, same conditions | 0 | setup +54.7 ps, hold +5.2 ps | setup +18.1 ps, hold -5.9 ps on 1 of 8,670 endpoints (`u_reset/core_reset_n`) | top-base-r17; top-final-r1 (`--only parasitics,slack`) |
+| Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps (SS), hold +0.98 ps (FF); estimates on the SRAM paths | setup +8.5 ps (SS), hold +6.6 ps (FF); as base | slice-base-eco-full; slice-final-r1 |
+| Top setup and hold, same conditions | 0 | setup +54.7 ps, hold +5.2 ps; estimates at the slice pins (slice Liberty) | setup +18.1 ps, hold -5.9 ps on 1 of 8,670 endpoints (`u_reset/core_reset_n`); as base | top-base-r17; top-final-r1 (`--only parasitics,slack`) |
 | Slice and top detailed routing | 0 violations | 0 and 0 | 0 and 0 | router and sign-off routing check: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-r1 |
-| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0, lvs clean, 0.57%, 49.4 mW | drc 0 (62 windows), lvs clean, 0.48%, 52.9 mW | slice-base-eco-full; slice-final-r1 |
-| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, 1.16% VDD, 407.6 mW | lvs, ir and power pass (the stopped run wrote no figures), drc not run | top-base-r17; top-final-r1 |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0, lvs clean, IR drop 0.57% and 49.4 mW (estimates) | drc 0 (62 windows), lvs clean, IR drop 0.48% and 52.9 mW (estimates) | slice-base-eco-full; slice-final-r1 |
+| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.16% VDD and 407.6 mW (estimates) | lvs, ir and power pass (the stopped run wrote no figures), drc not run | top-base-r17; top-final-r1 |
 | Slice clock slew (TT) and data slew | 60 ps, 320 ps | 42.7 ps, met | 55.6 ps, met | slice-base-eco-full; slice-final-r1 |
 | Top clock and data slew, port skew | 60 ps, 320 ps, 45.5 ps | 41.4 ps, 291.2 ps, 25.1 ps | clocks and electrical pass (no figures, as above) | top-base-r17; top-final-r1 |
 | Slice insertion delay (SS, FF) | reported | 270.1 ps, 166.4 ps | 265.8 ps, 164.2 ps | make check-clock: slice-base-eco-full; slice-final-r1 |
@@ -51,7 +51,9 @@ No figure below comes from a release run yet.
 | Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +8.5 ps, hold +1.0 ps (FF) | FAIL: hold -5.9 ps at FF on the sign-off miss, the rest met | make flat-timing: top-base-r17; top-final-r1 |
 | Hand-off views | every view written and read back | READBACK PASS, 21 files | not run (the top is not signed off) | make handoff REV=base (5af65b8) |
 
-The slices' Liberty models read hold at the slice boundary 10 to 16 ps better than flat timing, mostly because
+Figures marked as estimates rest on the SRAM's typical-only model (2 mW an SRAM, a 10% derate on its arcs) or on
+the slice's abstract and Liberty models. The slices' Liberty models read hold at the slice boundary 10 to 16 ps
+better than flat timing, mostly because
 flat timing applies the 5% on-chip-variation derate inside the slices (runs/top-base-route.rst). Flat timing is
 therefore the check that decides the boundary.
 
