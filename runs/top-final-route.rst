@@ -158,3 +158,30 @@ ended with 0 router violations in four iterations. The router's checker then fou
 (corner spacing, minimum width, an end-of-line keep-out on M2 and M3) and 224 in the held wires, and the first
 cleaning pass grew to 173 violations at 30% of its first iteration with 20 GB. This is what the slice's change
 had shown, so the pass was stopped, and the top's change is routed in full from its guides, as the slice's is.
+
+``make eco LEVEL=calicut_mud REV=final SLICE_VIEWS=built ECO_SIGNOFF_DIR=.../calicut_mud-final-timing`` then ran
+again with ``ECO_ROUTE_MODE=full`` (13:56 to 15:44, 12 threads, alone among the detailed routes). The change was
+the same five buffers, and every signal net was routed again from the guides in 1 h 33 min with a peak of
+11.7 GB, ending with 0 violations and no antenna repair:
+
+=========  ========  ========  ========  ========  ========  ========  ========
+Iteration  0         1         2         3         4         5         6
+=========  ========  ========  ========  ========  ========  ========  ========
+final_eco  6,446     882       484       13        4         4         0
+final-r1   6,422     841       508       24        8         8         0
+=========  ========  ========  ========  ========  ========  ========  ========
+
+The change's own timing on its extracted wires (``flow/eco_timing.tcl``):
+
+::
+
+   eco: after routing, extracted, slow: worst setup 17.79 ps, worst hold 15.37 ps
+   eco: after routing, extracted, typical: worst setup 94.35 ps, worst hold 7.39 ps
+   eco: after routing, extracted, fast: worst setup 139.05 ps, worst hold 5.12 ps
+   eco: hold u_reset/core_reset_n$_DFF_P_/D after routing: slow 101.29 ps typical 55.81 ps fast 25.38 ps
+   eco: hold u_bus_col0/data_out[65]$_DFF_P_/D after routing: slow 53.09 ps typical 34.74 ps fast 23.28 ps
+
+The reset synchronizer's endpoint gained 31 ps at FF, where the estimate before routing gave 14 ps. The full route
+also routed the clock nets again, and which wires account for the difference was not examined. ORFS's final report of the change read 576 clock-buffer
+pins of its extraction as unknown (STA-1648), the names with slashes that the change had made plain; the views and
+sign-off read their own extraction and are not affected.
