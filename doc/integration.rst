@@ -11,7 +11,8 @@ In single sign-off runs the base revision passes at both levels: its slice reads
 slice-base-eco-full), and the top's r17, built on that slice's views, reads SIGNOFF PASS too (run top-base-r17).
 The release run, which signs the design off from a clean checkout, has not been made. In the final revision the
 slice reads SIGNOFF PASS (run slice-final-r1). Its top is routed on that slice's views (run top-final-r1), missed
-hold by 5.9 ps at FF on one endpoint in sign-off, and has an engineering change that is not yet signed off. The
+hold by 5.9 ps at FF on one endpoint in sign-off, and has an engineering change (``final_eco``, hold +5.1 ps at FF
+on its extracted wires) that is not yet signed off. The
 open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the
 Interfaces document, and the design behind them in the Calicut-MUD plan.
 
@@ -311,7 +312,8 @@ Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4
 State                    signed off at both levels        slice signed off in the frozen outline and pins
                          (slice-base-eco-full,            (slice-final-r1, 54.9% utilization placed); top
                          top-base-r17)                    routed on its views (top-final-r1), hold -5.9 ps at
-                                                          FF in sign-off, engineering change not signed off
+                                                          FF in sign-off; engineering change ``final_eco``
+                                                          routed (hold +5.1 ps at FF), not signed off
 =======================  ===============================  ==================================================
 
 Views
@@ -473,8 +475,9 @@ Open items
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
 final revision's top    routed, every layout, clock and scan check met; sign-off missed    top-final-r1
-                        hold by 5.9 ps at FF on ``u_reset/core_reset_n``, and its
-                        engineering change ``final_eco`` has no sign-off run, so
+                        hold by 5.9 ps at FF on ``u_reset/core_reset_n``; its
+                        engineering change ``final_eco`` (hold +5.1 ps at FF on its
+                        extracted wires) has no finished sign-off run, so
                         ``make handoff REV=final`` has not run
 release run             ``make signoff`` from a clean checkout has not been run            none
 top hold margin         +5.2 ps at FF in sign-off, and the base slice's own +0.98 ps at    top-base-r17,

@@ -127,7 +127,8 @@ Item                           Best figure                                      
 =============================  ==========================================================  ======================
 final top sign-off             hold -5.9 ps at FF on ``u_reset/core_reset_n`` (1 of 8,670  top-final-r1
                                endpoints), setup +18.1 ps; the engineering change
-                               ``final_eco`` is being routed and has no sign-off run
+                               ``final_eco`` reads hold +5.1 ps at FF on its extracted
+                               wires and has no finished sign-off run
 release run                    not yet made                                                none
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17
                                flat timing, 11.2 and 10.5 ps of it from the derate

@@ -284,7 +284,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
    * - top-final-r1
      - 83004e9, views of slice-final-r1; routed and checked on 5d2cdc7
      - routed, GDS, check-layout, check-clock, scan shift, flat timing; sign-off stopped in drc with slack
-       failed (26 checks passed); engineering change being routed
+       failed (26 checks passed); engineering change ``final_eco`` routed in full (0 violations, hold +5.1 ps
+       at FF, setup +17.8 ps on its extracted wires), its check-layout met, its sign-off not finished
      - +18.1 (sign-off, SS)
      - 0
      - -5.9 at FF on 1 endpoint (sign-off)

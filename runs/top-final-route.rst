@@ -185,3 +185,10 @@ The reset synchronizer's endpoint gained 31 ps at FF, where the estimate before 
 also routed the clock nets again, and which wires account for the difference was not examined. ORFS's final report of the change read 576 clock-buffer
 pins of its extraction as unknown (STA-1648), the names with slashes that the change had made plain; the views and
 sign-off read their own extraction and are not affected.
+
+``make check-layout LEVEL=calicut_mud REV=final TOP_VARIANT=final_eco SLICE_VIEWS=built`` on the change's
+``6_final.odb`` met every target. Its clock check reads the registers within 57.5 ps at SS and 47.2 ps at FF, and
+the slice pins lead them by 235.8 to 258.3 ps at SS against the slice's 265.8 ps. ``signoff run
+signoff/calicut_mud_final.toml -D variant=final_eco --record -j 12`` started at 15:45; its slack check passed
+(33 of 33 items) after 130 s, and the run had not finished when this was written. Flat timing and the scan shift
+on the change's netlist were running beside it.
