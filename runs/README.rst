@@ -358,6 +358,7 @@ survivors' tests and the skid buffer's RTL; its time says nothing of CI's on a q
 
 On 26 December the clean-clone runs of 6a495e8, 037ec41 and 7e72834 with an empty HOME passed in 1,129, 1,339
 and 1,329 s beside the flow's runs. That of 5d2cdc7 passed in 1,090 s beside the final top's last flow stage, and
-that of 3b6909d in 1,389 s at nice 10 beside a 12-thread detailed route.
+that of 3b6909d in 1,389 s at nice 10 beside a 12-thread detailed route, and that of 7e9b514 in 1,213 s beside
+flat timing and the scan shift.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the slice's full run of r8); it is not edited by hand.

@@ -189,6 +189,22 @@ sign-off read their own extraction and are not affected.
 ``make check-layout LEVEL=calicut_mud REV=final TOP_VARIANT=final_eco SLICE_VIEWS=built`` on the change's
 ``6_final.odb`` met every target. Its clock check reads the registers within 57.5 ps at SS and 47.2 ps at FF, and
 the slice pins lead them by 235.8 to 258.3 ps at SS against the slice's 265.8 ps. ``signoff run
-signoff/calicut_mud_final.toml -D variant=final_eco --record -j 12`` started at 15:45; its slack check passed
-(33 of 33 items) after 130 s, and the run had not finished when this was written. Flat timing and the scan shift
-on the change's netlist were running beside it.
+signoff/calicut_mud_final.toml -D variant=final_eco --record -j 12`` started at 15:45 and was stopped at 16:06,
+since it could not finish within the session. By then 23 checks had passed: lock, placement, size, structure,
+parasitics, electrical, slack (33 of 33 items), corners, design, crossings, equiv, frozen, bench (with
+``final_phases``), exceptions, constrained, clocks, sdc, rtl, coverage, gatesim, grid, macros and power. routing,
+ir, mutants, lvs, drc, levels, goals, faults and record had not finished, and the run wrote no report, so it is
+not a sign-off. The next full run of the change starts from its saved database.
+
+On the change's netlists, ``make scan-shift REV=final TOP_VARIANT=final_eco`` passed all 18 chains with 0 bits
+wrong. ``make flat-timing REV=final TOP_VARIANT=final_eco NUM_CORES=2`` met the functional mode at both corners,
+and its scan-shift sessions were still running at the session's end, so they have no result:
+
+::
+
+   flat_timing: func slow setup           15.2 ps  ok
+   flat_timing: func slow hold            15.4 ps  ok
+   flat_timing: func fast hold             5.1 ps  ok
+   flat_timing: func fast hold_into       38.7 ps  ok
+   flat_timing: func fast hold_out        26.1 ps  ok
+   FLAT TIMING PASS: func fast

@@ -19,8 +19,8 @@ SIGNOFF PASS (run slice-final-r1, 29 checks) in the frozen outline with the base
 top-final-r1) is routed with 0 violations on that slice's views and passes its layout, clock and scan checks, but
 its sign-off missed hold by 5.9 ps at FF on one endpoint, inside the core reset synchronizer. Its engineering
 change (`final_eco`, five hold buffers, routed again in full with 0 violations) reads hold +5.1 ps at FF and setup
-+17.8 ps at SS on its extracted wires and meets every layout and clock target; its full sign-off run was still
-going when this was written. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is
++17.8 ps at SS on its extracted wires and meets every layout and clock target. Its first full sign-off run passed
+23 checks, slack among them, before it was stopped unfinished at the end of a session, so it has no verdict. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is
 162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Every open item is listed in
 [signoff/pending](signoff/pending).
 
@@ -30,7 +30,7 @@ No figure below comes from a release run yet.
 | Target | Specification | base | final | Runs |
 |---|---|---|---|---|
 | Sign-off verdict, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, frozen outline and pins held | slice-base-eco-full (286c5c2); slice-final-r1 (5af65b8) |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r1: slack failed (hold -5.9 ps at FF), 26 checks passed before the run was stopped in drc; its change `final_eco`: full run not finished | top-base-r17 (5af65b8); top-final-r1 (5d2cdc7) |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r1: slack failed (hold -5.9 ps at FF), 26 checks passed before the run was stopped in drc; its change `final_eco`: 23 checks passed, slack among them, before the run was stopped, no verdict | top-base-r17 (5af65b8); top-final-r1 (5d2cdc7) |
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | 1000 | signoff bench: top-base-r17; slice-final-r1 |
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | 3,549 | signoff bench: top-base-r17; slice-final-r1 |
 | Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps (SS), hold +0.98 ps (FF); estimates on the SRAM paths | setup +8.5 ps (SS), hold +6.6 ps (FF); as base | slice-base-eco-full; slice-final-r1 |
@@ -49,8 +49,8 @@ No figure below comes from a release run yet.
 | Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,237 | 86,001 | slice-base-eco-full; slice-final-r1 |
 | RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top passes (no figure) | signoff coverage: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-r1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 17 of 20, whose new survivor a later case catches by hand | signoff mutants (doc/verification.rst); final slice `--only mutants` on f91784c; final top in top-final-r1's stopped run |
-| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong | make scan-shift: top-base-r17; top-final-r1 |
-| Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +8.5 ps, hold +1.0 ps (FF) | FAIL: hold -5.9 ps at FF on the sign-off miss, the rest met | make flat-timing: top-base-r17; top-final-r1 |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong (r1 and `final_eco`) | make scan-shift: top-base-r17; top-final-r1 |
+| Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +8.5 ps, hold +1.0 ps (FF) | r1 FAIL: hold -5.9 ps at FF on the sign-off miss; `final_eco`, functional mode: setup +15.2 ps (SS), hold +5.1 ps (FF), scan-shift mode not finished | make flat-timing: top-base-r17; top-final-r1 |
 | Hand-off views | every view written and read back | READBACK PASS, 21 files | not run (the top is not signed off) | make handoff REV=base (5af65b8) |
 
 Figures marked as estimates rest on the SRAM's typical-only model (2 mW an SRAM, a 10% derate on its arcs) or on
