@@ -401,16 +401,18 @@ ci-top:
 # Everything from a clean checkout (scripts/release.sh): both revisions side by side, each with its slice first and
 # then the top on the slice's own views, and a summary at the end (scripts/release_summary.py, also in
 # build/release/summary.txt). A build stage that fails ends its revision; a check that fails is reported and the
-# run goes on. Detailed routes take turns. Every flow step runs on RELEASE_CORES threads and each sign-off run on
-# SIGNOFF_CORES, so that a run repeats exactly. A run stopped with its session is started again the same way, and
-# keeps the finished stages and the checks whose inputs are unchanged.
+# run goes on. Detailed routes take turns, on ROUTE_CORES threads, since the other revision is not routing then;
+# every other flow step runs on RELEASE_CORES threads and each sign-off run on SIGNOFF_CORES, so that a run repeats
+# exactly. A run stopped with its session is started again the same way, and keeps the finished stages and the
+# checks whose inputs are unchanged.
 RELEASE_REVS ?= base final
-RELEASE_CORES ?= 7
+RELEASE_CORES ?= 6
+ROUTE_CORES ?= 10
 SIGNOFF_CORES ?= 6
 signoff:
 	mkdir -p $(BUILD)/release
 	status=0; \
-	$(MAKE) -k -j2 $(addprefix release-,$(RELEASE_REVS)) NUM_CORES=$(RELEASE_CORES) ECO_ROUTE_CORES=$(RELEASE_CORES) \
+	$(MAKE) -k -j2 $(addprefix release-,$(RELEASE_REVS)) NUM_CORES=$(RELEASE_CORES) ECO_ROUTE_CORES=$(ROUTE_CORES) \
 	  || status=1; \
 	$(PYTHON) scripts/release_summary.py $(BUILD) $(RELEASE_REVS) > $(BUILD)/release/summary.txt || status=1; \
 	cat $(BUILD)/release/summary.txt; \
@@ -418,7 +420,7 @@ signoff:
 	exit $$status
 
 release-%:
-	BUILD=$(BUILD) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/release.sh $*
+	BUILD=$(BUILD) SIGNOFF_CORES=$(SIGNOFF_CORES) ROUTE_CORES=$(ROUTE_CORES) scripts/release.sh $*
 
 # A damaged copy (DAMAGE, source, folder, level, revision) must fail check-layout on the named target
 define reject

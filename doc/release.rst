@@ -31,12 +31,19 @@ Release run
 
 ``make signoff`` (``scripts/release.sh`` for each revision, ``scripts/release_summary.py`` for the summary in
 ``build/release/summary.txt``) runs the two revisions side by side. The detailed routes, which take up to 28 GB,
-run one at a time. Every flow step runs on 7 threads (``RELEASE_CORES``) and each sign-off run on 6
-(``SIGNOFF_CORES``), so that the run repeats exactly. A build stage that fails ends its revision, and a check that
-fails is reported while the run goes on. Each level is signed off as routed first, and the engineering change
-(``make eco``) is made only where that sign-off fails, followed by the change's own sign-off. A sign-off run whose
-name has figures in ``runs/signoff.csv`` is held to them by sign-off's record check, and one without records its
-own. The layout checks, scan shift, flat timing and hand-off then run on the layout that was signed off.
+run one at a time, on 10 threads (``ROUTE_CORES``), since the other revision is then doing lighter work. Every
+other flow step runs on 6 threads (``RELEASE_CORES``) and each sign-off run on 6 (``SIGNOFF_CORES``), so that the
+run repeats exactly. A build stage that fails ends its revision, and a check that fails is reported while the run
+goes on. Each level is signed off as routed first, and the engineering change (``make eco``) is made only where
+that sign-off fails, followed by the change's own sign-off. The layout checks, scan shift, flat timing and hand-off
+then run on the layout that was signed off.
+
+Every sign-off run of the release records its figures (``--record``) in the release checkout's
+``runs/signoff.csv``. The release starts from an empty ``build/`` and on thread counts that the development runs
+did not all use, so its routes, and with them its figures, are its own; holding them to another run's figures
+would send a level to the engineering change for a difference in wire length. The summary lists, for each
+sign-off run, every recorded figure that differs from the committed ``runs/signoff.csv``, and the release's file
+is committed afterwards as the record of the release.
 
 The run takes longer than a working session. From the single runs so far it is expected to take about 17 hours
 for the base revision, whose slice needs its engineering change, and 13 for the final revision, side by side.

@@ -6,7 +6,10 @@ Usage: release_summary.py BUILD REV...
 
 import datetime
 import json
+import csv
+import io
 import os
+import subprocess
 import sys
 
 BUILD_STAGES = ["slice-grt", "slice-route", "slice-final", "slice-eco", "slice-abstract", "top-grt", "top-route",
@@ -91,6 +94,41 @@ def signoff_line(build, name):
     return line
 
 
+def read_records(text):
+    records = {}
+    for row in csv.reader(io.StringIO(text)):
+        if len(row) == 3 and row[0] != "name":
+            records.setdefault(row[0], {})[row[1]] = row[2]
+    return records
+
+
+def committed_records():
+    """runs/signoff.csv as committed, which the release's own sign-off runs overwrite in the work tree."""
+    try:
+        text = subprocess.run(["git", "show", "HEAD:runs/signoff.csv"], capture_output=True, text=True,
+                              check=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        return None, f"no committed records ({error})"
+    return read_records(text), None
+
+
+def record_line(name, release, committed):
+    """The figures that the release recorded for NAME against the committed ones, for the record only."""
+    mine = release.get(name)
+    if mine is None:
+        return f"{name}: the release recorded no figures"
+    theirs = committed.get(name)
+    if theirs is None:
+        return f"{name}: {len(mine)} figures recorded, none committed before"
+    changed = []
+    for key in sorted(mine):
+        if theirs.get(key) != mine[key]:
+            changed.append(f"{key} {theirs.get(key, '-')} -> {mine[key]}")
+    if not changed:
+        return f"{name}: all {len(mine)} recorded figures equal the committed ones"
+    return f"{name}: against the committed records, " + "; ".join(changed)
+
+
 def summarize(build, rev):
     folder = os.path.join(build, "release", rev)
     variant = read(os.path.join(folder, "variant"))
@@ -123,6 +161,10 @@ def summarize(build, rev):
     names += [f"calicut_mud-{rev}"] + ([f"calicut_mud-{rev}_eco"] if "top-signoff" in failed_signoffs else [])
     for name in names:
         print("  " + signoff_line(build, name))
+    committed, error = committed_records()
+    release = read_records(read("runs/signoff.csv") or "")
+    for name in names:
+        print("  " + (error or record_line(name, release, committed)))
     print(f"  revision {rev}: {'PASS' if ok else 'FAIL'}")
     return ok
 
