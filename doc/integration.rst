@@ -7,12 +7,10 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-In single sign-off runs the base revision passes at both levels: its slice reads SIGNOFF PASS (run
-slice-base-eco-full), and the top's r17, built on that slice's views, reads SIGNOFF PASS too (run top-base-r17).
-The release run, which signs the design off from a clean checkout, has not been made. In the final revision the
-slice reads SIGNOFF PASS (run slice-final-r1). Its top is routed on that slice's views (run top-final-r1), missed
-hold by 5.9 ps at FF on one endpoint in sign-off, and has an engineering change (``final_eco``, hold +5.1 ps at FF
-on its extracted wires) that is not yet signed off. The
+In single sign-off runs both revisions pass at both levels, each level in one full run: the base's slice
+(run slice-base-eco-full) and its top r17, built on that slice's views (run top-base-r17), and the final's slice
+(run slice-final-r1) and its top, whose layout is the engineering change ``final_eco`` of r1 (run top-final-eco).
+The release run, which signs the design off from a clean checkout, has started and not finished. The
 open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the
 Interfaces document, and the design behind them in the Calicut-MUD plan.
 
@@ -257,8 +255,9 @@ Chains   Clock         Flops                                                    
 The longest chain sets a load of 4,636 shift cycles in ``base`` and 4,930 in ``final``, 46.4 and 49.3 us at
 10 ns. The scan shift simulation, which checks each chain's length and polarity against its flops, passed on all
 18 chains of the routed netlists of both revisions (top-base-r17 with the slice variant ``base_eco``, top-final-r1
-with slice-final-r1), 0 bits wrong, and reports chain 16 as inverting. The chains' port budgets are in the table of
-port budgets above. Inside a slice, the slice keeps 30% of the period at its scan ports and leaves 70% to the top.
+and top-final-eco with slice-final-r1), 0 bits wrong, and reports chain 16 as inverting. The chains' port budgets
+are in the table of port budgets above. Inside a slice, the slice keeps 30% of the period at its scan ports and
+leaves 70% to the top.
 
 Each slice chain's ports lie on the south edge under its column, 1 um apart with the lowest chain outermost,
 computed from ``scripts/calicut_mud_floorplan.tcl``:
@@ -309,11 +308,9 @@ Other registers          as in the Interfaces document    the same
                                                           (vectors 32 to 263 and 280 to 511)
 Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
                          (signoff bench, top, 36a8239)
-State                    signed off at both levels        slice signed off in the frozen outline and pins
-                         (slice-base-eco-full,            (slice-final-r1, 54.9% utilization placed); top
-                         top-base-r17)                    routed on its views (top-final-r1), hold -5.9 ps at
-                                                          FF in sign-off; engineering change ``final_eco``
-                                                          routed (hold +5.1 ps at FF), not signed off
+State                    signed off at both levels        signed off at both levels in the frozen outlines
+                         (slice-base-eco-full,            and pins (slice-final-r1, 54.9% utilization
+                         top-base-r17)                    placed; top-final-eco)
 =======================  ===============================  ==================================================
 
 Views
@@ -421,6 +418,38 @@ the derate taken off the slices' own cells and nets, flat timing reads +54.9 ps 
 5.0 ps of the outbound difference is left unexplained. Allow 10 to 16 ps at FF for it, or time the boundary flat
 (runs/top-base-route.rst, section "Sign-off of r17").
 
+Hand-off, final revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff REV=final TOP_VARIANT=final_eco`` delivered the slice slice-final-r1 (variant ``final``) and the
+top's engineering change ``final_eco`` with their sign-off runs (both SIGNOFF PASS) on 26 December, from a work
+tree of 7a61a85 whose sign-off records were being written (the manifest marks it dirty). It read back all 21 files
+and passed (READBACK PASS, about 2 minutes, two threads). An earlier attempt that day, made while the top's
+sign-off run was still in drc, failed as it must: that run's folder had no report yet.
+
+==========================  ==================================================================================
+View                        Read back
+==========================  ==================================================================================
+``mud_slice.lef``           1 macro, 162.648 x 174.15 um, 226 pins (224 signal, VDD, VSS), the same 224 signal
+                            pins as each Liberty model
+``mud_slice_*.lib``         1 cell, 226 pins and 6 buses, 330 arc sets, 660 arcs at each corner
+``mud_slice.synth.v``       83 modules, 84,568 cells, 6 SRAMs
+``mud_slice.v``             1 module, 86,007 cells, 6 SRAMs, 224 port bits
+``calicut_mud.synth.v``     110 modules, 11,876 cells, 8 slices
+``calicut_mud.v``           1 module, 16,599 cells, 8 slices, 346 port bits
+``mud_slice.gds``           175 cells, top cell ``mud_slice``, 162.648 x 174.15 um
+``calicut_mud.gds``         192 cells, 722.412 x 369.09 um, 8 slice instances, the slice cell with the same
+                            848,966 shapes and 174 child cells as ``mud_slice.gds``
+``mud_slice_*.spef``        4,827,871 lines, 85,653 nets, the three corners identical
+``calicut_mud_*.spef``      1,192,211 lines, 17,458 nets, the three corners identical
+SDC, both levels and modes  read on the final netlists at SS without a warning
+sign-off runs               both SIGNOFF PASS; every delivered file that they read has their recorded checksum
+==========================  ==================================================================================
+
+On these databases the top's sign-off, through the slice models, gives hold at FF of +48.3 ps into the slices
+and +41.6 ps out of them, where flat timing gives +38.7 ps and +26.1 ps: 9.6 and 15.5 ps, the same differences as
+in the base revision to 0.1 ps (runs/top-final-route.rst, section "Sign-off of the change (top-final-eco)").
+
 Hand-off trial, base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -463,8 +492,7 @@ an SDC whose reference register does not exist and one whose load names a port t
 reported as FAIL, and the damaged Liberty and netlist also failed the comparison with the sign-off run's checksums.
 
 The read-back does not compare layouts (no XOR of the slice in the top), does not read the SPEF with a parasitic
-reader, and does not check the netlists against each other. The final revision's top is not signed off yet, so
-``REV=final`` has not been run.
+reader, and does not check the netlists against each other.
 
 Open items
 ----------
@@ -474,17 +502,15 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-final revision's top    routed, every layout, clock and scan check met; sign-off missed    top-final-r1
-                        hold by 5.9 ps at FF on ``u_reset/core_reset_n``; its
-                        engineering change ``final_eco`` (hold +5.1 ps at FF on its
-                        extracted wires) has no finished sign-off run, so
-                        ``make handoff REV=final`` has not run
-release run             ``make signoff`` from a clean checkout has not been run            none
-top hold margin         +5.2 ps at FF in sign-off, and the base slice's own +0.98 ps at    top-base-r17,
-                        FF (``u_corr/samples[81]``) is below the 4 to 6 ps that flat       slice-base-eco-full
-                        timing can lose; flat timing passes with +1.0 ps there
-slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out) better    top-base-r17
-                        than flat timing, 11.2 and 10.5 ps of it from the 5% derate
+release run             ``make signoff`` from a clean checkout of 7a61a85 started on 26   release of
+                        December and has not finished; it outlasts a session              7a61a85
+top hold margin         base: +5.2 ps at FF in sign-off, and the base slice's own +0.98   top-base-r17,
+                        ps at FF (``u_corr/samples[81]``) is below the 4 to 6 ps that     slice-base-eco-full,
+                        flat timing can lose; flat timing passes with +1.0 ps there;      top-final-eco
+                        final: +5.1 ps at FF in sign-off and in flat timing
+slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out) better   top-base-r17,
+                        than flat timing in both revisions, 11.2 and 10.5 ps of it from   top-final-eco
+                        the 5% derate (base)
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

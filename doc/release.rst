@@ -6,7 +6,8 @@ fixed at RTL freeze. The release is one run of ``make signoff`` on a clean check
 empty ``build/``. That run builds both revisions at both levels to GDS, signs each level off (with an engineering
 change where a level's own sign-off fails), and runs the layout and clock checks, the scan shift, flat timing and
 the hand-off. The commit becomes release 1.0 when that run reads SIGNOFF PASS at every level and its own checks
-pass. No commit has been through that run yet, so release 1.0 has no commit so far.
+pass. The run of the candidate commit 7a61a85 started on 26 December and has not finished, so release 1.0 has
+no commit so far.
 
 Contents
 --------
@@ -118,11 +119,17 @@ The physical design changed in these steps, each for the run named:
      - the top's M2-to-M7 via stacks with two cuts and M3 pads of 106 nm in place of 496 nm, hold repair on the
        global route, and a 30% slew margin
      - top r16: 52 M3 routing faults against the pads, hold -9.7 ps at FF and clock slew 78.2 ps in its sign-off
-   * - 7e72834, 5d2cdc7
+   * - 7e72834, 5d2cdc7, 7a61a85
      - the release run signs off each level as routed first and makes the engineering change only where that
-       fails, runs both revisions side by side, and goes on after a stop from the stages and checks already done
-     - the final slice passes as routed, the final top needs a change, and the run takes longer than a working
-       session
+       fails, runs both revisions side by side, and goes on after a stop from the stages and checks already done;
+       its detailed routes run one at a time on 10 threads, and its sign-off runs record their own figures
+     - the final slice passes as routed, the final top needs a change, the run takes longer than a working
+       session, and its routes differ from the development runs' (other thread counts)
+   * - 16c79ea, 9ae3b6b
+     - an engineering change on the routed final top (five hold buffers, routed again in full); the change's
+       slack helper takes the worst of the top's path groups
+     - top-final-r1's sign-off: hold -5.9 ps at FF on ``u_reset/core_reset_n``; top-final-eco then read SIGNOFF
+       PASS
 
 Open items
 ----------
@@ -132,13 +139,10 @@ Open items
 =============================  ==========================================================  ======================
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
-final top sign-off             hold -5.9 ps at FF on ``u_reset/core_reset_n`` (1 of 8,670  top-final-r1
-                               endpoints), setup +18.1 ps; the engineering change
-                               ``final_eco`` reads hold +5.1 ps at FF on its extracted
-                               wires and has no finished sign-off run
-release run                    not yet made                                                none
-slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17
-                               flat timing, 11.2 and 10.5 ps of it from the derate
+release run                    started on 26 December on 7a61a85, not finished             release of 7a61a85
+slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
+                               flat timing in both revisions, 11.2 and 10.5 ps of it from  top-final-eco
+                               the derate (base)
 CI's slice placement           54.1% utilization against 50 to 54% (the flow's placement   CI run of f069d97
                                reads 52.6%)
 base slice hold margin         +0.98 ps at FF in sign-off, +1.0 ps in flat timing          slice-base-eco-full

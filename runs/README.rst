@@ -284,14 +284,23 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
    * - top-final-r1
      - 83004e9, views of slice-final-r1; routed and checked on 5d2cdc7
      - routed, GDS, check-layout, check-clock, scan shift, flat timing; sign-off stopped in drc with slack
-       failed (26 checks passed); engineering change ``final_eco`` routed in full (0 violations, hold +5.1 ps
-       at FF, setup +17.8 ps on its extracted wires), its check-layout met, its sign-off not finished
+       failed (26 checks passed)
      - +18.1 (sign-off, SS)
      - 0
      - -5.9 at FF on 1 endpoint (sign-off)
      - 0
      - 0 violations (router and sign-off)
      - 7.3% placed
+   * - top-final-eco
+     - engineering change ``final_eco`` of top-final-r1 on 16c79ea; signed off on 9ae3b6b
+     - five hold buffers, routed in full, GDS, check-layout, check-clock, scan shift, flat timing, hand-off;
+       full sign-off: SIGNOFF PASS (30 checks)
+     - +17.9 (sign-off, SS)
+     - 0
+     - +5.1 at FF (sign-off)
+     - 0
+     - 0 violations (router and sign-off)
+     - 2,794.6 (sign-off, top cells)
 
 .. include:: slice-base-place.rst
 

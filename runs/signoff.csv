@@ -18,6 +18,25 @@ calicut_mud-base,setup_slack_ns,0.054655
 calicut_mud-base,synth_cells,11886
 calicut_mud-base,timed_endpoints,17670
 calicut_mud-base,wire_length_um,236124
+calicut_mud-final_eco,bench_accepted_permille,1000
+calicut_mud-final_eco,bench_cycles,15876
+calicut_mud-final_eco,bench_slot_cycles,3549
+calicut_mud-final_eco,bench_slot_output_cycles,3031
+calicut_mud-final_eco,bench_workload_end_ns,14420
+calicut_mud-final_eco,bench_workload_start_ns,70
+calicut_mud-final_eco,cell_area_um2,2794.61
+calicut_mud-final_eco,core_area_um2,265696
+calicut_mud-final_eco,die_area_um2,266635
+calicut_mud-final_eco,excepted_endpoints,352
+calicut_mud-final_eco,exceptions,14
+calicut_mud-final_eco,hold_slack_ns,0.005116
+calicut_mud-final_eco,max_delays_ns,13.409
+calicut_mud-final_eco,period_ns,0.909
+calicut_mud-final_eco,power_mw,435.416
+calicut_mud-final_eco,setup_slack_ns,0.017857
+calicut_mud-final_eco,synth_cells,11868
+calicut_mud-final_eco,timed_endpoints,17670
+calicut_mud-final_eco,wire_length_um,236965
 mud_slice-base,bench_accepted_permille,1000
 mud_slice-base,bench_cycles,19749
 mud_slice-base,bench_slot_cycles,3081

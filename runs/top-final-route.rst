@@ -136,8 +136,8 @@ buffer. The 89 ps of skew is more than the 73 ps of the path, and the global rou
 the same lines (doc/verification.rst). The fourth, 99 (``mud_midamble_corr.sv:90``, slice 4's layer-0 load of the
 midamble correlator stuck off), is new to the final revision and is treated in doc/verification.rst.
 
-Engineering change on the routed top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Engineering change on the routed top (top-final-eco)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco LEVEL=calicut_mud REV=final SLICE_VIEWS=built ECO_SIGNOFF_DIR=.../calicut_mud-final-timing`` reads
 those parasitics. Its first attempt stopped before any change, because the top has several path groups and the
@@ -188,17 +188,60 @@ sign-off read their own extraction and are not affected.
 
 ``make check-layout LEVEL=calicut_mud REV=final TOP_VARIANT=final_eco SLICE_VIEWS=built`` on the change's
 ``6_final.odb`` met every target. Its clock check reads the registers within 57.5 ps at SS and 47.2 ps at FF, and
-the slice pins lead them by 235.8 to 258.3 ps at SS against the slice's 265.8 ps. ``signoff run
-signoff/calicut_mud_final.toml -D variant=final_eco --record -j 12`` started at 15:45 and was stopped at 16:06,
-since it could not finish within the session. By then 23 checks had passed: lock, placement, size, structure,
-parasitics, electrical, slack (33 of 33 items), corners, design, crossings, equiv, frozen, bench (with
-``final_phases``), exceptions, constrained, clocks, sdc, rtl, coverage, gatesim, grid, macros and power. routing,
-ir, mutants, lvs, drc, levels, goals, faults and record had not finished, and the run wrote no report, so it is
-not a sign-off. The next full run of the change starts from its saved database.
+the slice pins lead them by 235.8 to 258.3 ps at SS against the slice's 265.8 ps. A first ``signoff run
+signoff/calicut_mud_final.toml -D variant=final_eco --record -j 12`` started at 15:45 on 26 December and was
+stopped at 16:06 after 23 passed checks, since it could not finish within the session; it wrote no report.
+
+Sign-off of the change (top-final-eco)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/calicut_mud_final.toml -D variant=final_eco --record -j 12`` on commit 9ae3b6b (the same
+database, 16:48 to 18:51 on 26 December, beside the release run's first stages) read **SIGNOFF PASS** with 30
+checks passed and antenna, rebuilt, faults and record not applicable. drc took 7,404 s of the run. Its figures:
+
+=====================================  ==============================================================
+Figure                                 calicut_mud-final_eco
+=====================================  ==============================================================
+setup, worst (func, SS)                +17.9 ps
+hold, worst (func, FF)                 +5.1 ps; the scan-shift mode reads the same hold at each corner
+hold at SS and TT                      +15.3 ps and +7.4 ps
+clock slew, worst (TT)                 38.4 ps (at most 60 ps)
+registers' clock spread (SS)           57.5 ps (sign-off's clock_skew, at most 60 ps)
+port skew (func, SS)                   21.7 ps (at most 45.5 ps)
+power                                  435.4 mW (estimate: 423.1 mW of it is the slices at 52.9 mW each)
+IR drop                                1.24% (8.7 mV)
+drc                                    0 violations in 541 of the die's 2,701 windows
+routing                                0 violations
+coverage, line and branch              99.7% and 99.2%
+mutants                                29 of 30 (96.7%), 18 of 20 in control (90%)
+=====================================  ==============================================================
+
+Survivor 99 of top-final-r1's run (``mud_midamble_corr.sv:90``) is now caught by the bench case ``final_phases``.
+The survivors are 22 (``mud_desc_deserializer.sv:35``), 102 (``mud_qr_store.sv:35``) and 104
+(``mud_slot_buffer.sv:27``), which survive in the base top's run too (doc/verification.rst). The run recorded 19
+figures in ``runs/signoff.csv`` under ``calicut_mud-final_eco``.
+
+Hold through the slices' Liberty models against flat timing, found as for the base's r17 (runs/top-base-route.rst,
+section "Sign-off of r17"): the worst hold in sign-off's ``timing/func/FF/sta.tsv`` with the endpoint or the
+startpoint on a slice pin, against ``make flat-timing``'s worst hold through the slices' pins:
+
+=============================  ===================  ===================
+Hold at FF, functional mode    top with the models  flat
+=============================  ===================  ===================
+into the slices                +48.3 ps             +38.7 ps
+out of the slices              +41.6 ps             +26.1 ps
+=============================  ===================  ===================
+
+The models read 9.6 and 15.5 ps better than flat timing, within the 10 to 16 ps of the base. The worst path into
+the slices through the models is ``scan_in[0]`` to ``u_slice0/scan_in[0]``, out of them ``u_slice7/out_data[21]`` to
+``u_merge_col3/u_out/spare_data[21]``.
+
+Flat timing, scan shift and hand-off of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the change's netlists, ``make scan-shift REV=final TOP_VARIANT=final_eco`` passed all 18 chains with 0 bits
-wrong. ``make flat-timing REV=final TOP_VARIANT=final_eco NUM_CORES=2`` met the functional mode at both corners,
-and its scan-shift sessions were still running at the session's end, so they have no result:
+wrong. ``make flat-timing REV=final TOP_VARIANT=final_eco NUM_CORES=2`` (17:18 to 18:12 on 26 December, on the
+sign-off run's parasitics) passed both modes at both corners:
 
 ::
 
@@ -207,4 +250,14 @@ and its scan-shift sessions were still running at the session's end, so they hav
    flat_timing: func fast hold             5.1 ps  ok
    flat_timing: func fast hold_into       38.7 ps  ok
    flat_timing: func fast hold_out        26.1 ps  ok
-   FLAT TIMING PASS: func fast
+   flat_timing: scan_shift slow hold            15.4 ps  ok
+   flat_timing: scan_shift fast hold             5.1 ps  ok
+   flat_timing: scan_shift fast hold_into       38.7 ps  ok
+   flat_timing: scan_shift fast hold_out        45.5 ps  ok
+   FLAT TIMING PASS
+
+``make handoff REV=final TOP_VARIANT=final_eco`` first ran while the sign-off run was still in drc, and failed as it
+must, because the top's sign-off folder had no report yet (READBACK FAIL, 1 failed). Run again after the verdict, at
+18:52, it delivered slice-final-r1 (variant ``final``) and the change with their sign-off runs, both SIGNOFF PASS,
+and read back all 21 files (READBACK PASS, about 2 minutes, two threads); doc/integration.rst, section "Hand-off,
+final revision", lists what it read.

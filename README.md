@@ -12,16 +12,15 @@ registers are in [doc/interface.rst](doc/interface.rst).
 ![mud_slice, base revision as signed off: the engineering change on r12, routed in its frozen outline (run slice-base-eco-full)](runs/mud_slice_base_eco_route.png)
 
 **The design is not yet signed off.** That takes one release run (`make signoff` from a clean checkout) with
-SIGNOFF PASS at every level, and none has been made yet (see [Release](#release)). In single runs, the **base
-revision reads SIGNOFF PASS at both levels**: its slice (run slice-base-eco-full, 28 checks) and its top (run
-top-base-r17, 29 checks), each in one full `signoff run --record`. In the **final revision** the slice reads
-SIGNOFF PASS (run slice-final-r1, 29 checks) in the frozen outline with the base's pins. Its top (run
-top-final-r1) is routed with 0 violations on that slice's views and passes its layout, clock and scan checks, but
-its sign-off missed hold by 5.9 ps at FF on one endpoint, inside the core reset synchronizer. Its engineering
-change (`final_eco`, five hold buffers, routed again in full with 0 violations) reads hold +5.1 ps at FF and setup
-+17.8 ps at SS on its extracted wires and meets every layout and clock target. Its first full sign-off run passed
-23 checks, slack among them, before it was stopped unfinished at the end of a session, so it has no verdict. The RTL and both outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is
-162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2). Every open item is listed in
+SIGNOFF PASS at every level, and that run has started but not finished (see [Release](#release)). In single
+runs, **both revisions read SIGNOFF PASS at both levels**, each level in one full `signoff run --record`: the
+base's slice (run slice-base-eco-full, 28 checks) and top (run top-base-r17, 29 checks), and the final's slice
+(run slice-final-r1, 29 checks) and top (run top-final-eco, 30 checks), the final revision in the frozen outlines
+with the base's pins. The final top as first routed (top-final-r1) missed hold by 5.9 ps at FF on one endpoint
+inside the core reset synchronizer; its engineering change (`final_eco`, five hold buffers, routed again in full
+with 0 violations) is the layout that signed off, at hold +5.1 ps at FF and setup +17.9 ps at SS. The RTL and
+both outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2)
+and the top 722.412 x 369.09 um (266,635 um2). Every open item is listed in
 [signoff/pending](signoff/pending).
 
 Each figure names the run that measured it, and the run records in [runs/](runs/README.rst) name their commits.
@@ -30,28 +29,28 @@ No figure below comes from a release run yet.
 | Target | Specification | base | final | Runs |
 |---|---|---|---|---|
 | Sign-off verdict, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, frozen outline and pins held | slice-base-eco-full (286c5c2); slice-final-r1 (5af65b8) |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r1: slack failed (hold -5.9 ps at FF), 26 checks passed before the run was stopped in drc; its change `final_eco`: 23 checks passed, slack among them, before the run was stopped, no verdict | top-base-r17 (5af65b8); top-final-r1 (5d2cdc7) |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, frozen outline and pins held (r1 as routed: slack failed, hold -5.9 ps at FF) | top-base-r17 (5af65b8); top-final-eco (9ae3b6b) |
 | Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | 1000 | signoff bench: top-base-r17; slice-final-r1 |
 | Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | 3,549 | signoff bench: top-base-r17; slice-final-r1 |
 | Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps (SS), hold +0.98 ps (FF); estimates on the SRAM paths | setup +8.5 ps (SS), hold +6.6 ps (FF); as base | slice-base-eco-full; slice-final-r1 |
-| Top setup and hold, same conditions | 0 | setup +54.7 ps, hold +5.2 ps; estimates at the slice pins (slice Liberty) | r1: setup +18.1 ps, hold -5.9 ps on 1 of 8,670 endpoints (`u_reset/core_reset_n`); `final_eco` on its extracted wires (the flow's timing, not sign-off): setup +17.8 ps, hold +5.1 ps; as base | top-base-r17; top-final-r1 (`--only parasitics,slack`, and `make eco`) |
-| Slice and top detailed routing | 0 violations | 0 and 0 | 0 and 0 | router and sign-off routing check: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-r1 |
+| Top setup and hold, same conditions | 0 | setup +54.7 ps, hold +5.2 ps; estimates at the slice pins (slice Liberty) | setup +17.9 ps, hold +5.1 ps; as base | top-base-r17; top-final-eco |
+| Slice and top detailed routing | 0 violations | 0 and 0 | 0 and 0 | router and sign-off routing check: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-eco |
 | Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0, lvs clean, IR drop 0.57% and 49.4 mW (estimates) | drc 0 (62 windows), lvs clean, IR drop 0.48% and 52.9 mW (estimates) | slice-base-eco-full; slice-final-r1 |
-| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.16% VDD and 407.6 mW (estimates) | lvs, ir and power pass (the stopped run wrote no figures), drc not run | top-base-r17; top-final-r1 |
+| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.16% VDD and 407.6 mW (estimates) | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.24% VDD and 435.4 mW (estimates) | top-base-r17; top-final-eco |
 | Slice clock slew (TT) and data slew | 60 ps, 320 ps | 42.7 ps, met | 55.6 ps, met | slice-base-eco-full; slice-final-r1 |
-| Top clock and data slew, port skew | 60 ps, 320 ps, 45.5 ps | 41.4 ps, 291.2 ps, 25.1 ps | clocks and electrical pass (no figures, as above) | top-base-r17; top-final-r1 |
+| Top clock slew and port skew, data slew | 60 ps, 45.5 ps, 320 ps | 41.4 ps, 25.1 ps, 291.2 ps | 38.4 ps, 21.7 ps, data slew passes (electrical, no figure read) | top-base-r17; top-final-eco |
 | Slice insertion delay (SS, FF) | reported | 270.1 ps, 166.4 ps | 265.8 ps, 164.2 ps | make check-clock: slice-base-eco-full; slice-final-r1 |
-| Top registers' clock spread (SS, FF) | at most 60 ps | 55.0 ps, 30.3 ps | 56.3 ps, 47.8 ps (`final_eco`: 57.5 ps, 47.2 ps) | make check-clock, routed and extracted: top-base-r17; top-final-r1 |
-| Slice clock lead over the top's registers (SS) | slice insertion, within 45.5 ps | 252.2 to 259.5 ps against 270.1 ps | 235.3 to 258.6 ps against 265.8 ps | make check-clock: top-base-r17; top-final-r1 |
+| Top registers' clock spread (SS, FF) | at most 60 ps | 55.0 ps, 30.3 ps | 57.5 ps, 47.2 ps (r1 as routed: 56.3 ps, 47.8 ps) | make check-clock, routed and extracted: top-base-r17; top-final-eco |
+| Slice clock lead over the top's registers (SS) | slice insertion, within 45.5 ps | 252.2 to 259.5 ps against 270.1 ps | 235.8 to 258.3 ps against 265.8 ps | make check-clock: top-base-r17; top-final-eco |
 | Slice utilization after scan and placement repair | base 50 to 54%, final at most 56% | 52.6% | 54.9% | make check-layout: slice-base-r12; slice-final-r1 |
 | Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | the same | make check-layout: top-base-r17; top-final-r1 |
 | SLVT share | at most 25% of cells | slice 1.0%, top 0.8% | slice 1.0%, top 0.5% | make check-layout: slice-base-r12, top-base-r14; slice-final-r1, top-final-r1 |
 | Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,237 | 86,001 | slice-base-eco-full; slice-final-r1 |
-| RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top passes (no figure) | signoff coverage: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-r1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 17 of 20, whose new survivor a later case catches by hand | signoff mutants (doc/verification.rst); final slice `--only mutants` on f91784c; final top in top-final-r1's stopped run |
-| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong (r1 and `final_eco`) | make scan-shift: top-base-r17; top-final-r1 |
-| Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +8.5 ps, hold +1.0 ps (FF) | r1 FAIL: hold -5.9 ps at FF on the sign-off miss; `final_eco`, functional mode: setup +15.2 ps (SS), hold +5.1 ps (FF), scan-shift mode not finished | make flat-timing: top-base-r17; top-final-r1 |
-| Hand-off views | every view written and read back | READBACK PASS, 21 files | not run (the top is not signed off) | make handoff REV=base (5af65b8) |
+| RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top 99.7%, 99.2% | signoff coverage: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-eco |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | signoff mutants (doc/verification.rst); final slice `--only mutants` on f91784c; top-final-eco |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong | make scan-shift: top-base-r17; top-final-eco |
+| Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +8.5 ps, hold +1.0 ps (FF) | PASS: setup +15.2 ps (SS), hold +5.1 ps (FF), both modes | make flat-timing: top-base-r17; top-final-eco |
+| Hand-off views | every view written and read back | READBACK PASS, 21 files | READBACK PASS, 21 files | make handoff REV=base (5af65b8); make handoff REV=final TOP_VARIANT=final_eco (7a61a85) |
 
 Figures marked as estimates rest on the SRAM's typical-only model (2 mW an SRAM, a 10% derate on its arcs) or on
 the slice's abstract and Liberty models. The slices' Liberty models read hold at the slice boundary 10 to 16 ps
