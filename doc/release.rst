@@ -36,8 +36,10 @@ run one at a time, on 10 threads (``ROUTE_CORES``), since the other revision is 
 other flow step runs on 6 threads (``RELEASE_CORES``) and each sign-off run on 6 (``SIGNOFF_CORES``), so that the
 run repeats exactly. A build stage that fails ends its revision, and a check that fails is reported while the run
 goes on. Each level is signed off as routed first, and the engineering change (``make eco``) is made only where
-that sign-off fails, followed by the change's own sign-off. The layout checks, scan shift, flat timing and hand-off
-then run on the layout that was signed off.
+that sign-off fails, followed by the change's own sign-off. The final revision's sign-off configurations hold its
+layout to the base's routed database of the same level (their ``[frozen]`` start), so each of its sign-off runs
+waits until the base's run has finished that level's layout, or has stopped. The layout checks, scan shift, flat
+timing and hand-off then run on the layout that was signed off.
 
 Every sign-off run of the release records its figures (``--record``) in the release checkout's
 ``runs/signoff.csv``. The release starts from an empty ``build/`` and on thread counts that the development runs
@@ -52,9 +54,9 @@ Start it again the same way after a stop. Stages whose inputs are unchanged are 
 so is each check whose key (the commit's tree and the checksums of the databases that it reads) equals that of an
 earlier, finished attempt. The summary marks the checks kept from an earlier attempt.
 
-The recipe has been run only with stand-in commands for make, signoff and flock that print their arguments and
-exit. That trial followed both paths, with and without each engineering change, and its restart kept the finished
-checks.
+Before its first real run, the recipe was tried with stand-in commands for make, signoff and flock that print
+their arguments and exit. That trial followed both paths, with and without each engineering change, its restart
+kept the finished checks, and the final revision's top sign-off waited for a base top made to finish later.
 
 Changes since RTL freeze
 ------------------------

@@ -15,9 +15,34 @@ configs=$([ "$rev" = base ] || echo "_$rev")
 slice_results=$build/mud_slice-$rev/results/asap7/mud_slice
 top_results=$build/calicut_mud-$rev/results/asap7/calicut_mud
 status=0
+# The running revision's process, which the other revision's run looks for (wait_for_base)
+echo $$ > "$dir/pid"
+trap 'rm -f "$dir/pid"' EXIT
 
 log() {
   echo "release $rev: $*"
+}
+
+# A revision other than the base holds its layout to the base's routed database of the same level (the sign-off
+# configurations' [frozen] start), which that revision's sign-off reads
+frozen_start() {
+  [ "$rev" = base ] || echo "$build/$1-base/results/asap7/$1/base/6_final.odb"
+}
+
+# Before such a sign-off, wait until the base's run has ended the build stage STAGE, or is no longer running
+wait_for_base() {
+  local stage=$1 file=$build/release/base/$1.build pid waiting=""
+  [ "$rev" = base ] && return 0
+  while :; do
+    case $(tail -n 1 "$file" 2>/dev/null) in
+      *" done" | *" fail") return 0 ;;
+    esac
+    pid=$(cat "$build/release/base/pid" 2>/dev/null) || return 0
+    tr '\0' ' ' < "/proc/$pid/cmdline" 2>/dev/null | grep -q "release.sh base" || return 0
+    [ -n "$waiting" ] || log "waiting for the base's $stage, which the frozen check reads"
+    waiting=1
+    sleep "${RELEASE_POLL:-60}"
+  done
 }
 
 # Run a build stage, whose failure ends the revision
@@ -103,14 +128,15 @@ layout() {
 # Slice engineering change where its sign-off fails, whose own sign-off then decides
 variant=$rev
 before=$status
+wait_for_base slice-final
 # shellcheck disable=SC2046
-if ! step slice-signoff $(layout "$slice_results" "$rev") -- \
+if ! step slice-signoff $(layout "$slice_results" "$rev") $(frozen_start mud_slice) -- \
     signoff_run "signoff/mud_slice$configs.toml" "mud_slice-$rev" -D variant="$rev"; then
   status=$before
   variant=${rev}_eco
   build_stage slice-eco flock "$lock" make eco LEVEL=mud_slice REV="$rev"
   # shellcheck disable=SC2046
-  step slice-eco-signoff $(layout "$slice_results" "$variant") -- \
+  step slice-eco-signoff $(layout "$slice_results" "$variant") $(frozen_start mud_slice) -- \
     signoff_run "signoff/mud_slice$configs.toml" "mud_slice-$variant" -D variant="$variant"
 fi
 echo "$variant" > "$dir/variant"
@@ -129,14 +155,15 @@ build_stage top-final make final LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
 # Top engineering change where its sign-off fails
 top_variant=$rev
 before=$status
+wait_for_base top-final
 # shellcheck disable=SC2046
-if ! step top-signoff $(layout "$top_results" "$rev") "${slice_inputs[@]}" -- \
+if ! step top-signoff $(layout "$top_results" "$rev") $(frozen_start calicut_mud) "${slice_inputs[@]}" -- \
     signoff_run "signoff/calicut_mud$configs.toml" "calicut_mud-$rev" -D slice_signoff="mud_slice-$variant"; then
   status=$before
   top_variant=${rev}_eco
   build_stage top-eco flock "$lock" make eco LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
   # shellcheck disable=SC2046
-  step top-eco-signoff $(layout "$top_results" "$top_variant") "${slice_inputs[@]}" -- \
+  step top-eco-signoff $(layout "$top_results" "$top_variant") $(frozen_start calicut_mud) "${slice_inputs[@]}" -- \
     signoff_run "signoff/calicut_mud$configs.toml" "calicut_mud-$top_variant" -D variant="$top_variant" \
     -D slice_signoff="mud_slice-$variant"
 fi
