@@ -35,18 +35,21 @@ Release run
 run one at a time, on 10 threads (``ROUTE_CORES``), since the other revision is then doing lighter work. Every
 other flow step runs on 6 threads (``RELEASE_CORES``) and each sign-off run on 6 (``SIGNOFF_CORES``), so that the
 run repeats exactly. A build stage that fails ends its revision, and a check that fails is reported while the run
-goes on. Each level is signed off as routed first, and the engineering change (``make eco``) is made only where
-that sign-off fails, followed by the change's own sign-off. The final revision's sign-off configurations hold its
-layout to the base's routed database of the same level (their ``[frozen]`` start), so each of its sign-off runs
-waits until the base's run has finished that level's layout, or has stopped. The layout checks, scan shift, flat
-timing and hand-off then run on the layout that was signed off.
+goes on. Each level's timing (sign-off's parasitics, slack, electrical and clocks checks, a few minutes) is judged
+first in a run of its own. Where it passes, the level as routed gets its full sign-off run; where that run or the
+timing fails, the engineering change (``make eco``, from the failed run's parasitics) follows, with the change's
+own full sign-off. A level that needs the change thus does not first wait hours for drc. The final revision's
+sign-off configurations hold its layout to the base's routed database of the same level (their ``[frozen]``
+start), so each of its full sign-off runs waits until the base's run has finished that level's layout, or has
+stopped. The layout checks, scan shift, flat timing and hand-off then run on the layout that was signed off.
 
 Every sign-off run of the release records its figures (``--record``) in the release checkout's
 ``runs/signoff.csv``. The release starts from an empty ``build/`` and on thread counts that the development runs
 did not all use, so its routes, and with them its figures, are its own; holding them to another run's figures
 would send a level to the engineering change for a difference in wire length. The summary lists, for each
 sign-off run, every recorded figure that differs from the committed ``runs/signoff.csv``, and the release's file
-is committed afterwards as the record of the release.
+is committed afterwards as the record of the release. It counts a level as signed off only where the full run
+that decides it reads SIGNOFF PASS, since sign-off also exits 0 on SIGNOFF OPEN.
 
 The run takes longer than a working session. From the single runs so far it is expected to take about 17 hours
 for the base revision, whose slice needs its engineering change, and 13 for the final revision, side by side.
@@ -56,7 +59,9 @@ earlier, finished attempt. The summary marks the checks kept from an earlier att
 
 Before its first real run, the recipe was tried with stand-in commands for make, signoff and flock that print
 their arguments and exit. That trial followed both paths, with and without each engineering change, its restart
-kept the finished checks, and the final revision's top sign-off waited for a base top made to finish later.
+kept the finished checks, and the final revision's top sign-off waited for a base top made to finish later. A
+second trial took the timing-first path (the base slice's timing failing, the base top's full run failing), and
+its summary failed, as it must, where the stand-in sign-off had written no report.
 
 Changes since RTL freeze
 ------------------------

@@ -125,20 +125,42 @@ layout() {
   echo "$1/$2/6_final.odb $1/$2/6_final.gds"
 }
 
-# Slice engineering change where its sign-off fails, whose own sign-off then decides
-variant=$rev
-before=$status
-wait_for_base slice-final
-# shellcheck disable=SC2046
-if ! step slice-signoff $(layout "$slice_results" "$rev") $(frozen_start mud_slice) -- \
-    signoff_run "signoff/mud_slice$configs.toml" "mud_slice-$rev" -D variant="$rev"; then
-  status=$before
-  variant=${rev}_eco
-  build_stage slice-eco flock "$lock" make eco LEVEL=mud_slice REV="$rev"
+# Sign off a level as routed, with its engineering change where its timing or its sign-off fails, whose own
+# sign-off then decides (sign_off_level PREFIX LEVEL RESULTS, with the arrays defines, inputs and make_args; it
+# sets chosen to the variant that was signed off). The timing, which decides the change, is judged first in a run
+# of its own (a few minutes), so that a level that needs the change does not first wait hours for drc.
+timing_checks=parasitics,slack,electrical,clocks
+sign_off_level() {
+  local prefix=$1 level=$2 results=$3
+  local config=signoff/$level$configs.toml before=$status eco_dir=""
+  chosen=$rev
   # shellcheck disable=SC2046
-  step slice-eco-signoff $(layout "$slice_results" "$variant") $(frozen_start mud_slice) -- \
-    signoff_run "signoff/mud_slice$configs.toml" "mud_slice-$variant" -D variant="$variant"
-fi
+  if ! step "$prefix-timing" $(layout "$results" "$rev") "${inputs[@]}" -- \
+      signoff run "$config" -D variant="$rev" "${defines[@]}" --only "$timing_checks" \
+      --out "$build/signoff/$level-$rev-timing" -j "$signoff_cores"; then
+    eco_dir=$build/signoff/$level-$rev-timing
+  else
+    wait_for_base "$prefix-final"
+    # shellcheck disable=SC2046
+    step "$prefix-signoff" $(layout "$results" "$rev") $(frozen_start "$level") "${inputs[@]}" -- \
+      signoff_run "$config" "$level-$rev" -D variant="$rev" "${defines[@]}" || eco_dir=$build/signoff/$level-$rev
+  fi
+  [ -n "$eco_dir" ] || return 0
+  status=$before
+  chosen=${rev}_eco
+  build_stage "$prefix-eco" flock "$lock" make eco LEVEL="$level" REV="$rev" ECO_SIGNOFF_DIR="$eco_dir" \
+    "${make_args[@]}"
+  wait_for_base "$prefix-final"
+  # shellcheck disable=SC2046
+  step "$prefix-eco-signoff" $(layout "$results" "$chosen") $(frozen_start "$level") "${inputs[@]}" -- \
+    signoff_run "$config" "$level-$chosen" -D variant="$chosen" "${defines[@]}"
+}
+
+defines=()
+inputs=()
+make_args=()
+sign_off_level slice mud_slice "$slice_results"
+variant=$chosen
 echo "$variant" > "$dir/variant"
 build_stage slice-abstract make abstract LEVEL=mud_slice REV="$rev" VIEW_VARIANT="$variant"
 # shellcheck disable=SC2046
@@ -152,21 +174,12 @@ build_stage top-grt make grt LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
 build_stage top-route flock "$lock" make route LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built NUM_CORES="$route_cores"
 build_stage top-final make final LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
 
-# Top engineering change where its sign-off fails
-top_variant=$rev
-before=$status
-wait_for_base top-final
-# shellcheck disable=SC2046
-if ! step top-signoff $(layout "$top_results" "$rev") $(frozen_start calicut_mud) "${slice_inputs[@]}" -- \
-    signoff_run "signoff/calicut_mud$configs.toml" "calicut_mud-$rev" -D slice_signoff="mud_slice-$variant"; then
-  status=$before
-  top_variant=${rev}_eco
-  build_stage top-eco flock "$lock" make eco LEVEL=calicut_mud REV="$rev" SLICE_VIEWS=built
-  # shellcheck disable=SC2046
-  step top-eco-signoff $(layout "$top_results" "$top_variant") $(frozen_start calicut_mud) "${slice_inputs[@]}" -- \
-    signoff_run "signoff/calicut_mud$configs.toml" "calicut_mud-$top_variant" -D variant="$top_variant" \
-    -D slice_signoff="mud_slice-$variant"
-fi
+# Top engineering change where its timing or its sign-off fails
+defines=(-D slice_signoff="mud_slice-$variant")
+inputs=("${slice_inputs[@]}")
+make_args=(SLICE_VIEWS=built)
+sign_off_level top calicut_mud "$top_results"
+top_variant=$chosen
 echo "$top_variant" > "$dir/top_variant"
 
 # Top checks on the signed-off layout

@@ -14,12 +14,13 @@ import sys
 
 BUILD_STAGES = ["slice-grt", "slice-route", "slice-final", "slice-eco", "slice-abstract", "top-grt", "top-route",
                 "top-final", "top-eco"]
-ORDER = ["slice-grt", "slice-route", "slice-final", "slice-signoff", "slice-eco", "slice-eco-signoff",
-         "slice-abstract", "slice-check-layout", "top-grt", "top-route", "top-final", "top-signoff", "top-eco",
-         "top-eco-signoff", "top-check-layout", "top-bad-layout-rejected", "scan-shift", "scan-shift-rejected",
-         "flat-timing", "handoff"]
-# A level's engineering change and its sign-off follow only where the level's own sign-off fails
-CHANGES = {"slice-signoff": ("slice-eco", "slice-eco-signoff"), "top-signoff": ("top-eco", "top-eco-signoff")}
+ORDER = ["slice-grt", "slice-route", "slice-final", "slice-timing", "slice-signoff", "slice-eco",
+         "slice-eco-signoff", "slice-abstract", "slice-check-layout", "top-grt", "top-route", "top-final",
+         "top-timing", "top-signoff", "top-eco", "top-eco-signoff", "top-check-layout", "top-bad-layout-rejected",
+         "scan-shift", "scan-shift-rejected", "flat-timing", "handoff"]
+# A level's timing is judged first (PREFIX-timing); its full sign-off follows only where that passes, and the
+# engineering change and the change's sign-off only where either fails
+LEVELS = ["slice", "top"]
 FIGURES = [("setup_slack_ns", "setup {:+.1f} ps", 1000), ("hold_slack_ns", "hold {:+.1f} ps", 1000),
            ("clock_slew_ps", "clock slew {:.1f} ps", 1), ("port_skew_ns", "port skew {:.1f} ps", 1000),
            ("ir_drop_pct", "IR drop {:.2f}%", 1), ("power_mw", "{:.1f} mW", 1),
@@ -68,6 +69,14 @@ def check_row(folder, name):
     kept = read(os.path.join(folder, name + ".kept"))
     note = f"kept on {kept} (inputs unchanged)" if kept else ""
     return ("pass" if status == "0" else f"FAILED ({status})"), start or "-", end or "-", duration(start, end), note
+
+
+def signoff_verdict(build, name):
+    try:
+        with open(os.path.join(build, "signoff", name, "report.json")) as handle:
+            return json.load(handle).get("verdict")
+    except (OSError, ValueError):
+        return None
 
 
 def signoff_line(build, name):
@@ -137,39 +146,57 @@ def summarize(build, rev):
     print(f"Revision {rev}" + (f", slice variant {variant}" if variant else "")
           + (f", top variant {top_variant}" if top_variant else ""))
     print(f"  {'step':26} {'status':14} {'start':21} {'end':21} {'took':6} note")
-    failed_signoffs = set()
+    rows = {name: (stage_row if name in BUILD_STAGES else check_row)(folder, name) for name in ORDER}
+    failed = {name for name, row in rows.items() if row and row[0].startswith("FAILED")}
+    skipped, changed = set(), set()
+    for level in LEVELS:
+        if f"{level}-timing" in failed:
+            skipped.add(f"{level}-signoff")
+        if f"{level}-timing" in failed or f"{level}-signoff" in failed:
+            changed.add(level)
+        else:
+            skipped.update({f"{level}-eco", f"{level}-eco-signoff"})
     for name in ORDER:
-        row = (stage_row if name in BUILD_STAGES else check_row)(folder, name)
-        optional = any(name in change and signoff not in failed_signoffs for signoff, change in CHANGES.items())
+        row = rows[name]
         if row is None:
-            if not optional:
+            if name not in skipped:
                 print(f"  {name:26} not run")
                 ok = False
             continue
         state, start, end, took, note = row
-        if name in CHANGES and state != "pass":
-            failed_signoffs.add(name)
-            if state.startswith("FAILED"):
-                note = (note + "; " if note else "") + "the engineering change follows"
+        level = name.split("-")[0]
+        if name in (f"{level}-timing", f"{level}-signoff") and state.startswith("FAILED"):
+            note = (note + "; " if note else "") + "the engineering change follows"
         elif state not in ("pass", "done"):
             ok = False
         print(f"  {name:26} {state:14} {start:21} {end:21} {took:6} {note}")
-    for signoff, (_, eco_signoff) in CHANGES.items():
-        if signoff in failed_signoffs and check_row(folder, eco_signoff) is None:
-            ok = False
-    names = [f"mud_slice-{rev}"] + ([f"mud_slice-{rev}_eco"] if "slice-signoff" in failed_signoffs else [])
-    names += [f"calicut_mud-{rev}"] + ([f"calicut_mud-{rev}_eco"] if "top-signoff" in failed_signoffs else [])
+    names = []
+    for level, design in (("slice", "mud_slice"), ("top", "calicut_mud")):
+        if rows[f"{level}-timing"] is not None:
+            names.append(f"{design}-{rev}-timing")
+        if rows[f"{level}-signoff"] is not None or f"{level}-signoff" not in skipped:
+            names.append(f"{design}-{rev}")
+        if level in changed:
+            names.append(f"{design}-{rev}_eco")
     for name in names:
         print("  " + signoff_line(build, name))
+    # Each level is signed off only by SIGNOFF PASS of its deciding run: sign-off exits 0 on OPEN too
+    for level, design in (("slice", "mud_slice"), ("top", "calicut_mud")):
+        deciding = f"{design}-{rev}_eco" if level in changed else f"{design}-{rev}"
+        verdict = signoff_verdict(build, deciding)
+        if verdict != "PASS":
+            print(f"  {deciding}: decides the {level} and reads {verdict or 'no verdict'}, not SIGNOFF PASS")
+            ok = False
     committed, error = committed_records()
     release = read_records(read("runs/signoff.csv") or "")
     for name in names:
-        print("  " + (error or record_line(name, release, committed)))
+        if not name.endswith("-timing"):
+            print("  " + (error or record_line(name, release, committed)))
     print(f"  revision {rev}: {'PASS' if ok else 'FAIL'}")
     return ok
 
 
-# The exit status is 0 only if every stage and check of every revision passed, a level whose own sign-off failed
+# The exit status is 0 only if every stage and check of every revision passed, a level whose timing or sign-off failed
 # counting as passed where its engineering change signed off; a stage or check that has not run is a failure
 def main():
     if len(sys.argv) < 3:
