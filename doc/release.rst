@@ -32,7 +32,9 @@ Release run
 
 ``make signoff`` (``scripts/release.sh`` for each revision, ``scripts/release_summary.py`` for the summary in
 ``build/release/summary.txt``) runs the two revisions side by side. The detailed routes, which take up to 28 GB,
-run one at a time, on 10 threads (``ROUTE_CORES``), since the other revision is then doing lighter work. Every
+run one at a time, on 10 threads (``ROUTE_CORES``), since the other revision is then doing lighter work. The
+base's slice routes first, so that a run started again finds the base's finished route at once rather than
+waiting hours for the lock behind the final slice's route. Every
 other flow step runs on 6 threads (``RELEASE_CORES``) and each sign-off run on 6 (``SIGNOFF_CORES``), so that the
 run repeats exactly. A build stage that fails ends its revision, and a check that fails is reported while the run
 goes on. Each level's timing (sign-off's parasitics, slack, electrical and clocks checks, a few minutes) is judged

@@ -29,9 +29,9 @@ frozen_start() {
   [ "$rev" = base ] || echo "$build/$1-base/results/asap7/$1/base/6_final.odb"
 }
 
-# Before such a sign-off, wait until the base's run has ended the build stage STAGE, or is no longer running
+# Wait until the base's run has ended its build stage STAGE, or is no longer running (wait_for_base STAGE WHY)
 wait_for_base() {
-  local stage=$1 file=$build/release/base/$1.build pid waiting=""
+  local stage=$1 why=$2 file=$build/release/base/$1.build pid waiting=""
   [ "$rev" = base ] && return 0
   while :; do
     case $(tail -n 1 "$file" 2>/dev/null) in
@@ -39,7 +39,7 @@ wait_for_base() {
     esac
     pid=$(cat "$build/release/base/pid" 2>/dev/null) || return 0
     tr '\0' ' ' < "/proc/$pid/cmdline" 2>/dev/null | grep -q "release.sh base" || return 0
-    [ -n "$waiting" ] || log "waiting for the base's $stage, which the frozen check reads"
+    [ -n "$waiting" ] || log "waiting for the base's $stage, $why"
     waiting=1
     sleep "${RELEASE_POLL:-60}"
   done
@@ -119,6 +119,9 @@ signoff_run() {
 
 # Slice: the flow to global route, detailed route (alone), the rest of the flow, sign-off as routed
 build_stage slice-grt make grt LEVEL=mud_slice REV="$rev"
+# The base's slice routes first, so that a run started again finds the base's finished route at once rather than
+# waiting hours for the lock behind the other revision's route
+wait_for_base slice-route "which routes first"
 build_stage slice-route flock "$lock" make route LEVEL=mud_slice REV="$rev" NUM_CORES="$route_cores"
 build_stage slice-final make final LEVEL=mud_slice REV="$rev"
 layout() {
@@ -140,7 +143,7 @@ sign_off_level() {
       --out "$build/signoff/$level-$rev-timing" -j "$signoff_cores"; then
     eco_dir=$build/signoff/$level-$rev-timing
   else
-    wait_for_base "$prefix-final"
+    wait_for_base "$prefix-final" "which the frozen check reads"
     # shellcheck disable=SC2046
     step "$prefix-signoff" $(layout "$results" "$rev") $(frozen_start "$level") "${inputs[@]}" -- \
       signoff_run "$config" "$level-$rev" -D variant="$rev" "${defines[@]}" || eco_dir=$build/signoff/$level-$rev
@@ -150,7 +153,7 @@ sign_off_level() {
   chosen=${rev}_eco
   build_stage "$prefix-eco" flock "$lock" make eco LEVEL="$level" REV="$rev" ECO_SIGNOFF_DIR="$eco_dir" \
     "${make_args[@]}"
-  wait_for_base "$prefix-final"
+  wait_for_base "$prefix-final" "which the frozen check reads"
   # shellcheck disable=SC2046
   step "$prefix-eco-signoff" $(layout "$results" "$chosen") $(frozen_start "$level") "${inputs[@]}" -- \
     signoff_run "$config" "$level-$chosen" -D variant="$chosen" "${defines[@]}"
