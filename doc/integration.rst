@@ -412,11 +412,13 @@ sign-off runs               both SIGNOFF PASS; every delivered file that they re
 
 Timing through the slice's Liberty models is optimistic at the boundary. On these databases the top's sign-off,
 which reads the models, gives hold at FF of +53.3 ps into the slices and +35.0 ps out of them, where flat timing
-(``make flat-timing``, both netlists and their parasitics) gives +43.7 ps and +19.5 ps. Most of the difference
-is the 5% on-chip-variation derate, which flat timing applies inside the slices and the models do not carry. With
-the derate taken off the slices' own cells and nets, flat timing reads +54.9 ps into and +30.0 ps out of them, so
-5.0 ps of the outbound difference is left unexplained. Allow 10 to 16 ps at FF for it, or time the boundary flat
-(runs/top-base-route.rst, section "Sign-off of r17").
+(``make flat-timing``, both netlists and their parasitics) gives +43.7 ps and +19.5 ps. Allow 10 to 16 ps at FF
+for it, or time the boundary flat. The cause out of the slices was found in the final revision (below): each
+output's clock-to-output arc follows the slice's late path and keeps the 8 fF output load of the slice's
+constraints, so that the top reads it about 16 ps slower than the slice's early path at the real load. The 5%
+derate, which an earlier reading of the base took for the main cause, applies to the model's arcs in the top as
+it does inside the slice in flat timing, and is common to both (runs/top-base-route.rst, section "Sign-off of r17",
+and runs/top-final-route.rst, section "Why the models read hold out of the slices too well").
 
 Hand-off, final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,6 +451,14 @@ sign-off runs               both SIGNOFF PASS; every delivered file that they re
 On these databases the top's sign-off, through the slice models, gives hold at FF of +48.3 ps into the slices
 and +41.6 ps out of them, where flat timing gives +38.7 ps and +26.1 ps: 9.6 and 15.5 ps, the same differences as
 in the base revision to 0.1 ps (runs/top-final-route.rst, section "Sign-off of the change (top-final-eco)").
+
+On the worst path out of the slices, ``u_slice7/out_data[21]``, the fast model's clock-to-output arc reads
+232.0 ps at the top's load of 3.51 fF. The slice alone, without derate, reaches that pin by its early path in
+222.3 ps and by its late path in 230.7 ps, both with the 8 fF that ``constraints/mud_slice.sdc`` sets on every
+output; with the real load its early path takes about 215.9 ps. The model holds one arc for each output pin and
+edge and no minimum arcs, and its values behave like the late path with that 8 fF kept inside them, so the load
+counts twice at the top. Views written from constraints without the output load, and minimum arcs for hold, would
+remove most of the difference; neither is in this release, so read hold out of the slices from flat timing.
 
 Hand-off trial, base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

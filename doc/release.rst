@@ -150,8 +150,8 @@ Item                           Best figure                                      
 =============================  ==========================================================  ======================
 release run                    started on 26 December on 7a61a85, not finished             release of 7a61a85
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
-                               flat timing in both revisions, 11.2 and 10.5 ps of it from  top-final-eco
-                               the derate (base)
+                               flat timing in both revisions; out of the slices the arcs   top-final-eco
+                               follow the late path and keep the views' 8 fF output load
 CI's slice placement           54.1% utilization against 50 to 54% (the flow's placement   CI run of f069d97
                                reads 52.6%)
 base slice hold margin         +0.98 ps at FF in sign-off, +1.0 ps in flat timing          slice-base-eco-full

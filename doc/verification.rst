@@ -414,8 +414,10 @@ switched on in the sign-off run's mutant bench, that run fails at slot 1 of ``fi
 other ten pass. Without it ``DESIGN=designs/calicut_mud_final.json tests/run_bench.sh`` passed all 11 runs three
 times, in 38.3, 32.0 and 26.0 s on the loaded machine, where the bench before the change took 34.9 and 38.0 s, and
 ``signoff run signoff/calicut_mud_final.toml --only design,bench`` passed. Measured alone, the ``cases`` run grows
-from 0.8 s to 1.8 s. The sign-off mutant check has not been run again. Slices 0 and 1 still get no four-user
-midamble slot in which layer 0's user is turned, so a mutant of this kind in those two slices would survive.
+from 0.8 s to 1.8 s. The sign-off run of the final top's engineering change (top-final-eco, 26 December), whose
+mutant check drew the same 30 mutants, then caught 29 of them and 18 of the 20 in control logic, with survivors
+22, 102 and 104 left, the base's equivalent changes. Slices 0 and 1 still get no four-user midamble slot in
+which layer 0's user is turned, so a mutant of this kind in those two slices would survive.
 
 Each catch was first seen on a bench built by hand around the check's mutated netlist (the mutant switched on
 by its number) and then in the ``after`` runs, where ``mutants/runs/NUMBER.log`` holds the failing run. Without a

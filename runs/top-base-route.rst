@@ -799,7 +799,9 @@ The models read hold 10 to 16 ps better than flat timing, and the 5% on-chip-var
 slices too, where a model's arcs carry the slice's delays without it. Taking it off the slices moves flat timing
 by 11.2 ps into the slices, past the models' figure, and by 10.5 ps out of them, which leaves 5.0 ps of the
 outbound difference unexplained. The loads and slopes at which the model's output arcs were written are the
-remaining candidate, and they were not examined. The top's sign-off through the models is therefore not enough on
+remaining candidate, and they were not examined here. The final revision's analysis (runs/top-final-route.rst,
+section "Why the models read hold out of the slices too well") later found that the top derates the model's arcs
+too, so the derate is common to both, and that the arcs follow the late path and keep the 8 fF output load. The top's sign-off through the models is therefore not enough on
 its own at the boundary, and flat timing, which passes, is the check that decides it.
 
 .. figure:: calicut_mud_base_r17_clock.png

@@ -236,6 +236,37 @@ The models read 9.6 and 15.5 ps better than flat timing, within the 10 to 16 ps 
 the slices through the models is ``scan_in[0]`` to ``u_slice0/scan_in[0]``, out of them ``u_slice7/out_data[21]`` to
 ``u_merge_col3/u_out/spare_data[21]``.
 
+Why the models read hold out of the slices too well
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path out of the slices through the models, ``u_slice7/out_data[21]`` to
+``u_merge_col3/u_out/spare_data[21]``, was taken apart at FF on 26 December with scratch ``sta`` scripts that are
+not kept in the repository: the top through the slice's fast Liberty model, the top flat with the slice's netlist
+and parasitics, and the slice alone on its sign-off netlist with the derate set to 1.0 (once on the flow's
+extraction and once on sign-off's, which gave the same figures to 0.1 fs).
+
+=======================================================  =================  ===========================
+From the slice's ``core_clk`` pin to ``out_data[21]``     delay              source
+=======================================================  =================  ===========================
+model's ``cell_fall`` arc at the top's load, 3.51 fF      232.0 ps           ``mud_slice_fast.lib``
+the same arc in the top, after the 5% early derate       220.3 ps           top through the model
+flat, early path, real load, 5% early derate             205.1 ps           top flat
+slice alone, no derate, 8 fF load: early path (fall)     222.3 ps           slice alone
+slice alone, no derate, 8 fF load: late path (rise)      230.7 ps           slice alone
+model's arcs at its smallest load index, 1.44 fF         229.3 ps (fall),   ``mud_slice_fast.lib``
+                                                         229.9 ps (rise)
+=======================================================  =================  ===========================
+
+The top applies its 5% early derate to the model's arcs as it does to every cell (232.0 x 0.95 = 220.3 ps), and
+flat timing applies it inside the slice, so the derate is common to both and does not cause the 15.2 ps between
+them. The model holds one clock-to-output arc for each output pin and edge (116 ``rising_edge`` arcs at FF, no
+minimum arcs), and its values lie above the slice's early path at each load read here. At 1.44 fF it reads more
+than the slice's late path does with the 8 fF that the slice's constraints set on every output (``set_load 8``) and the
+net's own 2 fF. The arcs therefore behave like the late path with that 8 fF load kept inside them: the load
+counts twice at the top, as the clock port's driving cell once did (``flow/write_views.tcl``). With the early
+path, the real load and no derate, the slice reaches the pin in about 215.9 ps, 16 ps before the arc. This was
+read on one path; the 9.6 ps into the slices was not taken apart.
+
 Flat timing, scan shift and hand-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -54,9 +54,9 @@ No figure below comes from a release run yet.
 
 Figures marked as estimates rest on the SRAM's typical-only model (2 mW an SRAM, a 10% derate on its arcs) or on
 the slice's abstract and Liberty models. The slices' Liberty models read hold at the slice boundary 10 to 16 ps
-better than flat timing, mostly because
-flat timing applies the 5% on-chip-variation derate inside the slices (runs/top-base-route.rst). Flat timing is
-therefore the check that decides the boundary.
+better than flat timing: out of the slices, each clock-to-output arc follows the slice's late path and keeps the
+8 fF output load of the slice's constraints (runs/top-final-route.rst). Flat timing is therefore the check that
+decides the boundary.
 
 ## Release
 
