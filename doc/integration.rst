@@ -512,8 +512,8 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-release run             ``make signoff`` from a clean checkout of 7a61a85 started on 26   release of
-                        December and has not finished; it outlasts a session              7a61a85
+release run             ``make signoff`` from a clean checkout of 3688838 started on 26   release-1
+                        December and has not finished; it outlasts a session
 top hold margin         base: +5.2 ps at FF in sign-off, and the base slice's own +0.98   top-base-r17,
                         ps at FF (``u_corr/samples[81]``) is below the 4 to 6 ps that     slice-base-eco-full,
                         flat timing can lose; flat timing passes with +1.0 ps there;      top-final-eco

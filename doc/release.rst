@@ -6,8 +6,8 @@ fixed at RTL freeze. The release is one run of ``make signoff`` on a clean check
 empty ``build/``. That run builds both revisions at both levels to GDS, signs each level off (with an engineering
 change where a level's own sign-off fails), and runs the layout and clock checks, the scan shift, flat timing and
 the hand-off. The commit becomes release 1.0 when that run reads SIGNOFF PASS at every level and its own checks
-pass. The run of the candidate commit 7a61a85 started on 26 December and has not finished, so release 1.0 has
-no commit so far.
+pass. The run of the candidate commit 3688838 (release-1, runs/release-1.rst) started on 26 December and has not
+finished, so release 1.0 has no commit so far.
 
 Contents
 --------
@@ -128,7 +128,7 @@ The physical design changed in these steps, each for the run named:
      - the top's M2-to-M7 via stacks with two cuts and M3 pads of 106 nm in place of 496 nm, hold repair on the
        global route, and a 30% slew margin
      - top r16: 52 M3 routing faults against the pads, hold -9.7 ps at FF and clock slew 78.2 ps in its sign-off
-   * - 7e72834, 5d2cdc7, 7a61a85
+   * - 7e72834, 5d2cdc7, 7a61a85, 293e5ad, 3688838
      - the release run signs off each level as routed first and makes the engineering change only where that
        fails, runs both revisions side by side, and goes on after a stop from the stages and checks already done;
        its detailed routes run one at a time on 10 threads, and its sign-off runs record their own figures
@@ -148,7 +148,7 @@ Open items
 =============================  ==========================================================  ======================
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
-release run                    started on 26 December on 7a61a85, not finished             release of 7a61a85
+release run                    release-1 of 3688838, started on 26 December, not finished  release-1
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load

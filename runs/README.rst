@@ -301,6 +301,16 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - 0 violations (router and sign-off)
      - 2,794.6 (sign-off, top cells)
+   * - release-1
+     - 3688838, ``make signoff`` from a clean checkout (first attempt on 7a61a85)
+     - in progress: base slice SIGNOFF PASS as routed (27 checks) and check-layout met; final slice routed
+       (0 violations) with its timing passed; base top in detailed route
+     - +3.9 (base slice, sign-off, SS)
+     - 0
+     - +5.5 at FF (base slice, sign-off)
+     - 0
+     - 0 violations (base slice, router and sign-off)
+     - 52.6% placed (base slice)
 
 .. include:: slice-base-place.rst
 
@@ -321,6 +331,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: slice-final-route.rst
 
 .. include:: top-final-route.rst
+
+.. include:: release-1.rst
 
 .. include:: slice-base-eco.rst
 

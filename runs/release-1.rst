@@ -1,0 +1,64 @@
+Release run of 3688838 (release-1)
+-----------------------------------
+
+``make signoff`` in a clean checkout under ``/var/cache`` with an empty ``build/``, on the thread counts of
+doc/release.rst (routes 10, other flow steps 6, sign-off runs 6). It started at 16:50 on 26 December on
+7a61a85. Before its first check, the release scripts gained the timing-first sign-off, the wait for the base's
+routed databases and the base's first route (25b06f3, 293e5ad, 3688838), none of which changes a build input.
+The checkout was moved forward to 3688838 at 19:00, the first attempt's make and release processes were ended
+with the base slice's detailed route left running, and ``make signoff`` was started again. The stages already
+built were kept by their content stamps, and no check had yet finished, so every check of this record ran on
+3688838.
+
+The base slice routed first, as the run's order now wants. The final slice's first detailed route ran beside the
+base slice's sign-off and was stopped by the kernel's out-of-memory killer at 19:35, after 29 minutes at a peak of
+25.3 GB, when scratch analysis sessions (the boundary study in runs/top-final-route.rst) had been started beside
+it. That build stage failed and ended the final revision's run, as a failed stage must. The final revision was
+started again at 19:55 by its own target, ``make -k release-final`` with the same variables as ``make signoff``
+passes, while the first ``make signoff`` went on with the base; no analysis runs beside the release since.
+
+Each level's figures below come from its sign-off run in the release checkout, with the times that the run's
+status files give (UTC, 26 December).
+
+=====================  ==================  ================================================================
+Step                   Time                Result
+=====================  ==================  ================================================================
+base slice-grt         16:50 to 17:36      global route, 0 overflow, flow estimate +1.5 ps setup
+base slice-route       17:37 to 19:05      detailed route, 10 threads, 1 h 28 min
+base slice-final       19:05 to 19:13      GDS
+base slice-timing      19:13 to 19:23      parasitics, slack, electrical and clocks pass: setup +3.9 ps at SS,
+                                           hold +5.5 ps at FF, clock slew 40.0 ps, port skew 18.4 ps
+base slice-signoff     19:23 to 20:08      **SIGNOFF PASS**, 27 checks passed, 7 not applicable (lock among
+                                           them: the release checkout has no locked limits beside it)
+base slice-abstract    20:08 to 20:13      LEF and a Liberty model for each corner
+base slice-check-      20:13 to 20:17      all targets met: utilization 52.6% in 3_place.odb (50 to 54%),
+layout                                     SLVT 0.9%, two chains of 4,636 flops
+base top-grt           20:17 to 20:46      global route, 0 overflow
+base top-route         from 20:46          waited for the lock until 21:38, then detailed route, 10 threads
+final slice-grt        16:50 to 17:40      global route, 0 overflow, flow estimate +10.9 ps setup, as in
+                                           the development run slice-final-r1
+final slice-route      19:06 to 19:35      stopped by the out-of-memory killer (above)
+final slice-route      19:55 to 21:38      detailed route, 10 threads, 1 h 43 min, peak 28.4 GB, 0
+                                           violations; the violations by iteration (26,987, 3,771, 2,417,
+                                           123, 5, 0) repeat slice-final-r1's, which ran on 8 threads
+final slice-final      21:38 to 21:45      GDS
+final slice-timing     21:45 to 21:54      pass: setup +8.5 ps at SS, hold +6.6 ps at FF, slice-final-r1's
+                                           figures
+final slice-signoff    from 21:54          full sign-off run
+=====================  ==================  ================================================================
+
+The base slice as routed needs no engineering change in this run, where the development run slice-base-r12
+needed one (hold -5.2 ps at FF): the release's route differs from r12's, which ran on 8 threads and older scripts.
+Its sign-off figures: setup +3.9 ps at SS, hold +5.5 ps at FF, clock slew 40.0 ps at TT, registers' clock spread
+47.5 ps, port skew 18.4 ps, power 49.5 mW and IR drop 0.58% (estimates, on the SRAM's typical-only model), drc 0,
+routing 0, 80,790 cells placed, line and branch coverage 99.8% and 99.1%, mutants 29 of 30 and 17 of 20 in
+control logic.
+
+The lock check had nothing to compare in the release checkout. ``signoff lock`` in the development checkout,
+whose ``signoff/`` folder is the same as 3688838's, read LOCK PASS (0 of 2 locked files missing or changed) on
+26 December.
+
+At 22:00 on 26 December the run was still going: the base top in detailed route, the final slice in its full
+sign-off run. The base top's sign-off, the final top and every top check (check-layout, damaged copies, scan
+shift, flat timing, hand-off) have not run yet, and the run will be started again the same way in a later
+session. No figure of this record has replaced a single-run figure in the README's table.

@@ -61,10 +61,14 @@ decides the boundary.
 ## Release
 
 Release 1.0 is described in [doc/release.rst](doc/release.rst): its contents, the changes since RTL freeze with
-the reason for each, and the open items. Its candidate commit is not yet chosen, because the final revision's top
-is not signed off. `make signoff` runs both revisions side by side from a clean checkout and can be started again
-after a stop, keeping the stages and checks whose inputs are unchanged. It has been tried only on stand-in tools
-that print and exit, not yet as a real run.
+the reason for each, and the open items. Its candidate commit is 3688838. `make signoff` of that commit started on
+26 December in a clean checkout with an empty `build/` (run release-1, [runs/release-1.rst](runs/release-1.rst)).
+It outlasts a working session, and is started again the same way after a stop, keeping the stages and checks whose
+inputs are unchanged. So far the base slice reads SIGNOFF PASS as routed, without an engineering change (setup
++3.9 ps at SS, hold +5.5 ps at FF), and the final slice is routed with 0 violations and its timing passed (setup
++8.5 ps, hold +6.6 ps, as in slice-final-r1); the tops have not been signed off in it yet. Until every level of
+both revisions reads SIGNOFF PASS in that run, release 1.0 has no commit, and the table above stays on the single
+runs.
 
 ## Tools
 
