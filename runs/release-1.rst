@@ -34,7 +34,13 @@ base slice-abstract    20:08 to 20:13      LEF and a Liberty model for each corn
 base slice-check-      20:13 to 20:17      all targets met: utilization 52.6% in 3_place.odb (50 to 54%),
 layout                                     SLVT 0.9%, two chains of 4,636 flops
 base top-grt           20:17 to 20:46      global route, 0 overflow
-base top-route         from 20:46          waited for the lock until 21:38, then detailed route, 10 threads
+base top-route         20:46 to 23:21      waited for the lock until 21:38, then detailed route, 10 threads,
+                                           1 h 43 min, peak 12.6 GB, 0 violations
+base top-final         23:21 to 23:30      GDS
+base top-timing        23:30 to 23:34      pass: setup +47.6 ps at SS, hold +8.7 ps at FF (through the
+                                           slice's Liberty views, as the top's sign-off times)
+base top-signoff       from 23:30          full sign-off run, ended by the session's stop at about 23:35;
+                                           started again at 23:53 on 26 December (below)
 final slice-grt        16:50 to 17:40      global route, 0 overflow, flow estimate +10.9 ps setup, as in
                                            the development run slice-final-r1
 final slice-route      19:06 to 19:35      stopped by the out-of-memory killer (above)
@@ -44,7 +50,14 @@ final slice-route      19:55 to 21:38      detailed route, 10 threads, 1 h 43 mi
 final slice-final      21:38 to 21:45      GDS
 final slice-timing     21:45 to 21:54      pass: setup +8.5 ps at SS, hold +6.6 ps at FF, slice-final-r1's
                                            figures
-final slice-signoff    from 21:54          full sign-off run
+final slice-signoff    21:54 to 22:46      **SIGNOFF PASS**, 28 checks passed (frozen among them, against the
+                                           release's routed base slice), 6 not applicable (lock among them)
+final slice-abstract   22:46 to 22:52      LEF and a Liberty model for each corner
+final slice-check-     22:52 to 22:56      all targets met: utilization 54.9% in 3_place.odb (at most 56%)
+layout
+final top-grt          22:56 to 23:23      global route, 0 overflow
+final top-route        from 23:35          detailed route, ended by the session's stop; started again at
+                                           23:55 on 26 December (below)
 =====================  ==================  ================================================================
 
 The base slice as routed needs no engineering change in this run, where the development run slice-base-r12
@@ -58,7 +71,18 @@ The lock check had nothing to compare in the release checkout. ``signoff lock`` 
 whose ``signoff/`` folder is the same as 3688838's, read LOCK PASS (0 of 2 locked files missing or changed) on
 26 December.
 
-At 22:00 on 26 December the run was still going: the base top in detailed route, the final slice in its full
-sign-off run. The base top's sign-off, the final top and every top check (check-layout, damaged copies, scan
-shift, flat timing, hand-off) have not run yet, and the run will be started again the same way in a later
-session. No figure of this record has replaced a single-run figure in the README's table.
+The final slice's sign-off figures are slice-final-r1's: setup +8.5 ps at SS, hold +6.6 ps at FF, power
+52.9 mW (estimate), 11,672 um2 of cells, 469,220 um of wire, mutants 29 of 30 and 17 of 20 in control logic
+(survivors 26, 96 and 100).
+
+The session stopped at about 23:35, which ended the base top's full sign-off run and the final top's detailed
+route. ``make signoff`` was started again at 23:53 in the same checkout: every finished build stage and every
+check whose inputs were unchanged was kept (the status files say "kept"), and the base top's full sign-off and
+the final top's detailed route ran again from their start. At 23:55 the final revision's part of that run was
+ended by its process ids, two minutes into its detailed route, and started on its own as ``make release-final
+NUM_CORES=6 ECO_ROUTE_CORES=10 ROUTE_CORES=10 SIGNOFF_CORES=9``, so that the final top's two sign-off runs take
+9 threads beside the base's 6 rather than 6 with three cores idle. The thread count of a sign-off run does not
+enter its checks' keys or its verdict. ``make signoff`` is run once more at the end, keeping every check, to
+write the summary of both revisions.
+
+No figure of this record has replaced a single-run figure in the README's table yet.
