@@ -72,7 +72,7 @@ whose ``signoff/`` folder is the same as 3688838's, read LOCK PASS (0 of 2 locke
 26 December.
 
 The final slice's sign-off figures are slice-final-r1's: setup +8.5 ps at SS, hold +6.6 ps at FF, power
-52.9 mW (estimate), 11,672 um2 of cells, 469,220 um of wire, mutants 29 of 30 and 17 of 20 in control logic
+52.9 mW (estimate), 11,672 um2 of cells, 469,220 um of wire, mutants 29 of 30 and 18 of 20 in control logic
 (survivors 26, 96 and 100).
 
 The session stopped at about 23:35, which ended the base top's full sign-off run and the final top's detailed
