@@ -7,10 +7,14 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-In single sign-off runs both revisions pass at both levels, each level in one full run: the base's slice
-(run slice-base-eco-full) and its top r17, built on that slice's views (run top-base-r17), and the final's slice
-(run slice-final-r1) and its top, whose layout is the engineering change ``final_eco`` of r1 (run top-final-eco).
-The release run, which signs the design off from a clean checkout, has started and not finished. The
+The release run of commit 3688838 (release-1), which signs the design off from a clean checkout, has finished
+the base revision: its slice and top read SIGNOFF PASS as routed, and its layout checks, scan shift, flat timing
+and hand-off passed. The views of the base that go with release 1.0 are that run's (section "Hand-off of
+release-1, base revision"). In the final revision the release's slice reads SIGNOFF PASS and the top's
+engineering change is routed, with its sign-off still to finish. In single development runs both revisions pass
+at both levels, each level in one full run: the base's slice (run slice-base-eco-full) and top (run
+top-base-r17), and the final's slice (run slice-final-r1) and top, whose layout is the engineering change
+``final_eco`` of r1 (run top-final-eco).The
 open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the
 Interfaces document, and the design behind them in the Calicut-MUD plan.
 
@@ -217,16 +221,16 @@ your package and bumps is outside it.
 ========================  ======  =======================================================  ==============
 Level                     Budget  Latest figure                                            Run
 ========================  ======  =======================================================  ==============
-slice, from its M6 pins   1%      0.57% (4.0 mV), an estimate, since the SRAM power is     slice-base-eco-full
-                                  assumed
-top, bumps to the slices  2%      1.16% (8.1 mV) on VDD and 1.09% (7.6 mV) on VSS, worst   top-base-r17
+slice, from its M6 pins   1%      0.58% (4.1 mV) on VDD, an estimate, since the SRAM       release-1
+                                  power is assumed
+top, bumps to the slices  2%      1.16% (8.1 mV) on VDD and 1.09% (7.6 mV) on VSS, worst   release-1
                                   at points inside ``u_slice3`` and ``u_slice6``; an
                                   estimate, since the SRAM power is assumed. The earlier
                                   mesh (1.6 um every 20 um, 55 VSS bumps) read 5.1% on
                                   VSS and 4.2% on VDD (top-base-r14)
-total per rail            3%      1.73% on VDD as the sum of the two levels' worst drops,
+total per rail            3%      1.74% on VDD as the sum of the two levels' worst drops,
                                   which do not lie at one point, so the sum bounds the
-                                  drop from above; 1.27% of the budget is unused
+                                  drop from above; 1.26% of the budget is unused
 ========================  ======  =======================================================  ==============
 
 The block draws 407.6 mW in run top-base-r17's sign-off, about 0.58 A a rail at 0.7 V. That figure takes each
@@ -308,9 +312,11 @@ Other registers          as in the Interfaces document    the same
                                                           (vectors 32 to 263 and 280 to 511)
 Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
                          (signoff bench, top, 36a8239)
-State                    signed off at both levels        signed off at both levels in the frozen outlines
-                         (slice-base-eco-full,            and pins (slice-final-r1, 54.9% utilization
-                         top-base-r17)                    placed; top-final-eco)
+State                    signed off at both levels as     signed off at both levels in the frozen outlines
+                         routed in the release run        and pins in development runs (slice-final-r1,
+                         (release-1)                      54.9% utilization placed; top-final-eco); in
+                                                          release-1 the slice is signed off and the top's
+                                                          change is not yet
 =======================  ===============================  ==================================================
 
 Views
@@ -322,8 +328,8 @@ target builds nothing and copies only what earlier runs made. The tool logs of t
 ``build/handoff-<rev>-logs/``. Nothing under ``build/`` is kept in git.
 
 The slice's layout views come from the flow variant named in ``build/mud_slice-<rev>/views/variant``, the one from
-which ``make abstract`` wrote its LEF and Liberty. For the base revision this is the engineering change
-``base_eco``. The engineering change works on the routed database and does not synthesize again, so the
+which ``make abstract`` wrote its LEF and Liberty. In the development checkout the base's variant is the engineering change ``base_eco``;
+in release-1 the base slice signed off as routed, so its variant there is ``base``. The engineering change works on the routed database and does not synthesize again, so the
 synthesized netlist is the revision's own. The top comes from its own layout, or from its engineering change
 with ``TOP_VARIANT=<rev>_eco``. Parasitics and constraints come from each level's sign-off run, by default
 ``build/signoff/mud_slice-<variant>/`` and ``build/signoff/calicut_mud-<top variant>/``.
@@ -383,6 +389,40 @@ earlier runs, which each sign-off run's report identifies by checksum. The manif
 sign-off verdict and its worst setup and hold slack, power and IR drop, and marks as estimates every figure that
 rests on the SRAM's typical-only model or on the slice abstract: the slice Liberty models, every top timing figure
 read through them, and the slice's timing, power and IR drop.
+
+Hand-off of release-1, base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run's ``make handoff REV=base TOP_VARIANT=base`` (04:04 to 04:06 on 27 December, in the release
+checkout of 3688838) delivered the slice as routed (variant ``base``) and the top as routed, with their sign-off
+runs ``mud_slice-base`` and ``calicut_mud-base`` of the same run, both SIGNOFF PASS. Its manifest names commit
+3688838 and marks the work tree dirty: the release's sign-off runs had written their figures into
+``runs/signoff.csv``, the one file that the release changes. It read back all 21 files and passed (READBACK
+PASS):
+
+==========================  ==================================================================================
+View                        Read back
+==========================  ==================================================================================
+``mud_slice.lef``           1 macro, class BLOCK, 162.648 x 174.15 um, 226 pins (224 signal, VDD, VSS)
+``mud_slice_*.lib``         1 cell, 226 pins and 6 buses, 330 arc sets, 660 arcs at each corner
+``mud_slice.synth.v``       71 modules, 79,712 cells, 6 SRAMs, 224 port bits
+``mud_slice.v``             1 module, 80,796 cells, 6 SRAMs, 224 port bits
+``calicut_mud.synth.v``     110 modules, 11,894 cells, 8 slices, 346 port bits
+``calicut_mud.v``           1 module, 16,356 cells, 8 slices, 346 port bits
+``mud_slice.gds``           167 cells, top cell ``mud_slice``, 162.648 x 174.15 um
+``calicut_mud.gds``         185 cells, 722.412 x 369.09 um, 8 slice instances, the slice cell with the same
+                            793,095 shapes and 166 child cells as ``mud_slice.gds``
+``mud_slice_*.spef``        4,504,983 lines, 80,473 nets, the three corners identical
+``calicut_mud_*.spef``      1,173,933 lines, 17,209 nets, the three corners identical
+SDC, both levels and modes  read on the final netlists at SS without a warning
+sign-off runs               both SIGNOFF PASS; every delivered file that they read has their recorded checksum
+==========================  ==================================================================================
+
+The figures in the manifest's header: slice setup +3.87 ps, hold +5.52 ps, 49.47 mW, IR drop 0.58%; top setup
++47.61 ps, hold +8.70 ps (through the slice's Liberty models), 407.64 mW, IR drop 1.16%, each marked as an
+estimate. The release's flat timing of these databases reads hold at FF of +47.4 ps into the slices and +16.6 ps
+out of them; the model-based boundary figures were not read in that run. The development hand-offs below used
+other databases.
 
 Hand-off, base revision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,15 +552,18 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-release run             ``make signoff`` from a clean checkout of 3688838 started on 26   release-1
-                        December and has not finished; it outlasts a session
-top hold margin         base: +5.2 ps at FF in sign-off, and the base slice's own +0.98   top-base-r17,
-                        ps at FF (``u_corr/samples[81]``) is below the 4 to 6 ps that     slice-base-eco-full,
-                        flat timing can lose; flat timing passes with +1.0 ps there;      top-final-eco
-                        final: +5.1 ps at FF in sign-off and in flat timing
+release run             ``make signoff`` of 3688838 from a clean checkout: the base       release-1
+                        revision has finished (PASS); the final slice reads SIGNOFF
+                        PASS, and the final top's engineering change is routed with its
+                        sign-off still to run; it outlasts a session
+top hold margin         base: +8.7 ps at FF in release-1's top sign-off and +5.8 ps in    release-1,
+                        its flat timing, the slice's own +5.5 ps; final: +5.1 ps at FF    top-final-eco
+                        in sign-off and in flat timing, at the 4 to 6 ps that flat
+                        timing can lose inside a block
 slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out) better   top-base-r17,
-                        than flat timing in both revisions, 11.2 and 10.5 ps of it from   top-final-eco
-                        the 5% derate (base)
+                        than flat timing in both revisions; out of the slices each        top-final-eco
+                        clock-to-output arc follows the slice's late path and keeps the
+                        views' 8 fF output load
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

@@ -6,8 +6,10 @@ fixed at RTL freeze. The release is one run of ``make signoff`` on a clean check
 empty ``build/``. That run builds both revisions at both levels to GDS, signs each level off (with an engineering
 change where a level's own sign-off fails), and runs the layout and clock checks, the scan shift, flat timing and
 the hand-off. The commit becomes release 1.0 when that run reads SIGNOFF PASS at every level and its own checks
-pass. The run of the candidate commit 3688838 (release-1, runs/release-1.rst) started on 26 December and has not
-finished, so release 1.0 has no commit so far.
+pass. The run of the candidate commit 3688838 (release-1, runs/release-1.rst) started on 26 December. By 04:09 on
+27 December the base revision had finished with SIGNOFF PASS at both levels as routed and every check passed, and
+the final slice read SIGNOFF PASS; the final top's engineering change was routed and its sign-off had not
+finished. Release 1.0 therefore has no commit so far.
 
 Contents
 --------
@@ -53,8 +55,10 @@ sign-off run, every recorded figure that differs from the committed ``runs/signo
 is committed afterwards as the record of the release. It counts a level as signed off only where the full run
 that decides it reads SIGNOFF PASS, since sign-off also exits 0 on SIGNOFF OPEN.
 
-The run takes longer than a working session. From the single runs so far it is expected to take about 17 hours
-for the base revision, whose slice needs its engineering change, and 13 for the final revision, side by side.
+The run takes longer than a working session. In release-1 the base revision finished about 11 hours after the
+start, not counting the stop between sessions, and about 1 hour of that was its top's wait for the route lock.
+The slices' detailed routes took 1.5 to 2 hours each, the tops' 1 h 45 min to 1 h 55 min, the final top's
+engineering change another 1 h 50 min, and the base top's full sign-off 2 h 38 min on 6 threads, most of it drc.
 Start it again the same way after a stop. Stages whose inputs are unchanged are kept by their content stamps, and
 so is each check whose key (the commit's tree and the checksums of the databases that it reads) equals that of an
 earlier, finished attempt. The summary marks the checks kept from an earlier attempt.
@@ -148,11 +152,17 @@ Open items
 =============================  ==========================================================  ======================
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
-release run                    release-1 of 3688838, started on 26 December, not finished  release-1
+release run                    release-1 of 3688838: base revision PASS, final slice       release-1
+                               SIGNOFF PASS, the final top's engineering change routed,
+                               its sign-off not finished
+release bars                   the release's sign-off runs use the plain bars, not         release-1
+                               ``signoff run --release``
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load
 CI's slice placement           54.1% utilization against 50 to 54% (the flow's placement   CI run of f069d97
                                reads 52.6%)
-base slice hold margin         +0.98 ps at FF in sign-off, +1.0 ps in flat timing          slice-base-eco-full
 =============================  ==========================================================  ======================
+
+The base slice's hold margin, an open item after the development run slice-base-eco-full (+0.98 ps at FF), is
++5.5 ps at FF in release-1's sign-off of the slice as routed and +5.8 ps inside the slices in its flat timing.

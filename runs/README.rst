@@ -303,14 +303,16 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 2,794.6 (sign-off, top cells)
    * - release-1
      - 3688838, ``make signoff`` from a clean checkout (first attempt on 7a61a85)
-     - in progress: base slice SIGNOFF PASS as routed (27 checks) and check-layout met; final slice routed
-       (0 violations) with its timing passed; base top in detailed route
-     - +3.9 (base slice, sign-off, SS)
+     - in progress: base revision finished (summary "revision base: PASS": slice SIGNOFF PASS, 27 checks, top
+       SIGNOFF PASS, 28 checks, both as routed; check-layout, damaged layouts, scan shift, flat timing and hand-off
+       passed); final slice SIGNOFF PASS (28 checks); final top as routed failed hold (-5.9 ps at FF), its
+       engineering change routed (0 violations), the change's sign-off not finished at the last stop
+     - +3.9 (base slice), +47.6 (base top), +8.5 (final slice), sign-off at SS
      - 0
-     - +5.5 at FF (base slice, sign-off)
+     - +5.5, +8.7, +6.6 at FF (same order), sign-off
      - 0
-     - 0 violations (base slice, router and sign-off)
-     - 52.6% placed (base slice)
+     - 0 violations at every routed level (router), and sign-off's routing check at the three signed off
+     - 52.6% (base slice), 54.9% (final slice), placed
 
 .. include:: slice-base-place.rst
 

@@ -77,12 +77,72 @@ The final slice's sign-off figures are slice-final-r1's: setup +8.5 ps at SS, ho
 
 The session stopped at about 23:35, which ended the base top's full sign-off run and the final top's detailed
 route. ``make signoff`` was started again at 23:53 in the same checkout: every finished build stage and every
-check whose inputs were unchanged was kept (the status files say "kept"), and the base top's full sign-off and
+check whose inputs were unchanged was kept (the summary marks them "kept"), and the base top's full sign-off and
 the final top's detailed route ran again from their start. At 23:55 the final revision's part of that run was
 ended by its process ids, two minutes into its detailed route, and started on its own as ``make release-final
-NUM_CORES=6 ECO_ROUTE_CORES=10 ROUTE_CORES=10 SIGNOFF_CORES=9``, so that the final top's two sign-off runs take
+NUM_CORES=6 ECO_ROUTE_CORES=10 ROUTE_CORES=10 SIGNOFF_CORES=9``, so that the final top's sign-off runs take
 9 threads beside the base's 6 rather than 6 with three cores idle. The thread count of a sign-off run does not
 enter its checks' keys or its verdict. ``make signoff`` is run once more at the end, keeping every check, to
 write the summary of both revisions.
+
+Times of the second attempt (UTC, 26 and 27 December), from ``build/release/summary.txt`` and the status files:
+
+=========================  ============  ============================================================
+Step                       Time          Result
+=========================  ============  ============================================================
+base top-signoff           23:53 to      **SIGNOFF PASS**, 28 checks passed, 6 not applicable (lock
+                           02:31         among them), 2 h 38 min on 6 threads; drc 9,501 s of it
+base top-check-layout      02:31 to      all targets met: outline 722.412 x 369.090 um (1.957), channels
+                           02:37         9.99 and 9.72 um, SLVT 0.5%, chains 16 (3,763 flops) and 17
+                                         (116), registers' clock spread 53.6 ps at SS and 24.7 ps at FF,
+                                         slice clock lead 255.8 to 260.0 ps against 271.0 ps at SS
+base top-bad-layout-       02:37 to      each damaged copy rejected: a channel of 12.0 um, a pin on the
+rejected                   02:47         wrong edge, a slice clock pin and a register on the clock port
+base scan-shift            02:47 to      all 18 chains shift with 0 bits wrong
+                           03:09
+base scan-shift-rejected   03:09 to      the cut chain 16 is rejected
+                           03:24
+base flat-timing           03:24 to      **FLAT TIMING PASS**, both modes at SS and FF: setup +3.9 ps
+                           04:04         (SS), hold +5.8 ps (FF); at FF hold +47.4 ps into and +16.6 ps
+                                         out of the slices
+base handoff               04:04 to      READBACK PASS, 21 files in build/handoff-base
+                           04:06
+final top-route            23:55 to      detailed route, 10 threads, 1 h 54 min, peak 16.1 GB, 0
+                           01:50         violations
+final top-final            01:50 to      GDS
+                           01:59
+final top-timing           01:59 to      **fail**: hold -5.9 ps at FF on ``u_reset/core_reset_n`` (1 of
+                           02:03         8,670 endpoints), setup +18.1 ps; the same figures as the
+                                         development run top-final-r1
+final top-eco              02:03 to      the engineering change from that run's parasitics: 5 hold
+                           03:53         buffers, every signal net routed again from its guides, 0
+                                         violations; its own extracted timing reads hold +5.12 ps at FF
+                                         and setup +17.79 ps at SS, the figures of top-final-eco
+final top-eco-signoff      from 03:53    full sign-off run of ``final_eco``, 9 threads
+=========================  ============  ============================================================
+
+The base revision has finished: ``make signoff``'s summary reads "revision base: PASS", with both levels at
+SIGNOFF PASS as routed and every top check passed. Its figures that differ from the development runs' records
+(from the summary):
+
+::
+
+   mud_slice-base: against the committed records, cell_area_um2 10932.5 -> 10978.3; hold_slack_ns -0.005244 -> 0.00552; power_mw 49.4017 -> 49.4685; setup_slack_ns 0.007585 -> 0.003873; wire_length_um 432623 -> 433535
+   calicut_mud-base: against the committed records, cell_area_um2 2766.96 -> 2773.03; hold_slack_ns 0.005205 -> 0.008698; power_mw 407.553 -> 407.639; setup_slack_ns 0.054655 -> 0.047609; wire_length_um 236124 -> 236336
+
+The base top's sign-off figures: setup +47.6 ps at SS, hold +8.7 ps at FF (through the slice's Liberty views),
+clock slew 42.3 ps at TT, port skew 24.4 ps, IR drop 1.16% (VDD) and 1.09% (VSS), power 407.6 mW (estimates),
+drc 0 in 541 of 2,701 windows, routing 0, 16,348 cells placed, line and branch coverage 99.8% and 99.3%, mutants
+29 of 30 and 18 of 20 in control logic. The sign-off's worst hold, +8.7 ps at FF, lies between two of the top's
+own registers (``u_deskew/vector_data[77]`` to ``u_bus_col0/data_out[77]``). Flat timing, which reads the slices'
+netlists and parasitics in place of their Liberty views, gives hold at FF of +5.8 ps in all (inside a slice, near
+the slice's own +5.5 ps), +47.4 ps into the slices and +16.6 ps out of them. The model-based figures at the
+boundary were not read in this run; the comparison of runs/top-final-route.rst (the models read 10 to 16 ps better
+than flat timing there) is why flat timing decides the boundary. ``make signoff`` wrote the summary at 04:09 with "revision
+final: FAIL", since the final revision was then running on its own; that line is replaced when ``make signoff``
+runs again at the end.
+
+The final revision's top took the path that the development runs took: the layout as routed repeats
+top-final-r1's hold miss, and the engineering change repeats top-final-eco's buffers, route and timing.
 
 No figure of this record has replaced a single-run figure in the README's table yet.

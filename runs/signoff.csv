@@ -5,19 +5,19 @@ calicut_mud-base,bench_slot_cycles,3081
 calicut_mud-base,bench_slot_output_cycles,2563
 calicut_mud-base,bench_workload_end_ns,17940
 calicut_mud-base,bench_workload_start_ns,70
-calicut_mud-base,cell_area_um2,2766.96
+calicut_mud-base,cell_area_um2,2773.03
 calicut_mud-base,core_area_um2,265696
 calicut_mud-base,die_area_um2,266635
 calicut_mud-base,excepted_endpoints,352
 calicut_mud-base,exceptions,14
-calicut_mud-base,hold_slack_ns,0.005205
+calicut_mud-base,hold_slack_ns,0.008698
 calicut_mud-base,max_delays_ns,13.409
 calicut_mud-base,period_ns,0.909
-calicut_mud-base,power_mw,407.553
-calicut_mud-base,setup_slack_ns,0.054655
+calicut_mud-base,power_mw,407.639
+calicut_mud-base,setup_slack_ns,0.047609
 calicut_mud-base,synth_cells,11886
 calicut_mud-base,timed_endpoints,17670
-calicut_mud-base,wire_length_um,236124
+calicut_mud-base,wire_length_um,236336
 calicut_mud-final_eco,bench_accepted_permille,1000
 calicut_mud-final_eco,bench_cycles,15876
 calicut_mud-final_eco,bench_slot_cycles,3549
@@ -43,18 +43,18 @@ mud_slice-base,bench_slot_cycles,3081
 mud_slice-base,bench_slot_output_cycles,2563
 mud_slice-base,bench_workload_end_ns,17940
 mud_slice-base,bench_workload_start_ns,70
-mud_slice-base,cell_area_um2,10932.5
+mud_slice-base,cell_area_um2,10978.3
 mud_slice-base,core_area_um2,28162.3
 mud_slice-base,die_area_um2,28325.1
 mud_slice-base,excepted_endpoints,0
 mud_slice-base,exceptions,4
-mud_slice-base,hold_slack_ns,-0.005244
+mud_slice-base,hold_slack_ns,0.00552
 mud_slice-base,period_ns,0.909
-mud_slice-base,power_mw,49.4017
-mud_slice-base,setup_slack_ns,0.007585
+mud_slice-base,power_mw,49.4685
+mud_slice-base,setup_slack_ns,0.003873
 mud_slice-base,synth_cells,79706
 mud_slice-base,timed_endpoints,38258
-mud_slice-base,wire_length_um,432623
+mud_slice-base,wire_length_um,433535
 mud_slice-base_eco,bench_accepted_permille,1000
 mud_slice-base_eco,bench_cycles,19749
 mud_slice-base_eco,bench_slot_cycles,3081

@@ -9,48 +9,52 @@ every data vector by filtering and one-cycle-per-user successive cancellation. T
 slave on the 400 MHz fabric clock. The specification is [doc/plan.rst](doc/plan.rst); the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![mud_slice, base revision as signed off: the engineering change on r12, routed in its frozen outline (run slice-base-eco-full)](runs/mud_slice_base_eco_route.png)
+![calicut_mud, base revision as routed and signed off in the release run release-1 of 3688838: eight slices in two rows, the top's logic in the channels, pins on the west, south and east edges](runs/calicut_mud_base_release1_route.png)
 
-**The design is not yet signed off.** That takes one release run (`make signoff` from a clean checkout) with
-SIGNOFF PASS at every level, and that run has started but not finished (see [Release](#release)). In single
-runs, **both revisions read SIGNOFF PASS at both levels**, each level in one full `signoff run --record`: the
-base's slice (run slice-base-eco-full, 28 checks) and top (run top-base-r17, 29 checks), and the final's slice
-(run slice-final-r1, 29 checks) and top (run top-final-eco, 30 checks), the final revision in the frozen outlines
-with the base's pins. The final top as first routed (top-final-r1) missed hold by 5.9 ps at FF on one endpoint
-inside the core reset synchronizer; its engineering change (`final_eco`, five hold buffers, routed again in full
-with 0 violations) is the layout that signed off, at hold +5.1 ps at FF and setup +17.9 ps at SS. The RTL and
-both outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2)
-and the top 722.412 x 369.09 um (266,635 um2). Every open item is listed in
-[signoff/pending](signoff/pending).
+**The base revision is signed off; the final revision is not yet.** Release 1.0 is one run of `make signoff`
+from a clean checkout of its commit, with SIGNOFF PASS at every level and every own check passed. That run,
+release-1 of commit 3688838 ([runs/release-1.rst](runs/release-1.rst)), outlasts a working session and is started
+again the same way after each stop, keeping what has finished. In it, **the base revision has finished with
+SIGNOFF PASS at both levels, as routed and without an engineering change**, and its layout checks, scan shift,
+flat timing and hand-off all passed. The final slice reads SIGNOFF PASS in it too. The final top as routed
+repeats the development run's hold miss (-5.9 ps at FF in `u_reset`), and its engineering change (five hold
+buffers, routed again in full with 0 violations) repeats top-final-eco's; that change's full sign-off in
+release-1 had not finished at the last stop. In the development runs the final top's change read SIGNOFF PASS
+(top-final-eco, 30 checks), so the final top's column below still names that run. The RTL and both outlines
+are frozen (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2) and the top
+722.412 x 369.09 um (266,635 um2), the final revision in the base's outlines and with its pins. Every open item
+is listed in [signoff/pending](signoff/pending).
 
-Each figure names the run that measured it, and the run records in [runs/](runs/README.rst) name their commits.
-No figure below comes from a release run yet.
+Each figure names its run; "release-1" is the release run of 3688838, and the other runs' records in
+[runs/](runs/README.rst) name their commits. The release checkout has no locked limits beside it, so its lock
+check reads "not applicable"; `signoff lock` in the development checkout, whose `signoff/` equals 3688838's, reads
+LOCK PASS.
 
 | Target | Specification | base | final | Runs |
 |---|---|---|---|---|
-| Sign-off verdict, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, frozen outline and pins held | slice-base-eco-full (286c5c2); slice-final-r1 (5af65b8) |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, frozen outline and pins held (r1 as routed: slack failed, hold -5.9 ps at FF) | top-base-r17 (5af65b8); top-final-eco (9ae3b6b) |
-| Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | 1000 | signoff bench: top-base-r17; slice-final-r1 |
-| Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | 3,549 | signoff bench: top-base-r17; slice-final-r1 |
-| Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +8.5 ps (SS), hold +0.98 ps (FF); estimates on the SRAM paths | setup +8.5 ps (SS), hold +6.6 ps (FF); as base | slice-base-eco-full; slice-final-r1 |
-| Top setup and hold, same conditions | 0 | setup +54.7 ps, hold +5.2 ps; estimates at the slice pins (slice Liberty) | setup +17.9 ps, hold +5.1 ps; as base | top-base-r17; top-final-eco |
-| Slice and top detailed routing | 0 violations | 0 and 0 | 0 and 0 | router and sign-off routing check: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-eco |
-| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0, lvs clean, IR drop 0.57% and 49.4 mW (estimates) | drc 0 (62 windows), lvs clean, IR drop 0.48% and 52.9 mW (estimates) | slice-base-eco-full; slice-final-r1 |
-| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.16% VDD and 407.6 mW (estimates) | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.24% VDD and 435.4 mW (estimates) | top-base-r17; top-final-eco |
-| Slice clock slew (TT) and data slew | 60 ps, 320 ps | 42.7 ps, met | 55.6 ps, met | slice-base-eco-full; slice-final-r1 |
-| Top clock slew and port skew, data slew | 60 ps, 45.5 ps, 320 ps | 41.4 ps, 25.1 ps, 291.2 ps | 38.4 ps, 21.7 ps, data slew passes (electrical, no figure read) | top-base-r17; top-final-eco |
-| Slice insertion delay (SS, FF) | reported | 270.1 ps, 166.4 ps | 265.8 ps, 164.2 ps | make check-clock: slice-base-eco-full; slice-final-r1 |
-| Top registers' clock spread (SS, FF) | at most 60 ps | 55.0 ps, 30.3 ps | 57.5 ps, 47.2 ps (r1 as routed: 56.3 ps, 47.8 ps) | make check-clock, routed and extracted: top-base-r17; top-final-eco |
-| Slice clock lead over the top's registers (SS) | slice insertion, within 45.5 ps | 252.2 to 259.5 ps against 270.1 ps | 235.8 to 258.3 ps against 265.8 ps | make check-clock: top-base-r17; top-final-eco |
-| Slice utilization after scan and placement repair | base 50 to 54%, final at most 56% | 52.6% | 54.9% | make check-layout: slice-base-r12; slice-final-r1 |
-| Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | the same | make check-layout: top-base-r17; top-final-r1 |
-| SLVT share | at most 25% of cells | slice 1.0%, top 0.8% | slice 1.0%, top 0.5% | make check-layout: slice-base-r12, top-base-r14; slice-final-r1, top-final-r1 |
-| Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,237 | 86,001 | slice-base-eco-full; slice-final-r1 |
-| RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top 99.7%, 99.2% | signoff coverage: slice-base-eco-full, top-base-r17; slice-final-r1, top-final-eco |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | signoff mutants (doc/verification.rst); final slice `--only mutants` on f91784c; top-final-eco |
-| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong | make scan-shift: top-base-r17; top-final-eco |
-| Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +8.5 ps, hold +1.0 ps (FF) | PASS: setup +15.2 ps (SS), hold +5.1 ps (FF), both modes | make flat-timing: top-base-r17; top-final-eco |
-| Hand-off views | every view written and read back | READBACK PASS, 21 files | READBACK PASS, 21 files | make handoff REV=base (5af65b8); make handoff REV=final TOP_VARIANT=final_eco (7a61a85) |
+| Sign-off verdict, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks, as routed | SIGNOFF PASS, 28 checks, frozen outline and pins held | release-1 (3688838), both |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks, as routed | SIGNOFF PASS, 30 checks, frozen outline and pins held, on the engineering change (as routed: hold -5.9 ps at FF, in release-1 too) | release-1; top-final-eco (9ae3b6b), release-1's run of it not finished |
+| Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | 1000 | signoff bench: release-1, both |
+| Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | 3,549 | signoff bench: release-1, both |
+| Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +3.9 ps (SS), hold +5.5 ps (FF); estimates on the SRAM paths | setup +8.5 ps (SS), hold +6.6 ps (FF); as base | release-1, both |
+| Top setup and hold, same conditions | 0 | setup +47.6 ps, hold +8.7 ps; estimates at the slice pins (slice Liberty) | setup +17.9 ps, hold +5.1 ps; as base | release-1; top-final-eco |
+| Slice and top detailed routing | 0 violations | 0 and 0 | 0 and 0 | router and sign-off routing check: release-1; release-1 (slice), top-final-eco (top) |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 62 of 306 windows, lvs clean, IR drop 0.58% and 49.5 mW (estimates) | drc 0 in 62 of 306 windows, lvs clean, IR drop 0.48% and 52.9 mW (estimates) | release-1, both |
+| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.16% VDD and 407.6 mW (estimates) | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.24% VDD and 435.4 mW (estimates) | release-1; top-final-eco |
+| Slice clock slew (TT) and data slew | 60 ps, 320 ps | 40.0 ps; 294.6 ps | 55.6 ps; 287.5 ps | release-1, both |
+| Top clock slew and port skew, data slew | 60 ps, 45.5 ps, 320 ps | 42.3 ps, 24.4 ps, 251.1 ps | 38.4 ps, 21.7 ps, data slew passes (electrical, no figure read) | release-1; top-final-eco |
+| Slice insertion delay (SS, FF) | reported | 271.0 ps, 167.3 ps | 265.8 ps, 164.2 ps | make check-clock in check-layout: release-1, both |
+| Top registers' clock spread (SS, FF) | at most 60 ps | 53.6 ps, 24.7 ps | 57.5 ps, 47.2 ps | make check-clock, routed and extracted: release-1; top-final-eco |
+| Slice clock lead over the top's registers (SS) | slice insertion, within 45.5 ps | 255.8 to 260.0 ps against 271.0 ps | 235.8 to 258.3 ps against 265.8 ps | make check-clock: release-1; top-final-eco |
+| Slice utilization after scan and placement repair | base 50 to 54%, final at most 56% | 52.6% | 54.9% | make check-layout: release-1, both |
+| Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | the same | make check-layout: release-1; top-final-r1 |
+| SLVT share | at most 25% of cells | slice 0.9%, top 0.5% | slice 1.0%, top 0.5% | make check-layout: release-1; release-1 (slice), top-final-r1 (top) |
+| Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,790 | 86,001 | release-1, both |
+| RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top 99.7%, 99.2% | signoff coverage: release-1; release-1 (slice), top-final-eco (top) |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | signoff mutants (doc/verification.rst): release-1; release-1 (slice), top-final-eco (top) |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong | make scan-shift: release-1; top-final-eco |
+| Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +3.9 ps (SS), hold +5.8 ps (FF), both modes | PASS: setup +15.2 ps (SS), hold +5.1 ps (FF), both modes | make flat-timing: release-1; top-final-eco |
+| Hand-off views | every view written and read back | READBACK PASS, 21 files | READBACK PASS, 21 files | make handoff: release-1; make handoff REV=final TOP_VARIANT=final_eco (7a61a85) |
 
 Figures marked as estimates rest on the SRAM's typical-only model (2 mW an SRAM, a 10% derate on its arcs) or on
 the slice's abstract and Liberty models. The slices' Liberty models read hold at the slice boundary 10 to 16 ps
@@ -64,11 +68,16 @@ Release 1.0 is described in [doc/release.rst](doc/release.rst): its contents, th
 the reason for each, and the open items. Its candidate commit is 3688838. `make signoff` of that commit started on
 26 December in a clean checkout with an empty `build/` (run release-1, [runs/release-1.rst](runs/release-1.rst)).
 It outlasts a working session, and is started again the same way after a stop, keeping the stages and checks whose
-inputs are unchanged. So far the base slice reads SIGNOFF PASS as routed, without an engineering change (setup
-+3.9 ps at SS, hold +5.5 ps at FF), and the final slice is routed with 0 violations and its timing passed (setup
-+8.5 ps, hold +6.6 ps, as in slice-final-r1); the tops have not been signed off in it yet. Until every level of
-both revisions reads SIGNOFF PASS in that run, release 1.0 has no commit, and the table above stays on the single
-runs.
+inputs are unchanged. Its summary (`build/release/summary.txt`, 04:09 on 27 December) reads "revision base: PASS":
+slice and top SIGNOFF PASS as routed (slice setup +3.9 ps, hold +5.5 ps; top setup +47.6 ps, hold +8.7 ps), and
+check-layout, the damaged layouts, scan shift, flat timing and hand-off all passed. In the final revision the slice
+reads SIGNOFF PASS (setup +8.5 ps, hold +6.6 ps), the top's timing failed as routed (hold -5.9 ps at FF, the same
+figure as top-final-r1) and its engineering change is routed with 0 violations; the change's sign-off and the final
+top's checks were still to run at the last stop. Until they pass, release 1.0 has no commit.
+
+The release's sign-off runs use the plain bars, not `signoff run --release` ("the release bars; nothing may be
+open"), which its scripts do not call. A `--release` run of the release's final slice was started on 27 December
+to see whether it reads the same; its result is in runs/release-1.rst.
 
 ## Tools
 
