@@ -156,7 +156,9 @@ release run                    release-1 of 3688838: base revision PASS, final s
                                SIGNOFF PASS, the final top's engineering change routed,
                                its sign-off not finished
 release bars                   the release's sign-off runs use the plain bars, not         release-1
-                               ``signoff run --release``
+                               ``signoff run --release``; under it, the release's final
+                               slice reads SIGNOFF PASS (29 checks), the other three
+                               levels have not been run
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load

@@ -118,7 +118,9 @@ final top-eco              02:03 to      the engineering change from that run's 
                            03:53         buffers, every signal net routed again from its guides, 0
                                          violations; its own extracted timing reads hold +5.12 ps at FF
                                          and setup +17.79 ps at SS, the figures of top-final-eco
-final top-eco-signoff      from 03:53    full sign-off run of ``final_eco``, 9 threads
+final top-eco-signoff      from 03:53    full sign-off run of ``final_eco``, 9 threads: at 05:21, 26
+                                         checks passed and none failed, drc running; the run is ended
+                                         by the session's stop and repeats from its start next time
 =========================  ============  ============================================================
 
 The base revision has finished: ``make signoff``'s summary reads "revision base: PASS", with both levels at
@@ -129,6 +131,11 @@ SIGNOFF PASS as routed and every top check passed. Its figures that differ from 
 
    mud_slice-base: against the committed records, cell_area_um2 10932.5 -> 10978.3; hold_slack_ns -0.005244 -> 0.00552; power_mw 49.4017 -> 49.4685; setup_slack_ns 0.007585 -> 0.003873; wire_length_um 432623 -> 433535
    calicut_mud-base: against the committed records, cell_area_um2 2766.96 -> 2773.03; hold_slack_ns 0.005205 -> 0.008698; power_mw 407.553 -> 407.639; setup_slack_ns 0.054655 -> 0.047609; wire_length_um 236124 -> 236336
+
+The release checkout's ``runs/signoff.csv``, where the release's sign-off runs wrote their figures, is committed
+as the record of the release: its rows ``mud_slice-base`` and ``calicut_mud-base`` now hold the release's figures
+in place of those of the development runs slice-base-r12 and top-base-r17 (the figures above; the earlier values
+stay in the repository's history), and its rows for the final revision's slice and change are unchanged.
 
 The base top's sign-off figures: setup +47.6 ps at SS, hold +8.7 ps at FF (through the slice's Liberty views),
 clock slew 42.3 ps at TT, port skew 24.4 ps, IR drop 1.16% (VDD) and 1.09% (VSS), power 407.6 mW (estimates),
@@ -145,4 +152,15 @@ runs again at the end.
 The final revision's top took the path that the development runs took: the layout as routed repeats
 top-final-r1's hold miss, and the engineering change repeats top-final-eco's buffers, route and timing.
 
-No figure of this record has replaced a single-run figure in the README's table yet.
+The release's sign-off runs use the plain bars. ``signoff run --release`` applies "the release bars; nothing
+may be open", and runs only as a full run. To see whether they read the same, it was run on the release's final
+slice, in the release checkout and on the same databases: ``signoff run signoff/mud_slice_final.toml --release
+-j 6 --out build/signoff/mud_slice-final-release`` (04:26 to about 05:13 on 27 December, beside the final top's
+sign-off) read **SIGNOFF PASS** under the release bars (``"release": true`` in its report). 29 checks passed,
+among them record, which held each of its 18 figures to the committed ``runs/signoff.csv`` (all equal), and
+lock, antenna, rebuilt, levels and faults were not applicable. The other three levels have not been run under the
+release bars. A first attempt on 2 threads was ended after 17 minutes, by its process group, when CI had left
+cores free, and started again on 6.
+
+The README's table takes its base figures and the final slice's from this run; the final top's still come from
+the development run top-final-eco.

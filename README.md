@@ -11,7 +11,7 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![calicut_mud, base revision as routed and signed off in the release run release-1 of 3688838: eight slices in two rows, the top's logic in the channels, pins on the west, south and east edges](runs/calicut_mud_base_release1_route.png)
 
-**The base revision is signed off; the final revision is not yet.** Release 1.0 is one run of `make signoff`
+**The base revision is signed off in the release run; the final revision is not yet.** Release 1.0 is one run of `make signoff`
 from a clean checkout of its commit, with SIGNOFF PASS at every level and every own check passed. That run,
 release-1 of commit 3688838 ([runs/release-1.rst](runs/release-1.rst)), outlasts a working session and is started
 again the same way after each stop, keeping what has finished. In it, **the base revision has finished with
@@ -76,8 +76,9 @@ figure as top-final-r1) and its engineering change is routed with 0 violations; 
 top's checks were still to run at the last stop. Until they pass, release 1.0 has no commit.
 
 The release's sign-off runs use the plain bars, not `signoff run --release` ("the release bars; nothing may be
-open"), which its scripts do not call. A `--release` run of the release's final slice was started on 27 December
-to see whether it reads the same; its result is in runs/release-1.rst.
+open"), which its scripts do not call. A `--release` run of the release's final slice on the same databases read
+SIGNOFF PASS under the release bars (29 checks, its recorded figures all equal; runs/release-1.rst); the other
+three levels have not been run under them.
 
 ## Tools
 
