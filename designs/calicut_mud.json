@@ -83,7 +83,8 @@
       "+test=resets +seed=2",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=config +seed=1",
-      "+test=cases +case=base_unbiased,base_corner,base_short"
+      "+test=cases +case=base_unbiased,base_corner,base_short",
+      "+test=counter_error,feed_gap"
     ],
     "timescale": "1ns/1ps"
   },

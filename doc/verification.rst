@@ -33,11 +33,14 @@ expected outcome and its first beat with the sequence number it carried.
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - ``workload``, ``backpressure``, ``feeds``, ``resets``, ``config`` or ``cases``
+     - ``workload``, ``backpressure``, ``feeds``, ``resets``, ``config``, ``cases``, ``counter_error`` or
+       ``feed_gap``; several names separated by commas run in turn in one simulation
    * - ``+case=FOLDER``
      - case folder under ``tests/cases/``; ``cases`` takes a comma-separated list
    * - ``+seed=N``
      - seed of the bench's own random source; it also selects the variant of a test
+   * - ``+skew=S``
+     - ``feed_gap`` at skew S alone, instead of 0, 3, 7 and 8
    * - ``+period_ns=T``
      - ``core_clk`` period, 0.909 by default
    * - ``+verbose``
@@ -55,15 +58,18 @@ Feeds
   The bench forms an aligned stream of 96-bit vectors from the case's ``slots.hex`` and hands each
   beam to its own feed queue. Feed N emits a vector no earlier than its skew after the stream formed
   it. A common valid gap removes a vector from all four feeds, and a per-feed hold removes valid from
-  one feed only. Strobes can be left off a feed, added on one feed inside a slot, or a slot can be cut
-  short, which gives double strobes (a slot of one vector) and early strobes. A train puts a strobe on
+  one feed only. A planned gap removes valid from one feed for a given number of cycles from a given
+  vector of a slot, and that feed then goes on from that vector. Strobes can be left off a feed, added
+  on one feed inside a slot, or a slot can be cut short, which gives double strobes (a slot of one vector) and early strobes. A train puts a strobe on
   every vector of all four feeds, so the dealer sees a slot of one vector in every cycle and each slice
   is offered one every 8 cycles. While a feed is not valid, its sample and strobe carry random values.
 
 AHB-Lite
   One master task performs single transfers with ``ahb_hready`` driven from ``ahb_hreadyout``. The
   ``config`` run adds back-to-back transfers, a transfer addressed to another slave, wait states from
-  another slave, BUSY, and a transfer that the bus takes during a fabric reset.
+  another slave, BUSY, and a transfer that the bus takes during a fabric reset. The ``counter_error``
+  run holds a word read of ``SLOTS_DEALT`` in the address phase, so that reads follow back to back
+  across the first snapshot after a reset.
 
 LLR port
   ``llr_ready`` follows one of four patterns: always high, random with a given rate, periodic (for
@@ -100,7 +106,10 @@ Port rules
   ``llr_valid`` must be low from edge 7 after ``core_rst_n`` falls until the reset ends, and a beat
   that is offered and not taken must stay unchanged. An AHB ERROR must take its two cycles, a legal
   transfer gets no wait state, the slave must be ready with OKAY outside a data phase, and
-  ``ahb_hrdata`` must be 0 outside the data phase of a read.
+  ``ahb_hrdata`` must be 0 outside the data phase of a read. In ``counter_error`` every fabric cycle
+  of the back-to-back reads is judged as well: the cycle after the first cycle of an ERROR must show
+  ``ahb_hresp`` = 1, ``ahb_hreadyout`` = 1 and ``ahb_hrdata`` = 0, and an OKAY read must return the
+  counter's value.
 
 Counters
   ``SLOTS_DEALT``, ``SLOTS_DROPPED``, ``FRAMING_ERRORS`` and ``DESKEW_ERRORS`` are read after each
@@ -150,10 +159,11 @@ Runs
        wait for their QR sequence, and a credit in every slice that processes one slot.
      - R5
    * - ``+test=feeds +seed=1``
-     - Skew 0 to 8 in random feed orders with valid gaps, skew 8 with each feed latest, the longest gap on one feed that the
-       FIFOs absorb (15 cycles less the skew), a strobe missing on one feed once and twice, a strobe on
-       one feed inside a slot, slots of 1, 2 to 12, 13 to 300 and 511 vectors. Exact framing and
-       deskew counts.
+     - Skew 0 to 8 in random feed orders with valid gaps, skew 8 with each feed latest, a gap on the latest
+       feed of 14 cycles less the skew (the bench sets the hold after the gap's first cycle has been
+       driven, so the gap is one cycle shorter than the longest that the FIFOs absorb), a strobe missing
+       on one feed once and twice, a strobe on one feed inside a slot, slots of 1, 2 to 12, 13 to 300 and 511 vectors. Exact
+       framing and deskew counts.
      - R7, decision 3
    * - ``+test=feeds +seed=2``
      - Skew 9 to 16: each slot lost with two time-outs, then alignment at the next strobe within the
@@ -189,6 +199,18 @@ Runs
        variable past the 18-bit clamp at both signs, in 32 real and 30 imaginary parts of its 480
        vectors.
      - R3, R4
+   * - ``+test=counter_error,feed_gap``
+     - ``counter_error``: back-to-back reads of ``SLOTS_DEALT`` from power-up, after 8 fabric resets and
+       through 8 core resets. The trains start at offsets of 0 to 3 fabric cycles within the core resets
+       and of 0 or 1 cycle after the fabric resets, so that the first snapshot meets both cycles of an
+       ERROR. Every train must go from ERROR to OKAY. The run prints how many did
+       (``FIGURE counter_error_windows``) and how many ERRORs ended with OKAY
+       (``FIGURE counter_error_races``).
+       ``feed_gap``: at skew 0, 3, 7 and 8, with feed 1 latest, the deskew aligns on one slot, and in
+       the next slot feed 1 is not valid for 15 cycles less the skew from vector 185 on, followed by 20
+       vectors without a strobe. Every beat must equal the model's, and no counter but ``SLOTS_DEALT``
+       may move.
+     - R7
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -212,8 +234,8 @@ Review findings
    * - R6
      - ``resets`` seeds 1 to 3 and ``config``
    * - R7
-     - ``feeds`` seeds 1 and 2 (with a core reset released at skew 9 to 16), and the mid-traffic core
-       reset of ``resets`` seed 1 (skew 0 to 8)
+     - ``feeds`` seeds 1 and 2 (with a core reset released at skew 9 to 16), the mid-traffic core
+       reset of ``resets`` seed 1 (skew 0 to 8), and ``feed_gap`` (the longest valid gap at four skews)
    * - R8
      - ``resets`` seed 3 (random start) and the four-state check
    * - R9
@@ -318,6 +340,11 @@ spread, and ``backpressure`` seed 2 now ends at 31.2 us instead of 18.9 us (abou
 gave 99.8% of lines and 99.1% of branches in the slice, and 99.8% of lines and 99.3% of branches at the top.
 Among the few points not reached are the ``test_mode`` bypass of the reset synchronizer and some clamps of the QR
 noise estimate.
+
+The run ``+test=counter_error,feed_gap`` came after those figures. Its two tests and the bench times with it
+are in runs/top-mends.rst. The gap of ``feeds`` seed 1 was measured on a copy of the bench that prints
+``feed_valid`` in every cycle: at skew 1 feed 1 was not valid for 13 cycles, one less than the longest gap that
+the FIFOs absorb, so only ``feed_gap`` reaches that gap.
 
 The four-state check (``tests/xcheck/run_xcheck.sh``, Icarus 13) passes: no control output is
 unknown in 313 core cycles from edge 10 of the reset. With ``+no_reset`` it fails with 423 unknown
@@ -510,7 +537,7 @@ Not covered
   placed against planned views): 18 chains passed, and a copy with chain 16 cut failed, as
   ``make scan-shift-rejected`` requires. The routed netlists do not exist yet.
 - The ``final`` revision runs the same bench on the patched RTL with ``DESIGN=designs/calicut_mud_final.json
-  tests/run_bench.sh`` (11 runs, the workload on ``final_workload``). No run there resets the core during a
+  tests/run_bench.sh`` (12 runs, the workload on ``final_workload``). No run there resets the core during a
   midamble or during the rotation, and ``final_rotation`` and ``final_phases`` run without the base cases, because
   the bench keeps one data-vector count for all the cases of a run. The four-state check takes the final RTL with
   ``DESIGN=designs/calicut_mud_final.json tests/xcheck/run_xcheck.sh``; on the final RTL of 95bcaf6 it passed

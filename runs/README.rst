@@ -303,16 +303,26 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 2,794.6 (sign-off, top cells)
    * - release-1
      - 3688838, ``make signoff`` from a clean checkout (first attempt on 7a61a85)
-     - in progress: base revision finished (summary "revision base: PASS": slice SIGNOFF PASS, 27 checks, top
-       SIGNOFF PASS, 28 checks, both as routed; check-layout, damaged layouts, scan shift, flat timing and hand-off
-       passed); final slice SIGNOFF PASS (28 checks); final top as routed failed hold (-5.9 ps at FF), its
-       engineering change routed (0 violations), the change's sign-off not finished at the last stop
+     - not finished, and lost with the machine's build folder: base revision finished (summary "revision base:
+       PASS": slice SIGNOFF PASS, 27 checks, top SIGNOFF PASS, 28 checks, both as routed; check-layout, damaged
+       layouts, scan shift, flat timing and hand-off passed); final slice SIGNOFF PASS (28 checks); final top as
+       routed failed hold (-5.9 ps at FF), its engineering change routed (0 violations), the change's sign-off not
+       finished; the top RTL of 3688838 has two faults mended since (top-mends)
      - +3.9 (base slice), +47.6 (base top), +8.5 (final slice), sign-off at SS
      - 0
      - +5.5, +8.7, +6.6 at FF (same order), sign-off
      - 0
      - 0 violations at every routed level (router), and sign-off's routing check at the three signed off
      - 52.6% (base slice), 54.9% (final slice), placed
+   * - top-mends-place
+     - the top RTL mends (commit of runs/top-mends.rst), against the planned slice views
+     - detailed placement
+     - +1.4 (at a slice's scan output); +69.3 into the FIFO clock-gate enables
+     - 0
+     - +0.2, before hold repair
+     - not run
+     - not run
+     - 229,177 with the slices, about 2,575 without them
 
 .. include:: slice-base-place.rst
 
@@ -335,6 +345,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: top-final-route.rst
 
 .. include:: release-1.rst
+
+.. include:: top-mends.rst
 
 .. include:: slice-base-eco.rst
 

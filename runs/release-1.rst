@@ -164,3 +164,10 @@ cores free, and started again on 6.
 
 The README's table takes its base figures and the final slice's from this run; the final top's still come from
 the development run top-final-eco.
+
+The final top's change sign-off was ended by the stop on 27 December. Before the next session the machine was
+replaced, and the release checkout with its ``build/`` folder was lost, so release-1 did not finish. Its commit
+3688838 also holds two faults in the top's RTL, found after that stop and mended since (the ERROR response of a
+counter read that its second cycle turned into OKAY, and a full feed FIFO that refused the write in the cycle in
+which its head popped). Release-1 therefore cannot make 3688838 release 1.0. Its figures stay here as the record
+of the layout before the mends, and the release run of the mended RTL is release-2 (runs/release-2.rst).

@@ -121,6 +121,7 @@ module calicut_mud_tb;
   bit verbose = 1'b0;
   string case_name = "";
   int seed = 1;
+  int gap_skew = -1;
   real core_period_ns = 0.909;
   real fab_period_ns = 2.5;
   real fab_phase_ns = 0.0;
@@ -590,6 +591,7 @@ module calicut_mud_tb;
     logic        strobe;
     logic        first;
     logic        last;
+    logic [15:0] index;
     logic [31:0] pushed;
     logic [31:0] item;
   } feed_entry_t;
@@ -607,6 +609,12 @@ module calicut_mud_tb;
   int feed_tail [4];
   int feed_skew [4];
   longint feed_hold_until [4];
+
+  // one planned valid gap: feed, slot item, vector index and length
+  int gap_feed = -1;
+  int gap_item = -1;
+  int gap_index = 0;
+  int gap_cycles = 0;
 
   // queue a slot or a pause on the aligned stream
   function automatic void queue_slot(int k, logic [3:0] strobe_feeds, int extra_index, logic [3:0] extra_feeds,
@@ -652,6 +660,7 @@ module calicut_mud_tb;
       entry.strobe = strobes[f];
       entry.first = (index == 0);
       entry.last = (index == length - 1);
+      entry.index = 16'(index);
       entry.pushed = 32'(core_cycle);
       entry.item = k;
       if (((feed_tail[f] + 1) % RING_SIZE) == feed_head[f]) begin
@@ -719,7 +728,12 @@ module calicut_mud_tb;
       feed_sample[f] = 24'(random32());
       if (feed_head[f] != feed_tail[f] && core_cycle >= feed_hold_until[f]) begin
         entry = feed_ring[f][feed_head[f]];
-        if (core_cycle >= longint'(entry.pushed) + feed_skew[f]) begin
+        if (gap_cycles > 0 && f == gap_feed && int'(entry.item) == gap_item && int'(entry.index) == gap_index &&
+            core_cycle >= longint'(entry.pushed) + feed_skew[f]) begin
+          // open the planned gap in the cycle that would carry its first sample
+          feed_hold_until[f] = core_cycle + gap_cycles;
+          gap_cycles = 0;
+        end else if (core_cycle >= longint'(entry.pushed) + feed_skew[f]) begin
           feed_head[f] = (feed_head[f] + 1) % RING_SIZE;
           feed_valid[f] = 1'b1;
           feed_slot[f] = entry.strobe;
@@ -1101,8 +1115,9 @@ module calicut_mud_tb;
   task automatic bring_up(input logic [31:0] slot_config);
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
+    ahb_checks_on = 1'b0;
     core_state_seen = SEEN_NO;
-    core_reset_since = 0;
+    core_reset_since = core_cycle;
     hold_reset(1'b1, 3000);
     if (1'(random32())) begin
       release_fab_reset();
@@ -2160,23 +2175,28 @@ module calicut_mud_tb;
     end
   endtask
 
-  // every slot of several cases in turn, port always ready
-  task automatic test_cases();
-    string names [$];
+  // split a comma-separated list of names
+  function automatic void split_names(input string text, ref string names [$]);
     string name;
     name = "";
-    watchdog_cycles = 60000;
-    for (int i = 0; i < case_name.len(); i++) begin
-      if (case_name[i] == ",") begin
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ",") begin
         names.push_back(name);
         name = "";
       end else begin
-        name = {name, string'(case_name[i])};
+        name = {name, string'(text[i])};
       end
     end
     if (name != "") begin
       names.push_back(name);
     end
+  endfunction
+
+  // every slot of several cases in turn, port always ready
+  task automatic test_cases();
+    string names [$];
+    watchdog_cycles = 60000;
+    split_names(case_name, names);
     if (names.size() == 0) begin
       bench_fail("cases: no case named with +case=");
       return;
@@ -2331,16 +2351,272 @@ module calicut_mud_tb;
     release_core_reset();
   endtask
 
+  // back-to-back counter reads across the first snapshot after a reset
+  int train_count = 0;
+  int window_count = 0;
+  int race_count = 0;
+  int rule_breaks = 0;
+
+  // Print the first break of the response rules as a failure and the others as plain lines, so that a
+  // run shows every break of one cause before its summary fails it.
+  function automatic void train_break(string what, string text);
+    if (rule_breaks == 0) begin
+      bench_fail($sformatf("counter_error: %s: %s", what, text));
+    end else begin
+      $display("%0d ns: counter_error: %s: %s", $time, what, text);
+    end
+    rule_breaks++;
+  endfunction
+
+  // Hold a word read of SLOTS_DEALT in the address phase, with ahb_hready driven from ahb_hreadyout, until two
+  // reads after the first ERROR answer OKAY, and judge the response in every fabric cycle. A read before the
+  // first ERROR must return old_count, and one after it new_count.
+  task automatic counter_read_train(input string what, input int start_cycles, input logic [31:0] old_count,
+                                    input logic [31:0] new_count);
+    bit presenting;
+    bit taken;
+    bit second;
+    int errors;
+    int okays;
+    int cycles;
+    logic response;
+    logic ready;
+    logic [31:0] data;
+    logic [31:0] expected;
+
+    // present the first read
+    fab_cycles(start_cycles);
+    ahb_checks_on = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_SLOTS_DEALT;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    presenting = 1'b1;
+    taken = 1'b0;
+    second = 1'b0;
+    errors = 0;
+    okays = 0;
+    cycles = 0;
+    train_count++;
+
+    forever begin
+      response = ahb_hresp;
+      ready = ahb_hreadyout;
+      data = ahb_hrdata;
+
+      // judge the cycle that the last rising edge began
+      if (second) begin
+        if (!(response && ready && data == 32'h0)) begin
+          if (!response && ready) begin
+            race_count++;
+          end
+          train_break(what, $sformatf("second cycle of an ERROR at fabric cycle %0d: hresp %0b hreadyout %0b hrdata %08h, expected 1 1 00000000",
+                                      fab_cycle, response, ready, data));
+        end
+      end else if (taken) begin
+        expected = (errors > 0) ? new_count : old_count;
+        if (response && !ready) begin
+          if (data != 32'h0) begin
+            train_break(what, $sformatf("first cycle of an ERROR at fabric cycle %0d: hrdata %08h, expected 0", fab_cycle, data));
+          end
+          if (okays > 0) begin
+            train_break(what, $sformatf("ERROR at fabric cycle %0d after %0d OKAY reads of the new snapshot", fab_cycle, okays));
+          end
+          errors++;
+        end else if (!response && ready) begin
+          if (data != expected) begin
+            train_break(what, $sformatf("OKAY read at fabric cycle %0d returns %08h, expected %08h", fab_cycle, data, expected));
+          end
+          if (errors > 0) begin
+            if (okays == 0) begin
+              window_count++;
+            end
+            okays++;
+          end
+        end else begin
+          train_break(what, $sformatf("first data cycle at fabric cycle %0d: hresp %0b hreadyout %0b", fab_cycle, response, ready));
+        end
+      end else if (response || data != 32'h0) begin
+        train_break(what, $sformatf("outside a data phase at fabric cycle %0d: hresp %0b hrdata %08h", fab_cycle, response, data));
+      end
+      if (!presenting) begin
+        break;
+      end
+
+      // end with two reads of the new snapshot
+      if (okays >= 2 || cycles >= 64) begin
+        presenting = 1'b0;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      second = response && !ready;
+      taken = presenting && ready;
+      @(negedge fab_clk);
+      cycles++;
+    end
+    fab_aligned_time = $realtime;
+    ahb_checks_on = 1'b1;
+    $display("%0d ns: counter_error: %s: %0d ERROR reads, then %0d OKAY in %0d fabric cycles", $time, what, errors, okays, cycles);
+    if (errors == 0) begin
+      bench_fail($sformatf("counter_error: %s: no read got ERROR, so the train began after the first snapshot", what));
+    end else if (okays == 0) begin
+      bench_fail($sformatf("counter_error: %s: no OKAY read in %0d fabric cycles", what, cycles));
+    end
+  endtask
+
+  // ERROR responses whose snapshot arrives between their two cycles
+  task automatic test_counter_error();
+    int case_slot;
+    watchdog_cycles = core_cycle + 20000;
+    if (!load_case(default_case("base_reset"))) begin
+      return;
+    end
+    case_slot = find_case_slot(SLOT_CFG_RESET, 0);
+    if (case_slot < 0) begin
+      bench_fail("counter_error: the case needs a slot with SLOT_CFG 0000200F");
+      return;
+    end
+    for (int f = 0; f < 4; f++) begin
+      pick_skew[f] = 0;
+    end
+    set_ready_always();
+
+    // read from power-up on, through both resets
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    core_state_seen = SEEN_NO;
+    core_reset_since = core_cycle;
+    fork
+      counter_read_train("power-up", 2, 32'h0, 32'h0);
+      begin
+        hold_reset(1'b1, 3000);
+        fork
+          release_core_reset();
+          release_fab_reset();
+        join
+      end
+    join
+
+    // deal one slot and leave it incomplete, so that SLOTS_DEALT reads 1 across fabric resets
+    ahb_write(REG_CTRL, 32'h1, 1'b0);
+    confirm_core_running("power-up");
+    void'(queue_special(case_slot, KIND_SHORT, 40, SEEN_YES, EXPECT_NEVER, 4'hF, 0, 4'h0, 0));
+    while (!stream_idle()) begin
+      @(negedge core_clk);
+    end
+    read_counters();
+    if (count_dealt != 1) begin
+      bench_fail($sformatf("counter_error: SLOTS_DEALT %0d after one slot, expected 1", count_dealt));
+    end
+
+    // Start every second train one fabric cycle later, so that the snapshot meets both cycles of an ERROR.
+    // Edge 5 after a fabric reset is the first that takes a transfer, and a later start can follow the snapshot.
+    for (int i = 0; i < 8; i++) begin
+      assert_fab_reset();
+      hold_reset(1'b0, 0);
+      release_fab_reset();
+      counter_read_train($sformatf("fabric reset %0d", i), 4 + i % 2, 32'h1, 32'h1);
+    end
+
+    // read through each core reset from the point at which the fabric sees it
+    for (int i = 0; i < 8; i++) begin
+      assert_core_reset();
+      fab_cycles(6);
+      fork
+        begin
+          hold_reset(1'b1, 0);
+          release_core_reset();
+        end
+        counter_read_train($sformatf("core reset %0d", i), i % 4, (i == 0) ? 32'h1 : 32'h0, 32'h0);
+      join
+    end
+
+    $display("%0d ns: counter_error: %0d trains, %0d from ERROR to OKAY, %0d ERROR responses ended with OKAY in their second cycle",
+             $time, train_count, window_count, race_count);
+    $display("FIGURE counter_error_windows %0d", window_count);
+    $display("FIGURE counter_error_races %0d", race_count);
+    if (window_count != train_count) begin
+      bench_fail($sformatf("counter_error: %0d of %0d trains went from ERROR to OKAY", window_count, train_count));
+    end
+    if (rule_breaks > 1) begin
+      bench_fail($sformatf("counter_error: %0d cycles broke the response rules, %0d of them an ERROR ended with OKAY", rule_breaks, race_count));
+    end
+  endtask
+
+  // a valid gap of 15 cycles less the skew on the latest feed
+  task automatic test_feed_gap();
+    int first_slot;
+    int second_slot;
+    int skew;
+    int skews [$];
+    int k;
+    watchdog_cycles = core_cycle + 20000;
+    if (!load_case(default_case("base_reset"))) begin
+      return;
+    end
+    first_slot = find_case_slot(SLOT_CFG_RESET, 0);
+    second_slot = find_case_slot(SLOT_CFG_RESET, first_slot + 1);
+    if (first_slot < 0 || second_slot == first_slot) begin
+      bench_fail("feed_gap: the case needs two slots with SLOT_CFG 0000200F");
+      return;
+    end
+    skews = '{0, 3, 7, 8};
+    if (gap_skew >= 0) begin
+      skews = '{gap_skew};
+    end
+    set_ready_always();
+    bring_up(SLOT_CFG_RESET);
+    programmed_config = SLOT_CFG_RESET;
+
+    // Align on the first slot, hold feed 1 from vector 185 of the second, and pad with 20 vectors without a
+    // strobe, so that the early FIFOs stay full to the end of the second slot.
+    foreach (skews[i]) begin
+      skew = skews[i];
+      wait_stream_room();
+      if (i > 0) begin
+        queue_pause(24);
+      end
+      pick_skew[0] = 0;
+      pick_skew[1] = skew;
+      pick_skew[2] = 0;
+      pick_skew[3] = 0;
+      void'(queue_case_slot(first_slot, SEEN_YES, EXPECT_MUST, 0));
+      k = queue_case_slot(second_slot, SEEN_YES, EXPECT_MUST, 0);
+      gap_feed = 1;
+      gap_item = k;
+      gap_index = 185;
+      gap_cycles = 15 - skew;
+      void'(queue_special(first_slot, KIND_SHORT, 20, SEEN_NO, EXPECT_NEVER, 4'h0, 0, 4'h0, 0));
+      $display("%0d ns: feed_gap: skew %0d, feed 1 without valid for %0d cycles from vector 185 of slot item %0d", $time, skew,
+               15 - skew, k);
+    end
+    drain(200, 8000);
+    check_items();
+    read_counters();
+    if (int'(count_dealt) != 2 * skews.size() || count_dropped != 0 || count_framing != 0 || count_deskew != 0) begin
+      bench_fail($sformatf("feed_gap: counters dealt %0d dropped %0d framing %0d deskew %0d, expected %0d 0 0 0",
+                           count_dealt, count_dropped, count_framing, count_deskew, 2 * skews.size()));
+    end
+  endtask
+
+  // run the named tests in turn
   task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "feeds": test_feeds();
-      "resets": test_resets();
-      "config": test_config();
-      "cases": test_cases();
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    string names [$];
+    split_names(test_name, names);
+    foreach (names[n]) begin
+      case (names[n])
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "feeds": test_feeds();
+        "resets": test_resets();
+        "config": test_config();
+        "cases": test_cases();
+        "counter_error": test_counter_error();
+        "feed_gap": test_feed_gap();
+        default: bench_fail($sformatf("unknown test %s", names[n]));
+      endcase
+    end
     finish_run();
   endtask
 
@@ -2375,6 +2651,7 @@ module calicut_mud_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("skew=%d", gap_skew));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("period_ns=%f", core_period_ns));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0F0F);

@@ -49,7 +49,8 @@ module mud_ahb_slave (
   // decode the data phase
   assign read_only = register_index != 3'd1 && register_index != 3'd2;
   assign counter = register_index[2];
-  assign error = transfer && (!legal || (write && read_only) || (!write && counter && !snapshot_valid));
+  // hold the response through the second cycle, since the snapshot can arrive between the two
+  assign error = transfer && (second_cycle || !legal || (write && read_only) || (!write && counter && !snapshot_valid));
 
   // answer ERROR in two cycles
   always_ff @(posedge clk) begin

@@ -26,9 +26,10 @@ module mud_feed_fifo (
   logic        next_strobe;
   logic        head_strobe_flag;
 
-  // While hunting, only a strobe is worth keeping, so the FIFO drains towards it.
+  // While hunting, only a strobe is worth keeping, so the FIFO drains towards it. A full FIFO still takes the
+  // write when its head pops at the same edge, since the written entry is the one that the pop frees.
   assign full = count[4];
-  assign push = write && !full && !(hunting && !write_data[24]);
+  assign push = write && (!full || pop) && !(hunting && !write_data[24]);
 
   // gate each entry's clock on its own write
   for (genvar i = 0; i < 16; i++) begin : g_entry
