@@ -2,7 +2,7 @@ Top-level ports
 ---------------
 
 ``calicut_mud`` has no parameters. Feeds and the LLR port are synchronous to ``core_clk``, the AHB-Lite
-port to ``fab_clk``. The two clocks are asynchronous. Every output comes from a flop, except
+port to ``fab_clk``. The two clocks are asynchronous, at any ratio of their periods. Every output comes from a flop, except
 ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, which are decoded from flops of the slave.
 
 .. list-table::
@@ -113,7 +113,7 @@ port to ``fab_clk``. The two clocks are asynchronous. Every output comes from a 
      - out
      - 32
      - fabric
-     - read data in the data phase of a read, else 0
+     - read data in the data phase of a read, 0 in both cycles of an ERROR and in every other cycle
    * - ``ahb_hresp``
      - out
      - 1
@@ -258,8 +258,11 @@ Responses
      - ERROR
    * - write to ``ID``, ``STATUS`` or a counter
      - ERROR, nothing changes
-   * - read of a counter while no valid snapshot is held (core in reset as the fabric sees it, and up to
-       16 fabric cycles after the core or the fabric leaves reset)
+   * - read of a counter while no valid snapshot is held: while the fabric sees the core in reset, and
+       after a reset until 12 fabric cycles plus 10 core cycles, or 16 fabric cycles if that is longer,
+       after the later of edge 5 of the fabric's release and the fabric seeing ``core_alive`` high, which
+       is at most 3 fabric cycles after edge 5 of the core's release (edges as in First cycles after a
+       reset); from then on counter reads get OKAY
      - ERROR
    * - IDLE or BUSY
      - OKAY, no wait state, no action
@@ -289,13 +292,16 @@ Edges are counted in the domain's own clock, edge 1 being the first rising edge 
      - ``ahb_hreadyout`` = 0, ``ahb_hresp`` = 0, ``ahb_hrdata`` = 0
    * - from the cycle after edge 4
      - ``ahb_hreadyout`` = 1 unless a transfer is held or in error; a held transfer completes in this
-       cycle (OKAY) or starts its ERROR
+       cycle with OKAY and no effect
    * - edge 5
      - the first edge at which an address phase is taken with ``ahb_hready`` driven from
        ``ahb_hreadyout``; a write in it takes effect at edge 6
-   * - within about 16 fabric cycles
-     - the reset values of ``CTRL`` and ``SLOT_CFG`` have reached the core (``config_busy`` = 0), and
-       counter reads return OKAY if the core is out of reset
+   * - by 3 core cycles after edge 5
+     - the reset values of ``CTRL`` and ``SLOT_CFG`` are in the core copy, if the core is out of reset
+   * - by 6 core cycles plus 5 fabric cycles after edge 5
+     - ``STATUS`` reads ``config_busy`` = 0, if the core is out of reset
+   * - from the counter bound in Responses
+     - counter reads return OKAY, if the core is out of reset
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +313,12 @@ Edges are counted in the domain's own clock, edge 1 being the first rising edge 
      - feed samples are ignored, ``llr_valid`` = 0
    * - edge 5
      - the first feed sample is taken into the deskew
-   * - within about 16 fabric cycles after edge 5
-     - the configuration has been sent again, ``core_ready`` = 1, counter reads return OKAY
+   * - by 6 core cycles plus 6 fabric cycles after edge 5
+     - the configuration has been sent again and the core copy is loaded
+   * - by 9 core cycles plus 11 fabric cycles after edge 5
+     - ``STATUS`` reads ``core_ready`` = 1 and ``config_busy`` = 0
+   * - from the counter bound in Responses
+     - counter reads return OKAY
    * - the first slot start at the dealer with the core copy loaded and ``CTRL.enable`` set
      - the first slot that is dealt or dropped; its sequence number is 0, because ignored starts
        are not counted
@@ -355,6 +365,8 @@ Collisions
      - the read returns the written value
    * - credit returned by a slice in the cycle in which the dealer deals that slice a slot
      - the credit count is unchanged
+   * - credit pulse at the dealer in the cycle of a slot start that finds that slice's count at 0
+     - the slot is dropped, and the count becomes 1
    * - slot strobe at the dealer while the previous slot is incomplete
      - the previous slot is aborted and counted as a framing error, and the new slot is dealt by the
        usual rules in the same cycle

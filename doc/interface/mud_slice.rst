@@ -102,7 +102,7 @@ What you can check at the output:
 - No beat for an aborted slot, and nothing lost or repeated for any pattern of ``out_ready``.
 - ``out_valid``, ``out_data`` and ``out_tag`` hold while ``out_valid`` is high and ``out_ready`` low.
 - ``out_valid`` and ``slot_credit`` are low while ``rst_n`` is low, from the first edge of the reset.
-- Two credits after reset, in the second and fourth cycles with ``rst_n`` high.
+- Two credits after reset, in the third and fifth cycles with ``rst_n`` high.
 - One credit per aborted reception and one per processed slot. The credit of a processed slot goes
   out before its last beat can leave the slice, unless it is held. A credit is held while a reception
   is in progress and while a complete slot waits for its QR sequence, and it follows as soon as the

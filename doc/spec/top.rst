@@ -55,9 +55,11 @@ Deskew
 ~~~~~~
 
 Each feed writes its sample and strobe (``feedN_slot``) into its own 16-entry FIFO in every cycle in
-which ``feedN_valid`` is high. A written sample can leave its FIFO in the next cycle. A sample that
-arrives while its FIFO is full is lost. The testbench should treat that as a fault, because no legal
-input fills a FIFO (see below).
+which ``feedN_valid`` is high. A written sample can leave its FIFO in the next cycle. A FIFO that is
+full takes a sample in a cycle in which its head pops, and a sample that arrives while it is full and
+its head holds is lost. Feed input is legal while no feed runs more than 15 samples ahead of the
+latest feed, and valid and the strobes may otherwise follow any pattern. Legal input fills a FIFO only
+in a wait at skew 8, as below, and the sample lost there belongs to a slot that is discarded.
 
 The deskew pops the four FIFO heads by the following rules, which it evaluates in every cycle. A head
 "shows a strobe" when its FIFO is not empty and the head sample has ``feedN_slot`` set.
@@ -86,16 +88,19 @@ Feed strobes that arrive 0 to 8 cycles apart (with continuous valid) therefore a
 those strobes, without an error. Strobes 9 to 16 cycles apart lose the slot and give two time-outs:
 one while the early feeds wait, and one while the late feed waits at its strobe after the others
 have started to discard towards their next strobes. A strobe missing on one feed gives one
-time-out, and the feeds align at the next strobe.
+time-out, and the feeds align at the next strobe if they are at most 8 cycles apart.
 
-While the deskew is not aligned, a FIFO that holds no strobe writes only a sample with a strobe,
-because rules 2 and 4 would discard any other. Every FIFO therefore drains after a time-out and
+While the deskew is not aligned, a FIFO that holds no strobe writes only a sample with a strobe (both
+as they stand before the write's edge), because rules 2 and 4 would discard any other. Every FIFO therefore drains after a time-out and
 after a reset, and holds at most its skew plus the wait when the next strobes meet.
 
 A written sample leaves its FIFO one cycle after the latest feed's matching sample is written, so
 while aligned at skew S an early feed's FIFO holds S + 1 samples between edges. A gap in one feed's
 valid stalls the popping until that feed's FIFO has a sample again while the other FIFOs fill, so a
-gap is absorbed if it is no longer than 15 cycles less the skew. When a strobe is missing on the
+gap is absorbed if it is no longer than 15 cycles less the skew. The gap leaves that feed later at
+the ports by its length. Feeds more than 8 cycles apart stay aligned until the next time-out or core
+reset, and from then on each of their slots is lost with two time-outs until they are within 8 cycles
+again. When a strobe is missing on the
 latest feed at skew 8, the early FIFOs reach 16 entries in the eighth cycle of the wait and drop one
 sample. That sample belongs to the slot that the time-out then discards, so nothing that reaches a
 slice is lost. The vector is registered at the deskew's output.
@@ -162,7 +167,9 @@ The dealer keeps a 2-bit credit count for each slice, 0 after a core reset. A ``
 from a slice adds one, a dealt slot takes one, and a pulse that finds the count at 2 is ignored. A
 slice returns two credits when it leaves reset and one for each buffer that it frees (slice section).
 A credit pulse reaches the dealer through one register per column: from slice s it takes
-(s >> 1) + 1 cycles. A pulse and a dealt slot in the same cycle leave the count unchanged. The count is
+(s >> 1) + 1 cycles. A pulse and a dealt slot in the same cycle leave the count unchanged. A pulse counts from the next cycle,
+so a slot start that finds the count at 0 in the pulse's cycle is dropped, and the count becomes 1. The
+count is
 held as two flags (at least one credit, two credits) and the round-robin pointer also as a one-hot word, so
 the test for a credit at the pointer is one AND-OR level.
 
@@ -337,9 +344,9 @@ snapshot.
 
 Staleness bound: a read returns, for each counter, a value that the counter held at some time in the
 12 fabric cycles plus 10 core cycles (40 ns, 16 fabric cycles) before the read's data phase. An
-event that happens earlier than that is therefore included in the value read. After the core leaves
-reset, or after a fabric reset, the counter registers are readable within the same bound after the
-fabric sees ``core_alive`` high or leaves its own reset.
+event that happens earlier than that is therefore included in the value read. After either reset,
+counter reads get OKAY from the bound that the interface gives in Responses, counted from edge 5 of
+the release.
 
 Resets
 ~~~~~~
@@ -437,7 +444,8 @@ are legal. BUSY and IDLE transfers get a zero-wait OKAY and do nothing.
 
 - A legal write or read gets OKAY with no wait state. A write takes effect at the end of its data
   phase, so a read of the same register in the next transfer returns the new value.
-- ``ahb_hrdata`` is valid in the data phase of a read and 0 in every other cycle. It shows the
+- ``ahb_hrdata`` is valid in the data phase of a read, and 0 in both cycles of an ERROR and in every
+  other cycle. It shows the
   register as it stands in the last cycle of the data phase.
 - ERROR takes two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. The slave
   gives ERROR for an offset outside the map, a size other than a word, a write to a read-only
