@@ -7,14 +7,13 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-The release run of commit 3688838 (release-1), which signs the design off from a clean checkout, has finished
-the base revision: its slice and top read SIGNOFF PASS as routed, and its layout checks, scan shift, flat timing
-and hand-off passed. The views of the base that go with release 1.0 are that run's (section "Hand-off of
-release-1, base revision"). In the final revision the release's slice reads SIGNOFF PASS and the top's
-engineering change is routed, with its sign-off still to finish. In single development runs both revisions pass
-at both levels, each level in one full run: the base's slice (run slice-base-eco-full) and top (run
-top-base-r17), and the final's slice (run slice-final-r1) and top, whose layout is the engineering change
-``final_eco`` of r1 (run top-final-eco).The
+The release run signs the design off from a clean checkout. Its current run, release-2 of commit 3c6afca, holds
+the top's RTL mends of b728d73 (a counter read's ERROR held through its second cycle, and a full feed FIFO that
+takes the write when its head pops) and is in progress. The earlier run release-1 of 3688838, on the top RTL
+before the mends, signed off the base revision at both levels as routed and the final slice, and its build was
+lost before the final top's engineering change had finished its sign-off. Its views of the base (section
+"Hand-off of release-1, base revision") are therefore of the top RTL before the mends, and the views that go with
+release 1.0 are release-2's. The slices' RTL is the same in both runs. The
 open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the
 Interfaces document, and the design behind them in the Calicut-MUD plan.
 
@@ -312,11 +311,11 @@ Other registers          as in the Interfaces document    the same
                                                           (vectors 32 to 263 and 280 to 511)
 Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
                          (signoff bench, top, 36a8239)
-State                    signed off at both levels as     signed off at both levels in the frozen outlines
-                         routed in the release run        and pins in development runs (slice-final-r1,
-                         (release-1)                      54.9% utilization placed; top-final-eco); in
-                                                          release-1 the slice is signed off and the top's
-                                                          change is not yet
+State                    release-2 in progress; on the    release-2 in progress; on the top RTL before the
+                         top RTL before the mends,        mends, signed off at both levels in the frozen
+                         signed off at both levels as     outlines and pins in development runs
+                         routed in release-1              (slice-final-r1; top-final-eco), and the slice in
+                                                          release-1
 =======================  ===============================  ==================================================
 
 Views
@@ -552,10 +551,9 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-release run             ``make signoff`` of 3688838 from a clean checkout: the base       release-1
-                        revision has finished (PASS); the final slice reads SIGNOFF
-                        PASS, and the final top's engineering change is routed with its
-                        sign-off still to run; it outlasts a session
+release run             ``make signoff`` of 3c6afca from a clean checkout, in progress;   release-2,
+                        release-1 of 3688838 (top RTL before the mends) had finished the  release-1
+                        base revision (PASS) and the final slice when its build was lost
 top hold margin         base: +8.7 ps at FF in release-1's top sign-off and +5.8 ps in    release-1,
                         its flat timing, the slice's own +5.5 ps; final: +5.1 ps at FF    top-final-eco
                         in sign-off and in flat timing, at the 4 to 6 ps that flat

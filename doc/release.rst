@@ -6,10 +6,10 @@ fixed at RTL freeze. The release is one run of ``make signoff`` on a clean check
 empty ``build/``. That run builds both revisions at both levels to GDS, signs each level off (with an engineering
 change where a level's own sign-off fails), and runs the layout and clock checks, the scan shift, flat timing and
 the hand-off. The commit becomes release 1.0 when that run reads SIGNOFF PASS at every level and its own checks
-pass. The run of the candidate commit 3688838 (release-1, runs/release-1.rst) started on 26 December. By 04:09 on
-27 December the base revision had finished with SIGNOFF PASS at both levels as routed and every check passed, and
-the final slice read SIGNOFF PASS; the final top's engineering change was routed and its sign-off had not
-finished. Release 1.0 therefore has no commit so far.
+pass. The candidate commit is 3c6afca, whose run (release-2, runs/release-2.rst) started on 27 December. The
+earlier candidate 3688838 (release-1, runs/release-1.rst) had signed off the base revision at both levels and
+the final slice when its build was lost with the machine, and its top RTL holds the two faults mended in b728d73.
+Release 1.0 therefore has no commit so far.
 
 Contents
 --------
@@ -73,7 +73,7 @@ Changes since RTL freeze
 ------------------------
 
 RTL freeze is commit 2441524 (Calicut-MUD plan, section "RTL freeze"), and the outlines have not changed since.
-Three RTL changes followed, each called for by a failing run or check:
+Four RTL changes followed, each called for by a failing run or check:
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,12 @@ Three RTL changes followed, each called for by a failing run or check:
        its spare register loads on every push (``make prove-skid`` proves the stage equal to the gated one, cycle
        for cycle)
      - run top-base-r14's sign-off: setup -62 ps from ``llr_ready`` through the output stage's clock-gate enables
+   * - b728d73
+     - the AHB slave holds a counter read's ERROR through its second cycle, and a full feed FIFO takes the write
+       when its head pops (both revisions)
+     - at the ports: a snapshot arriving between the two ERROR cycles turned the second into OKAY, and a valid gap
+       of 15 cycles less the skew lost a sample on every early feed (runs/top-mends.rst, the bench's
+       ``counter_error`` and ``feed_gap`` fail on the earlier RTL)
 
 The physical design changed in these steps, each for the run named:
 
@@ -152,9 +158,9 @@ Open items
 =============================  ==========================================================  ======================
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
-release run                    release-1 of 3688838: base revision PASS, final slice       release-1
-                               SIGNOFF PASS, the final top's engineering change routed,
-                               its sign-off not finished
+release run                    release-2 of 3c6afca in progress; release-1 of 3688838      release-2,
+                               (before the top RTL mends) had the base revision PASS and   release-1
+                               the final slice SIGNOFF PASS when its build was lost
 release bars                   the release's sign-off runs use the plain bars, not         release-1
                                ``signoff run --release``; under it, the release's final
                                slice reads SIGNOFF PASS (29 checks), the other three

@@ -323,6 +323,15 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - not run
      - not run
      - 229,177 with the slices, about 2,575 without them
+   * - release-2
+     - 3c6afca, ``make signoff`` from a clean checkout (slice stages started on 1c8d344, same inputs)
+     - in progress
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 .. include:: slice-base-place.rst
 
@@ -347,6 +356,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: release-1.rst
 
 .. include:: top-mends.rst
+
+.. include:: release-2.rst
 
 .. include:: slice-base-eco.rst
 

@@ -11,24 +11,28 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![calicut_mud, base revision as routed and signed off in the release run release-1 of 3688838: eight slices in two rows, the top's logic in the channels, pins on the west, south and east edges](runs/calicut_mud_base_release1_route.png)
 
-**The base revision is signed off in the release run; the final revision is not yet.** Release 1.0 is one run of `make signoff`
-from a clean checkout of its commit, with SIGNOFF PASS at every level and every own check passed. That run,
-release-1 of commit 3688838 ([runs/release-1.rst](runs/release-1.rst)), outlasts a working session and is started
-again the same way after each stop, keeping what has finished. In it, **the base revision has finished with
-SIGNOFF PASS at both levels, as routed and without an engineering change**, and its layout checks, scan shift,
-flat timing and hand-off all passed. The final slice reads SIGNOFF PASS in it too. The final top as routed
-repeats the development run's hold miss (-5.9 ps at FF in `u_reset`), and its engineering change (five hold
-buffers, routed again in full with 0 violations) repeats top-final-eco's; that change's full sign-off in
-release-1 had not finished at the last stop. In the development runs the final top's change read SIGNOFF PASS
-(top-final-eco, 30 checks), so the final top's column below still names that run. The RTL and both outlines
-are frozen (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2) and the top
-722.412 x 369.09 um (266,635 um2), the final revision in the base's outlines and with its pins. Every open item
-is listed in [signoff/pending](signoff/pending).
+**The current RTL is not yet signed off: its release run, release-2, is in progress.** Release 1.0 is one run of
+`make signoff` from a clean checkout of its commit, with SIGNOFF PASS at every level and every own check passed.
+Two faults in the top's RTL, shared by both revisions, were mended in b728d73: a counter read's ERROR that turned
+into OKAY in its second cycle, and a full feed FIFO that refused the write in the cycle in which its head popped
+([runs/top-mends.rst](runs/top-mends.rst)). Both tops are therefore laid out and signed off again. Release-2 of
+commit 3c6afca ([runs/release-2.rst](runs/release-2.rst)) started on 27 December from an empty `build/`. It outlasts
+a working session and is started again the same way after each stop, keeping what has finished.
 
-Each figure names its run; "release-1" is the release run of 3688838, and the other runs' records in
-[runs/](runs/README.rst) name their commits. The release checkout has no locked limits beside it, so its lock
-check reads "not applicable"; `signoff lock` in the development checkout, whose `signoff/` equals 3688838's, reads
-LOCK PASS.
+The table gives the figures of the earlier release run release-1 of 3688838 ([runs/release-1.rst](runs/release-1.rst)),
+whose build was lost with the machine before the final top's engineering change had finished its sign-off. The
+slices' RTL is the same in both runs. The tops' figures in the table are of the top's RTL before the mends, and the
+mended top has been placed (top-mends-place) but not yet routed. In release-1 the base revision read SIGNOFF PASS
+at both levels as routed and passed every check, and the final slice read SIGNOFF PASS. The final top as routed
+missed hold by 5.9 ps at FF in `u_reset`, and its engineering change (five hold buffers) read SIGNOFF PASS in the
+development run top-final-eco. The outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is
+162.648 x 174.15 um (28,325 um2) and the top 722.412 x 369.09 um (266,635 um2), the final revision in the base's
+outlines and with its pins. The RTL changes since the freeze are listed in [doc/release.rst](doc/release.rst), and
+every open item in [signoff/pending](signoff/pending).
+
+Each figure names its run, and the runs' records in [runs/](runs/README.rst) name their commits. A release
+checkout has no locked limits beside it, so its lock check reads "not applicable"; `signoff lock` in the
+development checkout, whose locked limits equal the release commit's, reads LOCK PASS.
 
 | Target | Specification | base | final | Runs |
 |---|---|---|---|---|
@@ -65,20 +69,18 @@ decides the boundary.
 ## Release
 
 Release 1.0 is described in [doc/release.rst](doc/release.rst): its contents, the changes since RTL freeze with
-the reason for each, and the open items. Its candidate commit is 3688838. `make signoff` of that commit started on
-26 December in a clean checkout with an empty `build/` (run release-1, [runs/release-1.rst](runs/release-1.rst)).
-It outlasts a working session, and is started again the same way after a stop, keeping the stages and checks whose
-inputs are unchanged. Its summary (`build/release/summary.txt`, 04:09 on 27 December) reads "revision base: PASS":
-slice and top SIGNOFF PASS as routed (slice setup +3.9 ps, hold +5.5 ps; top setup +47.6 ps, hold +8.7 ps), and
-check-layout, the damaged layouts, scan shift, flat timing and hand-off all passed. In the final revision the slice
-reads SIGNOFF PASS (setup +8.5 ps, hold +6.6 ps), the top's timing failed as routed (hold -5.9 ps at FF, the same
-figure as top-final-r1) and its engineering change is routed with 0 violations; the change's sign-off and the final
-top's checks were still to run at the last stop. Until they pass, release 1.0 has no commit.
+the reason for each, and the open items. Its candidate commit is 3c6afca, which holds the top's RTL mends and the
+specification as it now reads. `make signoff` of that commit started at 15:20 on 27 December in a clean checkout
+with an empty `build/` (run release-2, [runs/release-2.rst](runs/release-2.rst)). Until it reads SIGNOFF PASS at
+every level with every check passed, release 1.0 has no commit.
+
+The earlier candidate 3688838 (release-1) holds both top faults. Its run had signed off the base revision and the
+final slice, and its build was lost before the final top's change had finished its sign-off.
 
 The release's sign-off runs use the plain bars, not `signoff run --release` ("the release bars; nothing may be
-open"), which its scripts do not call. A `--release` run of the release's final slice on the same databases read
-SIGNOFF PASS under the release bars (29 checks, its recorded figures all equal; runs/release-1.rst); the other
-three levels have not been run under them.
+open"), which its scripts do not call. In release-1 a `--release` run of the final slice on the same databases
+read SIGNOFF PASS under the release bars (29 checks, its recorded figures all equal). The other three levels have
+not been run under them.
 
 ## Tools
 
