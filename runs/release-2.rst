@@ -19,5 +19,19 @@ base slice-grt         14:23 to 14:50      global route, flow estimate +1.5 ps s
                                            (started by hand, kept by ``make signoff``)
 final slice-grt        14:23 to 14:51      global route, flow estimate +10.9 ps setup, as in release-1
                                            (started by hand, kept by ``make signoff``)
-base slice-route       from 14:50          detailed route, 10 threads, under the route lock
+base slice-route       14:50 to 15:25      detailed route, 10 threads, 35 min, peak 27.6 GB, 0 violations
+                                           (started by hand under the route lock, kept by ``make signoff``)
+base slice-final       15:25 to 15:30      GDS
+base slice-timing      15:30 to 15:38      pass: setup +3.9 ps at SS, hold +5.5 ps at FF, release-1's
+                                           figures
+final slice-route      15:25 to 15:41      stopped by the out-of-memory killer at 24.8 GB (below)
+final slice-route      from 15:55          detailed route, 10 threads, started again (below)
 =====================  ==================  ================================================================
+
+The final slice's detailed route started at 15:25, as soon as the base's had released the route lock, and ran
+beside the base slice's sign-off and a clean-clone CI run of 3c6afca. The kernel's out-of-memory killer stopped it
+at 15:41 at 24.8 GB, with CI's simulation builds and the base slice's timing run holding about 10 GB. The stage
+failed and ended the final revision's run, as a failed stage must. It was started again at 15:55 by its own
+target, ``make -k release-final NUM_CORES=6 ECO_ROUTE_CORES=10 ROUTE_CORES=10 SIGNOFF_CORES=6``, with the
+variables that ``make signoff`` passes, while ``make signoff`` went on with the base. Nothing else runs beside the
+release since.
