@@ -24,8 +24,26 @@ base slice-route       14:50 to 15:25      detailed route, 10 threads, 35 min, p
 base slice-final       15:25 to 15:30      GDS
 base slice-timing      15:30 to 15:38      pass: setup +3.9 ps at SS, hold +5.5 ps at FF, release-1's
                                            figures
+base slice-signoff     15:38 to 16:03      **SIGNOFF PASS**, 27 checks passed, 7 not applicable (lock among
+                                           them: the release checkout has no locked limits beside it); every
+                                           recorded figure equal to release-1's
+base slice-abstract    16:03 to 16:05      LEF and a Liberty model for each corner
+base slice-check-      16:05 to 16:07      all targets met: utilization 52.6% in 3_place.odb (50 to 54%),
+layout                                     SLVT 0.9%
+base top-grt           16:07 to 16:20      synthesis to global route on the slice's views; before repair
+                                           on the global route's wires the worst setup endpoint was a feed
+                                           FIFO's clock-gate enable (``g_feed[3].u_fifo/g_entry[12]``),
+                                           -15.0 ps against the repair's target, and resizing 3 cells took
+                                           the worst to +8.7 ps
 final slice-route      15:25 to 15:41      stopped by the out-of-memory killer at 24.8 GB (below)
-final slice-route      from 15:55          detailed route, 10 threads, started again (below)
+final slice-route      15:55 to 16:37      detailed route, 10 threads, 41 min, peak 29.0 GB, 0 violations;
+                                           violations by iteration 18,906, 3,340, 2,238, 120, 5, 0, where
+                                           release-1's were 26,987, 3,771, 2,417, 123, 5, 0
+final slice-final      16:37 to 16:42      GDS
+final slice-timing     16:42 to 16:48      pass: setup +8.5 ps at SS, hold +6.6 ps at FF, release-1's
+                                           figures
+final slice-signoff    from 16:48          full sign-off run
+base top-route         16:20 to            waited for the lock until 16:37, then detailed route, 10 threads
 =====================  ==================  ================================================================
 
 The final slice's detailed route started at 15:25, as soon as the base's had released the route lock, and ran
