@@ -33,7 +33,7 @@ layout                                     SLVT 0.9%
 base top-grt           16:07 to 16:20      synthesis to global route on the slice's views; before repair
                                            on the global route's wires the worst setup endpoint was a feed
                                            FIFO's clock-gate enable (``g_feed[3].u_fifo/g_entry[12]``),
-                                           -15.0 ps against the repair's target, and resizing 3 cells took
+                                           at -15.0 ps in the repair's first line, and resizing 3 cells took
                                            the worst to +8.7 ps
 final slice-route      15:25 to 15:41      stopped by the out-of-memory killer at 24.8 GB (below)
 final slice-route      15:55 to 16:37      detailed route, 10 threads, 41 min, peak 29.0 GB, 0 violations;
