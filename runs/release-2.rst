@@ -42,8 +42,20 @@ final slice-route      15:55 to 16:37      detailed route, 10 threads, 41 min, p
 final slice-final      16:37 to 16:42      GDS
 final slice-timing     16:42 to 16:48      pass: setup +8.5 ps at SS, hold +6.6 ps at FF, release-1's
                                            figures
-final slice-signoff    from 16:48          full sign-off run
-base top-route         16:20 to            waited for the lock until 16:37, then detailed route, 10 threads
+final slice-signoff    16:48 to 17:16      **SIGNOFF PASS**, 28 checks passed (frozen among them, against this
+                                           run's routed base slice), 6 not applicable (lock among them);
+                                           mutants 29 of 30 and 18 of 20 in control, survivors 26, 96, 100
+final slice-abstract   17:16 to 17:18      LEF and a Liberty model for each corner
+final slice-check-     17:18 to 17:20      all targets met: utilization 54.9% in 3_place.odb (at most 56%)
+layout
+final top-grt          from 17:20          synthesis to global route on the final slice's views
+base top-route         16:20 to 17:21      waited for the lock until 16:37, then detailed route, 10 threads,
+                                           44 min, peak 12.8 GB, 0 violations (6,022, 820, 493, 13, 2, 2, 0
+                                           by iteration)
+base top-final         17:21 to 17:25      GDS
+base top-timing        17:25 to 17:27      pass: setup +23.8 ps at SS, hold +2.4 ps at FF (through the
+                                           slice's Liberty views)
+base top-signoff       from 17:27          full sign-off run, 6 threads
 =====================  ==================  ================================================================
 
 The final slice's detailed route started at 15:25, as soon as the base's had released the route lock, and ran
