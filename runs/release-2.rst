@@ -48,14 +48,27 @@ final slice-signoff    16:48 to 17:16      **SIGNOFF PASS**, 28 checks passed (f
 final slice-abstract   17:16 to 17:18      LEF and a Liberty model for each corner
 final slice-check-     17:18 to 17:20      all targets met: utilization 54.9% in 3_place.odb (at most 56%)
 layout
-final top-grt          from 17:20          synthesis to global route on the final slice's views
+final top-grt          17:20 to 17:31      synthesis to global route on the final slice's views
+final top-route        17:31 to 18:07      detailed route, 10 threads, 36 min, peak 12.2 GB, 0 violations
+                                           (6,003, 736, 382, 17, 3, 3, 0 by iteration)
+final top-final        18:07 to 18:12      GDS
+final top-timing       18:12 to 18:13      **fail**: hold -1.4 ps at SS from ``scan_in[16]`` to the scan input
+                                           of ``u_deskew/g_feed[1].u_fifo/g_entry[13].entry_data[15]`` (1 of
+                                           8,670 endpoints, in both modes); setup +6.6 ps at SS, from slice 5
+                                           to ``scan_out[11]``
+final top-eco          from 18:13          the engineering change from that run's parasitics, under the lock
 base top-route         16:20 to 17:21      waited for the lock until 16:37, then detailed route, 10 threads,
                                            44 min, peak 12.8 GB, 0 violations (6,022, 820, 493, 13, 2, 2, 0
                                            by iteration)
 base top-final         17:21 to 17:25      GDS
 base top-timing        17:25 to 17:27      pass: setup +23.8 ps at SS, hold +2.4 ps at FF (through the
                                            slice's Liberty views)
-base top-signoff       from 17:27          full sign-off run, 6 threads
+base top-signoff       17:27 to 17:36      full sign-off run, 6 threads, stopped by the out-of-memory killer
+                                           after 26 checks had passed (below)
+base top-eco           17:36 to 18:07      the run then took the change's path, waited for the lock behind
+                                           the final top's route and failed, since the killed sign-off had
+                                           written no report; the base revision's run ended
+base top-signoff       from 18:24          full sign-off run, 6 threads, started again (below)
 =====================  ==================  ================================================================
 
 The final slice's detailed route started at 15:25, as soon as the base's had released the route lock, and ran
@@ -65,3 +78,21 @@ failed and ended the final revision's run, as a failed stage must. It was starte
 target, ``make -k release-final NUM_CORES=6 ECO_ROUTE_CORES=10 ROUTE_CORES=10 SIGNOFF_CORES=6``, with the
 variables that ``make signoff`` passes, while ``make signoff`` went on with the base. Nothing else runs beside the
 release since.
+
+At 17:27 a ``signoff run --release`` of the base slice (below) had been started beside the release, on 3 threads.
+At 17:34 and 17:35 the kernel's out-of-memory killer stopped two processes: that run's routing check (an openroad
+process of 11.2 GB) and the base top's full sign-off run (a python3 process of 10.5 GB, 26 checks passed and none
+failed by then), while the final top's detailed route was running. A killed check has no verdict, so the base
+top's sign-off status (137) and the failed change stage that followed were moved aside
+(``build/release/killed-1735/``), and the base revision was started again at 18:24 by its own target, ``make -k
+release-base NUM_CORES=6 ECO_ROUTE_CORES=10 ROUTE_CORES=10 SIGNOFF_CORES=6``. Every build stage and every
+finished check was kept. Both of the base's routes were finished, so that run takes its route stages under a
+lock file of its own (``ROUTE_LOCK``), rather than waiting an hour behind the final top's change for a lock it
+does not need. Nothing else is run beside the release from then on.
+
+The release bars (``signoff run --release``) were tried on the base slice in the release checkout, on the
+release's databases: ``signoff run signoff/mud_slice.toml --release -D variant=base -j 3 --out
+build/signoff/mud_slice-base-release`` (17:27 to 18:16). It read **SIGNOFF FAIL**: 27 checks passed, among them
+record (its 20 figures equal to the release's), and routing ended in an error, because its openroad process was
+the one that the out-of-memory killer stopped (``openroad exited with -9``, tile 17-1). That check has no verdict
+under the release bars. The release's own sign-off of the base slice passed routing (6 of 6 items).
