@@ -68,7 +68,7 @@ base top-signoff       17:27 to 17:36      full sign-off run, 6 threads, stopped
 base top-eco           17:36 to 18:07      the run then took the change's path, waited for the lock behind
                                            the final top's route and failed, since the killed sign-off had
                                            written no report; the base revision's run ended
-base top-signoff       from 18:24          full sign-off run, 6 threads, started again (below)
+base top-signoff       from 18:18          full sign-off run, 6 threads, started again (below)
 =====================  ==================  ================================================================
 
 The final slice's detailed route started at 15:25, as soon as the base's had released the route lock, and ran
@@ -84,7 +84,7 @@ At 17:34 and 17:35 the kernel's out-of-memory killer stopped two processes: that
 process of 11.2 GB) and the base top's full sign-off run (a python3 process of 10.5 GB, 26 checks passed and none
 failed by then), while the final top's detailed route was running. A killed check has no verdict, so the base
 top's sign-off status (137) and the failed change stage that followed were moved aside
-(``build/release/killed-1735/``), and the base revision was started again at 18:24 by its own target, ``make -k
+(``build/release/killed-1735/``), and the base revision was started again at 18:18 by its own target, ``make -k
 release-base NUM_CORES=6 ECO_ROUTE_CORES=10 ROUTE_CORES=10 SIGNOFF_CORES=6``. Every build stage and every
 finished check was kept. Both of the base's routes were finished, so that run takes its route stages under a
 lock file of its own (``ROUTE_LOCK``), rather than waiting an hour behind the final top's change for a lock it
@@ -92,7 +92,7 @@ does not need. Nothing else is run beside the release from then on.
 
 The release bars (``signoff run --release``) were tried on the base slice in the release checkout, on the
 release's databases: ``signoff run signoff/mud_slice.toml --release -D variant=base -j 3 --out
-build/signoff/mud_slice-base-release`` (17:27 to 18:16). It read **SIGNOFF FAIL**: 27 checks passed, among them
+build/signoff/mud_slice-base-release`` (17:27 to 18:05). It read **SIGNOFF FAIL**: 27 checks passed, among them
 record (its 20 figures equal to the release's), and routing ended in an error, because its openroad process was
 the one that the out-of-memory killer stopped (``openroad exited with -9``, tile 17-1). That check has no verdict
 under the release bars. The release's own sign-off of the base slice passed routing (6 of 6 items).
