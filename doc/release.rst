@@ -161,10 +161,11 @@ Item                           Best figure                                      
 release run                    release-2 of 3c6afca in progress; release-1 of 3688838      release-2,
                                (before the top RTL mends) had the base revision PASS and   release-1
                                the final slice SIGNOFF PASS when its build was lost
-release bars                   the release's sign-off runs use the plain bars, not         release-1
-                               ``signoff run --release``; under it, the release's final
-                               slice reads SIGNOFF PASS (29 checks), the other three
-                               levels have not been run
+release bars                   the release's sign-off runs use the plain bars, not         release-1,
+                               ``signoff run --release``; under it, release-1's final      release-2
+                               slice read SIGNOFF PASS (29 checks), and release-2's base
+                               slice passed 27 checks with routing in error (killed for
+                               memory beside the release); the tops have not been run
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load

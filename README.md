@@ -82,8 +82,10 @@ final slice, and its build was lost before the final top's change had finished i
 
 The release's sign-off runs use the plain bars, not `signoff run --release` ("the release bars; nothing may be
 open"), which its scripts do not call. In release-1 a `--release` run of the final slice on the same databases
-read SIGNOFF PASS under the release bars (29 checks, its recorded figures all equal). The other three levels have
-not been run under them.
+read SIGNOFF PASS under the release bars (29 checks, its recorded figures all equal). In release-2 a `--release`
+run of the base slice read SIGNOFF FAIL: 27 checks passed, and its routing check ended in an error when the
+out-of-memory killer stopped its openroad process beside the release, so that check has no verdict. The tops have
+not been run under the release bars.
 
 ## Tools
 
