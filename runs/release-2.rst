@@ -56,7 +56,11 @@ final top-timing       18:12 to 18:13      **fail**: hold -1.4 ps at SS from ``s
                                            of ``u_deskew/g_feed[1].u_fifo/g_entry[13].entry_data[15]`` (1 of
                                            8,670 endpoints, in both modes); setup +6.6 ps at SS, from slice 5
                                            to ``scan_out[11]``
-final top-eco          from 18:13          the engineering change from that run's parasitics, under the lock
+final top-eco          18:13 to 18:54      the engineering change from that run's parasitics: 3 hold buffers
+                                           on the one endpoint, every signal net routed again from its
+                                           guides, 0 violations; its own extracted timing reads setup
+                                           +15.7 ps at SS and hold +4.2 ps at FF
+final top-eco-signoff  from 18:54          full sign-off run of ``final_eco``, 6 threads
 base top-route         16:20 to 17:21      waited for the lock until 16:37, then detailed route, 10 threads,
                                            44 min, peak 12.8 GB, 0 violations (6,022, 820, 493, 13, 2, 2, 0
                                            by iteration)
@@ -89,6 +93,12 @@ release-base NUM_CORES=6 ECO_ROUTE_CORES=10 ROUTE_CORES=10 SIGNOFF_CORES=6``. Ev
 finished check was kept. Both of the base's routes were finished, so that run takes its route stages under a
 lock file of its own (``ROUTE_LOCK``), rather than waiting an hour behind the final top's change for a lock it
 does not need. Nothing else is run beside the release from then on.
+
+.. figure:: calicut_mud_base_release2_route.png
+   :width: 100%
+
+   The base top of release-2 as routed, drawn by ``scripts/layout_picture.py`` from its 6_final.def (the slices
+   as their abstracts).
 
 The release bars (``signoff run --release``) were tried on the base slice in the release checkout, on the
 release's databases: ``signoff run signoff/mud_slice.toml --release -D variant=base -j 3 --out
