@@ -562,6 +562,8 @@ slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out)
                         than flat timing in both revisions; out of the slices each        top-final-eco
                         clock-to-output arc follows the slice's late path and keeps the
                         views' 8 fF output load
+top clock spread        release-2's base top: 62.7 ps at SS against at most 60 ps, with   release-2
+                        SIGNOFF PASS as routed
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

@@ -169,6 +169,8 @@ release bars                   the release's sign-off runs use the plain bars, n
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load
+top clock spread               release-2's base top: 62.7 ps at SS against at most 60 ps   release-2
+                               (check-layout), with SIGNOFF PASS as routed
 CI's slice placement           54.1% utilization against 50 to 54% (the flow's placement   CI run of f069d97
                                reads 52.6%)
 =============================  ==========================================================  ======================

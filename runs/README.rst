@@ -325,13 +325,15 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 229,177 with the slices, about 2,575 without them
    * - release-2
      - 3c6afca, ``make signoff`` from a clean checkout (slice stages started on 1c8d344, same inputs)
-     - in progress
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - in progress: both slices SIGNOFF PASS (27 and 28 checks), base top SIGNOFF PASS (28 checks) as routed
+       with its clock spread at SS 62.7 ps against 60 ps in check-layout; final top as routed failed hold
+       (-1.4 ps at SS), its engineering change routed (0 violations), its sign-off not finished at the stop
+     - +3.9 (base slice), +8.5 (final slice), +23.8 (base top), sign-off at SS
+     - 0
+     - +5.5, +6.6, +2.4 at FF (same order), sign-off
+     - 0
+     - 0 violations at every routed level (router), and sign-off's routing check at the three signed off
+     - 52.6% (base slice), 54.9% (final slice), placed
 
 .. include:: slice-base-place.rst
 

@@ -72,7 +72,19 @@ base top-signoff       17:27 to 17:36      full sign-off run, 6 threads, stopped
 base top-eco           17:36 to 18:07      the run then took the change's path, waited for the lock behind
                                            the final top's route and failed, since the killed sign-off had
                                            written no report; the base revision's run ended
-base top-signoff       from 18:18          full sign-off run, 6 threads, started again (below)
+base top-signoff       18:18 to 19:34      **SIGNOFF PASS**, 28 checks passed, 6 not applicable (lock among
+                                           them), 6 threads; drc 0 in 541 of 2,701 windows (4,484 s of the
+                                           run), bench with the new ``counter_error`` and ``feed_gap`` (17
+                                           windows, 0 races), mutants 29 of 30 and 18 of 20
+base top-check-        19:34 to 19:36      **fail**: the top registers' clock spread is 62.7 ps at SS (513.2
+layout                                     to 575.9 ps over 3,765 registers, at most 60 ps), earliest
+                                           ``u_deskew/sample_in[3][14]``, latest ``u_bus_col2/data_out[0]``;
+                                           27.7 ps at FF. Every other target met: channels 9.99 and 9.72 um,
+                                           aspect 1.957, SLVT 0.6%, chains 16 (3,763 flops) and 17 (116),
+                                           slice clock lead 252.1 to 261.7 ps against 271.0 ps at SS
+base top-bad-layout-   19:36 to 19:41      each damaged copy rejected
+rejected
+base scan-shift        from 19:41          shift through every chain of the routed netlists
 =====================  ==================  ================================================================
 
 The final slice's detailed route started at 15:25, as soon as the base's had released the route lock, and ran
@@ -106,3 +118,15 @@ build/signoff/mud_slice-base-release`` (17:27 to 18:05). It read **SIGNOFF FAIL*
 record (its 20 figures equal to the release's), and routing ended in an error, because its openroad process was
 the one that the out-of-memory killer stopped (``openroad exited with -9``, tile 17-1). That check has no verdict
 under the release bars. The release's own sign-off of the base slice passed routing (6 of 6 items).
+
+The base top of release-2 reads SIGNOFF PASS as routed, with setup +23.8 ps at SS, hold +2.4 ps at FF (between two
+of the top's own registers, ``u_deskew/vector_data[63]`` to ``u_bus_col0/data_out[63]``), power 407.6 mW and 16,335
+cells placed. Against release-1's records, its setup, hold, cell area (2,770.9 um2), wire length (239,433 um),
+power and synthesized cells (11,897 against 11,886) differ, and the bench's two new figures are added; the
+release checkout's ``runs/signoff.csv`` with these records is committed. The project's own layout check then missed one target: the top registers' clock spread at SS
+is 62.7 ps against 60 ps, where release-1's base top read 53.6 ps. The tree is the same script's (flow/
+top_clock_tree.tcl), and the mended RTL moved the top's placement. The earliest register is a feed port register
+of the deskew at the west edge, and the latest a column-2 bus register, so the spread lies between the two ends
+of the row channel. The release therefore cannot pass on this layout as it stands. It is listed in
+``signoff/pending`` (top_clock_spread), and its fix, on the clock tree of the routed top or in a new run, is still
+to be made.

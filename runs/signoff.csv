@@ -1,23 +1,25 @@
 name,figure,value
 calicut_mud-base,bench_accepted_permille,1000
+calicut_mud-base,bench_counter_error_races,0
+calicut_mud-base,bench_counter_error_windows,17
 calicut_mud-base,bench_cycles,19749
 calicut_mud-base,bench_slot_cycles,3081
 calicut_mud-base,bench_slot_output_cycles,2563
 calicut_mud-base,bench_workload_end_ns,17940
 calicut_mud-base,bench_workload_start_ns,70
-calicut_mud-base,cell_area_um2,2773.03
+calicut_mud-base,cell_area_um2,2770.89
 calicut_mud-base,core_area_um2,265696
 calicut_mud-base,die_area_um2,266635
 calicut_mud-base,excepted_endpoints,352
 calicut_mud-base,exceptions,14
-calicut_mud-base,hold_slack_ns,0.008698
+calicut_mud-base,hold_slack_ns,0.002357
 calicut_mud-base,max_delays_ns,13.409
 calicut_mud-base,period_ns,0.909
-calicut_mud-base,power_mw,407.639
-calicut_mud-base,setup_slack_ns,0.047609
-calicut_mud-base,synth_cells,11886
+calicut_mud-base,power_mw,407.644
+calicut_mud-base,setup_slack_ns,0.023844
+calicut_mud-base,synth_cells,11897
 calicut_mud-base,timed_endpoints,17670
-calicut_mud-base,wire_length_um,236336
+calicut_mud-base,wire_length_um,239433
 calicut_mud-final_eco,bench_accepted_permille,1000
 calicut_mud-final_eco,bench_cycles,15876
 calicut_mud-final_eco,bench_slot_cycles,3549

@@ -23,8 +23,10 @@ The table gives the figures of the earlier release run release-1 of 3688838 ([ru
 whose build was lost with the machine before the final top's engineering change had finished its sign-off. The
 slices' RTL is the same in both runs, and in release-2 both slices read SIGNOFF PASS as routed with every recorded
 figure equal to release-1's (setup, hold, power, area, wire length, bench, mutants, utilization and insertion
-delay). The base top of release-2 as routed passes its timing run (setup +23.8 ps at SS, hold +2.4 ps at FF), and
-its full sign-off is running. The tops' figures in the table are of the top's RTL before the mends, and the
+delay). The base top of release-2 reads SIGNOFF PASS as routed (28 checks; setup +23.8 ps at SS, hold +2.4 ps at FF),
+but the project's layout check finds its registers' clock spread at SS 62.7 ps against 60 ps, a missed target
+listed in pending (top_clock_spread). The final top of release-2 missed hold by 1.4 ps at SS as routed, and its
+engineering change (three hold buffers, routed again in full with 0 violations) was in its sign-off at the stop. The tops' figures in the table are of the top's RTL before the mends, and the
 mended top has been placed (top-mends-place) but not yet routed. In release-1 the base revision read SIGNOFF PASS
 at both levels as routed and passed every check, and the final slice read SIGNOFF PASS. The final top as routed
 missed hold by 5.9 ps at FF in `u_reset`, and its engineering change (five hold buffers) read SIGNOFF PASS in the
