@@ -127,6 +127,11 @@ release checkout's ``runs/signoff.csv`` with these records is committed. The pro
 is 62.7 ps against 60 ps, where release-1's base top read 53.6 ps. The tree is the same script's (flow/
 top_clock_tree.tcl), and the mended RTL moved the top's placement. The earliest register is a feed port register
 of the deskew at the west edge, and the latest a column-2 bus register, so the spread lies between the two ends
-of the row channel. The release therefore cannot pass on this layout as it stands. It is listed in
+of the row channel. A scratch probe (not in the repository) that groups the clock latencies of
+check-layout's own run by module, on the same database and parasitics at SS, gives the cause: the 109 registers of
+``u_bus_col2`` arrive from 559.8 to 575.9 ps (mean 571.0 ps), 15 to 25 ps later than the other bus and merge
+stages (means 544.6 to 552.3 ps), while the deskew's port registers arrive from 513.2 to 539.9 ps and its FIFOs
+from 515.0 to 550.2 ps. Without column 2's bus stage the spread would be about 58 ps. The release therefore cannot
+pass on this layout as it stands. It is listed in
 ``signoff/pending`` (top_clock_spread), and its fix, on the clock tree of the routed top or in a new run, is still
 to be made.
