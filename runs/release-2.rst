@@ -84,7 +84,9 @@ layout                                     to 575.9 ps over 3,765 registers, at 
                                            slice clock lead 252.1 to 261.7 ps against 271.0 ps at SS
 base top-bad-layout-   19:36 to 19:41      each damaged copy rejected
 rejected
-base scan-shift        from 19:41          shift through every chain of the routed netlists
+base scan-shift        19:41 to 19:52      all 18 chains shift with 0 bits wrong
+base scan-shift-       from 19:52          the cut chain must be rejected
+rejected
 =====================  ==================  ================================================================
 
 The final slice's detailed route started at 15:25, as soon as the base's had released the route lock, and ran
