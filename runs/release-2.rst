@@ -60,7 +60,9 @@ final top-eco          18:13 to 18:54      the engineering change from that run'
                                            on the one endpoint, every signal net routed again from its
                                            guides, 0 violations; its own extracted timing reads setup
                                            +15.7 ps at SS and hold +4.2 ps at FF
-final top-eco-signoff  from 18:54          full sign-off run of ``final_eco``, 6 threads
+final top-eco-signoff  from 18:54          full sign-off run of ``final_eco``, 6 threads: by 20:00, 26 checks
+                                           passed and none failed, drc running (395 of 541 windows at 19:55);
+                                           ended by the session's stop, it repeats from its start next time
 base top-route         16:20 to 17:21      waited for the lock until 16:37, then detailed route, 10 threads,
                                            44 min, peak 12.8 GB, 0 violations (6,022, 820, 493, 13, 2, 2, 0
                                            by iteration)
@@ -85,8 +87,9 @@ layout                                     to 575.9 ps over 3,765 registers, at 
 base top-bad-layout-   19:36 to 19:41      each damaged copy rejected
 rejected
 base scan-shift        19:41 to 19:52      all 18 chains shift with 0 bits wrong
-base scan-shift-       from 19:52          the cut chain must be rejected
+base scan-shift-       19:52 to 20:00      the cut chain is rejected
 rejected
+base flat-timing       from 20:00          running at the session's stop
 =====================  ==================  ================================================================
 
 The final slice's detailed route started at 15:25, as soon as the base's had released the route lock, and ran
