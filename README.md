@@ -25,7 +25,8 @@ slices' RTL is the same in both runs, and in release-2 both slices read SIGNOFF 
 figure equal to release-1's (setup, hold, power, area, wire length, bench, mutants, utilization and insertion
 delay). The base top of release-2 reads SIGNOFF PASS as routed (28 checks; setup +23.8 ps at SS, hold +2.4 ps at FF),
 but the project's layout check finds its registers' clock spread at SS 62.7 ps against 60 ps, a missed target
-listed in pending (top_clock_spread). The final top of release-2 missed hold by 1.4 ps at SS as routed, and its
+listed in pending (top_clock_spread). Its damaged layouts were rejected and its 18 scan chains shift with 0 bits
+wrong; its flat timing and hand-off had not run to their end at the stop. The final top of release-2 missed hold by 1.4 ps at SS as routed, and its
 engineering change (three hold buffers, routed again in full with 0 violations) was in its sign-off at the stop. The tops' figures in the table are of the top's RTL before the mends, and the
 mended top has been placed (top-mends-place) but not yet routed. In release-1 the base revision read SIGNOFF PASS
 at both levels as routed and passed every check, and the final slice read SIGNOFF PASS. The final top as routed
