@@ -254,7 +254,8 @@ ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 ECO_PARASITICS = $(addprefix $(ECO_SIGNOFF_DIR)/parasitics/,SS.spef TT.spef FF.spef)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_ROUTE_CORES) ECO_SDC=$(PROJECT)/constraints/$(LEVEL).func.sdc
 eco: $(STAMPS)/eco-timing
-$(STAMPS)/eco.sum: FORCE flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco.mk \
+$(STAMPS)/eco.sum: FORCE flow/eco.tcl flow/eco_common.tcl flow/eco_spread.tcl flow/clock_arrival.tcl flow/eco_route.tcl \
+    flow/eco.mk \
     constraints/$(LEVEL).func.sdc constraints/$(LEVEL).sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PARASITICS)
 	$(sum_inputs)
 

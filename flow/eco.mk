@@ -9,6 +9,18 @@ export ECO_CLOCK_CORNER = typical
 export ECO_CLOCK_SLEW = 55
 export ECO_CLOCK_SPLIT = 50
 
+# Clock spread at the top's registers (flow/eco_spread.tcl): into a window of ECO_SPREAD_TARGET ps at SS,
+# against check_clock_boundary's 60 ps, with ECO_SPREAD_MARGIN ps kept from the window's end. Leaves with at most
+# ECO_SPREAD_MOVE pins may hand them over. ECO_SPREAD_STAGE is the latency that one delay buffer adds at SS,
+# midway between early and late: 23 to 24 ps ahead of a leaf buffer of release-2's base top, where the timer
+# still held the nets' parasitics.
+export ECO_SPREAD_TARGET = $(if $(filter calicut_mud,$(LEVEL)),45)
+export ECO_SPREAD_CORNER = slow
+export ECO_SPREAD_CELL = BUFx4_ASAP7_75t_L
+export ECO_SPREAD_STAGE = 23
+export ECO_SPREAD_MARGIN = 3
+export ECO_SPREAD_MOVE = 4
+
 # Hold
 # Endpoints under the floor are delayed to 10 ps past it. The change judges them on sign-off's parasitics, but
 # its new wires are estimated only until they are routed, and the flow's own estimate of slice r12 had read its

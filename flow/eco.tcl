@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT)/flow/eco_common.tcl
+source $::env(PROJECT)/flow/eco_spread.tcl
 
 # Read the routed database
 read_db $::env(ECO_SOURCE_DB)
@@ -45,21 +46,57 @@ foreach inst [$block getInsts] {
 source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
 
-# Delay each data endpoint under the hold floor to the target, with buffers in front of its pin. This comes
-# before the clock edits, so that every endpoint is judged on sign-off's parasitics. The new nets have none yet,
-# which makes each buffer look a little faster than it will be, and the clock edits below move the clocks of
-# other endpoints by a few ps, which this list does not see. The endpoints are listed before the first edit,
-# since an edit frees the timer's paths.
+# At the top, plan the edits that bring the registers' clock latencies into a window (flow/eco_spread.tcl) on the
+# layout's own timing, before any edit; they are made after the hold repair, which allows for them
+set plan {}
+set max_shift 0.0
+if {[env_var_exists_and_non_empty ECO_SPREAD_TARGET]} {
+  set plan [spread_plan_clock core_clk]
+  set max_shift [tcl::mathfunc::max 0.0 {*}[lmap value [dict values [lindex $plan 2]] { expr {abs($value)} }]]
+}
+
+# The change that the planned clock edits make to a path's slack: hold gains the launch's shift and loses the
+# capture's, and setup the other way round. The port budgets count from the registers' mean arrival, which moves
+# by the mean shift.
+proc path_shift {plan path} {
+  set launch [get_property $path startpoint]
+  set capture [get_property $path endpoint]
+  set mean [expr {[llength $plan] ? [lindex $plan 5] : 0.0}]
+  set shifts {}
+  foreach pin [list $launch $capture] {
+    if {[$pin is_top_level_port]} {
+      lappend shifts $mean
+    } else {
+      lappend shifts [spread_inst_shift $plan [sta::sta_to_db_inst [$pin instance]]]
+    }
+  }
+  return [expr {[lindex $shifts 0] - [lindex $shifts 1]}]
+}
+
+# Delay each data endpoint whose hold, with the clock edits, falls under the floor to the target, with buffers in
+# front of its pin. It is judged on sign-off's parasitics; the new nets have none yet, which makes each buffer look
+# a little faster than it will be, and the clock slew's splits below move other endpoints by a few ps, which
+# this list does not see. The endpoints are listed before the first edit, since an edit frees the timer's paths.
 set buffers 0
 set repaired {}
-set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_FLOOR) \
-  -group_path_count 100000 -endpoint_path_count 1] { get_property $path endpoint }]
-foreach pin $endpoints {
+set corrections {}
+foreach path [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_FLOOR) + 2 * $max_shift}] \
+    -group_path_count 100000 -endpoint_path_count 4] {
+  set pin [get_property $path endpoint]
   set name [get_full_name $pin]
+  set predicted [expr {[get_property $path slack] + [path_shift $plan $path]}]
+  if {![dict exists $corrections $name] || [lindex [dict get $corrections $name] 1] > $predicted} {
+    dict set corrections $name [list $pin $predicted]
+  }
+}
+dict for {name entry} $corrections {
+  lassign $entry pin predicted
+  if {$predicted >= $::env(ECO_HOLD_FLOOR)} continue
   if {[$pin is_top_level_port]} {
     error "eco: hold at port $name is under the floor, and only cell inputs are repaired"
   }
-  set before [slack_at $pin min]
+  set correction [expr {$predicted - [slack_at $pin min]}]
+  set before $predicted
   set slack $before
   set count 0
   while {$slack < $::env(ECO_HOLD_TARGET) && $count < $::env(ECO_HOLD_CHAIN)} {
@@ -68,16 +105,23 @@ foreach pin $endpoints {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr count
     incr buffers
-    set slack [slack_at $pin min]
+    set slack [expr {[slack_at $pin min] + $correction}]
   }
-  set setup [slack_at $pin max]
-  puts [format "eco: hold %s: %.2f ps to %.2f ps with %d buffers, setup %.2f ps" $name $before $slack $count $setup]
+  set setup [expr {[slack_at $pin max] - $correction}]
+  puts [format "eco: hold %s: %.2f ps to %.2f ps with %d buffers, setup %.2f ps (with the clock edits' %+.2f ps)" \
+    $name $before $slack $count $setup $correction]
   if {$setup < $::env(ECO_SETUP_FLOOR)} {
     error "eco: setup at $name fell to $setup ps, under $::env(ECO_SETUP_FLOOR) ps"
   }
   lappend repaired $pin
 }
 puts "eco: [llength $repaired] endpoints under $::env(ECO_HOLD_FLOOR) ps, $buffers hold buffers"
+
+# The clock spread's edits, as planned
+if {[llength $plan]} {
+  set spread_cells [spread_apply $plan]
+  puts "eco: spread: [llength $spread_cells] delay buffers added"
+}
 
 # Split each clock leaf that drives a register clock pin over the slew target. A copy of the leaf's buffer, fed
 # from the same net and placed at the centroid of the sinks over ECO_CLOCK_SPLIT, takes those sinks over.

@@ -131,7 +131,9 @@ layout() {
 # Sign off a level as routed, with its engineering change where its timing or its sign-off fails, whose own
 # sign-off then decides (sign_off_level PREFIX LEVEL RESULTS, with the arrays defines, inputs and make_args; it
 # sets chosen to the variant that was signed off). The timing, which decides the change, is judged first in a run
-# of its own (a few minutes), so that a level that needs the change does not first wait hours for drc.
+# of its own (a few minutes), so that a level that needs the change does not first wait hours for drc. At the top,
+# the clock at the slice boundary and the registers' clock spread (make check-clock) decide it too, since the
+# change also mends the spread.
 timing_checks=parasitics,slack,electrical,clocks
 sign_off_level() {
   local prefix=$1 level=$2 results=$3
@@ -141,6 +143,9 @@ sign_off_level() {
   if ! step "$prefix-timing" $(layout "$results" "$rev") "${inputs[@]}" -- \
       signoff run "$config" -D variant="$rev" "${defines[@]}" --only "$timing_checks" \
       --out "$build/signoff/$level-$rev-timing" -j "$signoff_cores"; then
+    eco_dir=$build/signoff/$level-$rev-timing
+  elif [ "$level" = calicut_mud ] && ! step "$prefix-clock" $(layout "$results" "$rev") "${inputs[@]}" -- \
+      make check-clock LEVEL="$level" REV="$rev" "${make_args[@]}" ODB="$results/$rev/6_final.odb"; then
     eco_dir=$build/signoff/$level-$rev-timing
   else
     wait_for_base "$prefix-final" "which the frozen check reads"

@@ -16,10 +16,11 @@ BUILD_STAGES = ["slice-grt", "slice-route", "slice-final", "slice-eco", "slice-a
                 "top-final", "top-eco"]
 ORDER = ["slice-grt", "slice-route", "slice-final", "slice-timing", "slice-signoff", "slice-eco",
          "slice-eco-signoff", "slice-abstract", "slice-check-layout", "top-grt", "top-route", "top-final",
-         "top-timing", "top-signoff", "top-eco", "top-eco-signoff", "top-check-layout", "top-bad-layout-rejected",
-         "scan-shift", "scan-shift-rejected", "flat-timing", "handoff"]
-# A level's timing is judged first (PREFIX-timing); its full sign-off follows only where that passes, and the
-# engineering change and the change's sign-off only where either fails
+         "top-timing", "top-clock", "top-signoff", "top-eco", "top-eco-signoff", "top-check-layout",
+         "top-bad-layout-rejected", "scan-shift", "scan-shift-rejected", "flat-timing", "handoff"]
+# A level's timing is judged first (PREFIX-timing), and at the top the clock at the slice boundary next
+# (top-clock); its full sign-off follows only where those pass, and the engineering change and the change's
+# sign-off only where any of them fails
 LEVELS = ["slice", "top"]
 FIGURES = [("setup_slack_ns", "setup {:+.1f} ps", 1000), ("hold_slack_ns", "hold {:+.1f} ps", 1000),
            ("clock_slew_ps", "clock slew {:.1f} ps", 1), ("port_skew_ns", "port skew {:.1f} ps", 1000),
@@ -151,8 +152,10 @@ def summarize(build, rev):
     skipped, changed = set(), set()
     for level in LEVELS:
         if f"{level}-timing" in failed:
+            skipped.add(f"{level}-clock")
+        if f"{level}-timing" in failed or f"{level}-clock" in failed:
             skipped.add(f"{level}-signoff")
-        if f"{level}-timing" in failed or f"{level}-signoff" in failed:
+        if {f"{level}-timing", f"{level}-clock", f"{level}-signoff"} & failed:
             changed.add(level)
         else:
             skipped.update({f"{level}-eco", f"{level}-eco-signoff"})
@@ -165,7 +168,7 @@ def summarize(build, rev):
             continue
         state, start, end, took, note = row
         level = name.split("-")[0]
-        if name in (f"{level}-timing", f"{level}-signoff") and state.startswith("FAILED"):
+        if name in (f"{level}-timing", f"{level}-clock", f"{level}-signoff") and state.startswith("FAILED"):
             note = (note + "; " if note else "") + "the engineering change follows"
         elif state not in ("pass", "done"):
             ok = False

@@ -615,10 +615,28 @@ and writes the flow variant ``REV_eco``. Its scripts are ``flow/eco.tcl`` (the c
 (the route) and ``flow/eco_timing.tcl`` (timing on the extracted result); the settings are in
 ``flow/eco.mk``.
 
-* Hold. Each data endpoint under ``ECO_HOLD_FLOOR`` (5 ps) at any corner gets up to ``ECO_HOLD_CHAIN`` (3)
-  ``BUFx2`` in front of its pin, until the estimate on sign-off's parasitics reads ``ECO_HOLD_TARGET`` (15 ps).
-  The flow bars the kit's hold buffers, so the delay comes from its smallest buffer. A port under the floor, or
-  setup at a repaired endpoint falling under ``ECO_SETUP_FLOOR`` (15 ps), stops the stage.
+* Clock spread, at the top only (``flow/eco_spread.tcl``). The tree is balanced on placement's wire estimate,
+  and routing moves its leaves apart: release-2's base top read 513.2 to 575.9 ps at SS (62.7 ps, against the
+  layout check's 60 ps), its west strip's leaves 15 to 25 ps earlier than the columns', and its final top 500.0
+  to 574.7 ps, one leaf of two registers 18 ps after all others. The stage reads the registers' latencies on
+  sign-off's parasitics as ``scripts/check_clock_boundary.tcl`` counts them and plans a window of
+  ``ECO_SPREAD_TARGET`` (45 ps) that ends at the latest leaf with more than ``ECO_SPREAD_MOVE`` (4) registers.
+  A later leaf with that many or fewer hands its registers to the nearest leaf inside the window below the same
+  clock gates. Going down the tree from the port, a subtree whose registers are all early, or a leaf with early
+  registers, gets ``BUFx4`` stages ahead of its driver, as many as bring its earliest register in without taking
+  its latest past the window's end less ``ECO_SPREAD_MARGIN`` (3 ps). Cells on a net that leads to a slice's
+  clock pin are never delayed, so the slices' clocks stay as routed. A subtree whose registers launch paths with
+  less setup than the delay plus ``ECO_SETUP_FLOOR`` is held back, as is a move whose registers would capture
+  under that floor. The plan is made on the layout's timing before any edit and counts ``ECO_SPREAD_STAGE``
+  (23 ps) a stage: once a net's pins change, the timer drops its parasitics, and on release-2's base top the
+  latencies measured after a first round of edits moved by -18 to +24 ps for one stage.
+* Hold. Each data endpoint whose hold slack at any corner, with the clock spread's planned shifts, is under
+  ``ECO_HOLD_FLOOR`` (5 ps) gets up to ``ECO_HOLD_CHAIN`` (3) ``BUFx2`` in front of its pin, until the estimate on
+  sign-off's parasitics reads ``ECO_HOLD_TARGET`` (15 ps). A path's hold gains its launch's shift and loses its
+  capture's, and a port counts the mean shift, since the port budgets follow the registers' mean arrival. The
+  flow bars the kit's hold buffers, so the delay comes from its smallest buffer. A port under the floor, or setup
+  at a repaired endpoint falling under ``ECO_SETUP_FLOOR`` (15 ps), stops the stage. The clock spread's edits
+  follow the hold repair.
 * Clock slew. Each clock leaf that drives a register clock pin over ``ECO_CLOCK_SLEW`` (55 ps at TT, against
   sign-off's 60 ps) is split: a copy of its buffer, fed from the same net and placed at the centroid of the sinks
   over 50 ps, takes those sinks over.
