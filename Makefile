@@ -254,8 +254,8 @@ ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 ECO_PARASITICS = $(addprefix $(ECO_SIGNOFF_DIR)/parasitics/,SS.spef TT.spef FF.spef)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_ROUTE_CORES) ECO_SDC=$(PROJECT)/constraints/$(LEVEL).func.sdc
 eco: $(STAMPS)/eco-timing
-$(STAMPS)/eco.sum: FORCE flow/eco.tcl flow/eco_common.tcl flow/eco_spread.tcl flow/clock_arrival.tcl flow/eco_route.tcl \
-    flow/eco.mk \
+$(STAMPS)/eco.sum: FORCE flow/eco.tcl flow/eco_common.tcl flow/eco_plan.tcl flow/eco_spread.tcl \
+    flow/clock_arrival.tcl flow/eco_route.tcl flow/eco.mk \
     constraints/$(LEVEL).func.sdc constraints/$(LEVEL).sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PARASITICS)
 	$(sum_inputs)
 
@@ -266,6 +266,9 @@ $(STAMPS)/eco: $(STAMPS)/eco.sum
 	rm -rf $(ECO_RESULTS) $(addsuffix /asap7/$(LEVEL)/$(ECO_VARIANT),$(addprefix $(WORK)/,logs reports objects))
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(if $(ECO_SPREAD_TARGET),$(ECO_ORFS) CORNERS="slow typical fast" ECO_SOURCE_DB=$(RESULTS)/6_final.odb \
+	  ECO_SPEF="slow $(word 1,$(ECO_PARASITICS)) typical $(word 2,$(ECO_PARASITICS)) fast $(word 3,$(ECO_PARASITICS))" \
+	  RUN_SCRIPT=$(PROJECT)/flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan run)
 	$(ECO_ORFS) CORNERS="slow typical fast" ECO_SOURCE_DB=$(RESULTS)/6_final.odb \
 	  ECO_SPEF="slow $(word 1,$(ECO_PARASITICS)) typical $(word 2,$(ECO_PARASITICS)) fast $(word 3,$(ECO_PARASITICS))" \
 	  RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run

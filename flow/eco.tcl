@@ -5,24 +5,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT)/flow/eco_common.tcl
 source $::env(PROJECT)/flow/eco_spread.tcl
 
-# Read the routed database
-read_db $::env(ECO_SOURCE_DB)
+read_routed_layout
 set block [ord::get_db_block]
-
-# Give the clock cells and nets plain slashes, as sign-off does when it reads the layout. Its parasitics carry
-# those names, and the tree builder escaped the slash in every name that it derived from a gated clock.
-set renamed 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[regsub -all {\\/} [$object getName] / plain]} {
-    $object rename $plain
-    incr renamed
-  }
-}
-puts "eco: $renamed names with escaped slashes made plain"
-
-# Read sign-off's parasitics and the functional mode's constraints
-read_corner_parasitics $::env(ECO_SPEF)
-read_mode_constraints $::env(ECO_SDC)
 report_state "before"
 
 # Take the fill cells out, to make room for the new cells
@@ -46,57 +30,74 @@ foreach inst [$block getInsts] {
 source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
 
-# At the top, plan the edits that bring the registers' clock latencies into a window (flow/eco_spread.tcl) on the
-# layout's own timing, before any edit; they are made after the hold repair, which allows for them
+# At the top, the edits that bring the registers' clock latencies into a window, planned in a session of their
+# own (flow/eco_plan.tcl); they are made after the hold repair, which allows for them
 set plan {}
 set max_shift 0.0
 if {[env_var_exists_and_non_empty ECO_SPREAD_TARGET]} {
-  set plan [spread_plan_clock core_clk]
-  set max_shift [tcl::mathfunc::max 0.0 {*}[lmap value [dict values [lindex $plan 2]] { expr {abs($value)} }]]
+  source $::env(RESULTS_DIR)/6_0_eco_plan.tcl
+  set plan $eco_plan
+  dict for {name corners} [lindex $plan 1] {
+    set max_shift [tcl::mathfunc::max $max_shift {*}[lmap value [dict values $corners] { expr {abs($value)} }]]
+  }
+  puts [format "eco: spread: %d planned edits, latencies move by up to %.1f ps" [llength [lindex $plan 0]] $max_shift]
 }
 
-# The change that the planned clock edits make to a path's slack: hold gains the launch's shift and loses the
-# capture's, and setup the other way round. The port budgets count from the registers' mean arrival, which moves
-# by the mean shift.
-proc path_shift {plan path} {
-  set launch [get_property $path startpoint]
-  set capture [get_property $path endpoint]
-  set mean [expr {[llength $plan] ? [lindex $plan 5] : 0.0}]
+# The change that the planned clock edits make to a path's hold slack at the corner: the launch's shift less the
+# capture's (setup changes the other way round). The port budgets count from the registers' mean arrival, which
+# moves by the mean shift.
+proc path_shift {plan path corner} {
+  if {![llength $plan]} { return 0.0 }
   set shifts {}
-  foreach pin [list $launch $capture] {
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
     if {[$pin is_top_level_port]} {
-      lappend shifts $mean
+      lappend shifts [spread_mean_shift $plan $corner]
     } else {
-      lappend shifts [spread_inst_shift $plan [sta::sta_to_db_inst [$pin instance]]]
+      lappend shifts [spread_inst_shift $plan [sta::sta_to_db_inst [$pin instance]] $corner]
     }
   }
   return [expr {[lindex $shifts 0] - [lindex $shifts 1]}]
 }
 
-# Delay each data endpoint whose hold, with the clock edits, falls under the floor to the target, with buffers in
-# front of its pin. It is judged on sign-off's parasitics; the new nets have none yet, which makes each buffer look
-# a little faster than it will be, and the clock slew's splits below move other endpoints by a few ps, which
-# this list does not see. The endpoints are listed before the first edit, since an edit frees the timer's paths.
+# Delay each data endpoint whose hold slack at a corner, with the clock edits, falls under the floor to the
+# target, with buffers in front of its pin. It is judged on sign-off's parasitics; the new nets have none yet,
+# which makes each buffer look a little faster than it will be, and the clock slew's splits below move other
+# endpoints by a few ps, which this list does not see. The endpoints are listed before the first edit, since an
+# edit frees the timer's paths. corrections: endpoint name to {pin {corner ps}}, the shift of its worst path.
 set buffers 0
 set repaired {}
 set corrections {}
-foreach path [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_FLOOR) + 2 * $max_shift}] \
-    -group_path_count 100000 -endpoint_path_count 4] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  set predicted [expr {[get_property $path slack] + [path_shift $plan $path]}]
-  if {![dict exists $corrections $name] || [lindex [dict get $corrections $name] 1] > $predicted} {
-    dict set corrections $name [list $pin $predicted]
+foreach corner $::env(CORNERS) {
+  foreach path [find_timing_paths -path_delay min -corner $corner \
+      -slack_max [expr {$::env(ECO_HOLD_FLOOR) + $max_shift}] -group_path_count 100000 -endpoint_path_count 2] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set shift [path_shift $plan $path $corner]
+    set predicted [expr {[get_property $path slack] + $shift}]
+    if {![dict exists $corrections $name]} { dict set corrections $name [list $pin {}] }
+    set worst [dict get $corrections $name]
+    if {![dict exists [lindex $worst 1] $corner] || [lindex [dict get [lindex $worst 1] $corner] 0] > $predicted} {
+      dict set corrections $name [list $pin [dict replace [lindex $worst 1] $corner [list $predicted $shift]]]
+    }
   }
 }
+# The endpoint's hold and setup with the clock edits: the worst corner of the slack less the shift
+proc predicted_slack {pin min_max shifts} {
+  set worst inf
+  dict for {corner entry} $shifts {
+    set shift [lindex $entry 1]
+    if {$min_max eq "max"} { set shift [expr {-$shift}] }
+    set worst [expr {min($worst, [slack_at $pin $min_max $corner] + $shift)}]
+  }
+  return $worst
+}
 dict for {name entry} $corrections {
-  lassign $entry pin predicted
-  if {$predicted >= $::env(ECO_HOLD_FLOOR)} continue
+  lassign $entry pin shifts
+  set before [predicted_slack $pin min $shifts]
+  if {$before >= $::env(ECO_HOLD_FLOOR)} continue
   if {[$pin is_top_level_port]} {
     error "eco: hold at port $name is under the floor, and only cell inputs are repaired"
   }
-  set correction [expr {$predicted - [slack_at $pin min]}]
-  set before $predicted
   set slack $before
   set count 0
   while {$slack < $::env(ECO_HOLD_TARGET) && $count < $::env(ECO_HOLD_CHAIN)} {
@@ -105,11 +106,11 @@ dict for {name entry} $corrections {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr count
     incr buffers
-    set slack [expr {[slack_at $pin min] + $correction}]
+    set slack [predicted_slack $pin min $shifts]
   }
-  set setup [expr {[slack_at $pin max] - $correction}]
-  puts [format "eco: hold %s: %.2f ps to %.2f ps with %d buffers, setup %.2f ps (with the clock edits' %+.2f ps)" \
-    $name $before $slack $count $setup $correction]
+  set setup [predicted_slack $pin max $shifts]
+  puts [format "eco: hold %s: %.2f ps to %.2f ps with %d buffers, setup %.2f ps, with the clock edits" \
+    $name $before $slack $count $setup]
   if {$setup < $::env(ECO_SETUP_FLOOR)} {
     error "eco: setup at $name fell to $setup ps, under $::env(ECO_SETUP_FLOOR) ps"
   }

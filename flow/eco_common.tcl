@@ -77,3 +77,20 @@ proc report_state {when} {
     puts [format "eco: %s:   %s %.2f ps" $when [get_full_name [lindex $entry 0]] [lindex $entry 1]]
   }
 }
+
+# Read the routed database, with the clock cells and nets given plain slashes as sign-off does when it reads the
+# layout: its parasitics carry those names, and the tree builder escaped the slash in every name that it derived
+# from a gated clock. Then sign-off's parasitics and the functional mode's constraints.
+proc read_routed_layout {} {
+  read_db $::env(ECO_SOURCE_DB)
+  set renamed 0
+  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+      incr renamed
+    }
+  }
+  puts "eco: $renamed names with escaped slashes made plain"
+  read_corner_parasitics $::env(ECO_SPEF)
+  read_mode_constraints $::env(ECO_SDC)
+}

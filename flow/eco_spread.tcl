@@ -55,8 +55,9 @@ proc spread_min_max {latencies pins} {
 }
 
 # The clock tree as the registers see it: leaves (net name to register pins), below (cell name to the register
-# pins under it), fixed (names of the cells and nets that lead to a macro's clock pin) and iterms (each register
-# clock pin's iterm to its name, since the database escapes brackets in names that the timer gives plain)
+# pins under it), fixed (names of the cells and nets that lead to a macro's clock pin), iterms (each register
+# clock pin's iterm to its name, since the database escapes brackets in names that the timer gives plain) and
+# gates (leaf net name to the clock gates above it)
 proc spread_tree {latencies} {
   set block [ord::get_db_block]
   set leaves {}
@@ -67,8 +68,13 @@ proc spread_tree {latencies} {
     dict lappend leaves [[$iterm getNet] getName] $pin
   }
   set below {}
+  set gates {}
   dict for {name pins} $leaves {
-    foreach inst [spread_chain [$block findNet $name]] { dict lappend below [$inst getName] {*}$pins }
+    set chain [spread_chain [$block findNet $name]]
+    foreach inst $chain { dict lappend below [$inst getName] {*}$pins }
+    dict set gates $name [lmap inst $chain {
+      expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+    }]
   }
   # Fixed: the cells above a macro's clock pin, and the nets that lead to one, whose loads stay as routed
   set fixed {}
@@ -84,7 +90,7 @@ proc spread_tree {latencies} {
       }
     }
   }
-  return [list $leaves $below $fixed $iterms]
+  return [list $leaves $below $fixed $iterms $gates]
 }
 
 proc spread_report {when latencies} {
@@ -95,54 +101,52 @@ proc spread_report {when latencies} {
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $mean]
 }
 
-# The latency of the clock's rise at an iterm at the corner, midway between early and late, in ps
-proc spread_pin_latency {iterm clock corner} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[spread_sta_pin $iterm] vertices] 0] rise]
-  if {![dict exists $times $clock $corner]} { error "eco: no $corner clock at [iterm_full_name $iterm]" }
-  return [sta::time_sta_ui [dict get $times $clock $corner]]
-}
-
-# For each late small leaf, its driver moves up past the buffer that feeds it, onto that buffer's own input net,
-# with delay buffers ahead of it where the move alone takes it past the window's start, if the leaf then lies in
-# the window and its registers keep the setup floor: {leaf driver earlier pins stages}.
-# The buffer must be a plain buffer, so that the registers keep their gating, and its input net must lead to no
-# slice.
-proc spread_choose_moves {latencies leaves fixed low high stage clock corner} {
+# For each late small leaf, the nearest leaf inside the window below the same clock gates, which takes its
+# registers if they keep the setup floor there: {leaf target pins}
+proc spread_choose_moves {latencies leaves gates low high} {
   set block [ord::get_db_block]
   set moves {}
   dict for {name pins} $leaves {
     lassign [spread_min_max $latencies $pins] earliest latest
     if {$latest <= $high || [llength $pins] > $::env(ECO_SPREAD_MOVE)} continue
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
-    set feed [[spread_clock_input $driver] getNet]
-    set parent [$feed getFirstOutput]
-    set why ""
-    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
-      set why "is not fed by a buffer"
-    } elseif {[dict exists $fixed [[[spread_clock_input [$parent getInst]] getNet] getName]]} {
-      set why "is fed by a buffer on a net that leads to a slice"
-    } else {
-      set earlier [expr {[spread_pin_latency [spread_clock_input $driver] $clock $corner]
-        - [spread_pin_latency [spread_clock_input [$parent getInst]] $clock $corner]}]
-      # Delay stages ahead of the moved driver where the move alone takes the leaf past the window's start
-      set stages [expr {max(0, int(ceil(($low - ($earliest - $earlier)) / $stage)))}]
-      set earlier [expr {$earlier - $stages * $stage}]
-      set capture [spread_capture_slack $pins]
-      if {$latest - $earlier > $high - $::env(ECO_SPREAD_MARGIN)} {
-        set why [format "would move by %.1f ps with %d delay buffers, out of the window" $earlier $stages]
-      } elseif {$capture - $earlier < $::env(ECO_SETUP_FLOOR)} {
-        set why [format "has registers that capture with %.1f ps of setup" $capture]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[spread_iterm $pin] getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set best ""
+    set best_distance inf
+    dict for {other other_pins} $leaves {
+      if {$other eq $name || [dict get $gates $other] ne [dict get $gates $name]} continue
+      lassign [spread_min_max $latencies $other_pins] other_earliest other_latest
+      if {$other_earliest < $low || $other_latest > $high - $::env(ECO_SPREAD_MARGIN)} continue
+      set driver [[$block findNet $other] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
       }
     }
-    if {$why ne ""} {
-      puts [format "eco: spread: leaf %s (%d pins, %.1f ps) stays, since it %s" $name [llength $pins] $latest $why]
+    if {$best eq ""} {
+      puts [format "eco: spread: leaf %s (%d pins, %.1f ps) stays: no leaf inside the window below the same gates" \
+        $name [llength $pins] $latest]
       continue
     }
-    lappend moves [list $name [$driver getName] $earlier $pins $stages]
-    puts [format "eco: spread: leaf %s (%d pins, %.1f ps): %s moves onto %s with %d delay buffers, %.1f ps earlier" \
-      $name [llength $pins] $latest [$driver getName] [[[spread_clock_input [$parent getInst]] getNet] getName] \
-      $stages $earlier]
+    set earlier [expr {$latest - [lindex [spread_min_max $latencies [dict get $leaves $best]] 1]}]
+    set capture [spread_capture_slack $pins]
+    if {$capture - $earlier < $::env(ECO_SETUP_FLOOR)} {
+      puts [format "eco: spread: leaf %s stays: its registers capture with %.1f ps of setup" $name $capture]
+      continue
+    }
+    lappend moves [list $name $best $pins]
+    puts [format "eco: spread: leaf %s (%d pins, %.1f ps) to %s, %.1f um away" $name [llength $pins] $latest $best \
+      [ord::dbu_to_microns $best_distance]]
   }
   return $moves
 }
@@ -172,7 +176,7 @@ proc spread_plan {net latencies below fixed iterms low high stage delays_name} {
         && $latest + $count * $stage <= $high - $::env(ECO_SPREAD_MARGIN)} {
       # The paths that these registers launch lose the delay
       set launch [spread_launch_slack $pins]
-      if {$launch - $count * $stage >= $::env(ECO_SETUP_FLOOR)} {
+      if {$launch - $count * $stage >= $::env(ECO_SPREAD_SETUP_FLOOR)} {
         dict set delays $name $count
         continue
       }
@@ -229,39 +233,111 @@ proc spread_sta_pin {iterm} {
 }
 proc spread_iterm {name} { return [sta::sta_to_db_pin [sta::find_pin $name]] }
 
-# Put count buffers ahead of a clock cell's input, at the cell
-proc spread_delay {inst count} {
+# The edits are kept as a list of operations, so that the plan's trial can be made again in the same order:
+# {delay CELL} puts one buffer (ECO_SPREAD_CELL) ahead of the cell's clock input, at the cell; {move PIN NET}
+# hangs a register clock pin on another net.
+proc spread_do {operation} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(ECO_SPREAD_CELL)]
-  lassign [$inst getLocation] x y
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set input [spread_clock_input $inst]
-    set net [$input getNet]
-    set name eco_clkdelay_[llength $::spread_cells]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $input connect $output
-    lappend ::spread_cells $name
+  lassign $operation kind object target
+  if {$kind eq "move"} {
+    set iterm [spread_iterm $object]
+    lappend ::spread_done [list move $object [[$iterm getNet] getName]]
+    $iterm disconnect
+    $iterm connect [$block findNet $target]
+    return
   }
+  set inst [$block findInst $object]
+  set input [spread_clock_input $inst]
+  set net [$input getNet]
+  set name eco_clkdelay_$::spread_count
+  incr ::spread_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SPREAD_CELL)] $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input connect $output
+  lappend ::spread_done [list delay $name]
 }
 
-# The plan, on the routed layout's own timing before any edit: {delays moves shifts low high mean_shift}. delays: cell name to
-# its count of stages; moves: {leaf driver earlier pins stages}; shifts: register clock pin to the change of its latency, in
-# ps. A delay buffer counts ECO_SPREAD_STAGE ps: after the first edit, the timer drops the parasitics of each net
-# whose pins change, and its latencies are no longer the layout's.
+# Latencies at every loaded corner of the clock's register clock pins and of its clock gates' clock pins, midway
+# between early and late: {name {corner ps}}
+proc spread_all_latencies {clock} {
+  set result {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set result [sta::get_full_name $pin] [dict map {corner value} $corners { sta::time_sta_ui $value }]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [spread_sta_pin [$inst findITerm CLK]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock]} continue
+    dict set result [sta::get_full_name $pin] [dict map {corner value} [dict get $times $clock] {
+      sta::time_sta_ui $value
+    }]
+  }
+  return $result
+}
+
+# The change of each latency that the operations made, at every corner, as placement's wire estimate reads it
+# before and after them: {name {corner ps}}. The edits themselves are not timed on sign-off's parasitics, since the
+# timer drops the parasitics of each net whose pins change.
+proc spread_deltas {before clock} {
+  estimate_parasitics -placement
+  set after [spread_all_latencies $clock]
+  return [dict map {name corners} $before {
+    dict map {corner value} $corners { expr {[dict get $after $name $corner] - $value} }
+  }]
+}
+
+# A moved register's change is read against its new leaf: the routed latency of the leaf's own registers plus the
+# estimate's difference between the moved register and them, since the estimate reads the old leaf's wires
+# differently from the extraction. moves: {leaf target pins target_pins}; routed_latencies: the extraction's, as
+# spread_all_latencies gives them.
+proc spread_moved_deltas {deltas estimated routed_latencies moves} {
+  foreach move $moves {
+    lassign $move name target pins others
+    dict for {corner value} [dict get $deltas [lindex $pins 0]] {
+      set routed 0.0
+      set after 0.0
+      foreach other $others {
+        set routed [expr {$routed + [dict get $routed_latencies $other $corner]}]
+        set after [expr {$after + [dict get $estimated $other $corner] + [dict get $deltas $other $corner]}]
+      }
+      set routed [expr {$routed / [llength $others]}]
+      set after [expr {$after / [llength $others]}]
+      foreach pin $pins {
+        set moved [expr {[dict get $estimated $pin $corner] + [dict get $deltas $pin $corner]}]
+        dict set deltas $pin $corner [expr {$routed + $moved - $after - [dict get $routed_latencies $pin $corner]}]
+      }
+    }
+  }
+  return $deltas
+}
+
+# The latencies at the corner with the changes added
+proc spread_predicted {latencies deltas corner} {
+  return [dict map {pin latency} $latencies { expr {$latency + [dict get $deltas $pin $corner]} }]
+}
+
+# The plan, on the routed layout's own timing before any edit: {operations deltas low high}. Operations: as
+# spread_do takes them. Deltas: each clock sink's change of latency at each corner, in ps, as placement's estimate
+# reads it with the operations made, which holds the new buffers' delays and their effect on the nets that they
+# hang on. The delay stages are chosen on ECO_SPREAD_STAGE ps a stage, then the estimate is read and more stages go
+# where registers are still early, in up to ECO_SPREAD_ROUNDS rounds. The session's layout keeps the trial, so it
+# ends after the plan (flow/eco_plan.tcl).
 proc spread_plan_clock {clock} {
   set block [ord::get_db_block]
   set corner $::env(ECO_SPREAD_CORNER)
   set stage $::env(ECO_SPREAD_STAGE)
+  set ::spread_done {}
+  set ::spread_count 0
   set latencies [spread_latencies $clock $corner]
   spread_report "before" $latencies
-  lassign [spread_tree $latencies] leaves below fixed iterms
+  lassign [spread_tree $latencies] leaves below fixed iterms gates
 
   # The window: from the latest leaf with more than ECO_SPREAD_MOVE pins back by the target
   set high -inf
@@ -271,73 +347,100 @@ proc spread_plan_clock {clock} {
   }
   set low [expr {$high - $::env(ECO_SPREAD_TARGET)}]
   puts [format "eco: spread: window %.1f to %.1f ps at %s, %.1f ps a delay buffer" $low $high $corner $stage]
-  set moves [spread_choose_moves $latencies $leaves $fixed $low $high $stage $clock $corner]
-  set delays {}
-  set left [spread_plan [[$block findBTerm $clock] getNet] $latencies $below $fixed $iterms $low $high $stage delays]
-
-  set shifts {}
+  set operations {}
+  set moves [spread_choose_moves $latencies $leaves $gates $low $high]
   foreach move $moves {
-    lassign $move name driver earlier pins
-    foreach pin $pins { dict set shifts $pin [expr {-$earlier}] }
+    lassign $move name target pins
+    foreach pin $pins { lappend operations [list move $pin $target] }
   }
-  dict for {name count} $delays {
-    foreach pin [lsort -unique [dict get $below $name]] {
-      set shift [expr {[dict exists $shifts $pin] ? [dict get $shifts $pin] : 0.0}]
-      dict set shifts $pin [expr {$shift + $count * $stage}]
+  set moves [lmap move $moves { list {*}$move [dict get $leaves [lindex $move 1]] }]
+
+  # The extraction's latencies at every corner, then the estimate's view of the layout before any edit
+  set routed [spread_all_latencies $clock]
+  estimate_parasitics -placement
+  set estimated [spread_all_latencies $clock]
+  set deltas [dict map {name corners} $estimated { dict map {corner value} $corners { expr {0.0} } }]
+  foreach operation $operations { spread_do $operation }
+  set root [[$block findBTerm $clock] getNet]
+  for {set round 0} {$round < $::env(ECO_SPREAD_ROUNDS)} {incr round} {
+    set predicted [spread_predicted $latencies $deltas $corner]
+    lassign [spread_tree $predicted] leaves below fixed iterms gates
+    set delays {}
+    set left [spread_plan $root $predicted $below $fixed $iterms $low $high $stage delays]
+    puts [format "eco: spread, round %d: %d cells get %d delay buffers, %d early registers left over" $round \
+      [dict size $delays] [tcl::mathop::+ 0 {*}[dict values $delays]] [llength $left]]
+    if {![dict size $delays]} break
+    dict for {name count} $delays {
+      for {set index 0} {$index < $count} {incr index} {
+        lappend operations [list delay $name]
+        spread_do [list delay $name]
+      }
     }
+    set deltas [spread_moved_deltas [spread_deltas $estimated $clock] $estimated $routed $moves]
+    spread_report "round $round, estimated" [spread_predicted $latencies $deltas $corner]
   }
-  set planned [dict map {pin latency} $latencies {
-    expr {$latency + ([dict exists $shifts $pin] ? [dict get $shifts $pin] : 0.0)}
-  }]
-  puts [format "eco: spread: %d leaves move, %d cells get %d delay buffers, %d early registers left over" \
-    [llength $moves] [dict size $delays] [tcl::mathop::+ 0 {*}[dict values $delays]] [llength $left]]
-  spread_report "as planned" $planned
-  foreach {pin latency} [lrange [lsort -real -stride 2 -index 1 $planned] 0 9] {
+  set predicted [spread_predicted $latencies $deltas $corner]
+  set order [lsort -real -stride 2 -index 1 $predicted]
+  foreach {pin latency} [lrange $order 0 9] {
     if {$latency >= $low} break
-    set chain [lmap cell [spread_chain [[spread_iterm $pin] getNet]] { $cell getName }]
-    puts [format "eco: spread: planned early %s %.1f ps, below %s" $pin $latency [join [lrange $chain 0 4] " < "]]
+    puts [format "eco: spread: left early %s %.1f ps" $pin $latency]
   }
-  foreach pin [lrange [lsort -unique $left] 0 9] {
-    puts [format "eco: spread: left early %s %.1f ps" $pin [dict get $latencies $pin]]
+  foreach {pin latency} [lrange $order end-9 end] {
+    if {$latency <= $high} continue
+    puts [format "eco: spread: left late %s %.1f ps" $pin $latency]
   }
-  set mean_shift [expr {[tcl::mathop::+ 0.0 {*}[dict values $shifts]] / [dict size $latencies]}]
-  return [list $delays $moves $shifts $low $high $mean_shift]
+  return [list $operations $deltas $low $high]
 }
 
-# The planned change of the clock latency at an instance, in ps: a register's own, else the delay buffers above
-# its clock input
-proc spread_inst_shift {plan inst} {
-  lassign $plan delays moves shifts
-  set pin "[$inst getName]/CLK"
-  if {[dict exists $shifts $pin]} { return [dict get $shifts $pin] }
-  set input [$inst findITerm CLK]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0.0 }
-  set shift 0.0
-  foreach cell [spread_chain [$input getNet]] {
-    if {[dict exists $delays [$cell getName]]} {
-      set shift [expr {$shift + [dict get $delays [$cell getName]] * $::env(ECO_SPREAD_STAGE)}]
-    }
+# The planned change of the clock latency at an instance's clock pin at the corner, in ps
+proc spread_inst_shift {plan inst corner} {
+  set key [list [$inst getName] $corner]
+  if {[info exists ::spread_shift_cache] && [dict exists $::spread_shift_cache $key]} {
+    return [dict get $::spread_shift_cache $key]
   }
-  return $shift
+  dict set ::spread_shift_cache $key [spread_inst_shift_of $plan $inst $corner]
+  return [dict get $::spread_shift_cache $key]
+}
+proc spread_inst_shift_of {plan inst corner} {
+  set deltas [lindex $plan 1]
+  foreach name {CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} continue
+    set pin [sta::get_full_name [spread_sta_pin $iterm]]
+    if {[dict exists $deltas $pin $corner]} { return [dict get $deltas $pin $corner] }
+  }
+  return 0.0
 }
 
-# The edits; returns the cells that they added
+# The mean change over the registers at the corner, which the port budgets follow
+proc spread_mean_shift {plan corner} {
+  set values {}
+  dict for {name corners} [lindex $plan 1] {
+    if {[string match */CLK $name] && [dict exists $corners $corner]} { lappend values [dict get $corners $corner] }
+  }
+  return [expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}]
+}
+
+# The edits, as planned; a register clock pin's leaf that is left without a load loses its driver. Returns the
+# cells that they added.
 proc spread_apply {plan} {
   set block [ord::get_db_block]
-  lassign $plan delays moves
-  set ::spread_cells {}
-  foreach move $moves {
-    lassign $move name driver earlier pins stages
-    set inst [$block findInst $driver]
-    set input [spread_clock_input $inst]
-    set feed [[[$input getNet] getFirstOutput] getInst]
-    set above [[spread_clock_input $feed] getNet]
-    $input disconnect
-    $input connect $above
-    if {$stages} { spread_delay $inst $stages }
+  set ::spread_done {}
+  set ::spread_count 0
+  set emptied {}
+  foreach operation [lindex $plan 0] {
+    if {[lindex $operation 0] eq "move"} {
+      dict set emptied [[[spread_iterm [lindex $operation 1]] getNet] getName] 1
+    }
+    spread_do $operation
   }
-  dict for {name count} $delays {
-    spread_delay [$block findInst $name] $count
+  dict for {name flag} $emptied {
+    set net [$block findNet $name]
+    if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
+    set driver [[$net getFirstOutput] getInst]
+    puts "eco: spread: [$driver getName] drives nothing now and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
   }
-  return $::spread_cells
+  return [lmap operation $::spread_done { expr {[lindex $operation 0] eq "delay" ? [lindex $operation 1] : [continue]} }]
 }

@@ -615,28 +615,35 @@ and writes the flow variant ``REV_eco``. Its scripts are ``flow/eco.tcl`` (the c
 (the route) and ``flow/eco_timing.tcl`` (timing on the extracted result); the settings are in
 ``flow/eco.mk``.
 
-* Clock spread, at the top only (``flow/eco_spread.tcl``). The tree is balanced on placement's wire estimate,
-  and routing moves its leaves apart: release-2's base top read 513.2 to 575.9 ps at SS (62.7 ps, against the
-  layout check's 60 ps), its west strip's leaves 15 to 25 ps earlier than the columns', and its final top 500.0
-  to 574.7 ps, one leaf of two registers 18 ps after all others. The stage reads the registers' latencies on
-  sign-off's parasitics as ``scripts/check_clock_boundary.tcl`` counts them and plans a window of
-  ``ECO_SPREAD_TARGET`` (45 ps) that ends at the latest leaf with more than ``ECO_SPREAD_MOVE`` (4) registers.
-  A later leaf with that many or fewer hands its registers to the nearest leaf inside the window below the same
-  clock gates. Going down the tree from the port, a subtree whose registers are all early, or a leaf with early
-  registers, gets ``BUFx4`` stages ahead of its driver, as many as bring its earliest register in without taking
-  its latest past the window's end less ``ECO_SPREAD_MARGIN`` (3 ps). Cells on a net that leads to a slice's
-  clock pin are never delayed, so the slices' clocks stay as routed. A subtree whose registers launch paths with
-  less setup than the delay plus ``ECO_SETUP_FLOOR`` is held back, as is a move whose registers would capture
-  under that floor. The plan is made on the layout's timing before any edit and counts ``ECO_SPREAD_STAGE``
-  (23 ps) a stage: once a net's pins change, the timer drops its parasitics, and on release-2's base top the
-  latencies measured after a first round of edits moved by -18 to +24 ps for one stage.
+* Clock spread, at the top only (``flow/eco_plan.tcl`` and ``flow/eco_spread.tcl``). The tree is balanced on
+  placement's wire estimate, and routing moves its leaves apart: release-2's base top read 513.2 to 575.9 ps at SS
+  (62.7 ps, against the layout check's 60 ps), its west strip's leaves 15 to 25 ps earlier than the columns', and
+  its final top 500.0 to 574.7 ps, one leaf of two registers 18 ps after all others. A session of its own plans
+  the edits on the registers' latencies on sign-off's parasitics, as ``scripts/check_clock_boundary.tcl`` counts
+  them, in a window of ``ECO_SPREAD_TARGET`` (45 ps) that ends at the latest leaf with more than
+  ``ECO_SPREAD_MOVE`` (4) registers. A later leaf with that many or fewer hands its registers to the nearest leaf
+  inside the window below the same clock gates, and its buffer, left without a load, is removed. Going down the
+  tree from the port, a subtree whose registers are all early, or a leaf with early registers, gets ``BUFx12``
+  stages ahead of its driver, as many as bring its earliest register in without taking its latest past the
+  window's end less ``ECO_SPREAD_MARGIN`` (3 ps). The stage is the leaf buffers' own cell, so that the net it
+  hangs on keeps its load. Cells on a net that leads to a slice's clock pin are never delayed, so that the slices'
+  clocks stay as routed, and a subtree whose registers launch paths with less setup than the delay plus
+  ``ECO_SPREAD_SETUP_FLOOR`` (8 ps) is held back. The stages are first counted at ``ECO_SPREAD_STAGE`` (18 ps);
+  then the trial is made, placement's estimate reads every clock sink's change at each corner, and more stages
+  go where registers are still early, in up to ``ECO_SPREAD_ROUNDS`` (3) rounds. A moved register's change is
+  read against its new leaf's own registers. The timer cannot judge the edits on sign-off's parasitics, since it
+  drops those of each net whose pins change: on release-2's base top, latencies read after a first round of edits
+  had moved by -18 to +24 ps for one stage. For a first version of the change on release-2's tops (BUFx4 stages, a late leaf
+  moved up the tree), the estimate's changes matched the extracted ones within 5 ps at all 324 leaves of the
+  base and 314 of the final. The other ten were the moved leaf (29.9 ps off), which the stage no longer does, and
+  nine leaves on nets whose other sinks had gained the smaller buffers (6.2 to 13.5 ps off).
 * Hold. Each data endpoint whose hold slack at any corner, with the clock spread's planned shifts, is under
   ``ECO_HOLD_FLOOR`` (5 ps) gets up to ``ECO_HOLD_CHAIN`` (3) ``BUFx2`` in front of its pin, until the estimate on
   sign-off's parasitics reads ``ECO_HOLD_TARGET`` (15 ps). A path's hold gains its launch's shift and loses its
   capture's, and a port counts the mean shift, since the port budgets follow the registers' mean arrival. The
   flow bars the kit's hold buffers, so the delay comes from its smallest buffer. A port under the floor, or setup
-  at a repaired endpoint falling under ``ECO_SETUP_FLOOR`` (15 ps), stops the stage. The clock spread's edits
-  follow the hold repair.
+  at a repaired endpoint falling under ``ECO_SETUP_FLOOR`` (15 ps), stops the stage. The clock spread's edits,
+  made again as planned, follow the hold repair.
 * Clock slew. Each clock leaf that drives a register clock pin over ``ECO_CLOCK_SLEW`` (55 ps at TT, against
   sign-off's 60 ps) is split: a copy of its buffer, fed from the same net and placed at the centroid of the sinks
   over 50 ps, takes those sinks over.
