@@ -10,18 +10,21 @@ export ECO_CLOCK_SLEW = 55
 export ECO_CLOCK_SPLIT = 50
 
 # Clock spread at the top's registers (flow/eco_spread.tcl): into a window of ECO_SPREAD_TARGET ps at SS,
-# against check_clock_boundary's 60 ps, with ECO_SPREAD_MARGIN ps kept from the window's end. Leaves with at most
-# ECO_SPREAD_MOVE pins may hand them over. Stages are first counted at ECO_SPREAD_STAGE ps a stage, and then
-# placement's estimate of the edits decides more stages, in up to ECO_SPREAD_ROUNDS rounds. The delay buffer is
-# the leaf buffers' own BUFx12, so that the net that it hangs on keeps its load: a BUFx4 ahead of the siblings of
-# release-2's final leaf clknet_leaf_25 took 4.9 fF off their net, and the leaf's own buffer then took 41.0 ps at
-# SS once routed, against 57.6 ps before.
+# against check_clock_boundary's 60 ps, with ECO_SPREAD_MARGIN ps kept from the window's end. A late leaf with at
+# most ECO_SPREAD_MOVE pins whose buffer stands more than ECO_SPREAD_RELOCATE um from the buffer that feeds it has
+# its buffer moved next to that one. Stages are first counted at ECO_SPREAD_STAGE ps a stage, and then placement's
+# estimate of the edits decides more stages, in up to ECO_SPREAD_ROUNDS rounds. A stage goes after the cell that
+# it delays and takes all of its loads, so that the net the cell hangs on keeps its pins and its route: with
+# stages ahead of the cells, the rerouted net above release-2's final leaf clknet_leaf_25 brought that leaf 14.0
+# to 17.4 ps earlier, which the estimate did not see. The stage is a BUFx12, as strong as the leaf buffers whose
+# loads it takes.
 export ECO_SPREAD_TARGET = $(if $(filter calicut_mud,$(LEVEL)),45)
 export ECO_SPREAD_CORNER = slow
 export ECO_SPREAD_CELL = BUFx12_ASAP7_75t_L
 export ECO_SPREAD_STAGE = 18
 export ECO_SPREAD_MARGIN = 3
 export ECO_SPREAD_MOVE = 4
+export ECO_SPREAD_RELOCATE = 20
 export ECO_SPREAD_ROUNDS = 3
 # A subtree is delayed only where the paths that its registers launch keep this much setup after the delay
 export ECO_SPREAD_SETUP_FLOOR = 8

@@ -120,8 +120,8 @@ puts "eco: [llength $repaired] endpoints under $::env(ECO_HOLD_FLOOR) ps, $buffe
 
 # The clock spread's edits, as planned
 if {[llength $plan]} {
-  set spread_cells [spread_apply $plan]
-  puts "eco: spread: [llength $spread_cells] delay buffers added"
+  lassign [spread_apply $plan] spread_cells relocated
+  puts "eco: spread: [llength $spread_cells] delay buffers added, [llength $relocated] clock buffers moved"
 }
 
 # Split each clock leaf that drives a register clock pin over the slew target. A copy of the leaf's buffer, fed
@@ -172,8 +172,9 @@ dict for {leaf net} $leaves {
 report_state "after the changes, before routing"
 
 # Legalize the new cells around the others, which stay where they are
+if {![info exists relocated]} { set relocated {} }
 foreach inst [$block getInsts] {
-  if {[dict exists $place_before [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  if {[dict exists $place_before [$inst getName]] && [$inst getName] ni $relocated} { $inst setPlacementStatus LOCKED }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -5,13 +5,15 @@
 # reads the latencies on sign-off's parasitics, as check_clock_boundary counts them (midway between early and
 # late, macros aside), and brings them into a window of ECO_SPREAD_TARGET ps:
 # * The window ends at the latest leaf that drives more than ECO_SPREAD_MOVE register clock pins.
-# * A later leaf with at most that many pins moves up the tree: its driver leaves the buffer that feeds it for
-#   that buffer's own input net, where the buffer is a plain one, so that every register keeps its gating.
-# * Each subtree of early registers gets buffers (ECO_SPREAD_CELL) ahead of its driver, as many as bring its
-#   earliest register into the window without taking its latest past the window's end. The step goes down the
-#   tree from the clock port and delays a whole subtree where every register in it is early, else leaf by leaf.
-#   Cells above a slice's clock pin are never delayed, nor is any cell on a net that leads to a slice, so that the
-#   slices' clocks and those nets' loads stay as routed.
+# * A later leaf with at most that many pins, whose buffer stands more than ECO_SPREAD_RELOCATE um from the
+#   buffer that feeds it, has its buffer moved next to that one: its input wire, whose slew made it late, becomes
+#   its output wire, which it drives itself.
+# * Each subtree of early registers gets buffers (ECO_SPREAD_CELL) after its driver, which then drives the first of
+#   them alone, as many as bring its earliest register into the window without taking its latest past the
+#   window's end. The net that the driver hangs on keeps its pins and its route. The step goes down the tree from
+#   the clock port and delays a whole subtree where every register in it is early, else leaf by leaf. Cells above
+#   a slice's clock pin are never delayed, nor is any cell on a net that leads to a slice, so that the slices'
+#   clocks stay as routed.
 # A register that cannot be brought in is listed; check_clock_boundary judges the routed result.
 
 source $::env(PROJECT)/flow/clock_arrival.tcl
@@ -55,9 +57,8 @@ proc spread_min_max {latencies pins} {
 }
 
 # The clock tree as the registers see it: leaves (net name to register pins), below (cell name to the register
-# pins under it), fixed (names of the cells and nets that lead to a macro's clock pin), iterms (each register
-# clock pin's iterm to its name, since the database escapes brackets in names that the timer gives plain) and
-# gates (leaf net name to the clock gates above it)
+# pins under it), fixed (names of the cells and nets that lead to a macro's clock pin) and iterms (each register
+# clock pin's iterm to its name, since the database escapes brackets in names that the timer gives plain)
 proc spread_tree {latencies} {
   set block [ord::get_db_block]
   set leaves {}
@@ -68,13 +69,8 @@ proc spread_tree {latencies} {
     dict lappend leaves [[$iterm getNet] getName] $pin
   }
   set below {}
-  set gates {}
   dict for {name pins} $leaves {
-    set chain [spread_chain [$block findNet $name]]
-    foreach inst $chain { dict lappend below [$inst getName] {*}$pins }
-    dict set gates $name [lmap inst $chain {
-      expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
-    }]
+    foreach inst [spread_chain [$block findNet $name]] { dict lappend below [$inst getName] {*}$pins }
   }
   # Fixed: the cells above a macro's clock pin, and the nets that lead to one, whose loads stay as routed
   set fixed {}
@@ -90,7 +86,7 @@ proc spread_tree {latencies} {
       }
     }
   }
-  return [list $leaves $below $fixed $iterms $gates]
+  return [list $leaves $below $fixed $iterms]
 }
 
 proc spread_report {when latencies} {
@@ -101,54 +97,33 @@ proc spread_report {when latencies} {
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $mean]
 }
 
-# For each late small leaf, the nearest leaf inside the window below the same clock gates, which takes its
-# registers if they keep the setup floor there: {leaf target pins}
-proc spread_choose_moves {latencies leaves gates low high} {
+# For each late small leaf whose buffer stands more than ECO_SPREAD_RELOCATE um from the buffer that feeds it,
+# that buffer's place: {cell x y}, in database units
+proc spread_choose_relocations {latencies leaves low high} {
   set block [ord::get_db_block]
-  set moves {}
+  set relocations {}
   dict for {name pins} $leaves {
     lassign [spread_min_max $latencies $pins] earliest latest
     if {$latest <= $high || [llength $pins] > $::env(ECO_SPREAD_MOVE)} continue
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[spread_iterm $pin] getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    set best ""
-    set best_distance inf
-    dict for {other other_pins} $leaves {
-      if {$other eq $name || [dict get $gates $other] ne [dict get $gates $name]} continue
-      lassign [spread_min_max $latencies $other_pins] other_earliest other_latest
-      if {$other_earliest < $low || $other_latest > $high - $::env(ECO_SPREAD_MARGIN)} continue
-      set driver [[$block findNet $other] getFirstOutput]
-      if {$driver eq "NULL"} continue
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $other
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      puts [format "eco: spread: leaf %s (%d pins, %.1f ps) stays: no leaf inside the window below the same gates" \
-        $name [llength $pins] $latest]
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set feed [[[spread_clock_input $driver] getNet] getFirstOutput]
+    if {$feed eq "NULL"} {
+      puts [format "eco: spread: leaf %s (%.1f ps) stays: its buffer is fed from a port" $name $latest]
       continue
     }
-    set earlier [expr {$latest - [lindex [spread_min_max $latencies [dict get $leaves $best]] 1]}]
-    set capture [spread_capture_slack $pins]
-    if {$capture - $earlier < $::env(ECO_SETUP_FLOOR)} {
-      puts [format "eco: spread: leaf %s stays: its registers capture with %.1f ps of setup" $name $capture]
+    lassign [$driver getLocation] x y
+    lassign [[$feed getInst] getLocation] feed_x feed_y
+    set distance [ord::dbu_to_microns [expr {abs($x - $feed_x) + abs($y - $feed_y)}]]
+    if {$distance <= $::env(ECO_SPREAD_RELOCATE)} {
+      puts [format "eco: spread: leaf %s (%.1f ps) stays: its buffer stands %.1f um from the one that feeds it" \
+        $name $latest $distance]
       continue
     }
-    lappend moves [list $name $best $pins]
-    puts [format "eco: spread: leaf %s (%d pins, %.1f ps) to %s, %.1f um away" $name [llength $pins] $latest $best \
-      [ord::dbu_to_microns $best_distance]]
+    lappend relocations [list [$driver getName] $feed_x $feed_y]
+    puts [format "eco: spread: leaf %s (%d pins, %.1f ps): %s moves %.1f um, next to %s" $name [llength $pins] \
+      $latest [$driver getName] $distance [[$feed getInst] getName]]
   }
-  return $moves
+  return $relocations
 }
 
 # Delays for the early subtrees below a net, going down from it; appends to the dict that delays names
@@ -207,19 +182,6 @@ proc spread_launch_slack {pins} {
   return $worst
 }
 
-# The worst setup slack, in ps, of the paths that end at the registers whose clock pins are given
-proc spread_capture_slack {pins} {
-  set worst inf
-  foreach pin $pins {
-    foreach iterm [[[spread_iterm $pin] getInst] getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
-      set end [spread_sta_pin $iterm]
-      set worst [expr {min($worst, [worst_of [find_timing_paths -to $end -path_delay max]])}]
-    }
-  }
-  return $worst
-}
-
 proc iterm_full_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
 # The timer's pin of an iterm: the database escapes brackets in some names that the timer holds plain
@@ -234,21 +196,18 @@ proc spread_sta_pin {iterm} {
 proc spread_iterm {name} { return [sta::sta_to_db_pin [sta::find_pin $name]] }
 
 # The edits are kept as a list of operations, so that the plan's trial can be made again in the same order:
-# {delay CELL} puts one buffer (ECO_SPREAD_CELL) ahead of the cell's clock input, at the cell; {move PIN NET}
-# hangs a register clock pin on another net.
+# {delay CELL} puts one buffer (ECO_SPREAD_CELL) after the cell, at the cell, which takes over all of its loads;
+# {place CELL X Y} moves a cell to (X, Y) in database units, for the legalizer to settle.
 proc spread_do {operation} {
   set block [ord::get_db_block]
-  lassign $operation kind object target
-  if {$kind eq "move"} {
-    set iterm [spread_iterm $object]
-    lappend ::spread_done [list move $object [[$iterm getNet] getName]]
-    $iterm disconnect
-    $iterm connect [$block findNet $target]
+  lassign $operation kind object x y
+  set inst [$block findInst $object]
+  if {$kind eq "place"} {
+    $inst setLocation $x $y
+    lappend ::spread_done $operation
     return
   }
-  set inst [$block findInst $object]
-  set input [spread_clock_input $inst]
-  set net [$input getNet]
+  set net [[$inst getFirstOutput] getNet]
   set name eco_clkdelay_$::spread_count
   incr ::spread_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SPREAD_CELL)] $name]
@@ -256,10 +215,14 @@ proc spread_do {operation} {
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  $input disconnect
+  if {[$net getNonDefaultRule] ne "NULL"} { $output setNonDefaultRule [$net getNonDefaultRule] }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  $input connect $output
   lappend ::spread_done [list delay $name]
 }
 
@@ -293,31 +256,6 @@ proc spread_deltas {before clock} {
   }]
 }
 
-# A moved register's change is read against its new leaf: the routed latency of the leaf's own registers plus the
-# estimate's difference between the moved register and them, since the estimate reads the old leaf's wires
-# differently from the extraction. moves: {leaf target pins target_pins}; routed_latencies: the extraction's, as
-# spread_all_latencies gives them.
-proc spread_moved_deltas {deltas estimated routed_latencies moves} {
-  foreach move $moves {
-    lassign $move name target pins others
-    dict for {corner value} [dict get $deltas [lindex $pins 0]] {
-      set routed 0.0
-      set after 0.0
-      foreach other $others {
-        set routed [expr {$routed + [dict get $routed_latencies $other $corner]}]
-        set after [expr {$after + [dict get $estimated $other $corner] + [dict get $deltas $other $corner]}]
-      }
-      set routed [expr {$routed / [llength $others]}]
-      set after [expr {$after / [llength $others]}]
-      foreach pin $pins {
-        set moved [expr {[dict get $estimated $pin $corner] + [dict get $deltas $pin $corner]}]
-        dict set deltas $pin $corner [expr {$routed + $moved - $after - [dict get $routed_latencies $pin $corner]}]
-      }
-    }
-  }
-  return $deltas
-}
-
 # The latencies at the corner with the changes added
 proc spread_predicted {latencies deltas corner} {
   return [dict map {pin latency} $latencies { expr {$latency + [dict get $deltas $pin $corner]} }]
@@ -337,7 +275,7 @@ proc spread_plan_clock {clock} {
   set ::spread_count 0
   set latencies [spread_latencies $clock $corner]
   spread_report "before" $latencies
-  lassign [spread_tree $latencies] leaves below fixed iterms gates
+  lassign [spread_tree $latencies] leaves below fixed iterms
 
   # The window: from the latest leaf with more than ECO_SPREAD_MOVE pins back by the target
   set high -inf
@@ -347,24 +285,23 @@ proc spread_plan_clock {clock} {
   }
   set low [expr {$high - $::env(ECO_SPREAD_TARGET)}]
   puts [format "eco: spread: window %.1f to %.1f ps at %s, %.1f ps a delay buffer" $low $high $corner $stage]
-  set operations {}
-  set moves [spread_choose_moves $latencies $leaves $gates $low $high]
-  foreach move $moves {
-    lassign $move name target pins
-    foreach pin $pins { lappend operations [list move $pin $target] }
-  }
-  set moves [lmap move $moves { list {*}$move [dict get $leaves [lindex $move 1]] }]
+  set operations [lmap relocation [spread_choose_relocations $latencies $leaves $low $high] {
+    list place {*}$relocation
+  }]
 
-  # The extraction's latencies at every corner, then the estimate's view of the layout before any edit
-  set routed [spread_all_latencies $clock]
+  # The estimate's view of the layout before any edit
   estimate_parasitics -placement
   set estimated [spread_all_latencies $clock]
   set deltas [dict map {name corners} $estimated { dict map {corner value} $corners { expr {0.0} } }]
   foreach operation $operations { spread_do $operation }
+  if {[llength $operations]} {
+    set deltas [spread_deltas $estimated $clock]
+    spread_report "relocated, estimated" [spread_predicted $latencies $deltas $corner]
+  }
   set root [[$block findBTerm $clock] getNet]
   for {set round 0} {$round < $::env(ECO_SPREAD_ROUNDS)} {incr round} {
     set predicted [spread_predicted $latencies $deltas $corner]
-    lassign [spread_tree $predicted] leaves below fixed iterms gates
+    lassign [spread_tree $predicted] leaves below fixed iterms
     set delays {}
     set left [spread_plan $root $predicted $below $fixed $iterms $low $high $stage delays]
     puts [format "eco: spread, round %d: %d cells get %d delay buffers, %d early registers left over" $round \
@@ -376,7 +313,7 @@ proc spread_plan_clock {clock} {
         spread_do [list delay $name]
       }
     }
-    set deltas [spread_moved_deltas [spread_deltas $estimated $clock] $estimated $routed $moves]
+    set deltas [spread_deltas $estimated $clock]
     spread_report "round $round, estimated" [spread_predicted $latencies $deltas $corner]
   }
   set predicted [spread_predicted $latencies $deltas $corner]
@@ -421,26 +358,15 @@ proc spread_mean_shift {plan corner} {
   return [expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}]
 }
 
-# The edits, as planned; a register clock pin's leaf that is left without a load loses its driver. Returns the
-# cells that they added.
+# The edits, as planned. Returns {added relocated}: the cells that they added and those that they moved.
 proc spread_apply {plan} {
-  set block [ord::get_db_block]
   set ::spread_done {}
   set ::spread_count 0
-  set emptied {}
-  foreach operation [lindex $plan 0] {
-    if {[lindex $operation 0] eq "move"} {
-      dict set emptied [[[spread_iterm [lindex $operation 1]] getNet] getName] 1
-    }
-    spread_do $operation
+  foreach operation [lindex $plan 0] { spread_do $operation }
+  set added {}
+  set relocated {}
+  foreach operation $::spread_done {
+    if {[lindex $operation 0] eq "delay"} { lappend added [lindex $operation 1] } else { lappend relocated [lindex $operation 1] }
   }
-  dict for {name flag} $emptied {
-    set net [$block findNet $name]
-    if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
-    set driver [[$net getFirstOutput] getInst]
-    puts "eco: spread: [$driver getName] drives nothing now and is removed"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
-  return [lmap operation $::spread_done { expr {[lindex $operation 0] eq "delay" ? [lindex $operation 1] : [continue]} }]
+  return [list $added $relocated]
 }

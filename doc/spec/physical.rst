@@ -621,22 +621,20 @@ and writes the flow variant ``REV_eco``. Its scripts are ``flow/eco.tcl`` (the c
   its final top 500.0 to 574.7 ps, one leaf of two registers 18 ps after all others. A session of its own plans
   the edits on the registers' latencies on sign-off's parasitics, as ``scripts/check_clock_boundary.tcl`` counts
   them, in a window of ``ECO_SPREAD_TARGET`` (45 ps) that ends at the latest leaf with more than
-  ``ECO_SPREAD_MOVE`` (4) registers. A later leaf with that many or fewer hands its registers to the nearest leaf
-  inside the window below the same clock gates, and its buffer, left without a load, is removed. Going down the
-  tree from the port, a subtree whose registers are all early, or a leaf with early registers, gets ``BUFx12``
-  stages ahead of its driver, as many as bring its earliest register in without taking its latest past the
-  window's end less ``ECO_SPREAD_MARGIN`` (3 ps). The stage is the leaf buffers' own cell, so that the net it
-  hangs on keeps its load. Cells on a net that leads to a slice's clock pin are never delayed, so that the slices'
-  clocks stay as routed, and a subtree whose registers launch paths with less setup than the delay plus
+  ``ECO_SPREAD_MOVE`` (4) registers. A later leaf with that many or fewer, whose buffer stands more than
+  ``ECO_SPREAD_RELOCATE`` (20 um) from the buffer that feeds it, has its buffer moved next to that one: the
+  final's late leaf buffer took 70.7 ps at SS for a load of 0.8 fF, at the far end of a 25.5 fF net. Going down
+  the tree from the port, a subtree whose registers are all early, or a leaf with early registers, gets ``BUFx12``
+  stages after its driver, which take all of the driver's loads, as many as bring its earliest register in
+  without taking its latest past the window's end less ``ECO_SPREAD_MARGIN`` (3 ps). The net that the driver
+  hangs on keeps its pins and its route. Cells that lead to a slice's clock pin are never delayed, so that the
+  slices' clocks stay as routed, and a subtree whose registers launch paths with less setup than the delay plus
   ``ECO_SPREAD_SETUP_FLOOR`` (8 ps) is held back. The stages are first counted at ``ECO_SPREAD_STAGE`` (18 ps);
   then the trial is made, placement's estimate reads every clock sink's change at each corner, and more stages
-  go where registers are still early, in up to ``ECO_SPREAD_ROUNDS`` (3) rounds. A moved register's change is
-  read against its new leaf's own registers. The timer cannot judge the edits on sign-off's parasitics, since it
-  drops those of each net whose pins change: on release-2's base top, latencies read after a first round of edits
-  had moved by -18 to +24 ps for one stage. For a first version of the change on release-2's tops (BUFx4 stages, a late leaf
-  moved up the tree), the estimate's changes matched the extracted ones within 5 ps at all 324 leaves of the
-  base and 314 of the final. The other ten were the moved leaf (29.9 ps off), which the stage no longer does, and
-  nine leaves on nets whose other sinks had gained the smaller buffers (6.2 to 13.5 ps off).
+  go where registers are still early, in up to ``ECO_SPREAD_ROUNDS`` (3) rounds. The timer cannot judge the edits
+  on sign-off's parasitics, since it drops those of each net whose pins change: on release-2's base top,
+  latencies read after a first round of edits had moved by -18 to +24 ps for one stage. Earlier versions of the
+  stage and what their routed results showed are in runs/top-spread-eco.rst.
 * Hold. Each data endpoint whose hold slack at any corner, with the clock spread's planned shifts, is under
   ``ECO_HOLD_FLOOR`` (5 ps) gets up to ``ECO_HOLD_CHAIN`` (3) ``BUFx2`` in front of its pin, until the estimate on
   sign-off's parasitics reads ``ECO_HOLD_TARGET`` (15 ps). A path's hold gains its launch's shift and loses its
