@@ -7,13 +7,14 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-The release run signs the design off from a clean checkout. Its current run, release-2 of commit 3c6afca, holds
+The release run signs the design off from a clean checkout. Its current run, release-3 of commit ce07e1a, holds
 the top's RTL mends of b728d73 (a counter read's ERROR held through its second cycle, and a full feed FIFO that
-takes the write when its head pops) and is in progress. The earlier run release-1 of 3688838, on the top RTL
+takes the write when its head pops) and the engineering change that mends the tops' register clock spread, and is
+in progress in the checkout and build of the stopped run release-2 of 3c6afca. The earlier run release-1 of 3688838, on the top RTL
 before the mends, signed off the base revision at both levels as routed and the final slice, and its build was
 lost before the final top's engineering change had finished its sign-off. Its views of the base (section
 "Hand-off of release-1, base revision") are therefore of the top RTL before the mends, and the views that go with
-release 1.0 are release-2's. The slices' RTL is the same in both runs. The
+release 1.0 are release-3's. The slices' RTL is the same in both runs. The
 open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the
 Interfaces document, and the design behind them in the Calicut-MUD plan.
 
@@ -551,7 +552,7 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-release run             ``make signoff`` of 3c6afca from a clean checkout, in progress;   release-2,
+release run             ``make signoff`` of ce07e1a in release-2's build, in progress;    release-3,
                         release-1 of 3688838 (top RTL before the mends) had finished the  release-1
                         base revision (PASS) and the final slice when its build was lost
 top hold margin         base: +8.7 ps at FF in release-1's top sign-off and +5.8 ps in    release-1,
@@ -562,8 +563,9 @@ slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out)
                         than flat timing in both revisions; out of the slices each        top-final-eco
                         clock-to-output arc follows the slice's late path and keeps the
                         views' 8 fF output load
-top clock spread        release-2's base top: 62.7 ps at SS against at most 60 ps, with   release-2
-                        SIGNOFF PASS as routed
+top clock spread        release-2's tops as routed: 62.7 ps (base) and 74.7 ps (final)    release-2,
+                        at SS against at most 60 ps; the change of ce07e1a reads 45.7     top-base-spread-eco,
+                        and 44.9 ps, and its full sign-off is release-3's                 top-final-spread-eco
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

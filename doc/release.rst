@@ -6,10 +6,13 @@ fixed at RTL freeze. The release is one run of ``make signoff`` on a clean check
 empty ``build/``. That run builds both revisions at both levels to GDS, signs each level off (with an engineering
 change where a level's own sign-off fails), and runs the layout and clock checks, the scan shift, flat timing and
 the hand-off. The commit becomes release 1.0 when that run reads SIGNOFF PASS at every level and its own checks
-pass. The candidate commit is 3c6afca, whose run (release-2, runs/release-2.rst) started on 27 December. The
-earlier candidate 3688838 (release-1, runs/release-1.rst) had signed off the base revision at both levels and
-the final slice when its build was lost with the machine, and its top RTL holds the two faults mended in b728d73.
-Release 1.0 therefore has no commit so far.
+pass. The candidate commit is ce07e1a, whose run (release-3, runs/release-3.rst) started on 28 December in the
+checkout and build of the earlier candidate 3c6afca (release-2, runs/release-2.rst). Release-2 signed off both
+slices and the base top as routed and was stopped when the layout check found both tops' register clock spread
+over its target; ce07e1a adds the engineering change's clock spread stage, which mends it on the routed tops
+(runs/top-spread-eco.rst). The candidate before, 3688838 (release-1, runs/release-1.rst), had signed off the base
+revision at both levels and the final slice when its build was lost with the machine, and its top RTL holds the
+two faults mended in b728d73. Release 1.0 therefore has no commit so far.
 
 Contents
 --------
@@ -158,7 +161,8 @@ Open items
 =============================  ==========================================================  ======================
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
-release run                    release-2 of 3c6afca in progress; release-1 of 3688838      release-2,
+release run                    release-3 of ce07e1a in progress; release-2 of 3c6afca      release-3,
+                               stopped on the tops' clock spread; release-1 of 3688838     release-2,
                                (before the top RTL mends) had the base revision PASS and   release-1
                                the final slice SIGNOFF PASS when its build was lost
 release bars                   the release's sign-off runs use the plain bars, not         release-1,
@@ -169,8 +173,9 @@ release bars                   the release's sign-off runs use the plain bars, n
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load
-top clock spread               release-2's base top: 62.7 ps at SS against at most 60 ps   release-2
-                               (check-layout), with SIGNOFF PASS as routed
+top clock spread               release-2's tops as routed: 62.7 ps (base) and 74.7 ps      release-2,
+                               (final) at SS against at most 60 ps; the change of ce07e1a  top-base-spread-eco,
+                               reads 45.7 and 44.9 ps, its full sign-off is release-3's    top-final-spread-eco
 CI's slice placement           54.1% utilization against 50 to 54% (the flow's placement   CI run of f069d97
                                reads 52.6%)
 =============================  ==========================================================  ======================

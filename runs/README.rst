@@ -325,15 +325,45 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 229,177 with the slices, about 2,575 without them
    * - release-2
      - 3c6afca, ``make signoff`` from a clean checkout (slice stages started on 1c8d344, same inputs)
-     - in progress: both slices SIGNOFF PASS (27 and 28 checks), base top SIGNOFF PASS (28 checks) as routed
+     - stopped and superseded by release-3: both slices SIGNOFF PASS (27 and 28 checks), base top SIGNOFF PASS (28 checks) as routed
        with its clock spread at SS 62.7 ps against 60 ps in check-layout; final top as routed failed hold
-       (-1.4 ps at SS), its engineering change routed (0 violations), its sign-off not finished at the stop
+       (-1.4 ps at SS), its engineering change routed (0 violations), its sign-off not finished at the stop;
+       the final top's spread as routed, measured afterwards, 74.7 ps
      - +3.9 (base slice), +8.5 (final slice), +23.8 (base top), sign-off at SS
      - 0
      - +5.5, +6.6, +2.4 at FF (same order), sign-off
      - 0
      - 0 violations at every routed level (router), and sign-off's routing check at the three signed off
      - 52.6% (base slice), 54.9% (final slice), placed
+   * - top-base-spread-eco
+     - change ``base_eco`` of release-2's routed base top, built on ce07e1a in the release checkout
+     - clock spread plan (72 BUFx12 stages) and 17 hold buffers, routed in full, check-layout, check-clock,
+       sign-off timing; clock spread at SS 45.7 ps (at most 60)
+     - +27.5 (sign-off, SS)
+     - 0
+     - +2.4 at FF (sign-off)
+     - 0
+     - 0 violations (router)
+     - not read
+   * - top-final-spread-eco
+     - change ``final_eco`` of release-2's routed final top, built on ce07e1a in the release checkout
+     - clock spread plan (60 BUFx12 stages, one leaf buffer moved) and 15 hold buffers, routed in full,
+       check-layout, check-clock, sign-off timing; clock spread at SS 44.9 ps (at most 60)
+     - +20.7 (sign-off, SS)
+     - 0
+     - +3.4 at FF (sign-off)
+     - 0
+     - 0 violations (router)
+     - not read
+   * - release-3
+     - ce07e1a, ``make signoff`` in release-2's checkout and build
+     - in progress: slice builds kept by their stamps, checks running again (runs/release-3.rst)
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
 
 .. include:: slice-base-place.rst
 
@@ -360,6 +390,10 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: top-mends.rst
 
 .. include:: release-2.rst
+
+.. include:: top-spread-eco.rst
+
+.. include:: release-3.rst
 
 .. include:: slice-base-eco.rst
 

@@ -140,3 +140,8 @@ from 515.0 to 550.2 ps. Without column 2's bus stage the spread would be about 5
 pass on this layout as it stands. It is listed in
 ``signoff/pending`` (top_clock_spread), and its fix, on the clock tree of the routed top or in a new run, is still
 to be made.
+
+Release-2 was not taken up again. After the stop, its checkout was moved to ce07e1a, whose engineering change
+mends the clock spread of both tops (runs/top-spread-eco.rst): the final top as routed read 74.7 ps at SS once its
+spread was measured, and the base 62.7 ps. Its finished step records are kept in
+``build/release/release-2-state/`` of that checkout, and release-3 (runs/release-3.rst) runs on its build.

@@ -11,24 +11,29 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![calicut_mud, base revision as routed and signed off in the release run release-1 of 3688838: eight slices in two rows, the top's logic in the channels, pins on the west, south and east edges](runs/calicut_mud_base_release1_route.png)
 
-**The current RTL is not yet signed off: its release run, release-2, is in progress.** Release 1.0 is one run of
-`make signoff` from a clean checkout of its commit, with SIGNOFF PASS at every level and every own check passed.
-Two faults in the top's RTL, shared by both revisions, were mended in b728d73: a counter read's ERROR that turned
-into OKAY in its second cycle, and a full feed FIFO that refused the write in the cycle in which its head popped
-([runs/top-mends.rst](runs/top-mends.rst)). Both tops are therefore laid out and signed off again. Release-2 of
-commit 3c6afca ([runs/release-2.rst](runs/release-2.rst)) started on 27 December from an empty `build/`. It outlasts
-a working session and is started again the same way after each stop, keeping what has finished.
+**The current RTL is not yet signed off: its release run, release-3 of ce07e1a, is in progress.** Release 1.0 is one
+run of `make signoff` from a clean checkout of its commit, with SIGNOFF PASS at every level and every own check
+passed. Two faults in the top's RTL, shared by both revisions, were mended in b728d73: a counter read's ERROR that
+turned into OKAY in its second cycle, and a full feed FIFO that refused the write in the cycle in which its head
+popped ([runs/top-mends.rst](runs/top-mends.rst)). The release run of that RTL, release-2 of 3c6afca
+([runs/release-2.rst](runs/release-2.rst)), signed off both slices and the base top as routed, and then the
+project's layout check found both tops' register clock spread at SS over its 60 ps target (62.7 ps base, 74.7 ps
+final). The engineering change now mends the spread on the routed top (doc/spec/physical.rst, section
+"Engineering change"; [runs/top-spread-eco.rst](runs/top-spread-eco.rst)): on release-2's routed tops it reads
+45.7 ps (base) and 44.9 ps (final) once extracted, with every layout target met and sign-off's timing passed
+(setup +27.5 and +20.7 ps at SS, hold +2.4 and +3.4 ps at FF). Release-3 runs `make signoff` of ce07e1a in
+release-2's checkout and build ([runs/release-3.rst](runs/release-3.rst)), started at 01:15 on 28 December. It
+outlasts a working session and is started again the same way after each stop, keeping what has finished.
 
 The table gives the figures of the earlier release run release-1 of 3688838 ([runs/release-1.rst](runs/release-1.rst)),
-whose build was lost with the machine before the final top's engineering change had finished its sign-off. The
-slices' RTL is the same in both runs, and in release-2 both slices read SIGNOFF PASS as routed with every recorded
-figure equal to release-1's (setup, hold, power, area, wire length, bench, mutants, utilization and insertion
-delay). The base top of release-2 reads SIGNOFF PASS as routed (28 checks; setup +23.8 ps at SS, hold +2.4 ps at FF),
-but the project's layout check finds its registers' clock spread at SS 62.7 ps against 60 ps, a missed target
-listed in pending (top_clock_spread). Its damaged layouts were rejected and its 18 scan chains shift with 0 bits
-wrong; its flat timing and hand-off had not run to their end at the stop. The final top of release-2 missed hold by 1.4 ps at SS as routed, and its
-engineering change (three hold buffers, routed again in full with 0 violations) was in its sign-off at the stop. The tops' figures in the table are of the top's RTL before the mends, and the
-mended top has been placed (top-mends-place) but not yet routed. In release-1 the base revision read SIGNOFF PASS
+whose build was lost with the machine before the final top's engineering change had finished its sign-off, except
+the top clock spread row, which is of the mended RTL. The slices' RTL is the same in all runs, and in release-2
+both slices read SIGNOFF PASS as routed with every recorded figure equal to release-1's (setup, hold, power, area,
+wire length, bench, mutants, utilization and insertion delay). The base top of release-2 read SIGNOFF PASS as routed
+(28 checks; setup +23.8 ps at SS, hold +2.4 ps at FF), its damaged layouts were rejected and its 18 scan chains
+shift with 0 bits wrong, and its clock spread missed the layout check as above. The final top of release-2 missed
+hold by 1.4 ps at SS as routed; the engineering change of ce07e1a repairs that hold miss with the spread. The other
+top figures in the table are of the top's RTL before the mends. In release-1 the base revision read SIGNOFF PASS
 at both levels as routed and passed every check, and the final slice read SIGNOFF PASS. The final top as routed
 missed hold by 5.9 ps at FF in `u_reset`, and its engineering change (five hold buffers) read SIGNOFF PASS in the
 development run top-final-eco. The outlines are frozen (doc/plan.rst, section "RTL freeze"): the slice is
@@ -54,7 +59,7 @@ development checkout, whose locked limits equal the release commit's, reads LOCK
 | Slice clock slew (TT) and data slew | 60 ps, 320 ps | 40.0 ps; 294.6 ps | 55.6 ps; 287.5 ps | release-1, both |
 | Top clock slew and port skew, data slew | 60 ps, 45.5 ps, 320 ps | 42.3 ps, 24.4 ps, 251.1 ps | 38.4 ps, 21.7 ps, data slew passes (electrical, no figure read) | release-1; top-final-eco |
 | Slice insertion delay (SS, FF) | reported | 271.0 ps, 167.3 ps | 265.8 ps, 164.2 ps | make check-clock in check-layout: release-1, both |
-| Top registers' clock spread (SS, FF) | at most 60 ps | 53.6 ps, 24.7 ps | 57.5 ps, 47.2 ps | make check-clock, routed and extracted: release-1; top-final-eco |
+| Top registers' clock spread (SS, FF) | at most 60 ps | 45.7 ps, 27.5 ps (release-2 as routed: 62.7 ps at SS) | 44.9 ps, 28.8 ps (release-2 as routed: 74.7 ps at SS) | make check-clock, routed and extracted: top-base-spread-eco and top-final-spread-eco (ce07e1a), on release-2's routed tops |
 | Slice clock lead over the top's registers (SS) | slice insertion, within 45.5 ps | 255.8 to 260.0 ps against 271.0 ps | 235.8 to 258.3 ps against 265.8 ps | make check-clock: release-1; top-final-eco |
 | Slice utilization after scan and placement repair | base 50 to 54%, final at most 56% | 52.6% | 54.9% | make check-layout: release-1, both |
 | Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | the same | make check-layout: release-1; top-final-r1 |
@@ -75,10 +80,11 @@ decides the boundary.
 ## Release
 
 Release 1.0 is described in [doc/release.rst](doc/release.rst): its contents, the changes since RTL freeze with
-the reason for each, and the open items. Its candidate commit is 3c6afca, which holds the top's RTL mends and the
-specification as it now reads. `make signoff` of that commit started at 15:20 on 27 December in a clean checkout
-with an empty `build/` (run release-2, [runs/release-2.rst](runs/release-2.rst)). Until it reads SIGNOFF PASS at
-every level with every check passed, release 1.0 has no commit.
+the reason for each, and the open items. Its candidate commit is ce07e1a, which holds the top's RTL mends, the
+specification as it now reads and the engineering change that mends the tops' clock spread. `make signoff` of
+that commit started at 01:15 on 28 December in release-2's checkout, whose build it keeps where the inputs are
+unchanged (run release-3, [runs/release-3.rst](runs/release-3.rst)). Until it reads SIGNOFF PASS at every level
+with every check passed, release 1.0 has no commit.
 
 The earlier candidate 3688838 (release-1) holds both top faults. Its run had signed off the base revision and the
 final slice, and its build was lost before the final top's change had finished its sign-off.
