@@ -14,7 +14,25 @@ Times in UTC, 28 December.
 =====================  ==================  ================================================================
 Step                   Time                Result
 =====================  ==================  ================================================================
-both revisions         from 01:15          slice builds kept by their stamps (global route, route, GDS);
-                                           base slice-timing started, the final waiting for the base's
-                                           slice route record
+both revisions         01:15               slice builds kept by their stamps (global route, route, GDS)
+base slice-timing      01:15 to 01:21      pass
+final slice-timing     01:16 to 01:23      pass
+base slice-signoff     01:21 to 01:50      **SIGNOFF FAIL**, 26 checks passed: the routing check ended in an
+                                           error, ``openroad exited with -9`` at tile 17-1, where the kernel's
+                                           out-of-memory killer stopped an openroad of 10.3 GB; the two
+                                           slices' sign-offs ran side by side, and nothing else ran
+base slice-eco         01:50 to 01:58      the release took the change's path for the slice, as for any
+                                           failed sign-off; stopped by hand, since the failure was no
+                                           routing fault of the slice, and the base revision's run ended
+final slice-signoff    01:23 to 01:54      **SIGNOFF PASS**
+final slice-abstract   01:54               kept by its stamp
+final slice-check-     01:55               pass
+layout
+final top builds       01:58               global route, route and GDS kept by their stamps
+final top-timing       from 01:58          running at the stop
 =====================  ==================  ================================================================
+
+Release-2's two slice sign-offs had not overlapped (15:38 to 16:03 and 16:48 to 17:16), and its base slice's
+routing check passed. The release script runs each revision's sign-offs as they come, so the two slices' routing
+checks can meet, and it answers a sign-off that ends in an error as it answers a failing one. Both are open; the
+run is to be started again once the sign-off runs cannot meet at that check.

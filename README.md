@@ -22,8 +22,11 @@ final). The engineering change now mends the spread on the routed top (doc/spec/
 "Engineering change"; [runs/top-spread-eco.rst](runs/top-spread-eco.rst)): on release-2's routed tops it reads
 45.7 ps (base) and 44.9 ps (final) once extracted, with every layout target met and sign-off's timing passed
 (setup +27.5 and +20.7 ps at SS, hold +2.4 and +3.4 ps at FF). Release-3 runs `make signoff` of ce07e1a in
-release-2's checkout and build ([runs/release-3.rst](runs/release-3.rst)), started at 01:15 on 28 December. It
-outlasts a working session and is started again the same way after each stop, keeping what has finished.
+release-2's checkout and build ([runs/release-3.rst](runs/release-3.rst)), started at 01:15 on 28 December. Its
+final slice read SIGNOFF PASS (28 checks). Its base slice's sign-off read SIGNOFF FAIL because the routing check
+ended in an error: the out-of-memory killer stopped its openroad while the two slices' sign-offs ran side by side
+(listed in pending as release_signoff_memory). The base revision's run was ended there, and the release is to be
+started again once the sign-offs cannot meet at that check.
 
 The table gives the figures of the earlier release run release-1 of 3688838 ([runs/release-1.rst](runs/release-1.rst)),
 whose build was lost with the machine before the final top's engineering change had finished its sign-off, except
