@@ -21,15 +21,15 @@ base slice-signoff     01:21 to 01:50      **SIGNOFF FAIL**, 26 checks passed: t
                                            error, ``openroad exited with -9`` at tile 17-1, where the kernel's
                                            out-of-memory killer stopped an openroad of 10.3 GB; the two
                                            slices' sign-offs ran side by side, and nothing else ran
-base slice-eco         01:50 to 01:58      the release took the change's path for the slice, as for any
+base slice-eco         01:50 to 01:56      the release took the change's path for the slice, as for any
                                            failed sign-off; stopped by hand, since the failure was no
                                            routing fault of the slice, and the base revision's run ended
 final slice-signoff    01:23 to 01:54      **SIGNOFF PASS**
 final slice-abstract   01:54               kept by its stamp
 final slice-check-     01:55               pass
 layout
-final top builds       01:58               global route, route and GDS kept by their stamps
-final top-timing       from 01:58          running at the stop
+final top builds       01:57               global route, route and GDS kept by their stamps
+final top-timing       from 01:57          running at the stop
 =====================  ==================  ================================================================
 
 Release-2's two slice sign-offs had not overlapped (15:38 to 16:03 and 16:48 to 17:16), and its base slice's
