@@ -59,7 +59,7 @@ which ``feedN_valid`` is high. A written sample can leave its FIFO in the next c
 full takes a sample in a cycle in which its head pops, and a sample that arrives while it is full and
 its head holds is lost. Feed input is legal while no feed runs more than 15 samples ahead of the
 latest feed, and valid and the strobes may otherwise follow any pattern. Legal input fills a FIFO only
-in a wait at skew 8, as below, and the sample lost there belongs to a slot that is discarded.
+in a wait at a skew of 8 or more, as below, and the samples lost there belong to a slot that is discarded.
 
 The deskew pops the four FIFO heads by the following rules, which it evaluates in every cycle. A head
 "shows a strobe" when its FIFO is not empty and the head sample has ``feedN_slot`` set.
@@ -100,10 +100,10 @@ valid stalls the popping until that feed's FIFO has a sample again while the oth
 gap is absorbed if it is no longer than 15 cycles less the skew. The gap leaves that feed later at
 the ports by its length. Feeds more than 8 cycles apart stay aligned until the next time-out or core
 reset, and from then on each of their slots is lost with two time-outs until they are within 8 cycles
-again. When a strobe is missing on the
-latest feed at skew 8, the early FIFOs reach 16 entries in the eighth cycle of the wait and drop one
-sample. That sample belongs to the slot that the time-out then discards, so nothing that reaches a
-slice is lost. The vector is registered at the deskew's output.
+again. When a strobe is missing while the feeds are aligned at a skew S of 8 or more, each early FIFO
+whose head holds reaches 16 entries in the wait and drops S - 7 samples. They belong to the slot that
+the time-out then discards, so nothing that reaches a slice is lost. The vector is registered at the
+deskew's output.
 
 Vectors and beams
 ^^^^^^^^^^^^^^^^^
