@@ -51,10 +51,13 @@ FLOW_FILES = flow/common.mk flow/set_rc.tcl flow/$(LEVEL)/config.mk
 LOG_CHECK = $(PYTHON) scripts/check_flow_log.py $(WORK)/logs/asap7/$(LEVEL)/$(REV)
 
 # Content stamps: each stage depends on a list of its inputs' checksums, which is rewritten only when the content
-# changes, so that a fresh checkout over a kept build folder reruns only the stages whose inputs differ
+# changes, so that a fresh checkout over a kept build folder reruns only the stages whose inputs differ. A SPEF
+# file is summed without its *DATE line, since sign-off's extraction writes the same wires with a new date.
 define sum_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| build/|; s| $(PROJECT)/| |' > $@.new
+	@{ sha256sum $(filter-out FORCE %.spef,$^) && \
+	  $(foreach f,$(filter %.spef,$^),grep -v '^\*DATE ' $(f) | sha256sum | sed 's|-$$|$(f)|' &&) true; } \
+	  | sed 's| $(BUILD)/| build/|; s| $(PROJECT)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL)-$(REV): inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -405,10 +408,11 @@ ci-top:
 # Everything from a clean checkout (scripts/release.sh): both revisions side by side, each with its slice first and
 # then the top on the slice's own views, and a summary at the end (scripts/release_summary.py, also in
 # build/release/summary.txt). A build stage that fails ends its revision; a check that fails is reported and the
-# run goes on. Detailed routes take turns, on ROUTE_CORES threads, since the other revision is not routing then;
-# every other flow step runs on RELEASE_CORES threads and each sign-off run on SIGNOFF_CORES, so that a run repeats
-# exactly. A run stopped with its session is started again the same way, and keeps the finished stages and the
-# checks whose inputs are unchanged.
+# run goes on. Detailed routes take turns, on ROUTE_CORES threads, since the other revision is not routing then,
+# and so do full sign-off runs, which meet at their routing checks if they start together; every other flow step
+# runs on RELEASE_CORES threads and each sign-off run on SIGNOFF_CORES, so that a run repeats exactly. A run stopped
+# with its session is started again the same way, and keeps the finished stages and the checks whose inputs are
+# unchanged.
 RELEASE_REVS ?= base final
 RELEASE_CORES ?= 6
 ROUTE_CORES ?= 10

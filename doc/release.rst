@@ -38,17 +38,22 @@ Release run
 ``make signoff`` (``scripts/release.sh`` for each revision, ``scripts/release_summary.py`` for the summary in
 ``build/release/summary.txt``) runs the two revisions side by side. The detailed routes, which take up to 28 GB,
 run one at a time, on 10 threads (``ROUTE_CORES``), since the other revision is then doing lighter work. The
-base's slice routes first, so that a run started again finds the base's finished route at once rather than
-waiting hours for the lock behind the final slice's route. Every
-other flow step runs on 6 threads (``RELEASE_CORES``) and each sign-off run on 6 (``SIGNOFF_CORES``), so that the
-run repeats exactly. A build stage that fails ends its revision, and a check that fails is reported while the run
-goes on. Each level's timing (sign-off's parasitics, slack, electrical and clocks checks, a few minutes) is judged
-first in a run of its own. Where it passes, the level as routed gets its full sign-off run; where that run or the
-timing fails, the engineering change (``make eco``, from the failed run's parasitics) follows, with the change's
-own full sign-off. A level that needs the change thus does not first wait hours for drc. The final revision's
-sign-off configurations hold its layout to the base's routed database of the same level (their ``[frozen]``
-start), so each of its full sign-off runs waits until the base's run has finished that level's layout, or has
-stopped. The layout checks, scan shift, flat timing and hand-off then run on the layout that was signed off.
+base's slice routes first, so that a run started again finds the base's finished route at once rather than waiting
+hours for the lock behind the final slice's route. Full sign-off runs also take turns, under a lock of their own:
+in release-3 the two slices' sign-offs started together, reached their routing checks together, and the kernel's
+out-of-memory killer stopped one. The timing runs, a few minutes each, do not wait for it. Every other flow step
+runs on 6 threads (``RELEASE_CORES``) and each sign-off run on 6 (``SIGNOFF_CORES``), so that the run repeats
+exactly. A build stage that fails ends its revision, and a check that fails is reported while the run goes on.
+Each level's timing (sign-off's parasitics, slack, electrical and clocks checks, a few minutes) is judged first in
+a run of its own. Where it passes, the level as routed gets its full sign-off run; where that run or the timing
+fails, the engineering change (``make eco``, from the failed run's parasitics) follows, with the change's own full
+sign-off. A sign-off run in which a check could not run (status ``error`` in its ``report.json``), or that left no
+report, has judged nothing: the revision ends there without the change, and the step is not kept, so that the
+release started again runs it again; the summary notes it as "judged nothing". A level that needs the change thus
+does not first wait hours for drc. The final revision's sign-off configurations hold its layout to the base's
+routed database of the same level (their ``[frozen]`` start), so each of its full sign-off runs waits until the
+base's run has finished that level's layout, or has stopped. The layout checks, scan shift, flat timing and
+hand-off then run on the layout that was signed off.
 
 Every sign-off run of the release records its figures (``--record``) in the release checkout's
 ``runs/signoff.csv``. The release starts from an empty ``build/`` and on thread counts that the development runs
@@ -59,12 +64,13 @@ is committed afterwards as the record of the release. It counts a level as signe
 that decides it reads SIGNOFF PASS, since sign-off also exits 0 on SIGNOFF OPEN.
 
 The run takes longer than a working session. In release-1 the base revision finished about 11 hours after the
-start, not counting the stop between sessions, and about 1 hour of that was its top's wait for the route lock.
-The slices' detailed routes took 1.5 to 2 hours each, the tops' 1 h 45 min to 1 h 55 min, the final top's
-engineering change another 1 h 50 min, and the base top's full sign-off 2 h 38 min on 6 threads, most of it drc.
-Start it again the same way after a stop. Stages whose inputs are unchanged are kept by their content stamps, and
-so is each check whose key (the commit's tree and the checksums of the databases that it reads) equals that of an
-earlier, finished attempt. The summary marks the checks kept from an earlier attempt.
+start, not counting the stop between sessions, and about 1 hour of that was its top's wait for the route lock. The
+slices' detailed routes took 1.5 to 2 hours each, the tops' 1 h 45 min to 1 h 55 min, the final top's engineering
+change another 1 h 50 min, and the base top's full sign-off 2 h 38 min on 6 threads, most of it drc. Start it
+again the same way after a stop. Stages whose inputs are unchanged are kept by their content stamps (a SPEF file
+is summed without its ``*DATE`` line, so that the engineering change is kept when sign-off extracts the same wires
+again), and so is each check whose key (the commit's tree and the checksums of the databases that it reads) equals
+that of an earlier, finished attempt. The summary marks the checks kept from an earlier attempt.
 
 Before its first real run, the recipe was tried with stand-in commands for make, signoff and flock that print
 their arguments and exit. That trial followed both paths, with and without each engineering change, its restart

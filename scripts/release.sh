@@ -10,6 +10,9 @@ route_cores=${ROUTE_CORES:-${NUM_CORES:-10}}
 dir=$build/release/$rev
 # Detailed routes take up to 28 GB, so they run one at a time across both revisions
 lock=${ROUTE_LOCK:-$build/release/route.lock}
+# So do full sign-off runs: two slices' sign-offs started together reached their routing checks together, and the
+# kernel's out-of-memory killer stopped one of them
+signoff_lock=${SIGNOFF_LOCK:-$build/release/signoff.lock}
 mkdir -p "$dir"
 configs=$([ "$rev" = base ] || echo "_$rev")
 slice_results=$build/mud_slice-$rev/results/asap7/mud_slice
@@ -95,7 +98,7 @@ step() {
     [ "$(cat "$dir/$name.status")" = 0 ] || status=1
     return "$(cat "$dir/$name.status")"
   fi
-  rm -f "$dir/$name.status" "$dir/$name.key" "$dir/$name.kept"
+  rm -f "$dir/$name.status" "$dir/$name.key" "$dir/$name.kept" "$dir/$name.unjudged"
   log "check $name: $*"
   date -u +%FT%TZ > "$dir/$name.start"
   "$@" > "$dir/$name.log" 2>&1
@@ -114,7 +117,25 @@ step() {
 signoff_run() {
   local config=$1
   shift 2
-  signoff run "$config" "$@" -j "$signoff_cores" --record
+  flock "$signoff_lock" signoff run "$config" "$@" -j "$signoff_cores" --record
+}
+
+# A sign-off run that failed because a check could not run (status "error" in its report, such as a tool that the
+# kernel stopped for memory), or that left no report, has judged nothing: the revision ends without the engineering
+# change, and the step is not kept, so that the release started again runs it again (judged NAME OUT)
+judged() {
+  local name=$1 out=$2 errors
+  # shellcheck disable=SC2016
+  if errors=$(python3 -c 'import json, sys
+checks = json.load(open(sys.argv[1]))["checks"]
+print(" ".join(sorted(name for name, check in checks.items() if check["status"] == "error")))' "$out/report.json") &&
+      [ -z "$errors" ]; then
+    return 0
+  fi
+  rm -f "$dir/$name.key"
+  echo "${errors:-no report in $out}" > "$dir/$name.unjudged"
+  log "check $name judged nothing: ${errors:-no report in $out}; the revision ends here, run the release again"
+  exit 1
 }
 
 # Slice: the flow to global route, detailed route (alone), the rest of the flow, sign-off as routed
@@ -143,6 +164,7 @@ sign_off_level() {
   if ! step "$prefix-timing" $(layout "$results" "$rev") "${inputs[@]}" -- \
       signoff run "$config" -D variant="$rev" "${defines[@]}" --only "$timing_checks" \
       --out "$build/signoff/$level-$rev-timing" -j "$signoff_cores"; then
+    judged "$prefix-timing" "$build/signoff/$level-$rev-timing"
     eco_dir=$build/signoff/$level-$rev-timing
   elif [ "$level" = calicut_mud ] && ! step "$prefix-clock" $(layout "$results" "$rev") "${inputs[@]}" -- \
       make check-clock LEVEL="$level" REV="$rev" "${make_args[@]}" ODB="$results/$rev/6_final.odb"; then
@@ -150,8 +172,11 @@ sign_off_level() {
   else
     wait_for_base "$prefix-final" "which the frozen check reads"
     # shellcheck disable=SC2046
-    step "$prefix-signoff" $(layout "$results" "$rev") $(frozen_start "$level") "${inputs[@]}" -- \
-      signoff_run "$config" "$level-$rev" -D variant="$rev" "${defines[@]}" || eco_dir=$build/signoff/$level-$rev
+    if ! step "$prefix-signoff" $(layout "$results" "$rev") $(frozen_start "$level") "${inputs[@]}" -- \
+        signoff_run "$config" "$level-$rev" -D variant="$rev" "${defines[@]}"; then
+      judged "$prefix-signoff" "$build/signoff/$level-$rev"
+      eco_dir=$build/signoff/$level-$rev
+    fi
   fi
   [ -n "$eco_dir" ] || return 0
   status=$before
@@ -161,7 +186,8 @@ sign_off_level() {
   wait_for_base "$prefix-final" "which the frozen check reads"
   # shellcheck disable=SC2046
   step "$prefix-eco-signoff" $(layout "$results" "$chosen") $(frozen_start "$level") "${inputs[@]}" -- \
-    signoff_run "$config" "$level-$chosen" -D variant="$chosen" "${defines[@]}"
+    signoff_run "$config" "$level-$chosen" -D variant="$chosen" "${defines[@]}" ||
+    judged "$prefix-eco-signoff" "$build/signoff/$level-$chosen"
 }
 
 defines=()

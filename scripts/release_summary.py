@@ -68,7 +68,10 @@ def check_row(folder, name):
         return "not finished", start, "-", "-", ""
     end = read(os.path.join(folder, name + ".end"))
     kept = read(os.path.join(folder, name + ".kept"))
+    unjudged = read(os.path.join(folder, name + ".unjudged"))
     note = f"kept on {kept} (inputs unchanged)" if kept else ""
+    if unjudged:
+        note = f"judged nothing: {unjudged}"
     return ("pass" if status == "0" else f"FAILED ({status})"), start or "-", end or "-", duration(start, end), note
 
 
