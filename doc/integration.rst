@@ -7,16 +7,17 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-The release run signs the design off from a clean checkout. Its current run, release-3 of commit ce07e1a, holds
-the top's RTL mends of b728d73 (a counter read's ERROR held through its second cycle, and a full feed FIFO that
-takes the write when its head pops) and the engineering change that mends the tops' register clock spread, and is
-in progress in the checkout and build of the stopped run release-2 of 3c6afca. The earlier run release-1 of 3688838, on the top RTL
-before the mends, signed off the base revision at both levels as routed and the final slice, and its build was
-lost before the final top's engineering change had finished its sign-off. Its views of the base (section
-"Hand-off of release-1, base revision") are therefore of the top RTL before the mends, and the views that go with
-release 1.0 are release-3's. The slices' RTL is the same in both runs. The
-open items are listed at the end. The ports, the register map and the behaviour at the ports are specified in the
-Interfaces document, and the design behind them in the Calicut-MUD plan.
+The release run signs the design off from a clean checkout. Its latest run, release-4 of commit 713fa42, holds the
+top's RTL mends of b728d73 (a counter read's ERROR held through its second cycle, and a full feed FIFO that takes
+the write when its head pops) and the engineering change that mends the tops' register clock spread. It signed off
+every level of both revisions, and the base revision's flat timing missed hold by 0.1 ps at two feed ports, so
+release 1.0 has no commit yet. The earlier run release-1 of 3688838, on the top RTL before the mends, signed off
+the base revision at both levels as routed and the final slice, and its build was lost before the final top's
+engineering change had finished its sign-off. Its views of the base (section "Hand-off of release-1, base
+revision") are therefore of the top RTL before the mends, and the views that go with release 1.0 come from its own
+run. The slices' RTL is the same in both runs. The open items are listed at the end. The ports, the register map
+and the behaviour at the ports are specified in the Interfaces document, and the design behind them in the
+Calicut-MUD plan.
 
 Outline and layers
 ------------------
@@ -312,11 +313,12 @@ Other registers          as in the Interfaces document    the same
                                                           (vectors 32 to 263 and 280 to 511)
 Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
                          (signoff bench, top, 36a8239)
-State                    release-2 in progress; on the    release-2 in progress; on the top RTL before the
-                         top RTL before the mends,        mends, signed off at both levels in the frozen
-                         signed off at both levels as     outlines and pins in development runs
-                         routed in release-1              (slice-final-r1; top-final-eco), and the slice in
-                                                          release-1
+State                    release-4: both levels SIGNOFF   release-4: both levels SIGNOFF PASS in the frozen
+                         PASS, the top on its             outlines and pins, the top on its engineering
+                         engineering change; scan shift   change, layout check passed; scan shift, flat
+                         and hand-off passed, flat        timing and hand-off not finished
+                         timing failed by 0.1 ps at a
+                         port
 =======================  ===============================  ==================================================
 
 Views
@@ -552,20 +554,17 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-release run             ``make signoff`` of ce07e1a in release-2's build, in progress;    release-3,
-                        release-1 of 3688838 (top RTL before the mends) had finished the  release-1
-                        base revision (PASS) and the final slice when its build was lost
-top hold margin         base: +8.7 ps at FF in release-1's top sign-off and +5.8 ps in    release-1,
-                        its flat timing, the slice's own +5.5 ps; final: +5.1 ps at FF    top-final-eco
-                        in sign-off and in flat timing, at the 4 to 6 ps that flat
-                        timing can lose inside a block
+release run             release-4 of 713fa42: every level SIGNOFF PASS; the base's flat   release-4,
+                        timing failed at two feed ports, and the final top's checks       release-1
+                        after its layout check had not finished; release-1 of 3688838
+                        (top RTL before the mends) had finished the base revision (PASS)
+top hold margin         base: +2.4 ps at FF in release-4's top sign-off, on the feed      release-4
+                        port paths, which flat timing reads at -0.1 ps in scan shift;
+                        final: +3.4 ps at FF in sign-off
 slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out) better   top-base-r17,
                         than flat timing in both revisions; out of the slices each        top-final-eco
                         clock-to-output arc follows the slice's late path and keeps the
                         views' 8 fF output load
-top clock spread        release-2's tops as routed: 62.7 ps (base) and 74.7 ps (final)    release-2,
-                        at SS against at most 60 ps; the change of ce07e1a reads 45.7     top-base-spread-eco,
-                        and 44.9 ps, and its full sign-off is release-3's                 top-final-spread-eco
 CI's slice placement    54.1% utilization against 50 to 54%, from CI's placement          CI run of f069d97
                         settings (the flow's placement reads 52.6%)
 ======================  ================================================================  ===================

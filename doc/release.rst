@@ -6,13 +6,16 @@ fixed at RTL freeze. The release is one run of ``make signoff`` on a clean check
 empty ``build/``. That run builds both revisions at both levels to GDS, signs each level off (with an engineering
 change where a level's own sign-off fails), and runs the layout and clock checks, the scan shift, flat timing and
 the hand-off. The commit becomes release 1.0 when that run reads SIGNOFF PASS at every level and its own checks
-pass. The candidate commit is ce07e1a, whose run (release-3, runs/release-3.rst) started on 28 December in the
-checkout and build of the earlier candidate 3c6afca (release-2, runs/release-2.rst). Release-2 signed off both
-slices and the base top as routed and was stopped when the layout check found both tops' register clock spread
-over its target; ce07e1a adds the engineering change's clock spread stage, which mends it on the routed tops
-(runs/top-spread-eco.rst). The candidate before, 3688838 (release-1, runs/release-1.rst), had signed off the base
-revision at both levels and the final slice when its build was lost with the machine, and its top RTL holds the
-two faults mended in b728d73. Release 1.0 therefore has no commit so far.
+pass. The candidate commit is 713fa42, whose run (release-4, runs/release-4.rst) ran on 28 December in the
+checkout and build of the earlier candidates, keeping the builds whose inputs' content was unchanged. It signed
+off every level: both slices as routed and both tops on their engineering change. Every check of the base revision
+passed but its flat timing, which read hold -0.1 ps at FF in scan shift on two feed port paths (listed in pending
+as flat_timing_port_hold), and the final top's checks after its layout check had not finished when the session
+ended. The candidates before it were stopped: ce07e1a (release-3, runs/release-3.rst) when two slice sign-offs
+side by side ran out of memory, which 713fa42 mends; 3c6afca (release-2, runs/release-2.rst) when the layout check
+found both tops' register clock spread over its target, which ce07e1a's engineering change mends
+(runs/top-spread-eco.rst); and 3688838 (release-1, runs/release-1.rst), whose top RTL holds the two faults mended
+in b728d73, when its build was lost with the machine. Release 1.0 therefore has no commit so far.
 
 Contents
 --------
@@ -167,10 +170,15 @@ Open items
 =============================  ==========================================================  ======================
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
-release run                    release-3 of ce07e1a in progress; release-2 of 3c6afca      release-3,
-                               stopped on the tops' clock spread; release-1 of 3688838     release-2,
-                               (before the top RTL mends) had the base revision PASS and   release-1
-                               the final slice SIGNOFF PASS when its build was lost
+release run                    release-4 of 713fa42: every level SIGNOFF PASS, the base's  release-4,
+                               flat timing failed (below), and the final top's checks      release-3,
+                               after its layout check had not finished; release-3 and      release-2,
+                               release-2 stopped; release-1 of 3688838 (before the top     release-1
+                               RTL mends) had the base revision PASS when its build was
+                               lost
+flat timing, top ports         base: hold -0.1 ps at FF in scan shift on two feed port     release-4
+                               paths, where the top's sign-off reads +2.4 ps; flat timing
+                               refers the port budget to a register 2.6 ps earlier
 release bars                   the release's sign-off runs use the plain bars, not         release-1,
                                ``signoff run --release``; under it, release-1's final      release-2
                                slice read SIGNOFF PASS (29 checks), and release-2's base
@@ -179,9 +187,6 @@ release bars                   the release's sign-off runs use the plain bars, n
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load
-top clock spread               release-2's tops as routed: 62.7 ps (base) and 74.7 ps      release-2,
-                               (final) at SS against at most 60 ps; the change of ce07e1a  top-base-spread-eco,
-                               reads 45.7 and 44.9 ps, its full sign-off is release-3's    top-final-spread-eco
 CI's slice placement           54.1% utilization against 50 to 54% (the flow's placement   CI run of f069d97
                                reads 52.6%)
 =============================  ==========================================================  ======================

@@ -357,13 +357,25 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - not read
    * - release-3
      - ce07e1a, ``make signoff`` in release-2's checkout and build
-     - in progress: slice builds kept by their stamps, checks running again (runs/release-3.rst)
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
+     - stopped and superseded by release-4: final slice SIGNOFF PASS (28 checks); base slice SIGNOFF FAIL,
+       its routing check ended in an error (out-of-memory killer, two slice sign-offs side by side)
+     - +8.5 (final slice, sign-off, SS)
+     - 0
+     - +6.6 at FF (final slice)
+     - 0
+     - 0 violations (router); sign-off's routing check passed on the final slice
+     - as release-2 (builds kept)
+   * - release-4
+     - 713fa42, ``make signoff`` in release-3's checkout and build (builds kept by their stamps)
+     - all four levels SIGNOFF PASS: slices 27 and 28 checks as routed, tops 28 and 29 on their engineering
+       changes; every base check passed but flat timing (hold -0.1 ps at FF in scan shift on two feed port
+       paths); final top: check-layout passed, the later checks not finished at the stop
+     - +3.9, +8.5 (slices), +27.5, +20.7 (tops), sign-off at SS
+     - 0
+     - +5.5, +6.6, +2.4, +3.4 at FF (same order), sign-off
+     - 0
+     - 0 violations at every level (router and sign-off's routing check)
+     - 52.6% (base slice), 54.9% (final slice), placed
 
 .. include:: slice-base-place.rst
 
@@ -394,6 +406,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 .. include:: top-spread-eco.rst
 
 .. include:: release-3.rst
+
+.. include:: release-4.rst
 
 .. include:: slice-base-eco.rst
 

@@ -29,10 +29,12 @@ final slice-abstract   01:54               kept by its stamp
 final slice-check-     01:55               pass
 layout
 final top builds       01:57               global route, route and GDS kept by their stamps
-final top-timing       from 01:57          running at the stop
+final top-timing       from 01:57          stopped with the session after its slack check had read hold
+                                           -1.4 ps at SS on ``scan_in[16]`` (1 of 8,670 endpoints), as in
+                                           release-2, which sends the top to its engineering change
 =====================  ==================  ================================================================
 
 Release-2's two slice sign-offs had not overlapped (15:38 to 16:03 and 16:48 to 17:16), and its base slice's
-routing check passed. The release script runs each revision's sign-offs as they come, so the two slices' routing
-checks can meet, and it answers a sign-off that ends in an error as it answers a failing one. Both are open; the
-run is to be started again once the sign-off runs cannot meet at that check.
+routing check passed. The release script of ce07e1a ran each revision's sign-offs as they came, so the two slices'
+routing checks could meet, and it answered a sign-off that ended in an error as it answered a failing one. Both
+are mended in 713fa42, on which release-4 runs (runs/release-4.rst).
