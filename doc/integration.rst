@@ -315,7 +315,7 @@ Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4
                          (signoff bench, top, 36a8239)
 State                    release-4: both levels SIGNOFF   release-4: both levels SIGNOFF PASS in the frozen
                          PASS, the top on its             outlines and pins, the top on its engineering
-                         engineering change; scan shift   change, layout check passed; scan shift, flat
+                         engineering change; scan shift   change; layout check and scan shift passed, flat
                          and hand-off passed, flat        timing and hand-off not finished
                          timing failed by 0.1 ps at a
                          port
@@ -555,9 +555,9 @@ Open items
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
 release run             release-4 of 713fa42: every level SIGNOFF PASS; the base's flat   release-4,
-                        timing failed at two feed ports, and the final top's checks       release-1
-                        after its layout check had not finished; release-1 of 3688838
-                        (top RTL before the mends) had finished the base revision (PASS)
+                        timing failed at two feed ports, and the final top's flat timing  release-1
+                        and hand-off had not finished; release-1 of 3688838 (top RTL
+                        before the mends) had finished the base revision (PASS)
 top hold margin         base: +2.4 ps at FF in release-4's top sign-off, on the feed      release-4
                         port paths, which flat timing reads at -0.1 ps in scan shift;
                         final: +3.4 ps at FF in sign-off

@@ -10,12 +10,13 @@ pass. The candidate commit is 713fa42, whose run (release-4, runs/release-4.rst)
 checkout and build of the earlier candidates, keeping the builds whose inputs' content was unchanged. It signed
 off every level: both slices as routed and both tops on their engineering change. Every check of the base revision
 passed but its flat timing, which read hold -0.1 ps at FF in scan shift on two feed port paths (listed in pending
-as flat_timing_port_hold), and the final top's checks after its layout check had not finished when the session
-ended. The candidates before it were stopped: ce07e1a (release-3, runs/release-3.rst) when two slice sign-offs
-side by side ran out of memory, which 713fa42 mends; 3c6afca (release-2, runs/release-2.rst) when the layout check
-found both tops' register clock spread over its target, which ce07e1a's engineering change mends
-(runs/top-spread-eco.rst); and 3688838 (release-1, runs/release-1.rst), whose top RTL holds the two faults mended
-in b728d73, when its build was lost with the machine. Release 1.0 therefore has no commit so far.
+as flat_timing_port_hold), and the final top's flat timing and hand-off, after its layout check, damaged layouts
+and scan shift had passed, had not finished when the session ended. The candidates before it were stopped: ce07e1a
+(release-3, runs/release-3.rst) when two slice sign-offs side by side ran out of memory, which 713fa42 mends;
+3c6afca (release-2, runs/release-2.rst) when the layout check found both tops' register clock spread over its
+target, which ce07e1a's engineering change mends (runs/top-spread-eco.rst); and 3688838 (release-1,
+runs/release-1.rst), whose top RTL holds the two faults mended in b728d73, when its build was lost with the
+machine. Release 1.0 therefore has no commit so far.
 
 Contents
 --------
@@ -171,8 +172,8 @@ Open items
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
 release run                    release-4 of 713fa42: every level SIGNOFF PASS, the base's  release-4,
-                               flat timing failed (below), and the final top's checks      release-3,
-                               after its layout check had not finished; release-3 and      release-2,
+                               flat timing failed (below), and the final top's flat        release-3,
+                               timing and hand-off had not finished; release-3 and         release-2,
                                release-2 stopped; release-1 of 3688838 (before the top     release-1
                                RTL mends) had the base revision PASS when its build was
                                lost

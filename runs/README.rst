@@ -369,7 +369,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 713fa42, ``make signoff`` in release-3's checkout and build (builds kept by their stamps)
      - all four levels SIGNOFF PASS: slices 27 and 28 checks as routed, tops 28 and 29 on their engineering
        changes; every base check passed but flat timing (hold -0.1 ps at FF in scan shift on two feed port
-       paths); final top: check-layout passed, the later checks not finished at the stop
+       paths); final top: check-layout, damaged layouts and scan shift passed, flat timing and hand-off not
+       finished at the stop
      - +3.9, +8.5 (slices), +27.5, +20.7 (tops), sign-off at SS
      - 0
      - +5.5, +6.6, +2.4, +3.4 at FF (same order), sign-off

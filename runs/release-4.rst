@@ -77,8 +77,10 @@ layout                                     FF, slice clock lead 248.4 to 256.7 p
                                            channels 9.99 and 9.72 um, SLVT 0.7%
 final top-bad-layout-  07:41 to 07:48      each damaged copy rejected
 rejected
-final scan-shift       from 07:48          running when the session ended, as were the final revision's
-                                           later steps (scan-shift-rejected, flat-timing, handoff)
+final scan-shift       07:48 to 08:05      all 18 chains shift with 0 bits wrong
+final scan-shift-      08:05 to 08:16      the cut chain 16 is rejected
+rejected
+final flat-timing      from 08:16          running when the session ended, and the hand-off after it
 =====================  ==================  ================================================================
 
 The base revision's run ended with status 1, for its flat timing alone. Both failing endpoints are the deskew's

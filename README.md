@@ -18,8 +18,8 @@ and both tops on their engineering change (28 and 29 checks), which mends the to
 their hold misses on the routed database (doc/spec/physical.rst, section "Engineering change"). Every check of
 the base revision passed but its flat timing, which read hold -0.1 ps at FF in scan shift on two feed port paths
 whose worst hold in the top's own sign-off is +2.4 ps (pending: flat_timing_port_hold). The final top's layout
-check passed, and its damaged layouts, scan shift, flat timing and hand-off were still running when the session
-ended; the run goes on from there when started again. Every layout of release-4 holds the top RTL mends of
+check, damaged layouts and scan shift passed, and its flat timing and hand-off were still running when the
+session ended; the run goes on from there when started again. Every layout of release-4 holds the top RTL mends of
 b728d73: a counter read's ERROR held through its second cycle, and a full feed FIFO that takes the write when its
 head pops ([runs/top-mends.rst](runs/top-mends.rst)).
 
@@ -54,7 +54,7 @@ development checkout, whose locked limits equal the release commit's, reads LOCK
 | Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,790 | 86,001 | release-4, both |
 | RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top 99.7%, 99.2% | signoff coverage: release-4, both |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | signoff mutants (doc/verification.rst): release-4, both |
-| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | not finished in release-4; 18 of 18, 0 bits wrong in top-final-eco (top RTL before the mends) | make scan-shift: release-4; top-final-eco (9ae3b6b) |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong | make scan-shift: release-4, both |
 | Flat timing across the hierarchy, SS and FF | 0 | **FAIL**: hold -0.1 ps at FF in scan shift on two feed port paths (listed miss); setup +3.9 ps (SS), reg-to-reg hold +3.3 ps (FF) | not finished in release-4; PASS in top-final-eco (setup +15.2 ps, hold +5.1 ps, top RTL before the mends) | make flat-timing: release-4; top-final-eco |
 | Hand-off views | every view written and read back | READBACK PASS, 21 files | not finished in release-4; READBACK PASS, 21 files in 7a61a85 (top RTL before the mends) | make handoff: release-4; make handoff REV=final TOP_VARIANT=final_eco (7a61a85) |
 
