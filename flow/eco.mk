@@ -35,6 +35,10 @@ export ECO_SPREAD_SETUP_FLOOR = 8
 # worst endpoints 10 ps better than sign-off did. The flow bars the kit's hold buffers (*xp*), so the delay
 # comes from its smallest buffer.
 export ECO_HOLD_FLOOR = 5
+# A path from an input port keeps this much more: flat timing refers the port budgets to the mean clock arrival
+# over every register, the slices' included, and the top's sign-off over the top's registers alone, which read
+# 2.6 ps apart at FF on release-4's base top
+export ECO_PORT_HOLD_MARGIN = 5
 export ECO_HOLD_TARGET = 15
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ECO_HOLD_CHAIN = 3

@@ -59,63 +59,90 @@ proc path_shift {plan path corner} {
   return [expr {[lindex $shifts 0] - [lindex $shifts 1]}]
 }
 
-# Delay each data endpoint whose hold slack at a corner, with the clock edits, falls under the floor to the
-# target, with buffers in front of its pin. It is judged on sign-off's parasitics; the new nets have none yet,
-# which makes each buffer look a little faster than it will be, and the clock slew's splits below move other
-# endpoints by a few ps, which this list does not see. The endpoints are listed before the first edit, since an
-# edit frees the timer's paths. corrections: endpoint name to {pin {corner ps}}, the shift of its worst path.
-set buffers 0
-set repaired {}
-set corrections {}
-foreach corner $::env(CORNERS) {
-  foreach path [find_timing_paths -path_delay min -corner $corner \
-      -slack_max [expr {$::env(ECO_HOLD_FLOOR) + $max_shift}] -group_path_count 100000 -endpoint_path_count 2] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    set shift [path_shift $plan $path $corner]
-    set predicted [expr {[get_property $path slack] + $shift}]
-    if {![dict exists $corrections $name]} { dict set corrections $name [list $pin {}] }
-    set worst [dict get $corrections $name]
-    if {![dict exists [lindex $worst 1] $corner] || [lindex [dict get [lindex $worst 1] $corner] 0] > $predicted} {
-      dict set corrections $name [list $pin [dict replace [lindex $worst 1] $corner [list $predicted $shift]]]
+# The margin that a path from an input port keeps over the floor and the target. Its budget counts from the
+# registers' mean arrival, which flat timing takes over the slices' registers too and the top's sign-off over the
+# top's own: release-4's flat timing of the base top read a reference 2.6 ps earlier, and hold at two feed ports
+# 0.1 ps under zero where the top's sign-off read +2.4 ps.
+proc path_margin {path} {
+  if {[[get_property $path startpoint] is_top_level_port]} { return $::env(ECO_PORT_HOLD_MARGIN) }
+  return 0.0
+}
+
+# The data endpoints whose hold slack at a corner, with the clock edits of the plan (none once they are made) and
+# less the port margin, falls under the floor: endpoint name to {pin {corner {predicted shift margin}}}, for the
+# worst of its paths. They are listed before any edit, since an edit frees the timer's paths.
+proc hold_corrections {plan max_shift} {
+  set corrections {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 2 \
+        -slack_max [expr {$::env(ECO_HOLD_FLOOR) + $max_shift + $::env(ECO_PORT_HOLD_MARGIN)}]] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set shift [path_shift $plan $path $corner]
+      set margin [path_margin $path]
+      set predicted [expr {[get_property $path slack] + $shift - $margin}]
+      if {![dict exists $corrections $name]} { dict set corrections $name [list $pin {}] }
+      set worst [dict get $corrections $name]
+      if {![dict exists [lindex $worst 1] $corner] || [lindex [dict get [lindex $worst 1] $corner] 0] > $predicted} {
+        dict set corrections $name [list $pin [dict replace [lindex $worst 1] $corner [list $predicted $shift $margin]]]
+      }
     }
   }
+  return $corrections
 }
-# The endpoint's hold and setup with the clock edits: the worst corner of the slack less the shift
+
+# The endpoint's hold and setup with the clock edits: the worst corner of the slack less the shift, and for hold
+# less the margin of its worst path too
 proc predicted_slack {pin min_max shifts} {
   set worst inf
   dict for {corner entry} $shifts {
-    set shift [lindex $entry 1]
-    if {$min_max eq "max"} { set shift [expr {-$shift}] }
-    set worst [expr {min($worst, [slack_at $pin $min_max $corner] + $shift)}]
+    lassign $entry predicted shift margin
+    if {$min_max eq "max"} {
+      set shift [expr {-$shift}]
+      set margin 0.0
+    }
+    set worst [expr {min($worst, [slack_at $pin $min_max $corner] + $shift - $margin)}]
   }
   return $worst
 }
-dict for {name entry} $corrections {
-  lassign $entry pin shifts
-  set before [predicted_slack $pin min $shifts]
-  if {$before >= $::env(ECO_HOLD_FLOOR)} continue
-  if {[$pin is_top_level_port]} {
-    error "eco: hold at port $name is under the floor, and only cell inputs are repaired"
+
+# Delay each listed endpoint under the floor to the target, with buffers in front of its pin. It is judged on
+# sign-off's parasitics; the new nets have none yet, which makes each buffer look a little faster than it will
+# be. Returns the pins repaired and the buffers added.
+proc hold_repair {corrections when} {
+  set buffers 0
+  set repaired {}
+  dict for {name entry} $corrections {
+    lassign $entry pin shifts
+    set before [predicted_slack $pin min $shifts]
+    if {$before >= $::env(ECO_HOLD_FLOOR)} continue
+    if {[$pin is_top_level_port]} {
+      error "eco: hold at port $name is under the floor, and only cell inputs are repaired"
+    }
+    set slack $before
+    set count 0
+    while {$slack < $::env(ECO_HOLD_TARGET) && $count < $::env(ECO_HOLD_CHAIN)} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold \
+        -net_name eco_hold_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr count
+      incr buffers
+      set slack [predicted_slack $pin min $shifts]
+    }
+    set setup [predicted_slack $pin max $shifts]
+    puts [format "eco: hold %s: %.2f ps to %.2f ps with %d buffers, setup %.2f ps, %s" \
+      $name $before $slack $count $setup $when]
+    if {$setup < $::env(ECO_SETUP_FLOOR)} {
+      error "eco: setup at $name fell to $setup ps, under $::env(ECO_SETUP_FLOOR) ps"
+    }
+    lappend repaired $pin
   }
-  set slack $before
-  set count 0
-  while {$slack < $::env(ECO_HOLD_TARGET) && $count < $::env(ECO_HOLD_CHAIN)} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr count
-    incr buffers
-    set slack [predicted_slack $pin min $shifts]
-  }
-  set setup [predicted_slack $pin max $shifts]
-  puts [format "eco: hold %s: %.2f ps to %.2f ps with %d buffers, setup %.2f ps, with the clock edits" \
-    $name $before $slack $count $setup]
-  if {$setup < $::env(ECO_SETUP_FLOOR)} {
-    error "eco: setup at $name fell to $setup ps, under $::env(ECO_SETUP_FLOOR) ps"
-  }
-  lappend repaired $pin
+  return [list $repaired $buffers]
 }
+
+# Hold, with the clock edits as planned. The clock slew's splits below move other endpoints by a few ps, and the
+# plan's shifts are placement's estimate, so a second round below times the design again once the edits are made.
+lassign [hold_repair [hold_corrections $plan $max_shift] "with the clock edits"] repaired buffers
 puts "eco: [llength $repaired] endpoints under $::env(ECO_HOLD_FLOOR) ps, $buffers hold buffers"
 
 # The clock spread's edits, as planned
@@ -167,6 +194,12 @@ dict for {leaf net} $leaves {
   puts [format "eco: leaf %s split: %s takes %d of its %d sinks at (%.2f, %.2f) um" [$leaf getName] \
     [$copy getName] [llength $moved] $sinks [ord::dbu_to_microns $copy_x] [ord::dbu_to_microns $copy_y]]
 }
+
+# Hold again on the changed design, with every edit made: release-4's change of the base top left the estimate
+# after its edits at 0.50 ps at FF, under the floor, and routed the ports' paths had 2.4 ps in the top's sign-off
+lassign [hold_repair [hold_corrections {} 0.0] "after the edits"] again more
+lappend repaired {*}$again
+puts "eco: [llength $again] endpoints under $::env(ECO_HOLD_FLOOR) ps after the edits, $more hold buffers"
 
 # Report the estimate before routing
 report_state "after the changes, before routing"

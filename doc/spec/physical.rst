@@ -638,10 +638,16 @@ and writes the flow variant ``REV_eco``. Its scripts are ``flow/eco.tcl`` (the c
 * Hold. Each data endpoint whose hold slack at any corner, with the clock spread's planned shifts, is under
   ``ECO_HOLD_FLOOR`` (5 ps) gets up to ``ECO_HOLD_CHAIN`` (3) ``BUFx2`` in front of its pin, until the estimate on
   sign-off's parasitics reads ``ECO_HOLD_TARGET`` (15 ps). A path's hold gains its launch's shift and loses its
-  capture's, and a port counts the mean shift, since the port budgets follow the registers' mean arrival. The
-  flow bars the kit's hold buffers, so the delay comes from its smallest buffer. A port under the floor, or setup
-  at a repaired endpoint falling under ``ECO_SETUP_FLOOR`` (15 ps), stops the stage. The clock spread's edits,
-  made again as planned, follow the hold repair.
+  capture's, and a port counts the mean shift, since the port budgets follow the registers' mean arrival. A path
+  from an input port keeps ``ECO_PORT_HOLD_MARGIN`` (5 ps) more than the floor and the target: flat timing refers
+  the port budgets to the mean arrival over every register, the slices' included, and the top's sign-off to the
+  top's registers alone, and on release-4's base top the two references were 2.6 ps apart at FF, so that two
+  feed ports read hold -0.1 ps flat against +2.4 ps in the top's sign-off. The flow bars the kit's hold buffers,
+  so the delay comes from its smallest buffer. A port under the floor, or setup at a repaired endpoint falling
+  under ``ECO_SETUP_FLOOR`` (15 ps), stops the stage. The clock spread's edits, made again as planned, and the
+  clock slew's splits follow the hold repair. A second round then times the changed design again and repairs
+  every endpoint still under the floor: the plan's shifts are placement's estimate, and on release-4's base top
+  the estimate after the edits read 0.50 ps at FF, where the first round had predicted 5 ps or more.
 * Clock slew. Each clock leaf that drives a register clock pin over ``ECO_CLOCK_SLEW`` (55 ps at TT, against
   sign-off's 60 ps) is split: a copy of its buffer, fed from the same net and placed at the centroid of the sinks
   over 50 ps, takes those sinks over.
