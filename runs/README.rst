@@ -410,6 +410,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 
 .. include:: release-4.rst
 
+.. include:: release-5.rst
+
 .. include:: slice-base-eco.rst
 
 CI on a clean clone

@@ -11,7 +11,7 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![calicut_mud, base revision with its engineering change as signed off in the release run release-4 of 713fa42: eight slices in two rows, the top's logic in the channels, pins on the west, south and east edges](runs/calicut_mud_base_release4_route.png)
 
-**Release 1.0 has no commit yet.** Release 1.0 is one run of `make signoff` from a clean checkout of its commit,
+**Release 1.0 has no commit yet.** Release-5 of bb1e071 ([runs/release-5.rst](runs/release-5.rst)) signed off all four levels again (tops on their engineering change: setup +28.4 and +22.2 ps, hold +5.9 and +3.8 ps) and passed every check of the base revision, flat timing included; the final revision's flat timing and hand-off were still running at the session's end. The table below is still release-4's. Release 1.0 is one run of `make signoff` from a clean checkout of its commit,
 with SIGNOFF PASS at every level and every own check passed. The release run release-4 of 713fa42
 ([runs/release-4.rst](runs/release-4.rst)) signed off all four levels: both slices as routed (27 and 28 checks)
 and both tops on their engineering change (28 and 29 checks), which mends the tops' register clock spread and
