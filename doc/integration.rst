@@ -7,17 +7,18 @@ slots to eight hardened detector slices (``mud_slice``, six 256x64 SRAMs each, 4
 6-bit LLRs with a slot and user tag on one valid/ready port. You configure it through a 32-bit AHB-Lite slave on
 the 400 MHz fabric clock.
 
-The release run signs the design off from a clean checkout. Its latest run, release-4 of commit 713fa42, holds the
+The release run signs the design off from a clean checkout. Its latest run, release-5 of commit bb1e071, holds the
 top's RTL mends of b728d73 (a counter read's ERROR held through its second cycle, and a full feed FIFO that takes
-the write when its head pops) and the engineering change that mends the tops' register clock spread. It signed off
-every level of both revisions, and the base revision's flat timing missed hold by 0.1 ps at two feed ports, so
-release 1.0 has no commit yet. The earlier run release-1 of 3688838, on the top RTL before the mends, signed off
-the base revision at both levels as routed and the final slice, and its build was lost before the final top's
-engineering change had finished its sign-off. Its views of the base (section "Hand-off of release-1, base
-revision") are therefore of the top RTL before the mends, and the views that go with release 1.0 come from its own
-run. The slices' RTL is the same in both runs. The open items are listed at the end. The ports, the register map
-and the behaviour at the ports are specified in the Interfaces document, and the design behind them in the
-Calicut-MUD plan.
+the write when its head pops) and the engineering change that mends the tops' register clock spread and their hold
+at the ports. It signed off every level of both revisions and passed every own check, flat timing and the hand-off
+included. It kept builds of earlier runs whose inputs' content was unchanged, so release 1.0 waits for the same run
+from an empty build. The earlier run release-1 of 3688838, on the top RTL before the mends, signed off the base
+revision at both levels as routed and the final slice, and its build was lost before the final top's engineering
+change had finished its sign-off. Its views of the base (section "Hand-off of release-1, base revision") are
+therefore of the top RTL before the mends; release-5's views are in its build (``make handoff``, READBACK PASS in
+both revisions) and are not kept in git. The slices' RTL is the same in both runs. The open items are listed at the
+end. The ports, the register map and the behaviour at the ports are specified in the Interfaces document, and the
+design behind them in the Calicut-MUD plan.
 
 Outline and layers
 ------------------
@@ -313,12 +314,11 @@ Other registers          as in the Interfaces document    the same
                                                           (vectors 32 to 263 and 280 to 511)
 Longest slot (workload)  3,081 cycles against 4,096       3,549 cycles against 4,096 (final bench, b630c25)
                          (signoff bench, top, 36a8239)
-State                    release-4: both levels SIGNOFF   release-4: both levels SIGNOFF PASS in the frozen
+State                    release-5: both levels SIGNOFF   release-5: both levels SIGNOFF PASS in the frozen
                          PASS, the top on its             outlines and pins, the top on its engineering
-                         engineering change; scan shift   change; layout check and scan shift passed, flat
-                         and hand-off passed, flat        timing and hand-off not finished
-                         timing failed by 0.1 ps at a
-                         port
+                         engineering change; layout       change; layout check, scan shift, flat timing and
+                         check, scan shift, flat timing   hand-off passed
+                         and hand-off passed
 =======================  ===============================  ==================================================
 
 Views
@@ -554,13 +554,12 @@ Open items
 ======================  ================================================================  ===================
 Item                    Figure                                                            Run
 ======================  ================================================================  ===================
-release run             release-4 of 713fa42: every level SIGNOFF PASS; the base's flat   release-4,
-                        timing failed at two feed ports, and the final top's flat timing  release-1
-                        and hand-off had not finished; release-1 of 3688838 (top RTL
+release run             release-5 of bb1e071: every level SIGNOFF PASS and every own      release-5,
+                        check passed, on builds kept from earlier runs; the run from an   release-1
+                        empty build has not been made; release-1 of 3688838 (top RTL
                         before the mends) had finished the base revision (PASS)
-top hold margin         base: +2.4 ps at FF in release-4's top sign-off, on the feed      release-4
-                        port paths, which flat timing reads at -0.1 ps in scan shift;
-                        final: +3.4 ps at FF in sign-off
+top hold margin         +5.9 ps (base) and +3.8 ps (final) at FF in release-5's top       release-5
+                        sign-off; flat timing reads +5.8 and +3.8 ps
 slice models            read boundary hold at FF 9.6 ps (into) and 15.5 ps (out) better   top-base-r17,
                         than flat timing in both revisions; out of the slices each        top-final-eco
                         clock-to-output arc follows the slice's late path and keeps the

@@ -6,17 +6,19 @@ fixed at RTL freeze. The release is one run of ``make signoff`` on a clean check
 empty ``build/``. That run builds both revisions at both levels to GDS, signs each level off (with an engineering
 change where a level's own sign-off fails), and runs the layout and clock checks, the scan shift, flat timing and
 the hand-off. The commit becomes release 1.0 when that run reads SIGNOFF PASS at every level and its own checks
-pass. The candidate commit is 713fa42, whose run (release-4, runs/release-4.rst) ran on 28 December in the
+pass. The candidate commit is bb1e071, whose run (release-5, runs/release-5.rst) ran on 28 December in the
 checkout and build of the earlier candidates, keeping the builds whose inputs' content was unchanged. It signed
-off every level: both slices as routed and both tops on their engineering change. Every check of the base revision
-passed but its flat timing, which read hold -0.1 ps at FF in scan shift on two feed port paths (listed in pending
-as flat_timing_port_hold), and the final top's flat timing and hand-off, after its layout check, damaged layouts
-and scan shift had passed, had not finished when the session ended. The candidates before it were stopped: ce07e1a
-(release-3, runs/release-3.rst) when two slice sign-offs side by side ran out of memory, which 713fa42 mends;
-3c6afca (release-2, runs/release-2.rst) when the layout check found both tops' register clock spread over its
-target, which ce07e1a's engineering change mends (runs/top-spread-eco.rst); and 3688838 (release-1,
-runs/release-1.rst), whose top RTL holds the two faults mended in b728d73, when its build was lost with the
-machine. Release 1.0 therefore has no commit so far.
+off every level, both slices as routed and both tops on their engineering change, and passed every own check of
+both revisions: layout and clock checks, damaged layouts, scan shift and its cut chain, flat timing and the
+hand-off. Its base top's engineering change was built just before the run by the release's own command and kept
+by its stamp. Since the run did not start from an empty ``build/``, bb1e071 is not release 1.0 yet: that run,
+under the release bars, is the open item. The candidates before it were stopped or failed: 713fa42 (release-4,
+runs/release-4.rst) when the base revision's flat timing missed hold by 0.1 ps at two feed ports, which bb1e071
+mends; ce07e1a (release-3, runs/release-3.rst) when two slice sign-offs side by side ran out of memory, which
+713fa42 mends; 3c6afca (release-2, runs/release-2.rst) when the layout check found both tops' register clock
+spread over its target, which ce07e1a's engineering change mends (runs/top-spread-eco.rst); and 3688838
+(release-1, runs/release-1.rst), whose top RTL holds the two faults mended in b728d73, when its build was lost
+with the machine.
 
 Contents
 --------
@@ -59,8 +61,8 @@ routed database of the same level (their ``[frozen]`` start), so each of its ful
 base's run has finished that level's layout, or has stopped. The layout checks, scan shift, flat timing and
 hand-off then run on the layout that was signed off.
 
-Every sign-off run of the release records its figures (``--record``) in the release checkout's
-``runs/signoff.csv``. The release starts from an empty ``build/`` and on thread counts that the development runs
+Every full sign-off run of the release applies the release bars (``--release``, under which an open item fails)
+and records its figures (``--record``) in the release checkout's ``runs/signoff.csv``. The release starts from an empty ``build/`` and on thread counts that the development runs
 did not all use, so its routes, and with them its figures, are its own; holding them to another run's figures
 would send a level to the engineering change for a difference in wire length. The summary lists, for each
 sign-off run, every recorded figure that differs from the committed ``runs/signoff.csv``, and the release's file
@@ -162,6 +164,23 @@ The physical design changed in these steps, each for the run named:
        slack helper takes the worst of the top's path groups
      - top-final-r1's sign-off: hold -5.9 ps at FF on ``u_reset/core_reset_n``; top-final-eco then read SIGNOFF
        PASS
+   * - 3b28e94, 45ba56b, ce07e1a
+     - the engineering change also mends the top registers' clock spread: delay stages planned on placement's
+       estimate in a session of their own, put after the delayed cell, and a late leaf's far buffer moved next to
+       its feeder
+     - release-2: check-layout read the routed tops' clock spread at 62.7 and 74.7 ps at SS against 60 ps
+   * - 713fa42
+     - full sign-off runs of the release take turns under a lock, a sign-off that judged nothing ends the
+       revision, and a SPEF is summed without its date
+     - release-3: two slice sign-offs side by side reached their routing checks together and the out-of-memory
+       killer stopped one
+   * - bb1e071
+     - the engineering change's hold repair keeps 5 ps more on paths from input ports, and repairs in a second
+       round what is under the floor after the clock edits
+     - release-4: the base's flat timing read hold -0.1 ps at FF in scan shift on two feed port paths
+   * - the commit that records release-5
+     - every full sign-off of the release runs under the release bars (``signoff run --release``)
+     - release-5's runs used the plain bars, and the release is to be judged with nothing open
 
 Open items
 ----------
@@ -171,20 +190,14 @@ Open items
 =============================  ==========================================================  ======================
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
-release run                    release-4 of 713fa42: every level SIGNOFF PASS, the base's  release-4,
-                               flat timing failed (below), and the final top's flat        release-3,
-                               timing and hand-off had not finished; release-3 and         release-2,
-                               release-2 stopped; release-1 of 3688838 (before the top     release-1
-                               RTL mends) had the base revision PASS when its build was
-                               lost
-flat timing, top ports         base: hold -0.1 ps at FF in scan shift on two feed port     release-4
-                               paths, where the top's sign-off reads +2.4 ps; flat timing
-                               refers the port budget to a register 2.6 ps earlier
-release bars                   the release's sign-off runs use the plain bars, not         release-1,
-                               ``signoff run --release``; under it, release-1's final      release-2
-                               slice read SIGNOFF PASS (29 checks), and release-2's base
-                               slice passed 27 checks with routing in error (killed for
-                               memory beside the release); the tops have not been run
+release run                    release-5 of bb1e071: every level SIGNOFF PASS and every    release-5
+                               own check passed, on builds kept from earlier runs; a run
+                               from an empty ``build/`` has not been made
+release bars                   release-5's sign-off runs used the plain bars; the script   release-5,
+                               now runs every full sign-off under ``signoff run            release-1
+                               --release``; by hand on release-5's databases the base
+                               slice read SIGNOFF PASS under them (28 checks), as did
+                               release-1's final slice (29); the tops have not been run
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load

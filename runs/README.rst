@@ -367,13 +367,25 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - as release-2 (builds kept)
    * - release-4
      - 713fa42, ``make signoff`` in release-3's checkout and build (builds kept by their stamps)
-     - all four levels SIGNOFF PASS: slices 27 and 28 checks as routed, tops 28 and 29 on their engineering
+     - superseded by release-5: all four levels SIGNOFF PASS: slices 27 and 28 checks as routed, tops 28 and 29 on their engineering
        changes; every base check passed but flat timing (hold -0.1 ps at FF in scan shift on two feed port
        paths); final top: check-layout, damaged layouts and scan shift passed, flat timing and hand-off not
        finished at the stop
      - +3.9, +8.5 (slices), +27.5, +20.7 (tops), sign-off at SS
      - 0
      - +5.5, +6.6, +2.4, +3.4 at FF (same order), sign-off
+     - 0
+     - 0 violations at every level (router and sign-off's routing check)
+     - 52.6% (base slice), 54.9% (final slice), placed
+   * - release-5
+     - bb1e071, ``make signoff`` in release-4's checkout and build (builds kept by their stamps), stopped with a
+       session and started again
+     - all four levels SIGNOFF PASS: slices 27 and 28 checks as routed, tops 28 and 29 on their engineering
+       changes; in both revisions check-layout, damaged layouts, scan shift, cut chain, flat timing and hand-off
+       passed; release summary PASS
+     - +3.9, +8.5 (slices), +28.4, +22.2 (tops), sign-off at SS
+     - 0
+     - +5.5, +6.6, +5.9, +3.8 at FF (same order), sign-off
      - 0
      - 0 violations at every level (router and sign-off's routing check)
      - 52.6% (base slice), 54.9% (final slice), placed

@@ -83,6 +83,9 @@ rejected
 final flat-timing      from 08:16          running when the session ended, and the hand-off after it
 =====================  ==================  ================================================================
 
+The final revision's flat timing and hand-off of release-4 were not run again: release-5 of bb1e071, which mends
+the port hold below, superseded the run.
+
 The base revision's run ended with status 1, for its flat timing alone. Both failing endpoints are the deskew's
 input registers of feed 3 (``feed3_sample[4]`` to ``u_deskew/sample_in[3][4]`` and ``feed3_sample[1]`` to
 ``u_deskew/sample_in[3][1]``, TNS -0.2 ps). The top's own sign-off reads the same path as its worst hold, +2.4 ps
@@ -91,7 +94,7 @@ referred: the sign-off of the top, where the slices are macros, takes the top's 
 mean arrival (``u_merge_col2/u_out/out_data[95]``, 335.1 ps at FF), and flat timing takes it over every register,
 the slices' included (a register of ``u_slice1`` at 332.5 ps). The engineering change's hold repair put 17 buffers
 on the 9 endpoints that it counted under its 5 ps floor with its clock edits (6_0_eco.log), and these two were not
-among them. Listed in pending as ``flat_timing_port_hold``.
+among them. Listed in pending as ``flat_timing_port_hold`` until bb1e071 mended it (release-5).
 
 Memory, sampled every 30 s by ``free``: at most 28.3 GB in use (04:04, the final slice's sign-off beside the
 base top's timing and clock checks).

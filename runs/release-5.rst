@@ -7,7 +7,8 @@ input port keeps ``ECO_PORT_HOLD_MARGIN`` (5 ps) more, and a second round repair
 the clock edits. Release-4's step records are in ``build/release/release-4-state/``. The base top's change was
 built just before the run by the same command (``make eco LEVEL=calicut_mud REV=base ... ECO_ROUTE_CORES=10``,
 08:45 to 09:51) and kept by its stamp; the run used a fresh route lock (``ROUTE_LOCK``), held until that build
-ended. Times in UTC, 28 December; started 09:06.
+ended. Times in UTC, 28 December; started 09:06, stopped with the session during the final top's flat timing, and
+started again at 15:31.
 
 =====================  ==================  ================================================================
 Step                   Time                Result
@@ -25,11 +26,62 @@ base top checks        11:59 onward        check-layout pass (spread 48.5 ps SS)
                                            rejected, scan shift pass, cut chain rejected, **FLAT TIMING
                                            PASS** (setup +3.9 ps SS, hold +5.8 ps FF), hand-off READBACK
                                            PASS
-final top checks       13:40 onward        check-layout pass (spread 45.2 ps SS), damaged layouts
-                                           rejected, scan shift pass, cut chain rejected; flat timing and
-                                           hand-off running when the session ended
+final top checks       13:40 to 14:06      check-layout pass (spread 45.2 ps SS), damaged layouts
+                                           rejected, scan shift pass, cut chain rejected
+final flat-timing      14:06, stopped      stopped with the session before its end
+restart                15:31               ``make signoff`` started again: every finished check kept by
+                                           its key, every build stage kept by its stamp
+final flat-timing      15:31 to 16:01      **FLAT TIMING PASS** (setup +15.2 ps SS, hold +3.8 ps FF in
+                                           function, +4.6 ps in scan shift)
+final handoff          16:01 to 16:02      READBACK PASS, 21 files
 =====================  ==================  ================================================================
 
 Development runs beside it, in the release checkout: flat timing of ``final_eco`` on a parasitics-only sign-off
 run (FLAT TIMING PASS, hold +3.8 ps func FF and +4.6 ps scan_shift FF, setup +15.2 ps SS) and its scan shift
 (SCAN SHIFT PASS, 18 chains, 0 bits wrong).
+
+The run's summary (``build/release/summary.txt``, written by ``scripts/release_summary.py``), its last lines::
+
+  calicut_mud-base_eco: SIGNOFF PASS, 34 checks, not under the release bars; setup +28.4 ps, hold +5.9 ps,
+    clock slew 50.3 ps, port skew 19.2 ps, IR drop 1.16%, 408.0 mW, routing 0, drc 0
+  calicut_mud-final_eco: SIGNOFF PASS, 34 checks, not under the release bars; setup +22.2 ps, hold +3.8 ps,
+    clock slew 47.6 ps, port skew 20.4 ps, IR drop 1.24%, 435.2 mW, routing 0, drc 0
+  mud_slice-base: all 18 recorded figures equal the committed ones
+  mud_slice-final: all 18 recorded figures equal the committed ones
+  revision base: PASS
+  revision final: PASS
+  release summary: PASS (base PASS, final PASS)
+
+The summary's "34 checks" counts the not-applicable ones too: the base top passed 28 checks (6 not applicable)
+and the final top 29 (5). The tops' recorded figures moved from release-4's with the new engineering change
+(base: setup +27.5 to +28.4 ps, hold +2.4 to +5.9 ps; final: +20.7 to +22.2 ps and +3.4 to +3.8 ps), and
+``runs/signoff.csv`` is the release checkout's file after the run.
+
+Figures of the tops' engineering changes, from their logs (``6_0_eco.log``, ``6_2_eco_timing.log``): the base
+top's change put 47 hold buffers on 24 endpoints under its 5 ps floor and, after 72 clock spread stages, 27 more
+on 14 endpoints (74 in all); the final top's put 17 on 9 endpoints and then 3 on 1, with 60 spread stages and one
+clock buffer moved. Extracted after routing, the final change read setup +20.47 ps at SS and hold +3.77 ps at FF.
+
+Clock checks of the tops (``make check-clock`` in check-layout, extracted): the registers' clock spread is
+48.5 ps at SS and 29.1 ps at FF on the base, 45.2 and 26.6 ps on the final (at most 60); the slice clock pins lead
+the top's registers by 258.0 to 268.7 ps at SS against the slice insertion of 271.0 ps on the base, and by 248.0
+to 257.2 ps against 265.8 ps on the final.
+
+Release bars on the same databases, after the run, by hand in the release checkout
+(``signoff run signoff/mud_slice.toml -D variant=base --release -j 6 --out
+build/signoff/mud_slice-base-release``, 15:34 to 16:07): SIGNOFF PASS, 28 checks passed (the recorded figures
+compared equal under ``record``), 6 not applicable.
+
+Memory, sampled every 30 s by ``free`` from 09:04 to 14:29: at most 38.9 GB in use (10:35, the base top's
+sign-off beside the final top's engineering change).
+
+.. figure:: calicut_mud_base_release5_route.png
+   :width: 100%
+
+   The base top's engineering change ``base_eco`` as signed off in release-5, drawn by ``scripts/layout_picture.py``
+   from its 6_final.def (the slices as their abstracts).
+
+.. figure:: calicut_mud_final_release5_route.png
+   :width: 100%
+
+   The final top's engineering change ``final_eco`` as signed off in release-5, drawn the same way.

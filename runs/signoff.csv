@@ -28,19 +28,19 @@ calicut_mud-base_eco,bench_slot_cycles,3081
 calicut_mud-base_eco,bench_slot_output_cycles,2563
 calicut_mud-base_eco,bench_workload_end_ns,17940
 calicut_mud-base_eco,bench_workload_start_ns,70
-calicut_mud-base_eco,cell_area_um2,2788.92
+calicut_mud-base_eco,cell_area_um2,2793.08
 calicut_mud-base_eco,core_area_um2,265696
 calicut_mud-base_eco,die_area_um2,266635
 calicut_mud-base_eco,excepted_endpoints,352
 calicut_mud-base_eco,exceptions,14
-calicut_mud-base_eco,hold_slack_ns,0.002446
+calicut_mud-base_eco,hold_slack_ns,0.005877
 calicut_mud-base_eco,max_delays_ns,13.409
 calicut_mud-base_eco,period_ns,0.909
-calicut_mud-base_eco,power_mw,407.961
-calicut_mud-base_eco,setup_slack_ns,0.02746
+calicut_mud-base_eco,power_mw,407.981
+calicut_mud-base_eco,setup_slack_ns,0.028436
 calicut_mud-base_eco,synth_cells,11897
 calicut_mud-base_eco,timed_endpoints,17670
-calicut_mud-base_eco,wire_length_um,239555
+calicut_mud-base_eco,wire_length_um,239639
 calicut_mud-final_eco,bench_accepted_permille,1000
 calicut_mud-final_eco,bench_counter_error_races,0
 calicut_mud-final_eco,bench_counter_error_windows,17
@@ -49,19 +49,19 @@ calicut_mud-final_eco,bench_slot_cycles,3549
 calicut_mud-final_eco,bench_slot_output_cycles,3031
 calicut_mud-final_eco,bench_workload_end_ns,14420
 calicut_mud-final_eco,bench_workload_start_ns,70
-calicut_mud-final_eco,cell_area_um2,2781.73
+calicut_mud-final_eco,cell_area_um2,2782.1
 calicut_mud-final_eco,core_area_um2,265696
 calicut_mud-final_eco,die_area_um2,266635
 calicut_mud-final_eco,excepted_endpoints,352
 calicut_mud-final_eco,exceptions,14
-calicut_mud-final_eco,hold_slack_ns,0.003411
+calicut_mud-final_eco,hold_slack_ns,0.003775
 calicut_mud-final_eco,max_delays_ns,13.409
 calicut_mud-final_eco,period_ns,0.909
-calicut_mud-final_eco,power_mw,435.182
-calicut_mud-final_eco,setup_slack_ns,0.020657
+calicut_mud-final_eco,power_mw,435.184
+calicut_mud-final_eco,setup_slack_ns,0.022152
 calicut_mud-final_eco,synth_cells,11879
 calicut_mud-final_eco,timed_endpoints,17670
-calicut_mud-final_eco,wire_length_um,232764
+calicut_mud-final_eco,wire_length_um,232724
 mud_slice-base,bench_accepted_permille,1000
 mud_slice-base,bench_cycles,19749
 mud_slice-base,bench_slot_cycles,3081

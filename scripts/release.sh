@@ -113,11 +113,12 @@ step() {
 
 # Sign off a level and record its figures in this checkout's runs/signoff.csv: the release starts from an empty
 # build, on thread counts that development runs did not all use, so its routes and figures are its own and are
-# not held to another run's (release_summary.py compares them with the committed records)
+# not held to another run's (release_summary.py compares them with the committed records). The full runs apply the
+# release bars (--release), under which an open item fails.
 signoff_run() {
   local config=$1
   shift 2
-  flock "$signoff_lock" signoff run "$config" "$@" -j "$signoff_cores" --record
+  flock "$signoff_lock" signoff run "$config" "$@" -j "$signoff_cores" --record --release
 }
 
 # A sign-off run that failed because a check could not run (status "error" in its report, such as a tool that the

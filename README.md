@@ -9,21 +9,19 @@ every data vector by filtering and one-cycle-per-user successive cancellation. T
 slave on the 400 MHz fabric clock. The specification is [doc/plan.rst](doc/plan.rst); the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![calicut_mud, base revision with its engineering change as signed off in the release run release-4 of 713fa42: eight slices in two rows, the top's logic in the channels, pins on the west, south and east edges](runs/calicut_mud_base_release4_route.png)
+![calicut_mud, base revision with its engineering change as signed off in the release run release-5 of bb1e071: eight slices in two rows, the top's logic in the channels, pins on the west, south and east edges](runs/calicut_mud_base_release5_route.png)
 
-**Release 1.0 has no commit yet.** Release-5 of bb1e071 ([runs/release-5.rst](runs/release-5.rst)) signed off all four levels again (tops on their engineering change: setup +28.4 and +22.2 ps, hold +5.9 and +3.8 ps) and passed every check of the base revision, flat timing included; the final revision's flat timing and hand-off were still running at the session's end. The table below is still release-4's. Release 1.0 is one run of `make signoff` from a clean checkout of its commit,
-with SIGNOFF PASS at every level and every own check passed. The release run release-4 of 713fa42
-([runs/release-4.rst](runs/release-4.rst)) signed off all four levels: both slices as routed (27 and 28 checks)
-and both tops on their engineering change (28 and 29 checks), which mends the tops' register clock spread and
-their hold misses on the routed database (doc/spec/physical.rst, section "Engineering change"). Every check of
-the base revision passed but its flat timing, which read hold -0.1 ps at FF in scan shift on two feed port paths
-whose worst hold in the top's own sign-off is +2.4 ps (pending: flat_timing_port_hold). The final top's layout
-check, damaged layouts and scan shift passed, and its flat timing and hand-off were still running when the
-session ended; the run goes on from there when started again. Every layout of release-4 holds the top RTL mends of
-b728d73: a counter read's ERROR held through its second cycle, and a full feed FIFO that takes the write when its
-head pops ([runs/top-mends.rst](runs/top-mends.rst)).
+**Commit bb1e071 is signed off at every level and passes every own check** in the release run release-5
+([runs/release-5.rst](runs/release-5.rst)): both slices as routed (27 and 28 checks), both tops on their
+engineering change (28 and 29 checks, setup +28.4 and +22.2 ps, hold +5.9 and +3.8 ps), and in both revisions the
+layout and clock checks, the damaged layouts, the scan shift and its cut chain, flat timing and the hand-off.
+Release-5 ran `make signoff` in the checkout of the earlier release runs and kept their builds where the inputs'
+content was unchanged, so it is not yet the release run from an empty `build/` that release 1.0 is defined by
+([doc/release.rst](doc/release.rst)); that run, under the release bars, is the open item `full_signoff_runs`.
+Every layout of release-5 holds the top RTL mends of b728d73: a counter read's ERROR held through its second
+cycle, and a full feed FIFO that takes the write when its head pops ([runs/top-mends.rst](runs/top-mends.rst)).
 
-The table gives release-4's figures where it measured them, and names the run otherwise. The outlines are frozen
+The table gives release-5's figures, each with its run. The outlines are frozen
 (doc/plan.rst, section "RTL freeze"): the slice is 162.648 x 174.15 um (28,325 um2) and the top 722.412 x
 369.09 um (266,635 um2), the final revision in the base's outlines and with its pins. The RTL changes since the
 freeze are listed in [doc/release.rst](doc/release.rst), and every open item in [signoff/pending](signoff/pending).
@@ -34,29 +32,29 @@ development checkout, whose locked limits equal the release commit's, reads LOCK
 
 | Target | Specification | base | final | Runs |
 |---|---|---|---|---|
-| Sign-off verdict, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks, as routed | SIGNOFF PASS, 28 checks, frozen outline and pins held | release-4 (713fa42), both |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the engineering change (72 clock spread stages, 17 hold buffers) | SIGNOFF PASS, 29 checks, frozen outline and pins held, on the engineering change (60 stages, 15 hold buffers) | release-4, both |
-| Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | 1000 | signoff bench: release-4, both |
-| Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | 3,549 | signoff bench: release-4, both |
-| Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +3.9 ps (SS), hold +5.5 ps (FF); estimates on the SRAM paths | setup +8.5 ps (SS), hold +6.6 ps (FF); as base | release-4, both |
-| Top setup and hold, same conditions | 0 | setup +27.5 ps, hold +2.4 ps; estimates at the slice pins (slice Liberty) | setup +20.7 ps, hold +3.4 ps; as base | release-4, both |
-| Slice and top detailed routing | 0 violations | 0 and 0 | 0 and 0 | router and sign-off routing check: release-4, both |
-| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 62 of 306 windows, lvs clean, IR drop 0.58% and 49.5 mW (estimates) | drc 0 in 62 of 306 windows, lvs clean, IR drop 0.48% and 52.9 mW (estimates) | release-4, both |
-| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.16% VDD and 408.0 mW (estimates) | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.24% VDD and 435.2 mW (estimates) | release-4, both |
-| Slice clock slew (TT) and data slew | 60 ps, 320 ps | 40.0 ps; 294.6 ps | 55.6 ps; 287.5 ps | release-4, both |
-| Top clock slew and port skew, data slew | 60 ps, 45.5 ps, 320 ps | 50.0 ps, 17.6 ps, 277.8 ps | 47.4 ps, 22.5 ps, 286.2 ps | release-4, both |
-| Slice insertion delay (SS, FF) | reported | 271.0 ps, 167.3 ps | 265.8 ps, 164.2 ps | make check-clock in check-layout: release-4, both |
-| Top registers' clock spread (SS, FF) | at most 60 ps | 45.7 ps, 27.5 ps (release-2 as routed: 62.7 ps at SS) | 44.9 ps, 28.8 ps (release-2 as routed: 74.7 ps at SS) | make check-clock in check-layout: release-4, both |
-| Slice clock lead over the top's registers (SS) | slice insertion, within 45.5 ps | 259.2 to 269.5 ps against 271.0 ps | 248.4 to 256.7 ps against 265.8 ps | make check-clock: release-4, both |
-| Slice utilization after scan and placement repair | base 50 to 54%, final at most 56% | 52.6% | 54.9% | make check-layout: release-4, both |
-| Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | the same | make check-layout: release-4, both |
-| SLVT share | at most 25% of cells | slice 0.9%, top 0.6% | slice 1.0%, top 0.7% | make check-layout: release-4, both |
-| Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,790 | 86,001 | release-4, both |
-| RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top 99.7%, 99.2% | signoff coverage: release-4, both |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | signoff mutants (doc/verification.rst): release-4, both |
-| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong | 18 of 18, 0 bits wrong | make scan-shift: release-4, both |
-| Flat timing across the hierarchy, SS and FF | 0 | **FAIL**: hold -0.1 ps at FF in scan shift on two feed port paths (listed miss); setup +3.9 ps (SS), reg-to-reg hold +3.3 ps (FF) | not finished in release-4; PASS in top-final-eco (setup +15.2 ps, hold +5.1 ps, top RTL before the mends) | make flat-timing: release-4; top-final-eco |
-| Hand-off views | every view written and read back | READBACK PASS, 21 files | not finished in release-4; READBACK PASS, 21 files in 7a61a85 (top RTL before the mends) | make handoff: release-4; make handoff REV=final TOP_VARIANT=final_eco (7a61a85) |
+| Sign-off verdict, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks, as routed | SIGNOFF PASS, 28 checks, frozen outline and pins held | release-5 (bb1e071), both |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the engineering change (72 clock spread stages, 74 hold buffers) | SIGNOFF PASS, 29 checks, frozen outline and pins held, on the engineering change (60 stages and one clock buffer moved, 20 hold buffers) | release-5, both |
+| Accepted vectors at one vector a cycle | 1000 per 1000 | 1000 | 1000 | signoff bench: release-5, both |
+| Longest slot, `NUM_CMAC` = 3 | at most 4,096 cycles | 3,081 | 3,549 | signoff bench: release-5, both |
+| Slice setup and hold, extracted, 5% OCV, both modes, SS/TT/FF | 0 | setup +3.9 ps (SS), hold +5.5 ps (FF); estimates on the SRAM paths | setup +8.5 ps (SS), hold +6.6 ps (FF); as base | release-5, both |
+| Top setup and hold, same conditions | 0 | setup +28.4 ps, hold +5.9 ps; estimates at the slice pins (slice Liberty) | setup +22.2 ps, hold +3.8 ps; as base | release-5, both |
+| Slice and top detailed routing | 0 violations | 0 and 0 | 0 and 0 | router and sign-off routing check: release-5, both |
+| Slice DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 62 of 306 windows, lvs clean, IR drop 0.58% and 49.5 mW (estimates) | drc 0 in 62 of 306 windows, lvs clean, IR drop 0.48% and 52.9 mW (estimates) | release-5, both |
+| Top DRC, LVS, IR drop, power | see doc/plan.rst | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.16% VDD and 408.0 mW (estimates) | drc 0 in 541 of 2,701 windows, lvs passes, IR drop 1.24% VDD and 435.2 mW (estimates) | release-5, both |
+| Slice clock slew (TT) and data slew | 60 ps, 320 ps | 40.0 ps; 294.6 ps | 55.6 ps; 287.5 ps | release-5, both |
+| Top clock slew and port skew, data slew | 60 ps, 45.5 ps, 320 ps | 50.3 ps, 19.2 ps, 277.8 ps | 47.6 ps, 20.4 ps, 286.2 ps | release-5, both |
+| Slice insertion delay (SS, FF) | reported | 271.0 ps, 167.3 ps | 265.8 ps, 164.2 ps | make check-clock in check-layout: release-5, both |
+| Top registers' clock spread (SS, FF) | at most 60 ps | 48.5 ps, 29.1 ps (as routed: 62.7 ps at SS) | 45.2 ps, 26.6 ps (as routed in release-2: 74.7 ps at SS) | make check-clock in check-layout: release-5, both |
+| Slice clock lead over the top's registers (SS) | slice insertion, within 45.5 ps | 258.0 to 268.7 ps against 271.0 ps | 248.0 to 257.2 ps against 265.8 ps | make check-clock: release-5, both |
+| Slice utilization after scan and placement repair | base 50 to 54%, final at most 56% | 52.6% | 54.9% | make check-layout: release-5, both |
+| Top outline and channels | about 2:1, channels at most 10 um | 722.4 x 369.1 um (1.96:1), channels 9.72 and 9.99 um | the same | make check-layout: release-5, both |
+| SLVT share | at most 25% of cells | slice 0.9%, top 0.6% | slice 1.0%, top 0.7% | make check-layout: release-5, both |
+| Slice cells placed (sign-off's count) | about 80,000 base, 84,000 final (corrected plan) | 80,790 | 86,001 | release-5, both |
+| RTL line and branch coverage | 90% | slice 99.8%, 99.1%; top 99.8%, 99.3% | slice 99.6%, 99.0%; top 99.7%, 99.2% | signoff coverage: release-5, both |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | signoff mutants (doc/verification.rst): release-5, both |
+| Scan shift through every chain of the routed netlists | every chain | 18 of 18, 0 bits wrong; a cut chain rejected | 18 of 18, 0 bits wrong; a cut chain rejected | make scan-shift, scan-shift-rejected: release-5, both |
+| Flat timing across the hierarchy, SS and FF | 0 | PASS: setup +3.9 ps (SS), hold +5.8 ps (FF) in function and +5.9 ps in scan shift | PASS: setup +15.2 ps (SS), hold +3.8 ps (FF) in function and +4.6 ps in scan shift | make flat-timing: release-5, both |
+| Hand-off views | every view written and read back | READBACK PASS, 21 files | READBACK PASS, 21 files | make handoff: release-5, both |
 
 Figures marked as estimates rest on the SRAM's typical-only model (2 mW an SRAM, a 10% derate on its arcs) or on
 the slice's abstract and Liberty models. The slices' Liberty models read hold at the slice boundary 10 to 16 ps
@@ -67,25 +65,28 @@ decides the boundary.
 ## Release
 
 Release 1.0 is described in [doc/release.rst](doc/release.rst): its contents, the changes since RTL freeze with
-the reason for each, and the open items. Its candidate commit is 713fa42, which holds the top's RTL mends, the
-specification as it now reads, the engineering change that mends the tops' clock spread and a release script
-whose full sign-offs take turns. `make signoff` of that commit ran on 28 December in the checkout of the earlier
-runs, whose build it keeps where the inputs' content is unchanged (run release-4,
-[runs/release-4.rst](runs/release-4.rst)). It signed off every level, and the base revision's flat timing failed
-by 0.1 ps at a port, so 713fa42 does not become release 1.0: the mend of that port hold needs a new commit and a
-new release run.
+the reason for each, and the open items. Its candidate is bb1e071, which holds the top's RTL mends, the
+specification as it now reads, the engineering change that mends the tops' clock spread and their hold at the
+ports, and a release script whose full sign-offs take turns. `make signoff` of that commit ran on 28 December in
+the checkout of the earlier release runs, whose build it keeps where the inputs' content is unchanged (run
+release-5, [runs/release-5.rst](runs/release-5.rst)). It signed off every level and passed every own check of
+both revisions; its summary reads "release summary: PASS (base PASS, final PASS)". The base top's engineering
+change of that run was built just before it, by the release's own command, and kept by its stamp. A run from an
+empty `build/` under the release bars has not been made; it is what still stands between bb1e071's design and
+release 1.0.
 
-Earlier candidates: release-3 of ce07e1a was stopped when two slice sign-offs side by side ran out of memory
+Earlier candidates: release-4 of 713fa42 signed off every level and its base revision's flat timing missed hold
+by 0.1 ps at two feed ports, which bb1e071 mends ([runs/release-4.rst](runs/release-4.rst)); release-3 of
+ce07e1a was stopped when two slice sign-offs side by side ran out of memory
 ([runs/release-3.rst](runs/release-3.rst)); release-2 of 3c6afca stopped on the tops' clock spread
 ([runs/release-2.rst](runs/release-2.rst)); and 3688838 (release-1) holds both top faults, and its build was lost
 before the final top's change had finished its sign-off.
 
-The release's sign-off runs use the plain bars, not `signoff run --release` ("the release bars; nothing may be
-open"), which its scripts do not call. In release-1 a `--release` run of the final slice on the same databases
-read SIGNOFF PASS under the release bars (29 checks, its recorded figures all equal). In release-2 a `--release`
-run of the base slice read SIGNOFF FAIL: 27 checks passed, and its routing check ended in an error when the
-out-of-memory killer stopped its openroad process beside the release, so that check has no verdict. The tops have
-not been run under the release bars.
+Release-5's sign-off runs used the plain bars. From the commit that records it, the release script runs every
+full sign-off under `signoff run --release` ("the release bars; nothing may be open"). In release-1 a `--release`
+run of the final slice on the same databases read SIGNOFF PASS under the release bars (29 checks, its recorded
+figures all equal). The base slice of release-5 under the release bars is in [runs/release-5.rst](runs/release-5.rst).
+The tops have not been run under the release bars.
 
 ## Tools
 
