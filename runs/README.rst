@@ -424,6 +424,8 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
 
 .. include:: release-5.rst
 
+.. include:: release-6.rst
+
 .. include:: slice-base-eco.rst
 
 CI on a clean clone

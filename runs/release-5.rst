@@ -69,8 +69,10 @@ to 257.2 ps against 265.8 ps on the final.
 
 Release bars on the same databases, after the run, by hand in the release checkout
 (``signoff run signoff/mud_slice.toml -D variant=base --release -j 6 --out
-build/signoff/mud_slice-base-release``, 15:34 to 16:07): SIGNOFF PASS, 28 checks passed (the recorded figures
-compared equal under ``record``), 6 not applicable.
+build/signoff/mud_slice-base-release``, 15:34 to 16:01): SIGNOFF PASS, 28 checks passed (the recorded figures
+compared equal under ``record``), 6 not applicable. The final slice the same way
+(``signoff/mud_slice_final.toml -D variant=final``, ``-j 4``, 16:03 to 16:45): SIGNOFF PASS, 29 checks passed,
+frozen among them, 5 not applicable.
 
 Memory, sampled every 30 s by ``free`` from 09:04 to 14:29: at most 38.9 GB in use (10:35, the base top's
 sign-off beside the final top's engineering change).

@@ -83,10 +83,9 @@ ce07e1a was stopped when two slice sign-offs side by side ran out of memory
 before the final top's change had finished its sign-off.
 
 Release-5's sign-off runs used the plain bars. From the commit that records it, the release script runs every
-full sign-off under `signoff run --release` ("the release bars; nothing may be open"). In release-1 a `--release`
-run of the final slice on the same databases read SIGNOFF PASS under the release bars (29 checks, its recorded
-figures all equal). The base slice of release-5 under the release bars is in [runs/release-5.rst](runs/release-5.rst).
-The tops have not been run under the release bars.
+full sign-off under `signoff run --release` ("the release bars; nothing may be open"). On release-5's databases
+both slices read SIGNOFF PASS under the release bars, by hand after the run (28 and 29 checks,
+[runs/release-5.rst](runs/release-5.rst)); the tops have not been run under them.
 
 ## Tools
 
