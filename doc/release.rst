@@ -61,13 +61,16 @@ routed database of the same level (their ``[frozen]`` start), so each of its ful
 base's run has finished that level's layout, or has stopped. The layout checks, scan shift, flat timing and
 hand-off then run on the layout that was signed off.
 
-Every full sign-off run of the release applies the release bars (``--release``, under which an open item fails)
-and records its figures (``--record``) in the release checkout's ``runs/signoff.csv``. The release starts from an empty ``build/`` and on thread counts that the development runs
-did not all use, so its routes, and with them its figures, are its own; holding them to another run's figures
-would send a level to the engineering change for a difference in wire length. The summary lists, for each
-sign-off run, every recorded figure that differs from the committed ``runs/signoff.csv``, and the release's file
-is committed afterwards as the record of the release. It counts a level as signed off only where the full run
-that decides it reads SIGNOFF PASS, since sign-off also exits 0 on SIGNOFF OPEN.
+Every full sign-off run of the release applies the release bars (``signoff run --release``): an open item fails,
+and sign-off's record check holds the run's main figures within 2% of the committed ``runs/signoff.csv`` (a slack
+within 2% of the period, 18 ps). Sign-off refuses ``--record`` under the release bars ("CI and releases compare
+figures with the record"), so the release records nothing: a change that moves the figures is recorded by a
+development run of its own and committed first. Release-5 ran under the plain bars and recorded
+its own figures (``--record``), which are the committed ones. The summary gives, for each full sign-off run, the
+record check's status and every figure that differs from the committed one. It counts a level as signed off only
+where the full run that decides it reads SIGNOFF PASS, since sign-off also exits 0 on SIGNOFF OPEN. The final top
+as routed has no committed figures, since it has always needed its engineering change; should its timing pass as
+routed, its full run fails the record check and the change follows.
 
 The run takes longer than a working session. In release-1 the base revision finished about 11 hours after the
 start, not counting the stop between sessions, and about 1 hour of that was its top's wait for the route lock. The
@@ -178,9 +181,11 @@ The physical design changed in these steps, each for the run named:
      - the engineering change's hold repair keeps 5 ps more on paths from input ports, and repairs in a second
        round what is under the floor after the clock edits
      - release-4: the base's flat timing read hold -0.1 ps at FF in scan shift on two feed port paths
-   * - the commit that records release-5
-     - every full sign-off of the release runs under the release bars (``signoff run --release``)
-     - release-5's runs used the plain bars, and the release is to be judged with nothing open
+   * - the commit that records release-5, and the next
+     - every full sign-off of the release runs under the release bars (``signoff run --release``), and records
+       nothing, since sign-off refuses ``--record`` with them; the summary reads the record check
+     - release-5's runs used the plain bars; release-6's first attempt ended at its first full sign-off on
+       "SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own"
 
 Open items
 ----------

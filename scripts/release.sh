@@ -111,14 +111,14 @@ step() {
   return "$code"
 }
 
-# Sign off a level and record its figures in this checkout's runs/signoff.csv: the release starts from an empty
-# build, on thread counts that development runs did not all use, so its routes and figures are its own and are
-# not held to another run's (release_summary.py compares them with the committed records). The full runs apply the
-# release bars (--release), under which an open item fails.
+# Sign off a level under the release bars (--release), under which an open item fails and the run's main figures
+# must lie within 2% of the committed runs/signoff.csv (sign-off's record check; a slack within 2% of the period).
+# Sign-off refuses --record with --release, so a release records nothing: a change that moves the figures is
+# recorded by a development run of its own and committed before the release.
 signoff_run() {
   local config=$1
   shift 2
-  flock "$signoff_lock" signoff run "$config" "$@" -j "$signoff_cores" --record --release
+  flock "$signoff_lock" signoff run "$config" "$@" -j "$signoff_cores" --release
 }
 
 # A sign-off run that failed because a check could not run (status "error" in its report, such as a tool that the

@@ -6,10 +6,7 @@ Usage: release_summary.py BUILD REV...
 
 import datetime
 import json
-import csv
-import io
 import os
-import subprocess
 import sys
 
 BUILD_STAGES = ["slice-grt", "slice-route", "slice-final", "slice-eco", "slice-abstract", "top-grt", "top-route",
@@ -107,39 +104,28 @@ def signoff_line(build, name):
     return line
 
 
-def read_records(text):
-    records = {}
-    for row in csv.reader(io.StringIO(text)):
-        if len(row) == 3 and row[0] != "name":
-            records.setdefault(row[0], {})[row[1]] = row[2]
-    return records
-
-
-def committed_records():
-    """runs/signoff.csv as committed, which the release's own sign-off runs overwrite in the work tree."""
+def record_line(build, name):
+    """Sign-off's record check of NAME, which under the release bars holds the run's main figures to the committed
+    runs/signoff.csv: its status and each figure that differs from the committed one."""
+    report = os.path.join(build, "signoff", name, "report.json")
     try:
-        text = subprocess.run(["git", "show", "HEAD:runs/signoff.csv"], capture_output=True, text=True,
-                              check=True).stdout
-    except (OSError, subprocess.CalledProcessError) as error:
-        return None, f"no committed records ({error})"
-    return read_records(text), None
-
-
-def record_line(name, release, committed):
-    """The figures that the release recorded for NAME against the committed ones, for the record only."""
-    mine = release.get(name)
-    if mine is None:
-        return f"{name}: the release recorded no figures"
-    theirs = committed.get(name)
-    if theirs is None:
-        return f"{name}: {len(mine)} figures recorded, none committed before"
+        with open(report) as handle:
+            check = json.load(handle)["checks"]["record"]
+    except (OSError, ValueError, KeyError) as error:
+        return f"{name}: no record check ({error!r})"
     changed = []
-    for key in sorted(mine):
-        if theirs.get(key) != mine[key]:
-            changed.append(f"{key} {theirs.get(key, '-')} -> {mine[key]}")
-    if not changed:
-        return f"{name}: all {len(mine)} recorded figures equal the committed ones"
-    return f"{name}: against the committed records, " + "; ".join(changed)
+    for item in check.get("items", []):
+        value, _, rest = item.get("text", "").partition(", recorded as ")
+        if not rest:
+            continue
+        recorded = rest.split(" (")[0]
+        if value != recorded:
+            changed.append(f"{item['name']} {recorded} -> {value}")
+    line = f"{name}: record check {check.get('status')}"
+    if check.get("status") == "n/a":
+        return line + " (" + "; ".join(check.get("notes", [])) + ")"
+    return line + (", against the committed records " + "; ".join(changed) if changed else
+                   ", every figure equal to the committed one")
 
 
 def summarize(build, rev):
@@ -193,11 +179,9 @@ def summarize(build, rev):
         if verdict != "PASS":
             print(f"  {deciding}: decides the {level} and reads {verdict or 'no verdict'}, not SIGNOFF PASS")
             ok = False
-    committed, error = committed_records()
-    release = read_records(read("runs/signoff.csv") or "")
     for name in names:
         if not name.endswith("-timing"):
-            print("  " + (error or record_line(name, release, committed)))
+            print("  " + record_line(build, name))
     print(f"  revision {rev}: {'PASS' if ok else 'FAIL'}")
     return ok
 

@@ -83,7 +83,8 @@ ce07e1a was stopped when two slice sign-offs side by side ran out of memory
 before the final top's change had finished its sign-off.
 
 Release-5's sign-off runs used the plain bars. From the commit that records it, the release script runs every
-full sign-off under `signoff run --release` ("the release bars; nothing may be open"). On release-5's databases
+full sign-off under `signoff run --release` ("the release bars; nothing may be open"), which also holds its main
+figures within 2% of the committed `runs/signoff.csv` and lets it record nothing. On release-5's databases
 both slices read SIGNOFF PASS under the release bars, by hand after the run (28 and 29 checks,
 [runs/release-5.rst](runs/release-5.rst)); the tops have not been run under them.
 
