@@ -30,3 +30,12 @@ empty build on the commit that makes that change.
 Memory, sampled every 30 s by ``free``: at most 39.0 GB in use (17:40, the base slice's timing run beside the final
 slice's route and the base top's sign-off under the release bars on release-5's databases, run by hand in the
 release-5 checkout).
+
+Second attempt, on 3e0d46c (clean-clone CI status 0 in 897 s), in a new clone with an empty ``build/``, started at
+18:36:
+
+=====================  ==================  ================================================================
+Step                   Time                Result
+=====================  ==================  ================================================================
+both revisions         18:36 onward        running
+=====================  ==================  ================================================================
