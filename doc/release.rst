@@ -201,8 +201,8 @@ release run                    release-5 of bb1e071: every level SIGNOFF PASS an
 release bars                   release-5's sign-off runs used the plain bars; the script   release-5,
                                now runs every full sign-off under ``signoff run            release-1
                                --release``; by hand on release-5's databases both
-                               slices read SIGNOFF PASS under them (28 and 29 checks);
-                               the tops have not been run under them
+                               slices and the base top read SIGNOFF PASS under them (28,
+                               29 and 29 checks); the final top not yet
 slice models at the boundary   hold at FF 9.6 ps (into) and 15.5 ps (out) better than      top-base-r17,
                                flat timing in both revisions; out of the slices the arcs   top-final-eco
                                follow the late path and keep the views' 8 fF output load

@@ -85,8 +85,9 @@ before the final top's change had finished its sign-off.
 Release-5's sign-off runs used the plain bars. From the commit that records it, the release script runs every
 full sign-off under `signoff run --release` ("the release bars; nothing may be open"), which also holds its main
 figures within 2% of the committed `runs/signoff.csv` and lets it record nothing. On release-5's databases
-both slices read SIGNOFF PASS under the release bars, by hand after the run (28 and 29 checks,
-[runs/release-5.rst](runs/release-5.rst)); the tops have not been run under them.
+both slices and the base top read SIGNOFF PASS under the release bars, by hand after the run (28, 29 and 29
+checks, [runs/release-5.rst](runs/release-5.rst)); the final top's run under them was still going at the last
+record.
 
 ## Tools
 
