@@ -74,7 +74,9 @@ compared equal under ``record``), 6 not applicable. The final slice the same way
 (``signoff/mud_slice_final.toml -D variant=final``, ``-j 4``, 16:03 to 16:45): SIGNOFF PASS, 29 checks passed,
 frozen among them, 5 not applicable. The base top the same way (``signoff/calicut_mud.toml -D variant=base_eco -D
 slice_signoff=mud_slice-base``, ``-j 4``, 16:23 to 18:27): SIGNOFF PASS, 29 checks passed, 5 not applicable; every
-figure of its record check equal to the committed one.
+figure of its record check equal to the committed one. The final top's run the same way, started at 19:06 with its
+out-of-memory score raised to 1000, was stopped by the kernel's out-of-memory killer at about 19:20, beside
+release-6's slice route (runs/release-6.rst); it has no verdict.
 
 Memory, sampled every 30 s by ``free`` from 09:04 to 14:29: at most 38.9 GB in use (10:35, the base top's
 sign-off beside the final top's engineering change).

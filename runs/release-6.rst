@@ -37,5 +37,23 @@ Second attempt, on 3e0d46c (clean-clone CI status 0 in 897 s), in a new clone wi
 =====================  ==================  ================================================================
 Step                   Time                Result
 =====================  ==================  ================================================================
-both revisions         18:36 onward        running
+base slice-grt         18:36 to 19:02      synthesis to global route, from nothing
+final slice-grt        18:36 to 19:04      the same
+base slice-route       19:02 to 19:45      detailed route, 10 threads, 43 min, peak 27.9 GB
+base slice-final       19:45 to 19:49      GDS
+base slice-timing      19:49 to 19:54      pass: setup +3.873 ps at SS, hold +5.520 ps at FF, wire
+                                           capacitance 70.948 pF at SS, equal to release-5's
+base slice-signoff     from 19:54          under the release bars, running
+final slice-route      from 19:46          running
 =====================  ==================  ================================================================
+
+Memory, sampled every 30 s by ``free``: 48.1 GB in use at 19:18, when the base slice's route ran beside the final
+top's sign-off under the release bars on release-5's databases (started by hand at 19:06 in the release-5
+checkout, with its out-of-memory score raised to 1000 so that the kernel would stop it first). The kernel's
+out-of-memory killer stopped that sign-off's python process (11.4 GB) at about 19:20, and the release went on.
+At 20:01 the release alone reached 46.8 GB: the final slice's route (27 GB) beside the base slice's sign-off
+(its routing check's openroad 7.6 GB, sign-off 5.5 GB, Verilator 4.8 GB). The release's locks keep routes apart
+and full sign-offs apart, not a route from a sign-off. For the remaining runs the sign-off's processes had their
+out-of-memory score raised to 800 by hand. A run started again can share one lock between the two by its
+environment (``SIGNOFF_LOCK`` set to the route lock's path, ``build/release/route.lock``), at the cost of
+waiting; the commit is then unchanged.

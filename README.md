@@ -86,8 +86,8 @@ Release-5's sign-off runs used the plain bars. From the commit that records it, 
 full sign-off under `signoff run --release` ("the release bars; nothing may be open"), which also holds its main
 figures within 2% of the committed `runs/signoff.csv` and lets it record nothing. On release-5's databases
 both slices and the base top read SIGNOFF PASS under the release bars, by hand after the run (28, 29 and 29
-checks, [runs/release-5.rst](runs/release-5.rst)); the final top's run under them was still going at the last
-record.
+checks, [runs/release-5.rst](runs/release-5.rst)); the final top's run under them was stopped by the out-of-memory killer
+beside the release run release-6 and has no verdict.
 
 ## Tools
 
