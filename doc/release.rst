@@ -195,9 +195,12 @@ Open items
 =============================  ==========================================================  ======================
 Item                           Best figure                                                 Run
 =============================  ==========================================================  ======================
-release run                    release-5 of bb1e071: every level SIGNOFF PASS and every    release-5
-                               own check passed, on builds kept from earlier runs; a run
-                               from an empty ``build/`` has not been made
+release run                    release-5 of bb1e071: every level SIGNOFF PASS and every    release-5,
+                               own check passed, on builds kept from earlier runs;         release-6
+                               release-6 of 3e0d46c, from an empty ``build/`` under the
+                               release bars, rebuilt both slices to release-5's timing
+                               and signed off the base slice, and was stopped at the
+                               base top's route
 release bars                   release-5's sign-off runs used the plain bars; the script   release-5,
                                now runs every full sign-off under ``signoff run            release-1
                                --release``; by hand on release-5's databases both

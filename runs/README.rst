@@ -389,6 +389,17 @@ analysis on ``scan_en`` and ``test_mode``). Hold at placement is before any hold
      - 0
      - 0 violations at every level (router and sign-off's routing check)
      - 52.6% (base slice), 54.9% (final slice), placed
+   * - release-6
+     - 3e0d46c (first attempt 09a17b3), ``make signoff`` in a new clone with an empty build, release bars
+     - stopped with the session at the base top's route: both slices rebuilt from nothing to release-5's
+       timing, base slice SIGNOFF PASS under the release bars (28 checks); the first attempt ended on
+       SIGNOFF ERROR (``--record`` with ``--release``)
+     - +3.9, +8.5 (slices), sign-off timing at SS
+     - 0
+     - +5.5, +6.6 at FF (same order)
+     - 0
+     - 0 violations (router) on both slices; sign-off's routing check passed on the base slice
+     - not read
 
 .. include:: slice-base-place.rst
 

@@ -43,9 +43,21 @@ base slice-route       19:02 to 19:45      detailed route, 10 threads, 43 min, p
 base slice-final       19:45 to 19:49      GDS
 base slice-timing      19:49 to 19:54      pass: setup +3.873 ps at SS, hold +5.520 ps at FF, wire
                                            capacitance 70.948 pF at SS, equal to release-5's
-base slice-signoff     from 19:54          under the release bars, running
-final slice-route      from 19:46          running
+base slice-signoff     19:54 to 20:23      **SIGNOFF PASS** under the release bars, 28 checks passed (the
+                                           record check's figures all equal to the committed ones), 6 not
+                                           applicable
+base slice-abstract,   20:23 to 20:28      built; all targets met
+check-layout
+base top-grt           20:28 to 20:44      synthesis to global route on the slice's own views
+final slice-route      19:46 to 20:33      detailed route, 10 threads, 48 min, peak 28.2 GB
+final slice-timing     20:39 to 20:45      pass: setup +8.484 ps at SS, hold +6.618 ps at FF, wire
+                                           capacitance 77.426 pF at SS, equal to release-5's
+base top-route         from 20:44          running at the last record
+final slice-signoff    from 20:45          under the release bars, running at the last record
 =====================  ==================  ================================================================
+
+The run is stopped with this session and goes on from its finished stages and checks when ``make signoff`` is
+started again in the same clone (``/var/cache/calicut/release6``), which keeps them by their stamps and keys.
 
 Memory, sampled every 30 s by ``free``: 48.1 GB in use at 19:18, when the base slice's route ran beside the final
 top's sign-off under the release bars on release-5's databases (started by hand at 19:06 in the release-5
@@ -53,7 +65,7 @@ checkout, with its out-of-memory score raised to 1000 so that the kernel would s
 out-of-memory killer stopped that sign-off's python process (11.4 GB) at about 19:20, and the release went on.
 At 20:01 the release alone reached 46.8 GB: the final slice's route (27 GB) beside the base slice's sign-off
 (its routing check's openroad 7.6 GB, sign-off 5.5 GB, Verilator 4.8 GB). The release's locks keep routes apart
-and full sign-offs apart, not a route from a sign-off. For the remaining runs the sign-off's processes had their
-out-of-memory score raised to 800 by hand. A run started again can share one lock between the two by its
+and full sign-offs apart, not a route from a sign-off. The base slice's sign-off then had its processes' out-of-memory
+score raised to 800 by hand. A run started again can share one lock between the two by its
 environment (``SIGNOFF_LOCK`` set to the route lock's path, ``build/release/route.lock``), at the cost of
 waiting; the commit is then unchanged.

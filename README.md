@@ -72,8 +72,10 @@ the checkout of the earlier release runs, whose build it keeps where the inputs'
 release-5, [runs/release-5.rst](runs/release-5.rst)). It signed off every level and passed every own check of
 both revisions; its summary reads "release summary: PASS (base PASS, final PASS)". The base top's engineering
 change of that run was built just before it, by the release's own command, and kept by its stamp. A run from an
-empty `build/` under the release bars has not been made; it is what still stands between bb1e071's design and
-release 1.0.
+empty `build/` under the release bars is what still stands between bb1e071's design and release 1.0. That run,
+release-6 of 3e0d46c (whose design and flow are bb1e071's), has rebuilt both slices from nothing to the same timing
+as release-5 and signed off the base slice under the release bars; it was stopped with the session while routing
+the base top ([runs/release-6.rst](runs/release-6.rst)).
 
 Earlier candidates: release-4 of 713fa42 signed off every level and its base revision's flat timing missed hold
 by 0.1 ps at two feed ports, which bb1e071 mends ([runs/release-4.rst](runs/release-4.rst)); release-3 of
